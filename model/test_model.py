@@ -1,0 +1,195 @@
+"""Checks of the reference model against the arithmetic it must follow."""
+
+import filecmp
+import random
+import sys
+import tempfile
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_cases
+import rpu_model as rpu
+
+IDENTITY = [[1 << 20, 0, 0, 0], [0, 1 << 20, 0, 0], [0, 0, 1 << 20, 0]]
+
+
+def test_recip_hand_values():
+    # n = 3: m = 49152, seed index 32, seed 169, t = 8470528
+    assert rpu.recip(3) == (43686, 2)
+    assert rpu.recip(1) == (65532, 1)
+    assert rpu.recip(1 << 30) == (65532, 31)
+
+
+def test_recip_against_division():
+    # Without dropped bits the Newton step never overshoots, and it is within 2^-12 of 1/n.
+    for n in range(1, 1 << 16):
+        r, k = rpu.recip(n)
+        exact = 1 << (15 + k)
+        assert r * n <= exact, n
+        assert (exact - r * n) << 12 <= exact, n
+
+    # Dropped low bits can push it past 1/n, by less than one part in 2^15.
+    generator = random.Random(7)
+    for _ in range(20000):
+        n = generator.randrange(1 << 16, 1 << 35)
+        r, k = rpu.recip(n)
+        exact = 1 << (15 + k)
+        assert abs(exact - r * n) << 12 <= exact, n
+        assert (r * n - exact) << 15 <= exact, n
+
+
+def test_identity_pose_keeps_source_positions():
+    # The reciprocal rounds down, so a vertex lands at most one sixteenth of a pixel early.
+    for d in (256, 1000, 32768, 40000, 65535):
+        for sy in range(0, 256, 8):
+            for sx in range(0, 256, 8):
+                vertex = rpu.transform_vertex(IDENTITY, sx, sy, d, 256)
+                assert vertex.valid
+                assert vertex.zq == d
+                assert 16 * sx - 1 <= vertex.x16 <= 16 * sx
+                assert 16 * sy - 1 <= vertex.y16 <= 16 * sy
+
+    assert not rpu.transform_vertex(IDENTITY, 8, 8, 255, 256).valid
+    assert rpu.transform_vertex(IDENTITY, 8, 8, 1, 0).valid
+
+
+def test_identity_pose_samples_under_each_pixel():
+    # The early vertices move the sampled point 1/16 texel right and down (4 in 5.6).
+    tile = rpu.Tile(tile_x=32, tile_y=16, wx=21, wy=13, last=True,
+                    grid=[[30000] * rpu.GRID_COLUMNS for _ in range(rpu.GRID_ROWS)])
+    rows = rpu.raster_tile(rpu.tile_triangles(IDENTITY, tile, 0x20, 0x100))
+    for y, row in enumerate(rows):
+        for x, pixel in enumerate(row):
+            assert pixel.state == rpu.NORMAL
+            expected_u = 64 * (tile.tile_x + x - tile.wx) + 32 + 4
+            expected_v = 64 * (tile.tile_y + y - tile.wy) + 32 + 4
+            assert abs(pixel.u - expected_u) <= 1, (x, y, pixel)
+            assert abs(pixel.v - expected_v) <= 1, (x, y, pixel)
+            assert pixel.z == 30000
+
+
+def coverage(points_list):
+    """Per pixel, how many of the triangles cover its centre."""
+    counts = [[0] * rpu.TILE_WIDTH for _ in range(rpu.LANES)]
+    for points in points_list:
+        triangle = rpu.setup_triangle([p + (30000, 0, 0) for p in points], 0x20)
+        triangle.first = True
+        for y, row in enumerate(rpu.raster_tile([triangle])):
+            for x, pixel in enumerate(row):
+                counts[y][x] += pixel.state != rpu.EMPTY
+    return counts
+
+
+def test_top_left_rule_on_shared_diagonal():
+    a, b, c, d = (8, 8), (200, 8), (8, 200), (200, 200)
+    for split in ([(a, b, c), (b, d, c)], [(a, c, b), (b, c, d)]):
+        counts = coverage(split)
+        for y in range(rpu.LANES):
+            for x in range(rpu.TILE_WIDTH):
+                assert counts[y][x] == (1 if x < 12 and y < 12 else 0), (x, y)
+
+
+def test_top_left_rule_on_random_shared_edges():
+    generator = random.Random(11)
+    on_edge = 0
+    for _ in range(300):
+        point = lambda: (8 * generator.randrange(-4, 36), 8 * generator.randrange(-4, 36))
+        a, b, c, d = point(), point(), point(), point()
+        side = lambda p: (b[0] - a[0]) * (p[1] - a[1]) - (b[1] - a[1]) * (p[0] - a[0])
+        if a == b or side(c) * side(d) >= 0:
+            continue
+        counts = coverage([(a, b, c), (b, a, d)])
+        for y in range(rpu.LANES):
+            for x in range(rpu.TILE_WIDTH):
+                centre = (16 * x + 8, 16 * y + 8)
+                assert counts[y][x] <= 1, (a, b, c, d, x, y)
+                between = min(a[0], b[0]) < centre[0] < max(a[0], b[0]) or \
+                    min(a[1], b[1]) < centre[1] < max(a[1], b[1])
+                if side(centre) == 0 and between:
+                    assert counts[y][x] == 1, (a, b, c, d, x, y)
+                    on_edge += 1
+    assert on_edge > 20
+
+
+def test_blend_rounds_half_up():
+    window = [[0] * rpu.WINDOW_WIDTH for _ in range(rpu.WINDOW_HEIGHT)]
+    window[3][5] = 1 | (3 << 10) | (1023 << 20)
+
+    # exactly one half: 64 * 32 = 2048
+    assert rpu.blend(window, rpu.NORMAL, 5 * 64, 3 * 64 + 32) == 1 | (2 << 10) | (512 << 20)
+    # a quarter rounds down
+    assert rpu.blend(window, rpu.NORMAL, 5 * 64 + 32, 3 * 64 + 32) == 0 | (1 << 10) | (256 << 20)
+    assert rpu.blend(window, rpu.STRETCHED, 5 * 64, 3 * 64) == window[3][5] | (1 << 30)
+    assert rpu.blend(window, rpu.EMPTY, 5 * 64, 3 * 64) == 1 << 31
+
+
+def test_blend_against_exact_weights():
+    generator = random.Random(5)
+    window = [[generator.randrange(1 << 30) for _ in range(rpu.WINDOW_WIDTH)]
+              for _ in range(rpu.WINDOW_HEIGHT)]
+    for _ in range(3000):
+        u = generator.randrange(2048)
+        v = generator.randrange(2048)
+        word = rpu.blend(window, rpu.NORMAL, u, v)
+        tx, ty = u >> 6, v >> 6
+        fx, fy = Fraction(u & 63, 64), Fraction(v & 63, 64)
+        tx1, ty1 = min(tx + 1, 31), min(ty + 1, 31)
+        for shift in (0, 10, 20):
+            channel = lambda t: (t >> shift) & 1023
+            exact = ((1 - fx) * (1 - fy) * channel(window[ty][tx])
+                     + fx * (1 - fy) * channel(window[ty][tx1])
+                     + (1 - fx) * fy * channel(window[ty1][tx])
+                     + fx * fy * channel(window[ty1][tx1]))
+            assert (word >> shift) & 1023 == int(exact + Fraction(1, 2)), (u, v, shift)
+
+
+def test_plane_word_round_trip():
+    generator = random.Random(3)
+    for _ in range(200):
+        points = [(generator.randrange(-300, 600), generator.randrange(-300, 600),
+                   generator.randrange(256, 65536), generator.randrange(-7, 41),
+                   generator.randrange(-7, 41)) for _ in range(3)]
+        triangle = rpu.setup_triangle(points, generator.randrange(256))
+        word = rpu.pack_plane(triangle)
+        assert word < 1 << rpu.PLANE_BITS
+        assert rpu.unpack_plane(word) == triangle
+
+
+def test_stream_round_trip():
+    tile = rpu.Tile(48, 32, 37, 29, True, [[(7 * i + 13 * j) * 401 for i in range(6)] for j in range(6)])
+    pose = gen_cases.pose_delta(angle=-0.03, shift=(1.25, -0.5), parallax=(1.5, 0.25), yaw=0.0001)
+    frames = rpu.parse_depth_stream(rpu.encode_pose(pose) + rpu.encode_tile(tile))
+    assert len(frames) == 1
+    assert frames[0].pose == pose
+    assert frames[0].tiles == [tile]
+
+    window = [[random.Random(tx * 97 + ty).getrandbits(30) for tx in range(32)] for ty in range(32)]
+    beats = rpu.encode_window(window, lambda index: (1 << 128) - 1)
+    assert rpu.decode_window(beats) == window
+
+
+def test_cases_are_current():
+    with tempfile.TemporaryDirectory() as folder:
+        for make in gen_cases.CASES.values():
+            make(Path(folder))
+        for case in Path(folder).iterdir():
+            names = sorted(path.name for path in case.iterdir())
+            _, mismatch, errors = filecmp.cmpfiles(case, gen_cases.ROOT / "tests" / "cases" / case.name,
+                                                   names, shallow=False)
+            assert not mismatch and not errors, (case.name, mismatch, errors)
+
+
+if __name__ == "__main__":
+    passed = failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                passed += 1
+            except AssertionError as error:
+                failed += 1
+                print(f"FAILED {name}: {error}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
