@@ -1,0 +1,412 @@
+// Self-checking testbench of one raster lane against the model's lane cases
+
+timeunit 1ns;
+timeprecision 1ps;
+
+module rpu_lane_tb;
+
+  import rpu_pkg::*;
+
+  localparam int SLOTS = 64;
+  localparam int TILE_CYCLES = 4 * SLOTS;
+  localparam int MAX_TILES = 16;
+  localparam int MAX_WORDS = MAX_TILES * SLOTS;
+  localparam int NULL_TILE = -1;
+  localparam int RESET_BANK = -2;
+  localparam int STALL_PERCENT = 30;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int MAX_REPORTS = 10;
+
+  logic             core_clk;
+  logic             core_rst_n;
+  logic [3:0]       lane_row;
+  logic             stall;
+  logic             plane_load;
+  logic [PLANE_W-1:0] plane_data;
+  logic [3:0]       read_col;
+  logic [10:0]      read_u;
+  logic [10:0]      read_v;
+  logic [1:0]       read_state;
+  logic             scan_en;
+  logic [1:0]       scan_in;
+  logic [1:0]       scan_out;
+
+  rpu_lane dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .lane_row   (lane_row),
+    .stall      (stall),
+    .plane_load (plane_load),
+    .plane_data (plane_data),
+    .read_col   (read_col),
+    .read_u     (read_u),
+    .read_v     (read_v),
+    .read_state (read_state),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Clock
+  real period_ns;
+
+  // A forced timescale of 1ns/1ns would round the half period to zero.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    core_clk = 1'b0;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(period_ns / 2.0 * 1ns);
+      /* verilator lint_on ZERODLY */
+      if ($realtime == 0.0) begin
+        $display("BENCH FAIL clock period %f ns rounds to zero at this time precision", period_ns);
+        $error("time precision");
+        $finish;
+      end
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    $display("BENCH FAIL watchdog after %0d cycles", WATCHDOG_CYCLES);
+    $error("watchdog");
+    $finish;
+  end
+
+  // Case data
+  logic [PLANE_W-1:0] planes [MAX_WORDS];
+  logic [23:0]        expected_pixels [MAX_TILES * 16];
+  logic [31:0]        counts [2];
+  string              case_name;
+  int                 tile_count;
+  int                 row;
+  bit                 stall_enable;
+
+  // What the lane should hold, in the lane's own cycles (stalled cycles not counted)
+  int          virtual_cycle = 0;
+  int          last_first = 0;
+  int          raster_tile = RESET_BANK;
+  int          pending_front = RESET_BANK;
+  int          swap_cycle = -1;
+  int          front_tile = RESET_BANK;
+  logic [23:0] expected_read = '0;
+  int          holdoff = 1000;
+  int          errors = 0;
+  int          compared = 0;
+  int          stalled_cycles = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTS) begin
+      $display("BENCH FAIL %s", message);
+      $error("%s", message);
+    end
+  endtask
+
+  function automatic logic [PLANE_W-1:0] random_word();
+    logic [415:0] bits;
+    for (int i = 0; i < 13; i++) begin
+      bits[32 * i +: 32] = $urandom();
+    end
+    return bits[PLANE_W-1:0];
+  endfunction
+
+  function automatic logic [23:0] front_pixel(input int tile, input logic [3:0] column);
+    logic [23:0] pixel;
+    pixel = '0;
+    if (tile >= 0) begin
+      pixel = expected_pixels[16 * tile + int'(column)];
+    end
+    return pixel;
+  endfunction
+
+  task automatic check_read();
+    if (holdoff == 0) begin
+      compared++;
+      if (expected_read[23:22] == 2'd0) begin
+        if (read_state !== 2'd0) begin
+          fail($sformatf("cycle %0d col %0d: state %0d, expected empty (front tile %0d)",
+                         virtual_cycle, read_col, read_state, front_tile));
+        end
+      end else if ({read_state, read_u, read_v} !== expected_read) begin
+        fail($sformatf("cycle %0d col %0d: state %0d u %0d v %0d, expected state %0d u %0d v %0d (front tile %0d)",
+                       virtual_cycle, read_col, read_state, read_u, read_v,
+                       expected_read[23:22], expected_read[21:11], expected_read[10:0], front_tile));
+      end
+    end
+  endtask
+
+  task automatic load_case();
+    counts[0] = '0;
+    counts[1] = '0;
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      planes[i] = '1;
+    end
+    for (int i = 0; i < MAX_TILES * 16; i++) begin
+      expected_pixels[i] = '1;
+    end
+
+    $readmemh($sformatf("tests/cases/%s/counts.hex", case_name), counts);
+    $readmemh($sformatf("tests/cases/%s/planes.hex", case_name), planes);
+    $readmemh($sformatf("tests/cases/%s/expect_row%0d.hex", case_name, row), expected_pixels);
+
+    tile_count = int'(counts[1]);
+    if (tile_count < 2 || tile_count > MAX_TILES || counts[0] != 32'(SLOTS * tile_count)) begin
+      fail($sformatf("case %s: bad or missing counts (%0d words, %0d tiles)", case_name, counts[0], counts[1]));
+    end else begin
+      for (int i = 0; i < SLOTS * tile_count; i++) begin
+        if ($isunknown(planes[i]) || planes[i][PB_FIRST] !== (i % SLOTS == 0)) begin
+          fail($sformatf("case %s: plane word %0d missing or first flag misplaced", case_name, i));
+        end
+      end
+      for (int i = 0; i < 16 * tile_count; i++) begin
+        if ($isunknown(expected_pixels[i]) || expected_pixels[i][23:22] == 2'd3) begin
+          fail($sformatf("case %s: expected pixel %0d of row %0d missing", case_name, i, row));
+        end
+      end
+    end
+  endtask
+
+  // Schedule, one entry for each cycle of the lane's own time: a plane word index,
+  // IDLE, NULL_SLOT, or RESET_BASE - n for a reset held n cycles.
+  localparam int IDLE = -1;
+  localparam int NULL_SLOT = -2;
+  localparam int RESET_BASE = -100;
+
+  int schedule [$];
+
+  function automatic void plan_idle(input int cycles);
+    repeat (cycles) begin
+      schedule.push_back(IDLE);
+    end
+  endfunction
+
+  function automatic void plan_tile(input int tile, input int slots);
+    for (int slot = 0; slot < slots; slot++) begin
+      schedule.push_back(SLOTS * tile + slot);
+      plan_idle(3);
+    end
+  endfunction
+
+  // A null tile sends only its first slot.
+  function automatic void plan_null();
+    schedule.push_back(NULL_SLOT);
+    plan_idle(3);
+  endfunction
+
+  function automatic void plan_reset(input int cycles);
+    schedule.push_back(RESET_BASE - cycles);
+  endfunction
+
+  function automatic void plan_case();
+    int half;
+
+    half = tile_count / 2;
+    plan_reset(5);
+    plan_idle(6);
+    for (int tile = 0; tile < half; tile++) begin
+      plan_tile(tile, SLOTS);
+    end
+
+    // Idle between frames: the second null period is cut short by a new tile.
+    plan_null();
+    plan_idle(TILE_CYCLES - 4);
+    plan_null();
+    plan_idle(33);
+    for (int tile = half; tile < tile_count; tile++) begin
+      plan_tile(tile, SLOTS);
+    end
+
+    plan_null();
+    plan_idle(TILE_CYCLES - 4 + 9);
+    plan_null();
+    plan_idle(40);
+  endfunction
+
+  function automatic void plan_reset_test();
+    plan_reset(5);
+    plan_idle(6);
+    plan_tile(0, SLOTS);
+    plan_tile(1, SLOTS);
+    plan_tile(2, 25);
+    plan_idle(2);
+    plan_reset(3);
+
+    // Both banks read empty until the first tile after reset has finished.
+    plan_idle(5);
+    plan_tile(3, SLOTS);
+    plan_tile(4, SLOTS);
+    plan_null();
+    plan_idle(TILE_CYCLES - 4);
+    plan_null();
+    plan_idle(21);
+    plan_tile(5, SLOTS);
+    plan_null();
+    plan_idle(TILE_CYCLES);
+
+    // again while tile 0 is read and tile 2 is half sent
+    plan_tile(1, SLOTS);
+    plan_tile(0, SLOTS);
+    plan_tile(2, 40);
+    plan_reset(4);
+    plan_idle(3);
+    plan_tile(6, SLOTS);
+    plan_tile(7, SLOTS);
+    plan_null();
+    plan_idle(TILE_CYCLES);
+  endfunction
+
+  // Drive one scheduled cycle and note a first triangle.
+  function automatic void start_cycle(input int command);
+    logic [PLANE_W-1:0] word;
+
+    word = random_word();
+    plane_load = 1'b0;
+    if (command >= 0) begin
+      word = planes[command];
+      plane_load = 1'b1;
+    end else if (command == NULL_SLOT) begin
+      word[PB_VALID] = 1'b0;
+      word[PB_FIRST] = 1'b1;
+      plane_load = 1'b1;
+    end
+
+    if (plane_load && word[PB_FIRST]) begin
+      pending_front = raster_tile;
+      raster_tile = command >= 0 ? command / SLOTS : NULL_TILE;
+      swap_cycle = virtual_cycle + 3;
+      last_first = virtual_cycle;
+    end
+    if (virtual_cycle == swap_cycle) begin
+      front_tile = pending_front;
+    end
+
+    plane_data = word;
+    read_col = 4'(virtual_cycle - last_first - 3);
+    scan_in = 2'($urandom());
+  endfunction
+
+  // Cycle process. Inputs change at the falling edge; a stalled cycle keeps them, as the
+  // top's plane and readout registers hold, and the read outputs must hold too.
+  bit running = 0;
+  bit finished = 0;
+  bit cycle_open = 0;
+  int position = 0;
+  int reset_left = 0;
+
+  always @(negedge core_clk) begin
+    if (running) begin
+      if (cycle_open) begin
+        if (stall) begin
+          stalled_cycles++;
+        end else begin
+          expected_read = front_pixel(front_tile, read_col);
+          if (holdoff > 0) begin
+            holdoff--;
+          end
+          virtual_cycle++;
+          position++;
+          cycle_open = 0;
+        end
+        check_read();
+      end
+
+      if (reset_left > 0) begin
+        reset_left--;
+        if (reset_left == 0) begin
+          core_rst_n = 1'b1;
+          raster_tile = RESET_BANK;
+          pending_front = RESET_BANK;
+          front_tile = RESET_BANK;
+          swap_cycle = -1;
+          last_first = virtual_cycle;
+          holdoff = 2;
+        end
+      end
+
+      if (reset_left == 0 && !cycle_open) begin
+        if (position >= schedule.size()) begin
+          running = 0;
+          finished = 1;
+        end else if (schedule[position] <= RESET_BASE) begin
+          core_rst_n = 1'b0;
+          plane_load = 1'b0;
+          reset_left = RESET_BASE - schedule[position];
+          position++;
+        end else begin
+          start_cycle(schedule[position]);
+          cycle_open = 1;
+        end
+      end
+
+      stall = cycle_open && stall_enable && holdoff == 0 && $urandom_range(99) < STALL_PERCENT;
+    end
+  end
+
+  initial begin
+    string test;
+    int seed;
+
+    core_rst_n = 1'b0;
+    stall = 1'b0;
+    plane_load = 1'b0;
+    plane_data = '0;
+    read_col = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "case";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "lane_random";
+    end
+    if (!$value$plusargs("row=%d", row)) begin
+      row = 0;
+    end
+    stall_enable = $test$plusargs("stall=1");
+    lane_row = 4'(row);
+
+    if (row < 0 || row > 15) begin
+      fail($sformatf("row %0d out of range", row));
+    end else begin
+      load_case();
+    end
+
+    if (errors == 0) begin
+      if (test == "case") begin
+        plan_case();
+      end else if (test == "reset") begin
+        if (tile_count < 8) begin
+          fail($sformatf("case %s has %0d tiles, the reset test needs 8", case_name, tile_count));
+        end else begin
+          plan_reset_test();
+        end
+      end else begin
+        fail($sformatf("unknown test %s", test));
+      end
+    end
+
+    if (errors == 0) begin
+      running = 1;
+      wait (finished);
+    end
+
+    $display("case %s row %0d test %s: %0d reads compared, %0d stalled cycles, %0d mismatches",
+             case_name, row, test, compared, stalled_cycles, errors);
+    if (errors == 0 && compared > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
