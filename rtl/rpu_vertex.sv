@@ -1,0 +1,734 @@
+// Vertex unit: takes grid store entries in order, loads a frame header into the active pose
+// and transforms a tile's CY+1 rows of six vertices into tile-relative positions and depths.
+// One multiplier does the five products of a vertex on a fixed five-cycle schedule, so a
+// vertex may only start when the phase counter is at zero. Results go into a ring of two
+// vertex rows, one slot a vertex, which setup frees slot by slot as it finishes with them.
+module rpu_vertex #(
+  parameter int LANES = 16
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              test_enable,
+
+  input  logic              entry_available,
+  output logic              read,
+  output logic              read_odd,
+  output logic [2:0]        read_word,
+  output logic              read_done,
+  input  logic [63:0]       read_data,
+
+  output logic [11:0][48:0] ring_vertex,
+  output logic [11:0]       ring_full,
+  output logic [11:0]       ring_fill,
+  input  logic [11:0]       ring_release,
+
+  output logic              tile_valid,
+  output logic [7:0]        tile_ratio,
+  output logic              tile_last,
+  output logic [2:0]        tile_wx_low,
+  output logic [2:0]        tile_wy_low,
+  input  logic              tile_take
+);
+
+  localparam int CY = (2 * LANES + 6) / 8 + 1;
+
+  typedef enum logic [1:0] {
+    MODE_IDLE     = 2'd0,
+    MODE_HEADER   = 2'd1,
+    MODE_TILE     = 2'd2,
+    MODE_VERTICES = 2'd3
+  } mode_t;
+
+  typedef enum logic [3:0] {
+    ISSUE_NONE  = 4'd0,
+    ISSUE_W     = 4'd1,
+    ISSUE_X     = 4'd2,
+    ISSUE_Y     = 4'd3,
+    ISSUE_XR    = 4'd4,
+    ISSUE_YR    = 4'd5,
+    ISSUE_SX    = 4'd6,
+    ISSUE_SY    = 4'd7
+  } issue_t;
+
+  typedef enum logic [2:0] {
+    CAPTURE_NONE = 3'd0,
+    CAPTURE_POSE = 3'd1,
+    CAPTURE_DESC = 3'd2,
+    CAPTURE_ROWA = 3'd3,
+    CAPTURE_ROWB = 3'd4
+  } capture_t;
+
+  function automatic logic signed [16:0] saturate17(logic signed [51:0] value);
+    if (value > 52'sd65535) begin
+      return 17'sd65535;
+    end
+    if (value < -52'sd65536) begin
+      return -17'sd65536;
+    end
+    return value[16:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -18'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
+
+  // Control state
+  mode_t      mode;
+  logic [3:0] step;
+  logic       header_expected;
+  logic [2:0] vertex_phase;
+  logic [2:0] column_next;
+  logic [2:0] row_next;
+  logic       parity_next;
+  logic [2:0] column_current;
+  logic [9:1] in_flight;
+  logic       drained;
+  logic       start;
+  logic [3:0] target;
+  logic       last_start;
+
+  assign drained = in_flight == '0;
+  assign target = parity_next ? 4'(column_next) + 4'd6 : 4'(column_next);
+  assign start = (mode == MODE_VERTICES) & (vertex_phase == 3'd0) & ~ring_full[target];
+  assign last_start = start & (column_next == 3'd5) & (row_next == 3'(CY));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vertex_phase <= '0;
+      in_flight <= '0;
+    end else begin
+      vertex_phase <= (vertex_phase == 3'd4) ? 3'd0 : vertex_phase + 3'd1;
+      in_flight <= {in_flight[8:1], start};
+    end
+  end
+
+  logic preamble_end;
+  logic counter_clk;
+
+  assign preamble_end = (mode == MODE_TILE) & (step == 4'd8);
+
+  rpu_clock_gate u_gate_counter (
+    .clk         (clk),
+    .enable      (start | preamble_end | rst),
+    .test_enable (test_enable),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (rst) begin
+      column_next <= '0;
+      row_next <= '0;
+      parity_next <= 1'b0;
+      column_current <= '0;
+    end else if (preamble_end) begin
+      column_next <= '0;
+      row_next <= '0;
+    end else begin
+      column_current <= column_next;
+      if (column_next == 3'd5) begin
+        column_next <= '0;
+        row_next <= row_next + 3'd1;
+        parity_next <= ~parity_next;
+      end else begin
+        column_next <= column_next + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= MODE_IDLE;
+      step <= '0;
+      header_expected <= 1'b1;
+    end else begin
+      case (mode)
+        MODE_IDLE: begin
+          step <= '0;
+          if (entry_available & drained) begin
+            if (header_expected) begin
+              mode <= MODE_HEADER;
+            end else if (~tile_valid) begin
+              mode <= MODE_TILE;
+            end
+          end
+        end
+        MODE_HEADER: begin
+          step <= step + 4'd1;
+          if (step == 4'd6) begin
+            mode <= MODE_IDLE;
+            header_expected <= 1'b0;
+          end
+        end
+        MODE_TILE: begin
+          step <= step + 4'd1;
+          if (preamble_end) begin
+            mode <= MODE_VERTICES;
+          end
+        end
+        default: begin
+          if (last_start) begin
+            mode <= MODE_IDLE;
+            header_expected <= tile_last;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign read_done = ((mode == MODE_HEADER) & (step == 4'd6)) | last_start;
+
+  // Grid store reads
+  capture_t   capture;
+  capture_t   capture_q;
+  logic [2:0] capture_group;
+  logic [2:0] row_following;
+
+  assign row_following = row_next + 3'd1;
+
+  always_comb begin
+    read = 1'b0;
+    read_odd = 1'b0;
+    read_word = '0;
+    capture = CAPTURE_NONE;
+    if ((mode == MODE_HEADER) & (step <= 4'd5)) begin
+      read = 1'b1;
+      read_word = 3'(step);
+      capture = CAPTURE_POSE;
+    end
+    if ((mode == MODE_TILE) & (step == 4'd0)) begin
+      read = 1'b1;
+      read_word = 3'd6;
+      capture = CAPTURE_DESC;
+    end
+    if ((mode == MODE_TILE) & (step == 4'd1)) begin
+      read = 1'b1;
+      capture = CAPTURE_ROWA;
+    end
+    // Word B of a row is read as its first vertex starts, word A of the next row as the
+    // fifth starts, each after the last vertex that needs the old word
+    if (start & (column_next == 3'd0)) begin
+      read = 1'b1;
+      read_odd = row_next[0];
+      read_word = {row_next[2:1], 1'b1};
+      capture = CAPTURE_ROWB;
+    end
+    if (start & (column_next == 3'd4) & (row_next != 3'(CY))) begin
+      read = 1'b1;
+      read_odd = row_following[0];
+      read_word = {row_following[2:1], 1'b0};
+      capture = CAPTURE_ROWA;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_q <= CAPTURE_NONE;
+    end else begin
+      capture_q <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_group <= 3'(step);
+  end
+
+  // Active pose and frame configuration
+  logic signed [23:0] pose [12];
+  logic        [7:0]  ratio;
+  logic        [15:0] near;
+
+  for (genvar group = 0; group < 6; group++) begin : g_pose
+    logic pose_clk;
+
+    rpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((capture_q == CAPTURE_POSE) & (capture_group == 3'(group))),
+      .test_enable (test_enable),
+      .gated_clk   (pose_clk)
+    );
+
+    logic signed [23:0] entry_even;
+    logic signed [23:0] entry_odd;
+
+    always_ff @(posedge pose_clk) begin
+      entry_even <= read_data[23:0];
+      entry_odd <= read_data[55:32];
+    end
+
+    assign pose[2*group] = entry_even;
+    assign pose[2*group+1] = entry_odd;
+
+    if (group == 4) begin : g_ratio
+      always_ff @(posedge pose_clk) begin
+        ratio <= read_data[31:24];
+      end
+    end
+
+    if (group == 5) begin : g_near
+      always_ff @(posedge pose_clk) begin
+        near <= {read_data[63:56], read_data[31:24]};
+      end
+    end
+  end
+
+  // Tile descriptor
+  logic        desc_clk;
+  logic [11:0] tile_x;
+  logic [11:0] tile_y;
+  logic [8:0]  window_column;
+  logic [8:0]  window_row;
+
+  rpu_clock_gate u_gate_desc (
+    .clk         (clk),
+    .enable      (capture_q == CAPTURE_DESC),
+    .test_enable (test_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    tile_x <= read_data[11:0];
+    tile_y <= read_data[23:12];
+    window_column <= read_data[35:27];
+    window_row <= read_data[47:39];
+    tile_ratio <= ratio;
+    tile_last <= read_data[48];
+    tile_wx_low <= read_data[26:24];
+    tile_wy_low <= read_data[38:36];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_valid <= 1'b0;
+    end else if (capture_q == CAPTURE_DESC) begin
+      tile_valid <= 1'b1;
+    end else if (tile_take) begin
+      tile_valid <= 1'b0;
+    end
+  end
+
+  // Depth samples of the current row
+  logic        row_a_clk;
+  logic        row_b_clk;
+  logic [63:0] row_a;
+  logic [31:0] row_b;
+
+  rpu_clock_gate u_gate_row_a (
+    .clk         (clk),
+    .enable      (capture_q == CAPTURE_ROWA),
+    .test_enable (test_enable),
+    .gated_clk   (row_a_clk)
+  );
+
+  rpu_clock_gate u_gate_row_b (
+    .clk         (clk),
+    .enable      (capture_q == CAPTURE_ROWB),
+    .test_enable (test_enable),
+    .gated_clk   (row_b_clk)
+  );
+
+  always_ff @(posedge row_a_clk) begin
+    row_a <= read_data;
+  end
+
+  always_ff @(posedge row_b_clk) begin
+    row_b <= read_data[31:0];
+  end
+
+  logic [2:0]  sample_column;
+  logic [15:0] sample;
+
+  assign sample_column = start ? column_next : column_current;
+
+  always_comb begin
+    case (sample_column)
+      3'd0: sample = row_a[15:0];
+      3'd1: sample = row_a[31:16];
+      3'd2: sample = row_a[47:32];
+      3'd3: sample = row_a[63:48];
+      3'd4: sample = row_b[15:0];
+      default: sample = row_b[31:16];
+    endcase
+  end
+
+  // Multiplier schedule
+  issue_t issue;
+  issue_t issue_q;
+  logic [1:0] origin_row;
+
+  assign origin_row = 2'((step - 4'd2) >> 1);
+
+  always_comb begin
+    issue = ISSUE_NONE;
+    if ((mode == MODE_TILE) & (step >= 4'd2) & (step <= 4'd7)) begin
+      issue = step[0] ? ISSUE_SY : ISSUE_SX;
+    end
+    if (start) begin
+      issue = ISSUE_W;
+    end
+    if (in_flight[3]) begin
+      issue = ISSUE_X;
+    end
+    if (in_flight[4]) begin
+      issue = ISSUE_Y;
+    end
+    if (in_flight[6]) begin
+      issue = ISSUE_XR;
+    end
+    if (in_flight[7]) begin
+      issue = ISSUE_YR;
+    end
+  end
+
+  logic [1:0] origin_row_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_q <= ISSUE_NONE;
+    end else begin
+      issue_q <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    origin_row_q <= origin_row;
+  end
+
+  // Coordinates and products
+  logic signed [37:0] c_row [3];
+  logic signed [37:0] c_now [3];
+  logic signed [34:0] value_w;
+  logic signed [34:0] value_x;
+  logic signed [34:0] value_y;
+  logic        [16:0] recip;
+  logic        [5:0]  recip_length;
+  logic signed [37:0] mul_a;
+  logic signed [17:0] mul_b;
+  logic        [55:0] mul_sum;
+  logic        [55:0] mul_carry;
+
+  always_comb begin
+    mul_a = '0;
+    mul_b = '0;
+    case (issue)
+      ISSUE_W: begin
+        mul_a = c_now[2];
+        mul_b = {2'b00, sample};
+      end
+      ISSUE_X: begin
+        mul_a = c_now[0];
+        mul_b = {2'b00, sample};
+      end
+      ISSUE_Y: begin
+        mul_a = c_now[1];
+        mul_b = {2'b00, sample};
+      end
+      ISSUE_XR: begin
+        mul_a = 38'(value_x);
+        mul_b = {1'b0, recip};
+      end
+      ISSUE_YR: begin
+        mul_a = 38'(value_y);
+        mul_b = {1'b0, recip};
+      end
+      ISSUE_SX: begin
+        mul_a = 38'(pose[4*origin_row]);
+        mul_b = {6'd0, window_column, 3'd0};
+      end
+      ISSUE_SY: begin
+        mul_a = 38'(pose[4*origin_row+1]);
+        mul_b = {6'd0, window_row, 3'd0};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  rpu_multiplier #(
+    .A_W (38),
+    .B_W (18)
+  ) u_multiplier (
+    .clk         (clk),
+    .enable      (issue != ISSUE_NONE),
+    .test_enable (test_enable),
+    .a           (mul_a),
+    .b           (mul_b),
+    .negate      (1'b0),
+    .sum         (mul_sum),
+    .carry       (mul_carry)
+  );
+
+  // Product completion: the term added depends on what was issued
+  logic [55:0] addend;
+  logic [55:0] total;
+
+  always_comb begin
+    addend = '0;
+    case (issue_q)
+      ISSUE_W: addend = 56'($signed({pose[11], 16'd0}));
+      ISSUE_X: addend = 56'($signed({pose[3], 16'd0}));
+      ISSUE_Y: addend = 56'($signed({pose[7], 16'd0}));
+      ISSUE_SX: addend = 56'(pose[4*origin_row_q+2]);
+      ISSUE_SY: addend = 56'(c_row[origin_row_q]);
+      default: begin
+      end
+    endcase
+  end
+
+  assign total = mul_sum + mul_carry + addend;
+
+  // Coordinate registers: the origin from the preamble, then a step of 8 m[r][0] a vertex
+  // and 8 m[r][1] a row
+  for (genvar r = 0; r < 3; r++) begin : g_coordinate
+    localparam issue_t USE = (r == 0) ? ISSUE_X : ((r == 1) ? ISSUE_Y : ISSUE_W);
+
+    logic               step_now;
+    logic               row_end;
+    logic               origin_sx;
+    logic               origin_sy;
+    logic signed [37:0] row_step;
+    logic signed [37:0] column_step;
+    logic signed [37:0] next_row;
+    logic               row_clk;
+    logic               now_clk;
+
+    assign step_now = issue == USE;
+    assign row_end = ((r == 2) ? column_next : column_current) == 3'd5;
+    assign origin_sx = (issue_q == ISSUE_SX) & (origin_row_q == 2'(r));
+    assign origin_sy = (issue_q == ISSUE_SY) & (origin_row_q == 2'(r));
+    assign row_step = 38'($signed({pose[4*r+1], 3'd0}));
+    assign column_step = 38'($signed({pose[4*r], 3'd0}));
+    assign next_row = c_row[r] + row_step;
+
+    rpu_clock_gate u_gate_row (
+      .clk         (clk),
+      .enable      (origin_sx | origin_sy | (step_now & row_end)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    rpu_clock_gate u_gate_now (
+      .clk         (clk),
+      .enable      (origin_sy | step_now),
+      .test_enable (test_enable),
+      .gated_clk   (now_clk)
+    );
+
+    logic signed [37:0] row_value;
+    logic signed [37:0] now_value;
+
+    always_ff @(posedge row_clk) begin
+      row_value <= (origin_sx | origin_sy) ? total[37:0] : next_row;
+    end
+
+    always_ff @(posedge now_clk) begin
+      if (origin_sy) begin
+        now_value <= total[37:0];
+      end else if (row_end) begin
+        now_value <= next_row;
+      end else begin
+        now_value <= now_value + column_step;
+      end
+    end
+
+    assign c_row[r] = row_value;
+    assign c_now[r] = now_value;
+  end
+
+  // Depth term, then the reciprocal of W
+  logic        w_clk;
+  logic        x_clk;
+  logic        y_clk;
+  logic [15:0] near_limit;
+
+  assign near_limit = (near == 16'd0) ? 16'd1 : near;
+
+  rpu_clock_gate u_gate_w (
+    .clk         (clk),
+    .enable      (issue_q == ISSUE_W),
+    .test_enable (test_enable),
+    .gated_clk   (w_clk)
+  );
+
+  rpu_clock_gate u_gate_x (
+    .clk         (clk),
+    .enable      (issue_q == ISSUE_X),
+    .test_enable (test_enable),
+    .gated_clk   (x_clk)
+  );
+
+  rpu_clock_gate u_gate_y (
+    .clk         (clk),
+    .enable      (issue_q == ISSUE_Y),
+    .test_enable (test_enable),
+    .gated_clk   (y_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    value_w <= total[54:20];
+  end
+
+  always_ff @(posedge x_clk) begin
+    value_x <= total[54:20];
+  end
+
+  always_ff @(posedge y_clk) begin
+    value_y <= total[54:20];
+  end
+
+  logic [17:0] recip_mul_a;
+  logic [17:0] recip_mul_b;
+  logic [35:0] recip_mul_sum;
+  logic [35:0] recip_mul_carry;
+
+  rpu_recip u_recip (
+    .clk              (clk),
+    .test_enable      (test_enable),
+    .enable_normalize (in_flight[2]),
+    .enable_product   (in_flight[3]),
+    .enable_final     (in_flight[4]),
+    .value            (value_w[33:0]),
+    .mul_a            (recip_mul_a),
+    .mul_b            (recip_mul_b),
+    .mul_sum          (recip_mul_sum),
+    .mul_carry        (recip_mul_carry),
+    .recip            (recip),
+    .length           (recip_length)
+  );
+
+  rpu_multiplier #(
+    .A_W (18),
+    .B_W (18)
+  ) u_recip_multiplier (
+    .clk         (clk),
+    .enable      (in_flight[3]),
+    .test_enable (test_enable),
+    .a           (recip_mul_a),
+    .b           (recip_mul_b),
+    .negate      (1'b0),
+    .sum         (recip_mul_sum),
+    .carry       (recip_mul_carry)
+  );
+
+  // Depth and validity, kept to the ring write
+  logic        depth_clk;
+  logic [15:0] depth;
+  logic        depth_valid;
+
+  rpu_clock_gate u_gate_depth (
+    .clk         (clk),
+    .enable      (in_flight[6]),
+    .test_enable (test_enable),
+    .gated_clk   (depth_clk)
+  );
+
+  always_ff @(posedge depth_clk) begin
+    depth_valid <= value_w >= 35'($signed({1'b0, near_limit}));
+    depth <= (value_w > 35'sd65535) ? 16'hFFFF : value_w[15:0];
+  end
+
+  // Screen position: product, then shift, clamp and move to the tile
+  logic               product_clk;
+  logic signed [51:0] product;
+  logic signed [16:0] screen;
+  logic signed [15:0] relative;
+  logic               x_clk_rel;
+  logic signed [15:0] relative_x;
+
+  rpu_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      ((issue_q == ISSUE_XR) | (issue_q == ISSUE_YR)),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= total[51:0];
+  end
+
+  assign screen = saturate17(product >>> (recip_length + 6'd11));
+  assign relative = saturate16(18'(screen) - 18'($signed({2'b00, in_flight[8] ? tile_x : tile_y, 4'd0})));
+
+  rpu_clock_gate u_gate_relative (
+    .clk         (clk),
+    .enable      (in_flight[8]),
+    .test_enable (test_enable),
+    .gated_clk   (x_clk_rel)
+  );
+
+  always_ff @(posedge x_clk_rel) begin
+    relative_x <= relative;
+  end
+
+  // Ring of two vertex rows
+  logic       target_clk;
+  logic       target_late_clk;
+  logic [3:0] target_early;
+  logic [3:0] target_late;
+
+  rpu_clock_gate u_gate_target (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (target_clk)
+  );
+
+  rpu_clock_gate u_gate_target_late (
+    .clk         (clk),
+    .enable      (in_flight[5]),
+    .test_enable (test_enable),
+    .gated_clk   (target_late_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    target_early <= target;
+  end
+
+  always_ff @(posedge target_late_clk) begin
+    target_late <= target_early;
+  end
+
+  for (genvar slot = 0; slot < 12; slot++) begin : g_ring
+    logic slot_clk;
+
+    assign ring_fill[slot] = in_flight[9] & (target_late == 4'(slot));
+
+    rpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_fill[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [48:0] stored;
+
+    always_ff @(posedge slot_clk) begin
+      stored <= {depth_valid, depth, relative, relative_x};
+    end
+
+    assign ring_vertex[slot] = stored;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ring_full[slot] <= 1'b0;
+      end else if (ring_fill[slot]) begin
+        ring_full[slot] <= 1'b1;
+      end else if (ring_release[slot]) begin
+        ring_full[slot] <= 1'b0;
+      end
+    end
+  end
+
+  // Starts keep to the five-cycle grid that the multiplier schedule relies on, and setup
+  // never frees a slot that is being filled
+  always_ff @(posedge clk) begin
+    assert (rst | ~(start & (|in_flight[4:1])));
+    assert (rst | ~(|(ring_fill & ring_release)));
+  end
+
+endmodule
