@@ -1,0 +1,214 @@
+# IRRAWADDY-RPU implementation: synthesis and layout through placement for
+# rpu_lane and rpu_top. Every stage keeps a stamp with a hash of its inputs
+# and command, and runs again only when that hash changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+
+include tools/tools.mk
+
+STAGE := scripts/stage.sh
+
+# Kit
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+
+# LVT and SLVT cells of corner $(1) (SS, TT or FF), and the RVT sequential
+# library for the clock gate that the RTL instantiates
+cell_libs = $(foreach vt,LVT SLVT,\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+SRAM_LEFS := $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram_256x64.lef
+SRAM_LIBS := $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram_256x64.lib
+
+# Cells that synthesis and repair leave alone: DFFHQx4 has no scan twin,
+# fractional drives crowd the pins, scan flops and clock gates come from the
+# scan swap and the RTL, and RVT serves the RTL's clock gate only.
+DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *_ASAP7_75t_R
+
+# Design
+RTL ?= rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+LANE := $(BUILD)/rpu_lane
+TOP := $(BUILD)/rpu_top
+LANE_VIEWS := $(LANE)/views
+LANE_LIB_SS := $(LANE_VIEWS)/rpu_lane_ss.lib
+
+# Inputs that every layout step reads
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK)
+
+# Environment of a layout step of level $(1), at corner $(2) (SS if not given)
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC=constraints/$(1).sdc DONT_USE='$(DONT_USE)' \
+  LEFS='$(CELL_LEFS) $(if $(filter rpu_top,$(1)),$(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef)' \
+  LIBS='$(call cell_libs,$(or $(2),SS)) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_LIB_SS))'
+
+# Files beside the flow's own that a level's layout reads
+LEVEL_INPUTS_rpu_lane :=
+LEVEL_INPUTS_rpu_top := $(LANE_VIEWS)/rpu_lane.lef $(LANE_LIB_SS)
+
+# Layout step $(2) of level $(1) after step $(3), with the extra inputs $(4)
+define layout_step
+$(1)-$(2): $(1)-$(3)
+	@$(STAGE) $(BUILD)/$(1)/$(2).stamp $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) constraints/$(1).sdc $$(LEVEL_INPUTS_$(1)) $(4) -- \
+	  sh -c "$(call layout_env,$(1)) $(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)"
+endef
+
+.PHONY: all lane top lane-place top-place lane-views images ci-flow rpu_lane-checks rpu_top-checks \
+  check-floorplan check-floorplan-bad check-flow-bad signoff-early
+
+all: lane top
+
+lane: rpu_lane-report lane-views
+top: rpu_top-report
+
+# Synthesis
+rpu_lane-synth:
+	@mkdir -p $(LANE)/logs
+	@$(STAGE) $(LANE)/synth.stamp $(RTL) constraints/rpu_lane.sdc tools/synth.tcl -- \
+	  sh -c "SYNTH_TOP=rpu_lane SYNTH_OUT=$(LANE) SYNTH_SDC=constraints/rpu_lane.sdc \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' SYNTH_MACRO_LIBS='' \
+	    SYNTH_BLACKBOXES='' DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_lane,$(LANE))"
+	@$(PYTHON) scripts/cell_summary.py $(LANE)/synth_cells.txt
+
+# The top reads the lane as a black box: by its Liberty view once the lane
+# has one, else by the ports of its RTL.
+rpu_top-synth:
+	@mkdir -p $(TOP)/logs
+	@lane_lib=$$(ls $(LANE_LIB_SS) 2>/dev/null); \
+	$(STAGE) $(TOP)/synth.stamp $(RTL) constraints/rpu_top.sdc tools/synth.tcl $$lane_lib -- \
+	  sh -c "SYNTH_TOP=rpu_top SYNTH_OUT=$(TOP) SYNTH_SDC=constraints/rpu_top.sdc \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' \
+	    SYNTH_MACRO_LIBS='$(SRAM_LIBS) $$lane_lib' \
+	    SYNTH_BLACKBOXES=rpu_lane DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_top,$(TOP))"
+	@$(PYTHON) scripts/cell_summary.py $(TOP)/synth_cells.txt
+
+# Layout
+rpu_lane-floorplan: rpu_lane-synth
+	@$(STAGE) $(LANE)/floorplan.stamp $(LANE)/synth.v flow/floorplan.tcl flow/rpu_lane/settings.tcl flow/rpu_lane/floorplan.tcl $(FLOW_COMMON) constraints/rpu_lane.sdc -- \
+	  sh -c "$(call layout_env,rpu_lane) $(call pnr_run,flow/floorplan.tcl,$(LANE)/logs/floorplan.log)"
+
+rpu_top-floorplan: lane-views rpu_top-synth
+	@$(STAGE) $(TOP)/floorplan.stamp $(TOP)/synth.v flow/floorplan.tcl flow/rpu_top/settings.tcl flow/rpu_top/floorplan.tcl $(FLOW_COMMON) constraints/rpu_top.sdc $(LANE_VIEWS)/rpu_lane.lef $(LANE_LIB_SS) -- \
+	  sh -c "$(call layout_env,rpu_top) $(call pnr_run,flow/floorplan.tcl,$(TOP)/logs/floorplan.log)"
+
+$(foreach level,rpu_lane rpu_top,\
+  $(eval $(call layout_step,$(level),pdn,floorplan,))\
+  $(eval $(call layout_step,$(level),scan,pdn,))\
+  $(eval $(call layout_step,$(level),gplace,scan,flow/stitch.tcl))\
+  $(eval $(call layout_step,$(level),repair,gplace,))\
+  $(eval $(call layout_step,$(level),place,repair,))\
+  $(eval $(call layout_step,$(level),report,place,)))
+
+# Lane views for the top, one session a corner: $(1) SS, TT or FF, $(2) its
+# name in lower case
+define lane_view
+lane-view-$(2): rpu_lane-place
+	@mkdir -p $(LANE_VIEWS)
+	@$(STAGE) $(LANE_VIEWS)/$(2).stamp $(LANE)/place.odb flow/views.tcl $(FLOW_COMMON) flow/rpu_lane/settings.tcl constraints/rpu_lane.sdc -- \
+	  sh -c "VIEW_CORNER=$(2) $(call layout_env,rpu_lane,$(1)) $(call pnr_run,flow/views.tcl,$(LANE)/logs/views_$(2).log)"
+endef
+$(eval $(call lane_view,SS,ss))
+$(eval $(call lane_view,TT,tt))
+$(eval $(call lane_view,FF,ff))
+
+lane-views: lane-view-ss lane-view-tt lane-view-ff
+
+lane-place: rpu_lane-place
+top-place: rpu_top-place
+
+# Equivalence of a lane netlist to its RTL: global placement by default,
+# EQUIV_STEP=place for the repaired one
+EQUIV_STEP ?= gplace
+rpu_lane-equiv: rpu_lane-$(EQUIV_STEP)
+	@RTL='$(RTL)' LIBS='$(call cell_libs,SS)' THREADS=$(THREADS) sh tools/equiv.sh rpu_lane $(LANE)/$(EQUIV_STEP).v $(LANE)/equiv_$(EQUIV_STEP)
+
+# Pictures of the placed levels for the documentation. The top's cells are
+# too small to draw at its scale, so its picture shows their density.
+images: doc/images/rpu_lane_placed.png doc/images/rpu_top_placed.png
+
+doc/images/rpu_lane_placed.png: rpu_lane-place
+	@mkdir -p doc/images
+	@LEFS='$(CELL_LEFS)' IMAGE_DEF=$(LANE)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.12 \
+	  IMAGE_HIDE='Nets/Signal Layers/M1 Layers/M2' IMAGE_SHOW='' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LANE)/logs/image.log 2>&1
+
+doc/images/rpu_top_placed.png: rpu_top-place
+	@mkdir -p doc/images
+	@LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' IMAGE_DEF=$(TOP)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
+	  IMAGE_HIDE='Nets/Signal Nets/Power Nets/Ground' IMAGE_SHOW='{Heat Maps/Placement Density}' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# Floorplan targets, on a placed DEF of each level
+FLOORPLAN_LANE_DEF ?= $(LANE)/place.def
+FLOORPLAN_TOP_DEF ?= $(TOP)/place.def
+
+check-floorplan:
+	@LEVEL=rpu_lane LEFS='$(CELL_LEFS)' CHECK_DEF=$(FLOORPLAN_LANE_DEF) CHECK_SETTINGS=flow/rpu_lane/settings.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep 'FLOORPLAN\|floorplan check\|rror' $(LANE)/logs/check_floorplan.log; exit $$status
+	@LEVEL=rpu_top LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' CHECK_DEF=$(FLOORPLAN_TOP_DEF) \
+	  CHECK_SETTINGS=flow/rpu_top/settings.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep 'FLOORPLAN\|floorplan check\|rror' $(TOP)/logs/check_floorplan.log; exit $$status
+
+# The check must refuse settings that miss the targets
+check-floorplan-bad:
+	@if LEVEL=rpu_lane LEFS='$(CELL_LEFS)' CHECK_DEF=$(FLOORPLAN_LANE_DEF) \
+	    CHECK_SETTINGS=tests/cases/lane_settings_off_target.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LANE)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed settings that miss the targets"; exit 1; \
+	fi
+	@grep 'FLOORPLAN MISS' $(LANE)/logs/check_floorplan_bad.log
+	@echo "floorplan check refused the off-target settings, as it must"
+
+# Checks of the lane at global placement and of the top after the scan swap:
+# constraints, supplies, thresholds and macros
+rpu_lane-checks: rpu_lane-gplace
+	@sh -c "CHECK_STEP=gplace $(call layout_env,rpu_lane) $(call pnr_run,flow/checks.tcl,$(LANE)/logs/checks_gplace.log)"
+	@grep '^PASS\|^FAIL' $(LANE)/logs/checks_gplace.log
+
+rpu_top-checks: rpu_top-scan
+	@sh -c "CHECK_STEP=scan $(call layout_env,rpu_top) $(call pnr_run,flow/checks.tcl,$(TOP)/logs/checks_scan.log)"
+	@grep '^PASS\|^FAIL' $(TOP)/logs/checks_scan.log
+
+# The checks must see each of these faults: a constraint that matches
+# nothing, an unconstrained endpoint, a cut supply and a macro off the die
+check-flow-bad: rpu_lane-gplace rpu_top-scan
+	@sh scripts/expect_failure.sh "constraint matches nothing" \
+	  "CHECK_STEP=gplace $(call layout_env,rpu_lane) SDC=tests/cases/lane_constraint_unmatched.sdc $(call pnr_run,flow/checks.tcl,$(LANE)/logs/checks_bad.log)"
+	@sh scripts/expect_failure.sh "unconstrained endpoint" \
+	  "CHECK_STEP=gplace $(call layout_env,rpu_lane) SDC=tests/cases/lane_output_unconstrained.sdc $(call pnr_run,flow/checks.tcl,$(LANE)/logs/checks_bad.log)"
+	@sh scripts/expect_failure.sh "supply pins on no supply net" \
+	  "CHECK_STEP=gplace $(call layout_env,rpu_lane) CHECK_DAMAGE=tests/cases/lane_supply_cut.tcl $(call pnr_run,flow/checks.tcl,$(LANE)/logs/checks_bad.log)"
+	@sh scripts/expect_failure.sh "lies outside the die" \
+	  "CHECK_STEP=scan $(call layout_env,rpu_top) CHECK_DAMAGE=tests/cases/top_macro_outside.tcl $(call pnr_run,flow/checks.tcl,$(TOP)/logs/checks_bad.log)"
+
+# Constraints and taps of both levels, as sign-off reads them
+signoff-early:
+	signoff run signoff/rpu_lane.toml --early $(LANE)/gplace.def
+	signoff run signoff/rpu_top.toml --early $(TOP)/synth.v
+
+# What CI runs: the lane through global placement with its checks and
+# equivalence, the top through the scan swap (which places the lane for its
+# views), the checks on faulty inputs, both floorplan checks and the early
+# sign-off of both levels
+ci-flow:
+	@$(MAKE) --no-print-directory rpu_lane-checks
+	@$(MAKE) --no-print-directory rpu_lane-equiv
+	@$(MAKE) --no-print-directory rpu_top-checks
+	@$(MAKE) --no-print-directory check-flow-bad
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_TOP_DEF=$(TOP)/scan.def
+	@$(MAKE) --no-print-directory check-floorplan-bad
+	@$(MAKE) --no-print-directory signoff-early

@@ -1,0 +1,56 @@
+# rpu_top layout settings
+
+# Floorplan
+# Lanes sit in two rows of eight columns around a horizontal spine. Margins,
+# channels and the spine are whole multiples of 0.432 um across and of the
+# 0.27 um row down, so that every macro lands on the tracks.
+set lane_master rpu_lane
+set lane_columns 8
+set channel 9.936
+set side_margin 6.048
+set end_margin 2.16
+set spine_height 55.08
+set row_gap 0.54
+set routing_layers M2-M7
+set signal_top_layer M7
+
+# Spine macros, west to east: stream ports, the two grid SRAMs, then the
+# vertex unit, setup, P0, sequencer and ring node around the middle, the
+# eight texel SRAMs in a row and the blend and output FIFO at the east end.
+# Each SRAM keeps its pins (west edge, M4) towards the logic, with a gap of
+# rows in front of them for hold buffers.
+set grid_sram_master fakeram_256x64
+set texel_sram_master fakeram7_256x32
+set grid_sram_start 19.008
+set texel_sram_start 209.088
+set sram_gap 6.48
+
+# Pins
+set pin_depth 0.3
+set side_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+
+# Taps and power grid
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Placement
+set place_density 0.6
+
+# Scan chains: scan_in, scan_out, clock, slab, slab count
+# The lanes hold scan_in and scan_out 0 to 31; the top's own flops make seven
+# core chains and one ring chain.
+set scan_chains {
+    {scan_in[32] scan_out[32] core_clk 0 7}
+    {scan_in[33] scan_out[33] core_clk 1 7}
+    {scan_in[34] scan_out[34] core_clk 2 7}
+    {scan_in[35] scan_out[35] core_clk 3 7}
+    {scan_in[36] scan_out[36] core_clk 4 7}
+    {scan_in[37] scan_out[37] core_clk 5 7}
+    {scan_in[38] scan_out[38] core_clk 6 7}
+    {scan_in[39] scan_out[39] ring_clk 0 1}
+}
+set sync_first_stage *stage1*
+
+# Asynchronous inputs and the clock of their synchronizers
+set async_inputs {core_rst_n core_clk ring_rst_n ring_clk}
