@@ -302,7 +302,12 @@ decided in lockstep at the SRAMs by a write counter and a read counter:
   changes the SRAM output that the frozen read must keep.
 
 Without stalls neither rule costs a cycle, because 16 L writes of the next
-window run beside the 16 L reads of the current one.
+window run beside the 16 L reads of the current one. For that the loader
+must not run ahead: a tile's window starts loading only when the sequencer
+grants it, five cycles after the readout of the tile before it starts. An
+earlier start fills the window before the other one is free, and the loader
+then waits with ``texel_ready`` low; a later one makes the first read of the
+window wait for its last write.
 
 Grid store
 ----------

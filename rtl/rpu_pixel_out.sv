@@ -132,7 +132,7 @@ module rpu_pixel_out #(
     pixel_data <= fifo_pixel;
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> (fifo_fill < FILL_W'(FIFO_DEPTH)) || pop);
 
 endmodule

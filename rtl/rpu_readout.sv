@@ -85,7 +85,7 @@ module rpu_readout
     end
   end
 
-  a_real_tile_whole: assert property (@(posedge clk) disable iff (rst)
+  a_real_tile_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (read_start && !stall && active) |-> !tile_real || count_end);
 
   // Hold the column between tiles to keep idle lanes from reading

@@ -29,7 +29,8 @@ module rpu_sequencer #(
 
   output logic       read_start,
   output logic       read_real,
-  output logic       read_last
+  output logic       read_last,
+  output logic       window_grant
 );
 
   localparam int CY         = (2 * LANES + 6) / 8 + 1;
@@ -57,6 +58,7 @@ module rpu_sequencer #(
   assign start = start_real | start_null;
 
   assign fetch = (phase == 2'd0) & (active | start);
+
   assign fetch_real = active ? current_real : start_real;
   assign fetch_slot = slot;
 
@@ -201,5 +203,28 @@ module rpu_sequencer #(
       read_last <= previous_last;
     end
   end
+
+  // Window grant for the texel store. A tile's window may start loading five
+  // cycles after the reads of the tile before it start. That puts each quad
+  // write of the new window beside a read of the old one: one cycle later and
+  // the first read of the new window waits for its last write (996 pixels per
+  // kilocycle on the workload), three or more earlier and the loader runs
+  // ahead and waits for a free window with texel_ready low.
+  localparam int GRANT_DELAY = 5;
+
+  logic [GRANT_DELAY-1:0] grant_delay;
+  logic       grant_after_read;
+
+  assign grant_after_read = read_start & current_real;
+
+  always_ff @(posedge period_clk) begin
+    if (rst) begin
+      grant_delay <= '0;
+    end else begin
+      grant_delay <= {grant_delay[GRANT_DELAY-2:0], grant_after_read};
+    end
+  end
+
+  assign window_grant = grant_delay[GRANT_DELAY-1] & ~stall;
 
 endmodule

@@ -12,6 +12,7 @@ module rpu_texel_store #(
   input  logic         test_enable,
   input  logic         stall,
 
+  input  logic         window_grant,
   input  logic         quad_valid,
   input  logic [119:0] quad_data,
   output logic         quad_taken,
@@ -141,8 +142,28 @@ module rpu_texel_store #(
   logic               write_end;
   logic [1:0]         full;
 
+  // Window grants. A window starts loading only once its tile has started
+  // its raster period. Without this the loader runs a window ahead at start-up
+  // and then waits for the first tile's reads with texel_ready low; with it
+  // the writes of a window run beside the reads of the one before.
+  logic [1:0] grants;
+  logic       window_start;
+  logic       granted;
+
+  assign granted = (grants != 2'd0) | window_grant;
+  assign window_start = write_now & (write_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grants <= '0;
+    end else begin
+      grants <= grants + 2'(window_grant) - 2'(window_start);
+    end
+  end
+
   assign write_end = write_count == COUNT_W'(QUADS - 1);
-  assign write_now = fifo_valid & (~full[write_window] | (window_freed & (memory_window == write_window)));
+  assign write_now = fifo_valid & ((write_count != '0) | granted)
+                   & (~full[write_window] | (window_freed & (memory_window == write_window)));
 
   rpu_clock_gate u_write_gate (
     .clk         (clk),
@@ -235,20 +256,20 @@ module rpu_texel_store #(
       end
     end
 
-    a_no_read_write: assert property (@(posedge clk) disable iff (rst)
+    a_no_read_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(window_write[w] && window_read[w] && !stall));
 
-    a_write_after_capture: assert property (@(posedge clk) disable iff (rst)
+    a_write_after_capture: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       window_write[w] |-> (quads_held[w] < (COUNT_W + 1)'(QUADS)) || last_capture[w]);
 
-    a_read_complete: assert property (@(posedge clk) disable iff (rst)
+    a_read_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (window_read[w] && !stall) |-> quads_held[w] == (COUNT_W + 1)'(QUADS));
 
-    a_write_address: assert property (@(posedge clk) disable iff (rst)
+    a_write_address: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       window_write[w] |-> window_loading[w]);
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     quad_valid |-> (fifo_fill < FILL_W'(FIFO_DEPTH)) || write_now);
 
 endmodule

@@ -85,6 +85,7 @@ module rpu_top #(
   logic read_start;
   logic read_real;
   logic read_last;
+  logic window_grant;
 
   // Plane bus
   logic                         plane_load_w;
@@ -325,7 +326,8 @@ module rpu_top #(
     .stall_e           (stall_e),
     .read_start        (read_start),
     .read_real         (read_real),
-    .read_last         (read_last)
+    .read_last         (read_last),
+    .window_grant      (window_grant)
   );
 
   rpu_plane_fanout u_plane_fanout (
@@ -406,6 +408,7 @@ module rpu_top #(
     .rst               (core_rst),
     .test_enable       (scan_en),
     .stall             (stall),
+    .window_grant      (window_grant),
     .quad_valid        (quad_valid),
     .quad_data         (quad_data),
     .quad_taken        (quad_taken),
