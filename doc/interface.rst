@@ -166,8 +166,9 @@ Where requests meet
 ======================================  ==========================================================
 case                                    outcome
 ======================================  ==========================================================
-write to RATIO, NEAR or COMMIT while    the header is held off (``ring_in_ready`` low) until the
-a commit is open                        handshake closes; nothing is lost
+write to RATIO, NEAR or COMMIT while    the node takes the packet, performs it when the handshake
+a commit is open                        closes and only then answers; ``ring_in_ready`` stays low
+                                        meanwhile, so the words behind it wait; nothing is lost
 read, or packets for other nodes,       taken and forwarded as usual
 while a commit is open
 COMMIT while the core is in reset       the commit stays open until the core leaves reset and
@@ -215,5 +216,6 @@ port                   dir  width  notes
 =====================  ===  =====  ===============================================
 
 ``read_*`` are registered in the lane and answer ``read_col`` of the
-previous cycle. The lane's timing relative to ``plane_load`` is in the
+previous cycle. The lane registers ``core_rst_n`` at its pin, so it takes
+a plane word from the second cycle after the top releases it. The lane's timing relative to ``plane_load`` is in the
 specification (Pipeline).
