@@ -212,3 +212,21 @@ ci-flow:
 	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_TOP_DEF=$(TOP)/scan.def
 	@$(MAKE) --no-print-directory check-floorplan-bad
 	@$(MAKE) --no-print-directory signoff-early
+
+# Lane count from both levels' synthesized cells
+lane-count: rpu_lane-synth rpu_top-synth
+	@$(PYTHON) scripts/choose_lanes.py $(LANE)/synth_cells.txt $(TOP)/synth_cells.txt rtl/rpu_top.sv
+
+# The model's own tests
+check-model:
+	$(PYTHON) -m pytest -q model
+
+# Lock, design, bench and mutants of both levels, as sign-off judges them
+signoff-function:
+	signoff run signoff/rpu_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rpu_lane.function
+	signoff run signoff/rpu_top.toml --only lock,design,bench --out $(BUILD)/signoff/rpu_top.function
+
+# The test command of every landing
+ci: check-model signoff-function ci-flow lane-count
+
+.PHONY: lane-count check-model signoff-function ci
