@@ -231,10 +231,20 @@ module rpu_grid_store (
 
   // A read and a write never meet on one SRAM, and the depth port keeps the buffer from
   // overflowing
+  a_even_read_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(even_read && even_write));
+
+  a_odd_read_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(odd_read && odd_write));
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(push && !pop && (count == 2'd2)));
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    assert (rst | ~(even_read & even_write));
-    assert (rst | ~(odd_read & odd_write));
-    assert (rst | ~(push & ~pop & (count == 2'd2)));
+    reset_seen <= reset_seen | rst;
   end
 
 endmodule

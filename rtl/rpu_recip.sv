@@ -1,7 +1,8 @@
-// Reciprocal seed and Newton step for vertex depth and triangle area.
-// The input is normalised to 16 bits and looked up in the 64-entry seed table. The Newton
-// step s * (2^24 - m * s) is evaluated as s * 2^24 - s^2 * m, so a single product is
-// needed, and it is taken on a multiplier outside this module (mul_* ports, carry-save).
+// Reciprocal of a vertex depth or a triangle area. The input is normalised to 16 bits, the
+// next stage reads the 64-entry seed table, and the Newton step s * (2^24 - m * s) is taken
+// as s * 2^24 - s^2 * m, which needs one product, from a multiplier outside (mul_* ports,
+// carry-save). The *_next outputs give what the next enabled stage loads, for users that
+// register multiplier operands a cycle early.
 module rpu_recip (
   input  logic        clk,
   input  logic        test_enable,
@@ -11,9 +12,11 @@ module rpu_recip (
   input  logic [33:0] value,
   output logic [17:0] mul_a,
   output logic [17:0] mul_b,
+  output logic [17:0] mul_b_next,
   input  logic [35:0] mul_sum,
   input  logic [35:0] mul_carry,
   output logic [16:0] recip,
+  output logic [16:0] recip_next,
   output logic [5:0]  length
 );
 
@@ -22,8 +25,8 @@ module rpu_recip (
   logic [33:0] shifted;
   logic [15:0] mantissa_next;
   logic [5:0]  index;
-  logic [7:0]  seed_next;
-  logic [15:0] seed_square_next;
+  logic [7:0]  seed;
+  logic [15:0] seed_square;
 
   always_comb begin
     leading_zeros = 6'd34;
@@ -36,24 +39,9 @@ module rpu_recip (
 
   assign shifted = value << leading_zeros;
   assign mantissa_next = shifted[33:18];
-  assign index = mantissa_next[14:9];
-
-  // Seed table
-  always_comb begin
-    seed_next = '0;
-    seed_square_next = '0;
-    for (int entry = 0; entry < 64; entry++) begin
-      if (index == 6'(entry)) begin
-        seed_next = 8'(32768 / (129 + 2 * entry));
-        seed_square_next = 16'((32768 / (129 + 2 * entry)) * (32768 / (129 + 2 * entry)));
-      end
-    end
-  end
 
   logic        normalize_clk;
   logic [15:0] mantissa;
-  logic [7:0]  seed;
-  logic [15:0] seed_square;
   logic [5:0]  length_normalized;
 
   rpu_clock_gate u_gate_normalize (
@@ -65,13 +53,25 @@ module rpu_recip (
 
   always_ff @(posedge normalize_clk) begin
     mantissa <= mantissa_next;
-    seed <= seed_next;
-    seed_square <= seed_square_next;
     length_normalized <= 6'd34 - leading_zeros;
+  end
+
+  // Seed table, read in the product stage
+  always_comb begin
+    index = mantissa[14:9];
+    seed = '0;
+    seed_square = '0;
+    for (int entry = 0; entry < 64; entry++) begin
+      if (index == 6'(entry)) begin
+        seed = 8'(32768 / (129 + 2 * entry));
+        seed_square = 16'((32768 / (129 + 2 * entry)) * (32768 / (129 + 2 * entry)));
+      end
+    end
   end
 
   assign mul_a = {2'b00, seed_square};
   assign mul_b = {2'b00, mantissa};
+  assign mul_b_next = {2'b00, mantissa_next};
 
   // Product stage
   logic       product_clk;
@@ -103,8 +103,10 @@ module rpu_recip (
     .gated_clk   (final_clk)
   );
 
+  assign recip_next = difference[31:15];
+
   always_ff @(posedge final_clk) begin
-    recip <= difference[31:15];
+    recip <= recip_next;
     length <= length_product;
   end
 

@@ -1,9 +1,9 @@
 // Triangle setup: one triangle a four-cycle slot, from the vertex ring into the plane
-// register P0. A triangle enters at phase 0 of its slot and reaches P0 fourteen cycles later.
-// Five 18x18 multipliers and one 35x18 multiplier serve every product, each used once per
-// phase by a fixed stage of the pipeline, and every register group is written at a fixed
-// phase, so a value lives four cycles unless it is copied on. Register names give the cycle
-// of the triangle, counted from its fetch, at whose end they are written (area_2, c8_*).
+// register P0, eleven cycles after the triangle is fetched at phase 0 of its slot.
+// Five 18x18 multipliers and one 35x18 multiplier take every product, each unit used once a
+// phase by a fixed step of the pipeline, and each register group is written at a fixed
+// phase, so a value lives four cycles unless it is copied on. A register's suffix is the
+// cycle, counted from the fetch, at whose end it is written (area_2, c8).
 module rpu_setup
   import rpu_pkg::*;
 #(
@@ -42,24 +42,37 @@ module rpu_setup
   localparam int USED_SLOTS  = 10 * CY;
   localparam int ROW_LIMIT   = 16 * (LANES - 1) + 8;
 
-  function automatic logic signed [23:0] saturate24(logic signed [51:0] value);
-    if (value > 52'sd8388607) begin
-      return 24'sd8388607;
+  // Shift right and saturate: only the kept bits go through the shifter, and the value
+  // overflows when a bit other than the sign lies at or above shift + width - 1
+  function automatic logic [5:0] top_difference(logic [51:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 51; bit_index++) begin
+      if (value[bit_index] != value[51]) begin
+        position = 6'(bit_index + 1);
+      end
     end
-    if (value < -52'sd8388608) begin
-      return -24'sd8388608;
-    end
-    return value[23:0];
+    return position;
   endfunction
 
-  function automatic logic signed [17:0] saturate18(logic signed [38:0] value);
-    if (value > 39'sd131071) begin
-      return 18'sd131071;
+  function automatic logic signed [23:0] shift_saturate24(logic signed [51:0] value,
+                                                          logic [5:0] shift);
+    logic signed [51:0] shifted;
+    shifted = value >>> shift;
+    if (7'(top_difference(value)) > 7'(shift) + 7'd23) begin
+      return value[51] ? -24'sd8388608 : 24'sd8388607;
     end
-    if (value < -39'sd131072) begin
-      return -18'sd131072;
+    return shifted[23:0];
+  endfunction
+
+  function automatic logic signed [17:0] shift_saturate18(logic signed [51:0] value,
+                                                          logic [5:0] shift);
+    logic signed [51:0] shifted;
+    shifted = value >>> shift;
+    if (7'(top_difference(value)) > 7'(shift) + 7'd17) begin
+      return value[51] ? -18'sd131072 : 18'sd131071;
     end
-    return value[17:0];
+    return shifted[17:0];
   endfunction
 
   function automatic logic signed [27:0] saturate28(logic signed [43:0] value);
@@ -82,12 +95,39 @@ module rpu_setup
     return value[21:0];
   endfunction
 
-  // A register group written at one phase, held by the stall
+  // A register group written at one phase, held by the stall. The phase is kept here once
+  // more, one-hot, so that the multiplier operand selects come straight from flip-flops.
+  logic [3:0] phase_hot;
   logic [3:0] phase_enable;
   logic [3:0] phase_clk;
+  logic       phase_hot_clk;
+
+  rpu_clock_gate u_gate_phase (
+    .clk         (clk),
+    .enable      (~stall | rst),
+    .test_enable (test_enable),
+    .gated_clk   (phase_hot_clk)
+  );
+
+  always_ff @(posedge phase_hot_clk) begin
+    if (rst) begin
+      phase_hot <= 4'b0001;
+    end else begin
+      phase_hot <= {phase_hot[2:0], phase_hot[3]};
+    end
+  end
+
+  // The one-hot phase follows the sequencer's, and a slot is never freed while it is being
+  // filled. Readiness looks at filled slots only, a cycle late, to keep the fill off the
+  // path into the stall register.
+  a_phase: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    phase_hot == (4'b0001 << phase));
+
+  a_fill_release: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(|(ring_fill & ring_release)));
 
   for (genvar p = 0; p < 4; p++) begin : g_phase
-    assign phase_enable[p] = ~stall & (phase == 2'(p));
+    assign phase_enable[p] = ~stall & phase_hot[p];
 
     rpu_clock_gate u_gate (
       .clk         (clk),
@@ -152,7 +192,6 @@ module rpu_setup
   logic [3:0] slot_v0;
   logic [3:0] slot_v1;
   logic [3:0] slot_v2;
-  logic [11:0] present;
 
   assign slot_upper_left = 4'(cell_column) + (upper ? 4'd6 : 4'd0);
   assign slot_upper_right = slot_upper_left + 4'd1;
@@ -161,9 +200,8 @@ module rpu_setup
   assign slot_v0 = half ? slot_upper_right : slot_upper_left;
   assign slot_v1 = half ? slot_lower_right : slot_upper_right;
   assign slot_v2 = slot_lower_left;
-  assign present = ring_full | ring_fill;
 
-  assign fetch_ready = present[slot_v0] & present[slot_v1] & present[slot_v2];
+  assign fetch_ready = ring_full[slot_v0] & ring_full[slot_v1] & ring_full[slot_v2];
   assign tile_ready = tile_valid & fetch_ready;
   assign tile_last_ready = tile_last;
 
@@ -271,13 +309,19 @@ module rpu_setup
             | ((v_y[0] > 16'(ROW_LIMIT)) & (v_y[1] > 16'(ROW_LIMIT)) & (v_y[2] > 16'(ROW_LIMIT)));
   end
 
+  logic signed [16:0] a_next [3];
+  logic signed [16:0] b_next [3];
+
+  assign a_next[0] = 17'(v_y[1]) - 17'(v_y[2]);
+  assign a_next[1] = 17'(v_y[2]) - 17'(v_y[0]);
+  assign a_next[2] = 17'(v_y[0]) - 17'(v_y[1]);
+  assign b_next[0] = 17'(v_x[2]) - 17'(v_x[1]);
+  assign b_next[1] = 17'(v_x[0]) - 17'(v_x[2]);
+  assign b_next[2] = 17'(v_x[1]) - 17'(v_x[0]);
+
   always_ff @(posedge phase_clk[0]) begin
-    a_0[0] <= 17'(v_y[1]) - 17'(v_y[2]);
-    a_0[1] <= 17'(v_y[2]) - 17'(v_y[0]);
-    a_0[2] <= 17'(v_y[0]) - 17'(v_y[1]);
-    b_0[0] <= 17'(v_x[2]) - 17'(v_x[1]);
-    b_0[1] <= 17'(v_x[0]) - 17'(v_x[2]);
-    b_0[2] <= 17'(v_x[1]) - 17'(v_x[0]);
+    a_0 <= a_next;
+    b_0 <= b_next;
     dz1_0 <= 17'(v_z[1]) - 17'(v_z[0]);
     dz2_0 <= 17'(v_z[2]) - 17'(v_z[0]);
     npx_0 <= 17'sd8 - 17'(v_x[0]);
@@ -295,6 +339,17 @@ module rpu_setup
     half_0 <= half;
     ru_base_0 <= 7'({cell_column, 3'd0}) - 7'(wx_low_now);
     rv_base_0 <= 7'({cell_row, 3'd0}) - 7'(wy_low_now);
+  end
+
+  // Top-left test of each edge before the swap, for both signs
+  logic [2:0] top_left_0;
+  logic [2:0] top_left_negated_0;
+
+  always_ff @(posedge phase_clk[0]) begin
+    for (int e = 0; e < 3; e++) begin
+      top_left_0[e] <= (a_next[e] > 17'sd0) | ((a_next[e] == 17'sd0) & (b_next[e] > 17'sd0));
+      top_left_negated_0[e] <= (a_next[e] < 17'sd0) | ((a_next[e] == 17'sd0) & (b_next[e] < 17'sd0));
+    end
   end
 
   // Multipliers
@@ -339,46 +394,39 @@ module rpu_setup
     .carry       (w_carry)
   );
 
-  function automatic logic signed [35:0] narrow_product(int unit);
-    return 36'(n_sum[unit] + n_carry[unit]);
-  endfunction
-
-  // Cycle 2: area, depth gradient numerator x, stretch test
+  // Cycle 2: area, nx of depth, stretch test
   logic signed [33:0] area_2;
-  logic        [32:0] area_abs_2;
   logic               swap_2;
   logic               zero_2;
   logic signed [34:0] nxz_2;
   logic               stretched_2;
-
-  logic [35:0] area_sum;
-  logic [35:0] area_negative;
+  logic [35:0]        area_sum;
+  logic [33:0]        area_magnitude;
 
   assign area_sum = n_sum[0] + n_carry[0] + ~n_sum[1] + ~n_carry[1] + 36'd2;
-  assign area_negative = ~n_sum[0] + ~n_carry[0] + n_sum[1] + n_carry[1] + 36'd2;
+  assign area_magnitude = 34'((area_2 ^ {34{swap_2}}) + 34'(swap_2));
 
   always_ff @(posedge phase_clk[2]) begin
     area_2 <= area_sum[33:0];
-    area_abs_2 <= area_sum[35] ? area_negative[32:0] : area_sum[32:0];
     swap_2 <= area_sum[35];
     zero_2 <= area_sum == '0;
     nxz_2 <= 35'(n_sum[2] + n_carry[2] + n_sum[3] + n_carry[3]);
     stretched_2 <= {4'd0, zmax_0, 4'd0} > 24'(n_sum[4] + n_carry[4]);
   end
 
-  // Cycle 3: pre-fold edge values of edges 1 and 2
-  logic signed [32:0] s1_3;
-  logic signed [32:0] s2_3;
+  // Cycle 3: first half of ny of depth
+  logic signed [34:0] nyz_3;
 
   always_ff @(posedge phase_clk[3]) begin
-    s1_3 <= 33'(n_sum[0] + n_carry[0] + n_sum[1] + n_carry[1]);
-    s2_3 <= 33'(n_sum[2] + n_carry[2] + n_sum[3] + n_carry[3]);
+    nyz_3 <= 35'(n_sum[4] + n_carry[4]);
   end
 
-  // Reciprocal of the area, its product on narrow unit 0
+  // Reciprocal of the area, its product on narrow unit 4
   logic [17:0] recip_a;
   logic [17:0] recip_b;
+  logic [17:0] recip_b_next;
   logic [16:0] recip;
+  logic [16:0] recip_next;
   logic [5:0]  recip_length;
 
   rpu_recip u_recip (
@@ -387,20 +435,26 @@ module rpu_setup
     .enable_normalize (phase_enable[3]),
     .enable_product   (phase_enable[0]),
     .enable_final     (phase_enable[1]),
-    .value            ({1'b0, area_abs_2}),
+    .value            (area_magnitude),
     .mul_a            (recip_a),
     .mul_b            (recip_b),
-    .mul_sum          (n_sum[0]),
-    .mul_carry        (n_carry[0]),
+    .mul_b_next       (recip_b_next),
+    .mul_sum          (n_sum[4]),
+    .mul_carry        (n_carry[4]),
     .recip            (recip),
+    .recip_next       (recip_next),
     .length           (recip_length)
   );
 
-  // Cycle 4: final edges, depth gradient numerator y, triangle flags
+  // Cycle 4: final edges from the products of cycle 3, ny of depth, triangle flags.
+  // Edge e' takes source edge (0, 2, 1) with its sign flipped when the vertices swap. The
+  // pre-fold values of edges 1 and 2 at the first pixel centre are S1 = N0 + N1 and
+  // S2 = N2 + N3. The top-left fold subtracts one on edges that are neither top nor left;
+  // every negation is an inversion plus one, counted in the constant.
   logic signed [34:0] nyz_4;
   logic signed [16:0] edge_a_4 [3];
   logic signed [16:0] edge_b_4 [3];
-  logic signed [32:0] edge_e_4 [3];
+  logic signed [32:0] edge_e_4 [1:2];
 
   typedef struct packed {
     logic signed [16:0] npx;
@@ -423,8 +477,8 @@ module rpu_setup
 
   always_comb begin
     logic [1:0] far;
-    logic [1:0] far_column;
-    logic [1:0] far_row;
+    logic       far_column;
+    logic       far_row;
 
     if (z0_far_0) begin
       far = 2'd0;
@@ -434,16 +488,16 @@ module rpu_setup
       far = z1_ge_0 ? 2'd1 : 2'd2;
     end
     // Vertex columns and rows: half 0 (0,0) (1,0) (0,1), half 1 (1,0) (1,1) (0,1)
-    far_column = {1'b0, (far == 2'd1) | ((far == 2'd0) & half_0)};
-    far_row = {1'b0, (far == 2'd2) | ((far == 2'd1) & half_0)};
+    far_column = (far == 2'd1) | ((far == 2'd0) & half_0);
+    far_row = (far == 2'd2) | ((far == 2'd1) & half_0);
 
     c4_next.npx = npx_0;
     c4_next.npy = npy_0;
     c4_next.zq0 = zq0_0;
     c4_next.ru0 = ru_base_0 + (half_0 ? 7'sd8 : 7'sd0);
     c4_next.rv0 = rv_base_0;
-    c4_next.ru_far = ru_base_0 + 7'({far_column, 3'd0});
-    c4_next.rv_far = rv_base_0 + 7'({far_row, 3'd0});
+    c4_next.ru_far = ru_base_0 + (far_column ? 7'sd8 : 7'sd0);
+    c4_next.rv_far = rv_base_0 + (far_row ? 7'sd8 : 7'sd0);
     c4_next.stretched = stretched_2;
     c4_next.valid = used_0 & ~cull_0 & ~zero_2;
     c4_next.first = first_0;
@@ -452,59 +506,83 @@ module rpu_setup
     c4_next.swap = swap_2;
   end
 
-  // Edge e takes source edge (0, 2, 1) and flips its sign when the vertices swap. The fold
-  // of the top-left rule subtracts one on edges that are neither top nor left.
-  logic signed [16:0] source_a [3];
-  logic signed [16:0] source_b [3];
-
-  always_comb begin
-    source_a[0] = a_0[0];
-    source_b[0] = b_0[0];
-    source_a[1] = swap_2 ? a_0[2] : a_0[1];
-    source_b[1] = swap_2 ? b_0[2] : b_0[1];
-    source_a[2] = swap_2 ? a_0[1] : a_0[2];
-    source_b[2] = swap_2 ? b_0[1] : b_0[2];
-  end
-
   logic signed [16:0] edge_a_next [3];
   logic signed [16:0] edge_b_next [3];
-  logic signed [32:0] edge_e_next [3];
+  logic signed [32:0] edge_e_next [1:2];
+  logic [2:0]         fold_next;
+
+  logic [35:0] pre_fold_1;
+  logic [35:0] pre_fold_2;
+  logic [35:0] flip;
+
+  assign flip = {36{swap_2}};
+  assign pre_fold_1 = (n_sum[0] ^ flip) + (n_carry[0] ^ flip) + (n_sum[1] ^ flip) + (n_carry[1] ^ flip)
+                    + (swap_2 ? 36'd4 : 36'd0);
+  assign pre_fold_2 = (n_sum[2] ^ flip) + (n_carry[2] ^ flip) + (n_sum[3] ^ flip) + (n_carry[3] ^ flip)
+                    + (swap_2 ? 36'd4 : 36'd0);
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      logic               top_left;
-      logic signed [35:0] value;
+      logic [1:0] from;
+      from = (e == 0) ? 2'd0 : ((swap_2 ^ (e == 2)) ? 2'd2 : 2'd1);
+      edge_a_next[e] = swap_2 ? -a_0[from] : a_0[from];
+      edge_b_next[e] = swap_2 ? -b_0[from] : b_0[from];
+      fold_next[e] = swap_2 ? ~top_left_negated_0[from] : ~top_left_0[from];
+    end
+  end
 
-      edge_a_next[e] = swap_2 ? -source_a[e] : source_a[e];
-      edge_b_next[e] = swap_2 ? -source_b[e] : source_b[e];
-      top_left = (edge_a_next[e] > 17'sd0) | ((edge_a_next[e] == 17'sd0) & (edge_b_next[e] > 17'sd0));
-      case (e)
-        0: value = swap_2 ? -36'(area_2) + 36'(s1_3) + 36'(s2_3)
-                          : 36'(area_2) - 36'(s1_3) - 36'(s2_3);
-        1: value = swap_2 ? -36'(s2_3) : 36'(s1_3);
-        default: value = swap_2 ? -36'(s1_3) : 36'(s2_3);
-      endcase
-      edge_e_next[e] = 33'(value - (top_left ? 36'sd0 : 36'sd1));
+  assign edge_e_next[1] = 33'((swap_2 ? pre_fold_2 : pre_fold_1) - 36'(fold_next[1]));
+  assign edge_e_next[2] = 33'((swap_2 ? pre_fold_1 : pre_fold_2) - 36'(fold_next[2]));
+
+  // Edge 0 follows a cycle later from the other two. Before the folds the three edge values
+  // add up to the area, which after the swap is its magnitude.
+  logic [2:0]         fold_4;
+  logic signed [32:0] edge_e0_5;
+
+  always_ff @(posedge phase_clk[1]) begin
+    edge_e0_5 <= 33'(36'(area_magnitude) - 36'(edge_e_4[1]) - 36'(edge_e_4[2])
+                     - 36'(fold_4[0]) - 36'(fold_4[1]) - 36'(fold_4[2]));
+  end
+
+  // Edges of the u and v gradients: edge 1 (half 0) or 2 (half 1) for u, edge 2 or 0 for v,
+  // before the swap; half 1 changes their sign at the multiplier
+  logic signed [16:0] uv_edge_next [4];
+  logic signed [16:0] uv_edge_4 [4];
+
+  always_comb begin
+    if (~half_0) begin
+      uv_edge_next[0] = swap_2 ? edge_a_next[2] : edge_a_next[1];
+      uv_edge_next[1] = swap_2 ? edge_b_next[2] : edge_b_next[1];
+      uv_edge_next[2] = swap_2 ? edge_a_next[1] : edge_a_next[2];
+      uv_edge_next[3] = swap_2 ? edge_b_next[1] : edge_b_next[2];
+    end else begin
+      uv_edge_next[0] = swap_2 ? edge_a_next[1] : edge_a_next[2];
+      uv_edge_next[1] = swap_2 ? edge_b_next[1] : edge_b_next[2];
+      uv_edge_next[2] = edge_a_next[0];
+      uv_edge_next[3] = edge_b_next[0];
     end
   end
 
   always_ff @(posedge phase_clk[0]) begin
+    uv_edge_4 <= uv_edge_next;
     edge_a_4 <= edge_a_next;
     edge_b_4 <= edge_b_next;
     edge_e_4 <= edge_e_next;
-    nyz_4 <= 35'(n_sum[0] + n_carry[0] + n_sum[1] + n_carry[1]);
+    fold_4 <= fold_next;
+    nyz_4 <= nyz_3 + 35'(n_sum[4] + n_carry[4]);
     c4 <= c4_next;
   end
 
   // Cycles 7 and 8: gradients
   logic signed [23:0] gzx_7;
   logic signed [17:0] gux_7;
+  logic signed [17:0] guy_7;
+  logic signed [17:0] gvx_7;
+  logic signed [17:0] gvy_7;
   logic signed [23:0] gzy_8;
-  logic signed [17:0] guy_8;
-  logic signed [17:0] gvx_8;
-  logic signed [17:0] gvy_8;
   logic [5:0]         shift_z;
   logic [5:0]         shift_uv;
+  logic signed [23:0] depth_gradient;
 
   assign shift_z = recip_length + 6'd3;
   assign shift_uv = recip_length + 6'd1;
@@ -513,235 +591,209 @@ module rpu_setup
                                                      logic [5:0] shift);
     logic signed [38:0] scaled;
     scaled = {36'(sum + carry), 3'd0};
-    return saturate18(scaled >>> shift);
+    return shift_saturate18(52'(scaled), shift);
   endfunction
 
-  logic signed [51:0] wide_product;
-
-  assign wide_product = 52'(w_sum + w_carry);
+  always_comb begin
+    logic signed [51:0] product;
+    product = 52'(w_sum + w_carry);
+    depth_gradient = shift_saturate24(product, shift_z);
+  end
 
   always_ff @(posedge phase_clk[3]) begin
-    gzx_7 <= saturate24(wide_product >>> shift_z);
-    gux_7 <= uv_gradient(n_sum[4], n_carry[4], shift_uv);
+    gzx_7 <= depth_gradient;
+    gux_7 <= uv_gradient(n_sum[0], n_carry[0], shift_uv);
+    guy_7 <= uv_gradient(n_sum[1], n_carry[1], shift_uv);
+    gvx_7 <= uv_gradient(n_sum[2], n_carry[2], shift_uv);
+    gvy_7 <= uv_gradient(n_sum[3], n_carry[3], shift_uv);
   end
+
+  // Cycle 8: depth gradient y, and what the offsets still need
+  typedef struct packed {
+    logic signed [16:0] npy;
+    logic        [15:0] zq0;
+    logic signed [6:0]  ru0;
+    logic signed [6:0]  rv0;
+    logic signed [6:0]  ru_far;
+    logic signed [6:0]  rv_far;
+    logic               stretched;
+    logic               valid;
+    logic               load;
+  } late_t;
+
+  late_t c8;
 
   always_ff @(posedge phase_clk[0]) begin
-    gzy_8 <= saturate24(wide_product >>> shift_z);
-    guy_8 <= uv_gradient(n_sum[2], n_carry[2], shift_uv);
-    gvx_8 <= uv_gradient(n_sum[3], n_carry[3], shift_uv);
-    gvy_8 <= uv_gradient(n_sum[4], n_carry[4], shift_uv);
+    gzy_8 <= depth_gradient;
+    c8 <= '{npy: c4.npy, zq0: c4.zq0, ru0: c4.ru0, rv0: c4.rv0, ru_far: c4.ru_far,
+            rv_far: c4.rv_far, stretched: c4.stretched, valid: c4.valid, load: c4.load};
   end
 
-  // Cycle 8: carry on
-  carry_t             c8;
-  logic signed [16:0] edge_a_8 [3];
-  logic signed [16:0] edge_b_8 [3];
-  logic signed [32:0] edge_e_8 [3];
-
-  always_ff @(posedge phase_clk[0]) begin
-    c8 <= c4;
-    edge_a_8 <= edge_a_4;
-    edge_b_8 <= edge_b_4;
-    edge_e_8 <= edge_e_4;
-  end
-
-  // Cycle 9: first halves of the depth and u offsets
+  // Cycle 9: first half of the depth offset
   logic signed [41:0] pzx_9;
-  logic signed [35:0] pux_9;
 
   always_ff @(posedge phase_clk[1]) begin
     pzx_9 <= 42'(w_sum + w_carry);
-    pux_9 <= narrow_product(1);
   end
 
-  // Cycle 12: carry on
-  carry_t c12;
+  // Multiplier operands by phase. The b operand of each unit, with its sign control, is
+  // loaded a cycle ahead so that its Booth digits start from flip-flops; a source that is
+  // itself written in that cycle is taken at its input (a_next, recip_next).
+  function automatic logic [17:0] pick_a(logic [3:0] hot, logic [17:0] at0, logic [17:0] at1,
+                                         logic [17:0] at2, logic [17:0] at3);
+    return ({18{hot[0]}} & at0) | ({18{hot[1]}} & at1) | ({18{hot[2]}} & at2) | ({18{hot[3]}} & at3);
+  endfunction
 
-  always_ff @(posedge phase_clk[0]) begin
-    c12 <= c8;
-  end
+  function automatic logic [18:0] pick_b(logic [3:0] hot, logic [18:0] for0, logic [18:0] for1,
+                                         logic [18:0] for2, logic [18:0] for3);
+    // hot is the phase now; the operand loaded is for the phase after it
+    return ({19{hot[3]}} & for0) | ({19{hot[0]}} & for1) | ({19{hot[1]}} & for2) | ({19{hot[2]}} & for3);
+  endfunction
 
-  // Operands by phase; the comments give each product's cycle
-  logic signed [16:0] edge_u_a;
-  logic signed [16:0] edge_u_b;
-  logic signed [16:0] edge_v_a;
-  logic signed [16:0] edge_v_b;
+  logic [7:0]  ratio_now;
+  logic [18:0] b_preload [6];
+  logic [18:0] b_loaded [6];
 
-  // The u plane follows edge 1 (half 0) or 2 (half 1), the v plane edge 2 or 0, before the
-  // swap, and both change sign in half 1
-  always_comb begin
-    if (~c4.half) begin
-      edge_u_a = c4.swap ? edge_a_4[2] : edge_a_4[1];
-      edge_u_b = c4.swap ? edge_b_4[2] : edge_b_4[1];
-      edge_v_a = c4.swap ? edge_a_4[1] : edge_a_4[2];
-      edge_v_b = c4.swap ? edge_b_4[1] : edge_b_4[2];
-    end else begin
-      edge_u_a = c4.swap ? edge_a_4[1] : edge_a_4[2];
-      edge_u_b = c4.swap ? edge_b_4[1] : edge_b_4[2];
-      edge_v_a = edge_a_4[0];
-      edge_v_b = edge_b_4[0];
-    end
+  assign ratio_now = first_fetch ? tile_ratio : ratio;
+
+  // Narrow units: cycle 1 area, nx of depth and the stretch test; cycle 2 the first half of
+  // ny of depth; cycle 3 edges 1 and 2 at the first pixel centre and the second half of ny;
+  // cycle 4 the reciprocal; cycle 6 the u and v gradients; cycle 8 the u and v offsets.
+  // The wide unit: cycles 6 and 7 the depth gradients, cycles 8 and 9 the depth offset.
+  assign n_a[0] = pick_a(phase_hot, gux_7, 18'(a_0[1]), 18'(uv_edge_4[0]), 18'(a_0[1]));
+  assign n_a[1] = pick_a(phase_hot, guy_7, 18'(a_0[2]), 18'(uv_edge_4[1]), 18'(b_0[1]));
+  assign n_a[2] = pick_a(phase_hot, gvx_7, 18'(dz1_0), 18'(uv_edge_4[2]), 18'(a_0[2]));
+  assign n_a[3] = pick_a(phase_hot, gvy_7, 18'(dz2_0), 18'(uv_edge_4[3]), 18'(b_0[2]));
+  assign n_a[4] = pick_a(phase_hot, recip_a, {2'b00, zmin_0}, 18'(dz1_0), 18'(dz2_0));
+  assign w_a = ({35{phase_hot[2]}} & nxz_2) | ({35{phase_hot[3]}} & nyz_4)
+             | ({35{phase_hot[0]}} & 35'(gzx_7)) | ({35{phase_hot[1]}} & 35'(gzy_8));
+
+  assign b_preload[0] = pick_b(phase_hot, {1'b0, 18'(c4.npx)}, {1'b0, 18'(b_next[2])},
+                               {c4.half, 1'b0, recip_next}, {1'b0, 18'(npx_0)});
+  assign b_preload[1] = pick_b(phase_hot, {1'b0, 18'(c4.npy)}, {1'b0, 18'(b_next[1])},
+                               {c4.half, 1'b0, recip_next}, {1'b0, 18'(npy_0)});
+  assign b_preload[2] = pick_b(phase_hot, {1'b0, 18'(c4.npx)}, {1'b0, 18'(a_next[1])},
+                               {c4.half, 1'b0, recip_next}, {1'b0, 18'(npx_0)});
+  assign b_preload[3] = pick_b(phase_hot, {1'b0, 18'(c4.npy)}, {1'b0, 18'(a_next[2])},
+                               {c4.half, 1'b0, recip_next}, {1'b0, 18'(npy_0)});
+  assign b_preload[4] = pick_b(phase_hot, {1'b0, recip_b_next}, {11'd0, ratio_now},
+                               {1'b0, 18'(b_0[1])}, {1'b0, 18'(b_0[2])});
+  assign b_preload[5] = pick_b(phase_hot, {1'b0, 18'(c4.npx)}, {1'b0, 18'(c4.npy)},
+                               {c4.swap, 1'b0, recip_next}, {c4.swap, 1'b0, recip});
+
+  logic operand_clk;
+
+  rpu_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    b_loaded <= b_preload;
   end
 
   always_comb begin
     for (int unit = 0; unit < 5; unit++) begin
-      n_a[unit] = '0;
-      n_b[unit] = '0;
-      n_negate[unit] = 1'b0;
+      n_b[unit] = b_loaded[unit][17:0];
+      n_negate[unit] = b_loaded[unit][18];
     end
-    w_a = '0;
-    w_b = '0;
-    w_negate = 1'b0;
-    case (phase)
-      2'd1: begin
-        // cycle 1: area, nx of depth, stretch test
-        n_a[0] = 18'(a_0[1]);
-        n_b[0] = 18'(b_0[2]);
-        n_a[1] = 18'(a_0[2]);
-        n_b[1] = 18'(b_0[1]);
-        n_a[2] = 18'(dz1_0);
-        n_b[2] = 18'(a_0[1]);
-        n_a[3] = 18'(dz2_0);
-        n_b[3] = 18'(a_0[2]);
-        n_a[4] = 18'($signed({2'b00, zmin_0}));
-        n_b[4] = 18'($signed({10'd0, ratio}));
-        // cycle 9: depth offset, y
-        w_a = 35'(gzy_8);
-        w_b = 18'(c8.npy);
-      end
-      2'd2: begin
-        // cycle 2: edges 1 and 2 at the first pixel centre
-        n_a[0] = 18'(a_0[1]);
-        n_b[0] = 18'(npx_0);
-        n_a[1] = 18'(b_0[1]);
-        n_b[1] = 18'(npy_0);
-        n_a[2] = 18'(a_0[2]);
-        n_b[2] = 18'(npx_0);
-        n_a[3] = 18'(b_0[2]);
-        n_b[3] = 18'(npy_0);
-        // cycle 6: u gradient x, depth gradient x
-        n_a[4] = 18'(edge_u_a);
-        n_b[4] = {1'b0, recip};
-        n_negate[4] = c4.half;
-        w_a = nxz_2;
-        w_b = {1'b0, recip};
-        w_negate = c4.swap;
-      end
-      2'd3: begin
-        // cycle 3: ny of depth
-        n_a[0] = 18'(dz1_0);
-        n_b[0] = 18'(b_0[1]);
-        n_a[1] = 18'(dz2_0);
-        n_b[1] = 18'(b_0[2]);
-        // cycle 7: u gradient y, v gradients, depth gradient y
-        n_a[2] = 18'(edge_u_b);
-        n_b[2] = {1'b0, recip};
-        n_negate[2] = c4.half;
-        n_a[3] = 18'(edge_v_a);
-        n_b[3] = {1'b0, recip};
-        n_negate[3] = c4.half;
-        n_a[4] = 18'(edge_v_b);
-        n_b[4] = {1'b0, recip};
-        n_negate[4] = c4.half;
-        w_a = nyz_4;
-        w_b = {1'b0, recip};
-        w_negate = c4.swap;
-      end
-      default: begin
-        // cycle 4: reciprocal
-        n_a[0] = recip_a;
-        n_b[0] = recip_b;
-        // cycle 8: u offset, x
-        n_a[1] = gux_7;
-        n_b[1] = 18'(c4.npx);
-        // cycle 12: u offset y, v offsets
-        n_a[2] = guy_8;
-        n_b[2] = 18'(c8.npy);
-        n_a[3] = gvx_8;
-        n_b[3] = 18'(c8.npx);
-        n_a[4] = gvy_8;
-        n_b[4] = 18'(c8.npy);
-        // cycle 8: depth offset, x
-        w_a = 35'(gzx_7);
-        w_b = 18'(c4.npx);
-      end
-    endcase
   end
 
-  // Plane register P0: edges, flags, gradients and the depth offset in cycle 10, the u and
-  // v offsets in cycle 13, on the pins in cycle 14
-  logic [PLANE_W-1:0] plane_next;
+  assign w_b = b_loaded[5][17:0];
+  assign w_negate = b_loaded[5][18];
+
+  // Plane register P0: flags, edges and most gradients in cycle 8, the depth gradient y in
+  // cycle 9, the offsets in cycle 10, and the word goes out in cycle 11. A null triangle is
+  // all zero but its first flag.
+  logic [PLANE_W-1:0] early_next;
+  logic [PLANE_W-1:0] late_next;
+
+  always_comb begin
+    early_next = '0;
+    early_next[PB_FIRST] = c4.first;
+    if (c4.valid) begin
+      early_next[PB_VALID] = 1'b1;
+      early_next[PB_STRETCHED] = c4.stretched;
+      for (int e = 0; e < 3; e++) begin
+        early_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A +: EDGE_AB_W] = edge_a_4[e];
+        early_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: EDGE_AB_W] = edge_b_4[e];
+      end
+      early_next[PB_EDGE0 + PB_EDGE_E00 +: EDGE_E_W] = edge_e0_5;
+      early_next[PB_EDGE0 + PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[1];
+      early_next[PB_EDGE0 + 2 * PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[2];
+      early_next[PB_Z_GX +: Z_G_W] = gzx_7;
+      if (~c4.stretched) begin
+        early_next[PB_U_GX +: UV_G_W] = gux_7;
+        early_next[PB_U_GY +: UV_G_W] = guy_7;
+        early_next[PB_V_GX +: UV_G_W] = gvx_7;
+        early_next[PB_V_GY +: UV_G_W] = gvy_7;
+      end
+    end
+  end
+
+  // Cycle 9: u and v offsets before the clamp
+  logic signed [35:0] u_offset_9;
+  logic signed [35:0] v_offset_9;
+
+  always_ff @(posedge phase_clk[1]) begin
+    u_offset_9 <= 36'(n_sum[0] + n_carry[0] + n_sum[1] + n_carry[1]) + 36'($signed({c8.ru0, 14'd0}));
+    v_offset_9 <= 36'(n_sum[2] + n_carry[2] + n_sum[3] + n_carry[3]) + 36'($signed({c8.rv0, 14'd0}));
+  end
 
   always_comb begin
     logic signed [43:0] z_offset;
 
     z_offset = 44'(pzx_9) + 44'(w_sum + w_carry) + 44'({c8.zq0, 12'd0});
-    plane_next = '0;
-    plane_next[PB_FIRST] = c8.first;
+    late_next = '0;
     if (c8.valid) begin
-      plane_next[PB_VALID] = 1'b1;
-      plane_next[PB_STRETCHED] = c8.stretched;
-      for (int e = 0; e < 3; e++) begin
-        plane_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A +: EDGE_AB_W] = edge_a_8[e];
-        plane_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: EDGE_AB_W] = edge_b_8[e];
-        plane_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00 +: EDGE_E_W] = edge_e_8[e];
-      end
-      plane_next[PB_Z_GX +: Z_G_W] = gzx_7;
-      plane_next[PB_Z_GY +: Z_G_W] = gzy_8;
-      plane_next[PB_Z_P00 +: Z_P_W] = saturate28(z_offset >>> 4);
-      if (~c8.stretched) begin
-        plane_next[PB_U_GX +: UV_G_W] = gux_7;
-        plane_next[PB_U_GY +: UV_G_W] = guy_8;
-        plane_next[PB_V_GX +: UV_G_W] = gvx_8;
-        plane_next[PB_V_GY +: UV_G_W] = gvy_8;
-      end
-    end
-  end
-
-  logic [PLANE_W-1:0] offsets_next;
-
-  always_comb begin
-    logic signed [35:0] u_offset;
-    logic signed [35:0] v_offset;
-
-    u_offset = pux_9 + narrow_product(2) + 36'($signed({c12.ru0, 14'd0}));
-    v_offset = narrow_product(3) + narrow_product(4) + 36'($signed({c12.rv0, 14'd0}));
-    offsets_next = '0;
-    if (c12.valid) begin
-      if (c12.stretched) begin
-        offsets_next[PB_U_P00 +: UV_P_W] = 22'($signed({c12.ru_far, 10'd0}));
-        offsets_next[PB_V_P00 +: UV_P_W] = 22'($signed({c12.rv_far, 10'd0}));
+      late_next[PB_Z_P00 +: Z_P_W] = saturate28(z_offset >>> 4);
+      if (c8.stretched) begin
+        late_next[PB_U_P00 +: UV_P_W] = 22'($signed({c8.ru_far, 10'd0}));
+        late_next[PB_V_P00 +: UV_P_W] = 22'($signed({c8.rv_far, 10'd0}));
       end else begin
-        offsets_next[PB_U_P00 +: UV_P_W] = saturate22(u_offset >>> 4);
-        offsets_next[PB_V_P00 +: UV_P_W] = saturate22(v_offset >>> 4);
+        late_next[PB_U_P00 +: UV_P_W] = saturate22(u_offset_9 >>> 4);
+        late_next[PB_V_P00 +: UV_P_W] = saturate22(v_offset_9 >>> 4);
       end
     end
   end
 
-  localparam int EARLY_W = PB_U_P00;
+  // P0 registers by the cycle they are written in
+  localparam int LOW_W = PB_Z_GY;
 
-  logic [EARLY_W-1:0]    p0_early;
+  logic [LOW_W-1:0]      p0_low;
+  logic [Z_G_W-1:0]      p0_z_gy;
+  logic [Z_P_W-1:0]      p0_z_p00;
+  logic [2*UV_G_W-1:0]   p0_u_gradient;
+  logic [UV_P_W-1:0]     p0_u_p00;
   logic [2*UV_G_W-1:0]   p0_v_gradient;
-  logic [UV_P_W-1:0]     p0_u_offset;
-  logic [UV_P_W-1:0]     p0_v_offset;
+  logic [UV_P_W-1:0]     p0_v_p00;
 
-  always_ff @(posedge phase_clk[2]) begin
-    p0_early <= plane_next[EARLY_W-1:0];
-    p0_v_gradient <= plane_next[PB_V_GX +: 2 * UV_G_W];
+  always_ff @(posedge phase_clk[0]) begin
+    p0_low <= early_next[LOW_W-1:0];
+    p0_u_gradient <= early_next[PB_U_GX +: 2 * UV_G_W];
+    p0_v_gradient <= early_next[PB_V_GX +: 2 * UV_G_W];
   end
 
   always_ff @(posedge phase_clk[1]) begin
-    p0_u_offset <= offsets_next[PB_U_P00 +: UV_P_W];
-    p0_v_offset <= offsets_next[PB_V_P00 +: UV_P_W];
+    p0_z_gy <= c8.valid ? gzy_8 : '0;
   end
 
-  assign plane_data_p0 = {p0_v_offset, p0_v_gradient, p0_u_offset, p0_early};
+  always_ff @(posedge phase_clk[2]) begin
+    p0_z_p00 <= late_next[PB_Z_P00 +: Z_P_W];
+    p0_u_p00 <= late_next[PB_U_P00 +: UV_P_W];
+    p0_v_p00 <= late_next[PB_V_P00 +: UV_P_W];
+  end
+
+  assign plane_data_p0 = {p0_v_p00, p0_v_gradient, p0_u_p00, p0_u_gradient, p0_z_p00, p0_z_gy,
+                          p0_low};
 
   logic load_clk;
 
   rpu_clock_gate u_gate_load (
     .clk         (clk),
-    .enable      (phase_enable[1] | phase_enable[2] | rst),
+    .enable      (phase_enable[2] | phase_enable[3] | rst),
     .test_enable (test_enable),
     .gated_clk   (load_clk)
   );
@@ -750,8 +802,15 @@ module rpu_setup
     if (rst) begin
       plane_load_p0 <= 1'b0;
     end else begin
-      plane_load_p0 <= phase_enable[1] & c12.load;
+      plane_load_p0 <= phase_enable[2] & c8.load;
     end
+  end
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
   end
 
 endmodule

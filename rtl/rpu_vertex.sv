@@ -1,8 +1,8 @@
-// Vertex unit: takes grid store entries in order, loads a frame header into the active pose
-// and transforms a tile's CY+1 rows of six vertices into tile-relative positions and depths.
-// One multiplier does the five products of a vertex on a fixed five-cycle schedule, so a
-// vertex may only start when the phase counter is at zero. Results go into a ring of two
-// vertex rows, one slot a vertex, which setup frees slot by slot as it finishes with them.
+// Vertex unit: takes the grid store's entries in order, loads a frame header into the active
+// pose and turns a tile's CY+1 rows of six depth samples into tile-relative positions and
+// depths. One multiplier takes the five products of a vertex on a fixed five-cycle schedule,
+// so vertices start only on a five-cycle grid, and results go into a ring of two vertex
+// rows whose slots setup frees one by one.
 module rpu_vertex #(
   parameter int LANES = 16
 ) (
@@ -58,14 +58,23 @@ module rpu_vertex #(
     CAPTURE_ROWB = 3'd4
   } capture_t;
 
-  function automatic logic signed [16:0] saturate17(logic signed [51:0] value);
-    if (value > 52'sd65535) begin
-      return 17'sd65535;
+  // Shift right and saturate: only the kept bits go through the shifter, and the value
+  // overflows when a bit other than the sign lies at or above shift + 16
+  function automatic logic signed [16:0] shift_saturate17(logic signed [51:0] value,
+                                                          logic [5:0] shift);
+    logic signed [51:0] shifted;
+    logic [5:0]         position;
+    shifted = value >>> shift;
+    position = '0;
+    for (int bit_index = 0; bit_index < 51; bit_index++) begin
+      if (value[bit_index] != value[51]) begin
+        position = 6'(bit_index + 1);
+      end
     end
-    if (value < -52'sd65536) begin
-      return -17'sd65536;
+    if (7'(position) > 7'(shift) + 7'd16) begin
+      return value[51] ? -17'sd65536 : 17'sd65535;
     end
-    return value[16:0];
+    return shifted[16:0];
   endfunction
 
   function automatic logic signed [15:0] saturate16(logic signed [17:0] value);
@@ -87,7 +96,7 @@ module rpu_vertex #(
   logic [2:0] row_next;
   logic       parity_next;
   logic [2:0] column_current;
-  logic [9:1] in_flight;
+  logic [11:1] in_flight;
   logic       drained;
   logic       start;
   logic [3:0] target;
@@ -104,14 +113,14 @@ module rpu_vertex #(
       in_flight <= '0;
     end else begin
       vertex_phase <= (vertex_phase == 3'd4) ? 3'd0 : vertex_phase + 3'd1;
-      in_flight <= {in_flight[8:1], start};
+      in_flight <= {in_flight[10:1], start};
     end
   end
 
   logic preamble_end;
   logic counter_clk;
 
-  assign preamble_end = (mode == MODE_TILE) & (step == 4'd8);
+  assign preamble_end = (mode == MODE_TILE) & (step == 4'd10);
 
   rpu_clock_gate u_gate_counter (
     .clk         (clk),
@@ -356,10 +365,17 @@ module rpu_vertex #(
     endcase
   end
 
-  // Multiplier schedule
-  issue_t issue;
-  issue_t issue_q;
+  // Multiplier schedule. Operands are registered, so a product selected in cycle v is
+  // completed in cycle v+2.
+  issue_t     issue;
+  issue_t     issue_q;
+  issue_t     issue_qq;
   logic [1:0] origin_row;
+  logic [1:0] origin_row_q;
+  logic [1:0] origin_row_qq;
+  logic [1:0] origin_row_qqq;
+  logic       origin_sx_qqq;
+  logic       origin_sy_qqq;
 
   assign origin_row = 2'((step - 4'd2) >> 1);
 
@@ -385,18 +401,24 @@ module rpu_vertex #(
     end
   end
 
-  logic [1:0] origin_row_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_q <= ISSUE_NONE;
+      issue_qq <= ISSUE_NONE;
+      origin_sx_qqq <= 1'b0;
+      origin_sy_qqq <= 1'b0;
     end else begin
       issue_q <= issue;
+      issue_qq <= issue_q;
+      origin_sx_qqq <= issue_qq == ISSUE_SX;
+      origin_sy_qqq <= issue_qq == ISSUE_SY;
     end
   end
 
   always_ff @(posedge clk) begin
     origin_row_q <= origin_row;
+    origin_row_qq <= origin_row_q;
+    origin_row_qqq <= origin_row_qq;
   end
 
   // Coordinates and products
@@ -407,46 +429,61 @@ module rpu_vertex #(
   logic signed [34:0] value_y;
   logic        [16:0] recip;
   logic        [5:0]  recip_length;
-  logic signed [37:0] mul_a;
-  logic signed [17:0] mul_b;
+  logic signed [37:0] operand_a_next;
+  logic signed [17:0] operand_b_next;
+  logic signed [37:0] operand_a;
+  logic signed [17:0] operand_b;
   logic        [55:0] mul_sum;
   logic        [55:0] mul_carry;
+  logic               operand_clk;
 
   always_comb begin
-    mul_a = '0;
-    mul_b = '0;
+    operand_a_next = '0;
+    operand_b_next = '0;
     case (issue)
       ISSUE_W: begin
-        mul_a = c_now[2];
-        mul_b = {2'b00, sample};
+        operand_a_next = c_now[2];
+        operand_b_next = {2'b00, sample};
       end
       ISSUE_X: begin
-        mul_a = c_now[0];
-        mul_b = {2'b00, sample};
+        operand_a_next = c_now[0];
+        operand_b_next = {2'b00, sample};
       end
       ISSUE_Y: begin
-        mul_a = c_now[1];
-        mul_b = {2'b00, sample};
+        operand_a_next = c_now[1];
+        operand_b_next = {2'b00, sample};
       end
       ISSUE_XR: begin
-        mul_a = 38'(value_x);
-        mul_b = {1'b0, recip};
+        operand_a_next = 38'(value_x);
+        operand_b_next = {1'b0, recip};
       end
       ISSUE_YR: begin
-        mul_a = 38'(value_y);
-        mul_b = {1'b0, recip};
+        operand_a_next = 38'(value_y);
+        operand_b_next = {1'b0, recip};
       end
       ISSUE_SX: begin
-        mul_a = 38'(pose[4*origin_row]);
-        mul_b = {6'd0, window_column, 3'd0};
+        operand_a_next = 38'(pose[4*origin_row]);
+        operand_b_next = {6'd0, window_column, 3'd0};
       end
       ISSUE_SY: begin
-        mul_a = 38'(pose[4*origin_row+1]);
-        mul_b = {6'd0, window_row, 3'd0};
+        operand_a_next = 38'(pose[4*origin_row+1]);
+        operand_b_next = {6'd0, window_row, 3'd0};
       end
       default: begin
       end
     endcase
+  end
+
+  rpu_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (issue != ISSUE_NONE),
+    .test_enable (test_enable),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= operand_a_next;
+    operand_b <= operand_b_next;
   end
 
   rpu_multiplier #(
@@ -454,10 +491,10 @@ module rpu_vertex #(
     .B_W (18)
   ) u_multiplier (
     .clk         (clk),
-    .enable      (issue != ISSUE_NONE),
+    .enable      (issue_q != ISSUE_NONE),
     .test_enable (test_enable),
-    .a           (mul_a),
-    .b           (mul_b),
+    .a           (operand_a),
+    .b           (operand_b),
     .negate      (1'b0),
     .sum         (mul_sum),
     .carry       (mul_carry)
@@ -469,18 +506,33 @@ module rpu_vertex #(
 
   always_comb begin
     addend = '0;
-    case (issue_q)
+    case (issue_qq)
       ISSUE_W: addend = 56'($signed({pose[11], 16'd0}));
       ISSUE_X: addend = 56'($signed({pose[3], 16'd0}));
       ISSUE_Y: addend = 56'($signed({pose[7], 16'd0}));
-      ISSUE_SX: addend = 56'(pose[4*origin_row_q+2]);
-      ISSUE_SY: addend = 56'(c_row[origin_row_q]);
+      ISSUE_SX: addend = 56'(pose[4*origin_row_qq+2]);
       default: begin
       end
     endcase
   end
 
   assign total = mul_sum + mul_carry + addend;
+
+  // Product register: screen products, and the origin terms of the preamble
+  logic               product_clk;
+  logic signed [51:0] product;
+
+  rpu_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      ((issue_qq == ISSUE_XR) | (issue_qq == ISSUE_YR) | (issue_qq == ISSUE_SX)
+                  | (issue_qq == ISSUE_SY)),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= total[51:0];
+  end
 
   // Coordinate registers: the origin from the preamble, then a step of 8 m[r][0] a vertex
   // and 8 m[r][1] a row
@@ -496,12 +548,14 @@ module rpu_vertex #(
     logic signed [37:0] next_row;
     logic               row_clk;
     logic               now_clk;
+    logic signed [37:0] row_value;
+    logic signed [37:0] now_value;
 
     assign step_now = issue == USE;
     assign row_end = ((r == 2) ? column_next : column_current) == 3'd5;
-    assign origin_sx = (issue_q == ISSUE_SX) & (origin_row_q == 2'(r));
-    assign origin_sy = (issue_q == ISSUE_SY) & (origin_row_q == 2'(r));
-    assign row_step = 38'($signed({pose[4*r+1], 3'd0}));
+    assign origin_sx = origin_sx_qqq & (origin_row_qqq == 2'(r));
+    assign origin_sy = origin_sy_qqq & (origin_row_qqq == 2'(r));
+    assign row_step = origin_sy ? product[37:0] : 38'($signed({pose[4*r+1], 3'd0}));
     assign column_step = 38'($signed({pose[4*r], 3'd0}));
     assign next_row = c_row[r] + row_step;
 
@@ -519,21 +573,12 @@ module rpu_vertex #(
       .gated_clk   (now_clk)
     );
 
-    logic signed [37:0] row_value;
-    logic signed [37:0] now_value;
-
     always_ff @(posedge row_clk) begin
-      row_value <= (origin_sx | origin_sy) ? total[37:0] : next_row;
+      row_value <= origin_sx ? product[37:0] : next_row;
     end
 
     always_ff @(posedge now_clk) begin
-      if (origin_sy) begin
-        now_value <= total[37:0];
-      end else if (row_end) begin
-        now_value <= next_row;
-      end else begin
-        now_value <= now_value + column_step;
-      end
+      now_value <= (origin_sy | row_end) ? next_row : now_value + column_step;
     end
 
     assign c_row[r] = row_value;
@@ -550,21 +595,21 @@ module rpu_vertex #(
 
   rpu_clock_gate u_gate_w (
     .clk         (clk),
-    .enable      (issue_q == ISSUE_W),
+    .enable      (issue_qq == ISSUE_W),
     .test_enable (test_enable),
     .gated_clk   (w_clk)
   );
 
   rpu_clock_gate u_gate_x (
     .clk         (clk),
-    .enable      (issue_q == ISSUE_X),
+    .enable      (issue_qq == ISSUE_X),
     .test_enable (test_enable),
     .gated_clk   (x_clk)
   );
 
   rpu_clock_gate u_gate_y (
     .clk         (clk),
-    .enable      (issue_q == ISSUE_Y),
+    .enable      (issue_qq == ISSUE_Y),
     .test_enable (test_enable),
     .gated_clk   (y_clk)
   );
@@ -589,15 +634,17 @@ module rpu_vertex #(
   rpu_recip u_recip (
     .clk              (clk),
     .test_enable      (test_enable),
-    .enable_normalize (in_flight[2]),
-    .enable_product   (in_flight[3]),
-    .enable_final     (in_flight[4]),
+    .enable_normalize (in_flight[3]),
+    .enable_product   (in_flight[4]),
+    .enable_final     (in_flight[5]),
     .value            (value_w[33:0]),
     .mul_a            (recip_mul_a),
     .mul_b            (recip_mul_b),
+    .mul_b_next       (),
     .mul_sum          (recip_mul_sum),
     .mul_carry        (recip_mul_carry),
     .recip            (recip),
+    .recip_next       (),
     .length           (recip_length)
   );
 
@@ -606,7 +653,7 @@ module rpu_vertex #(
     .B_W (18)
   ) u_recip_multiplier (
     .clk         (clk),
-    .enable      (in_flight[3]),
+    .enable      (in_flight[4]),
     .test_enable (test_enable),
     .a           (recip_mul_a),
     .b           (recip_mul_b),
@@ -622,7 +669,7 @@ module rpu_vertex #(
 
   rpu_clock_gate u_gate_depth (
     .clk         (clk),
-    .enable      (in_flight[6]),
+    .enable      (in_flight[7]),
     .test_enable (test_enable),
     .gated_clk   (depth_clk)
   );
@@ -632,71 +679,69 @@ module rpu_vertex #(
     depth <= (value_w > 35'sd65535) ? 16'hFFFF : value_w[15:0];
   end
 
-  // Screen position: product, then shift, clamp and move to the tile
-  logic               product_clk;
-  logic signed [51:0] product;
+  // Screen position: shift and clamp, then move to the tile
+  logic               screen_clk;
   logic signed [16:0] screen;
   logic signed [15:0] relative;
-  logic               x_clk_rel;
+  logic               relative_clk;
   logic signed [15:0] relative_x;
 
-  rpu_clock_gate u_gate_product (
+  rpu_clock_gate u_gate_screen (
     .clk         (clk),
-    .enable      ((issue_q == ISSUE_XR) | (issue_q == ISSUE_YR)),
+    .enable      (in_flight[9] | in_flight[10]),
     .test_enable (test_enable),
-    .gated_clk   (product_clk)
+    .gated_clk   (screen_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    product <= total[51:0];
+  always_ff @(posedge screen_clk) begin
+    screen <= shift_saturate17(product, recip_length + 6'd11);
   end
 
-  assign screen = saturate17(product >>> (recip_length + 6'd11));
-  assign relative = saturate16(18'(screen) - 18'($signed({2'b00, in_flight[8] ? tile_x : tile_y, 4'd0})));
+  assign relative = saturate16(18'(screen) - 18'($signed({2'b00, in_flight[10] ? tile_x : tile_y, 4'd0})));
 
   rpu_clock_gate u_gate_relative (
     .clk         (clk),
-    .enable      (in_flight[8]),
+    .enable      (in_flight[10]),
     .test_enable (test_enable),
-    .gated_clk   (x_clk_rel)
+    .gated_clk   (relative_clk)
   );
 
-  always_ff @(posedge x_clk_rel) begin
+  always_ff @(posedge relative_clk) begin
     relative_x <= relative;
   end
 
-  // Ring of two vertex rows
-  logic       target_clk;
-  logic       target_late_clk;
-  logic [3:0] target_early;
-  logic [3:0] target_late;
+  // Ring of two vertex rows, written in production order
+  logic [2:0]  write_column;
+  logic        write_parity;
+  logic [3:0]  write_slot;
+  logic        write_clk;
 
-  rpu_clock_gate u_gate_target (
+  assign write_slot = write_parity ? 4'(write_column) + 4'd6 : 4'(write_column);
+
+  rpu_clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (start),
+    .enable      (in_flight[11] | rst),
     .test_enable (test_enable),
-    .gated_clk   (target_clk)
+    .gated_clk   (write_clk)
   );
 
-  rpu_clock_gate u_gate_target_late (
-    .clk         (clk),
-    .enable      (in_flight[5]),
-    .test_enable (test_enable),
-    .gated_clk   (target_late_clk)
-  );
-
-  always_ff @(posedge target_clk) begin
-    target_early <= target;
-  end
-
-  always_ff @(posedge target_late_clk) begin
-    target_late <= target_early;
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      write_column <= '0;
+      write_parity <= 1'b0;
+    end else if (write_column == 3'd5) begin
+      write_column <= '0;
+      write_parity <= ~write_parity;
+    end else begin
+      write_column <= write_column + 3'd1;
+    end
   end
 
   for (genvar slot = 0; slot < 12; slot++) begin : g_ring
-    logic slot_clk;
+    logic        slot_clk;
+    logic [48:0] stored;
 
-    assign ring_fill[slot] = in_flight[9] & (target_late == 4'(slot));
+    assign ring_fill[slot] = in_flight[11] & (write_slot == 4'(slot));
 
     rpu_clock_gate u_gate (
       .clk         (clk),
@@ -704,8 +749,6 @@ module rpu_vertex #(
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
-
-    logic [48:0] stored;
 
     always_ff @(posedge slot_clk) begin
       stored <= {depth_valid, depth, relative, relative_x};
@@ -716,19 +759,21 @@ module rpu_vertex #(
     always_ff @(posedge clk) begin
       if (rst) begin
         ring_full[slot] <= 1'b0;
-      end else if (ring_fill[slot]) begin
-        ring_full[slot] <= 1'b1;
-      end else if (ring_release[slot]) begin
-        ring_full[slot] <= 1'b0;
+      end else begin
+        ring_full[slot] <= (ring_full[slot] | ring_fill[slot]) & ~ring_release[slot];
       end
     end
   end
 
-  // Starts keep to the five-cycle grid that the multiplier schedule relies on, and setup
-  // never frees a slot that is being filled
+  // Starts keep to the five-cycle grid that the multiplier schedule relies on
+  a_start_grid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(start && (|in_flight[4:1])));
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    assert (rst | ~(start & (|in_flight[4:1])));
-    assert (rst | ~(|(ring_fill & ring_release)));
+    reset_seen <= reset_seen | rst;
   end
 
 endmodule
