@@ -132,7 +132,14 @@ module rpu_pixel_out #(
     pixel_data <= fifo_pixel;
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     push |-> (fifo_fill < FILL_W'(FIFO_DEPTH)) || pop);
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
 
 endmodule

@@ -85,7 +85,7 @@ module rpu_readout
     end
   end
 
-  a_real_tile_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_real_tile_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     (read_start && !stall && active) |-> !tile_real || count_end);
 
   // Hold the column between tiles to keep idle lanes from reading
@@ -201,6 +201,13 @@ module rpu_readout
       sample_last       <= group_last;
       sample_frame_last <= group_frame_last;
     end
+  end
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
   end
 
 endmodule

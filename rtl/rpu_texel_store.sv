@@ -256,20 +256,27 @@ module rpu_texel_store #(
       end
     end
 
-    a_no_read_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_no_read_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       !(window_write[w] && window_read[w] && !stall));
 
-    a_write_after_capture: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_write_after_capture: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       window_write[w] |-> (quads_held[w] < (COUNT_W + 1)'(QUADS)) || last_capture[w]);
 
-    a_read_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_read_complete: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       (window_read[w] && !stall) |-> quads_held[w] == (COUNT_W + 1)'(QUADS));
 
-    a_write_address: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_write_address: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
       window_write[w] |-> window_loading[w]);
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     quad_valid |-> (fifo_fill < FILL_W'(FIFO_DEPTH)) || write_now);
+
+  // Assertions start after the first reset, since the state before it is arbitrary
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | rst;
+  end
 
 endmodule
