@@ -315,7 +315,8 @@ Grid store
 Two 256x64 SRAMs keep the grid samples of tiles that have arrived and are
 not yet transformed: even vertex rows in one, odd rows in the other, two
 words a row (samples 0 to 3, then 4 and 5). Each tile has a slot of eight
-words in each SRAM, so 32 tiles can wait. Vertex reads have priority over
+words in each SRAM, and a frame header takes a slot of its own for the pose
+delta, so 32 tiles and headers can wait. Vertex reads have priority over
 writes, and a write from the depth stream waits in a two-entry buffer
 until its SRAM is free. An SRAM is never asked to read and write in one
 cycle.
@@ -416,14 +417,16 @@ Sizes (derived):
 
 * Plane bus: 3 x 67 + 76 + 58 + 58 + 3 = 396 bits.
 * Lane pins: 396 plane, 4 column, 24 read, stall, load, clock, reset, row
-  (4), scan (5): 438 pins. A 48 um edge holds 48 / (2 x 0.08) = 300 pins on
-  M5 at two tracks each, and M3 carries the rest on the same edge.
-* Lane outline: 22,000 cells at about 0.13 um2 average and 58% utilization
-  give about 4,900 um2, so about 50 x 100 um at 1:2. The flow sizes the
-  outline from the synthesized area.
-* Top outline: eight lanes of 50 um with channels of 10 um span
-  8 x 50 + 7 x 10 = 470 um, plus margins, so about 480 um wide; 2 x 100 um
-  of lanes and a 55 um spine give about 260 um tall (1.85:1).
+  (4) and scan (5), 437 in all. M5's pitch is 0.048 um, so an edge of 38 um
+  holds 396 pins at two tracks each, and M3 (0.036 um) carries the rest on
+  the same edge.
+* Lane outline: the plan's estimate of 22,000 cells at about 0.13 um2 each
+  and 58% utilization gave about 50 x 100 um. The lane synthesizes to 9,135
+  cells (1,315 um2), and with scan flops and about 7% of repair growth the
+  floorplan at 58% is 38.016 x 76.140 um.
+* Top outline: eight lanes of 38.016 um with seven channels of 9.936 um and
+  margins of 6.048 um give 385.776 um across; two lanes of 76.140 um, the
+  55.080 um spine and margins of 2.160 um give 211.680 um (1.82:1).
 
 The core clock enters on the north edge in the centre channel, drops to the
 spine centre and runs east and west along the spine as a trunk on M6 and M7
