@@ -7,9 +7,12 @@ module rpu_lane_tb;
 
   import rpu_pkg::*;
 
-  localparam int SLOTS = 64;
+  localparam int LANES = 16;
+  localparam int SLOTS = 4 * LANES;
   localparam int TILE_CYCLES = 4 * SLOTS;
-  localparam int MAX_TILES = 16;
+  localparam int MAX_TILES = 24;
+  localparam int DIRECTED_TILES = 10;
+  localparam int RESET_READS = 24;
   localparam int MAX_WORDS = MAX_TILES * SLOTS;
   localparam int NULL_TILE = -1;
   localparam int RESET_BANK = -2;
@@ -83,6 +86,7 @@ module rpu_lane_tb;
   logic [31:0]        counts [2];
   string              case_name;
   int                 tile_count;
+  int                 directed_first;
   int                 row;
   bit                 stall_enable;
 
@@ -171,6 +175,186 @@ module rpu_lane_tb;
     end
   endtask
 
+  // Directed tiles, built from the plane bus fields and appended after the case's own
+  // tiles. Their expected pixels come from the lane's formulas and depth rule below.
+  typedef struct {
+    bit      valid;
+    bit      first_slot;
+    bit      stretched;
+    int      edge_a [3];
+    int      edge_b [3];
+    longint  edge_e00 [3];
+    longint  z_gx;
+    longint  z_gy;
+    longint  z_p00;
+    longint  u_gx;
+    longint  u_gy;
+    longint  u_p00;
+    longint  v_gx;
+    longint  v_gy;
+    longint  v_p00;
+  } triangle_t;
+
+  function automatic logic [PLANE_W-1:0] plane_word(input triangle_t t);
+    logic [PLANE_W-1:0] word;
+    word = '0;
+    word[PB_VALID] = t.valid;
+    word[PB_FIRST] = t.first_slot;
+    word[PB_STRETCHED] = t.stretched;
+    for (int e = 0; e < 3; e++) begin
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A +: 17] = 17'(t.edge_a[e]);
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: 17] = 17'(t.edge_b[e]);
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00 +: 33] = 33'(t.edge_e00[e]);
+    end
+    word[PB_Z_GX +: 24] = 24'(t.z_gx);
+    word[PB_Z_GY +: 24] = 24'(t.z_gy);
+    word[PB_Z_P00 +: 28] = 28'(t.z_p00);
+    word[PB_U_GX +: 18] = 18'(t.u_gx);
+    word[PB_U_GY +: 18] = 18'(t.u_gy);
+    word[PB_U_P00 +: 22] = 22'(t.u_p00);
+    word[PB_V_GX +: 18] = 18'(t.v_gx);
+    word[PB_V_GY +: 18] = 18'(t.v_gy);
+    word[PB_V_P00 +: 22] = 22'(t.v_p00);
+    return word;
+  endfunction
+
+  // Inside for columns first to last of every row, with depth z0 + 37 x + 53 y plus a fraction
+  function automatic triangle_t span(input int first_column, input int last_column, input longint z0,
+                                     input longint u0, input longint v0, input bit stretched);
+    triangle_t t;
+    t.valid = 1'b1;
+    t.first_slot = 1'b0;
+    t.stretched = stretched;
+    t.edge_a[0] = 1;
+    t.edge_b[0] = 0;
+    t.edge_e00[0] = -16 * first_column;
+    t.edge_a[1] = -1;
+    t.edge_b[1] = 0;
+    t.edge_e00[1] = 16 * last_column;
+    t.edge_a[2] = 0;
+    t.edge_b[2] = -1;
+    t.edge_e00[2] = 16 * 15;
+    t.z_gx = 37 * 256;
+    t.z_gy = 53 * 256;
+    t.z_p00 = z0 * 256 + 90;
+    t.u_gx = 3 * 16;
+    t.u_gy = 16;
+    t.u_p00 = u0 * 16 + 5;
+    t.v_gx = 0;
+    t.v_gy = 2 * 16;
+    t.v_p00 = v0 * 16;
+    return t;
+  endfunction
+
+  function automatic triangle_t null_triangle(input bit first);
+    triangle_t t;
+    t = span(0, 15, 0, 0, 0, 1'b0);
+    t.valid = 1'b0;
+    t.first_slot = first;
+    return t;
+  endfunction
+
+  function automatic longint field(input logic [PLANE_W-1:0] word, input int position, input int width);
+    logic [63:0] bits;
+    bits = 64'(word >> position);
+    return longint'(bits << (64 - width)) >>> (64 - width);
+  endfunction
+
+  function automatic longint clamp(input longint value, input longint low, input longint high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  // Raster lanes: inside test, planes and depth rule for the bench's row
+  function automatic void expect_tile(input int tile);
+    logic [1:0]  state [16];
+    longint      depth [16];
+    logic [10:0] pixel_u [16];
+    logic [10:0] pixel_v [16];
+    logic [PLANE_W-1:0] word;
+    bit covered;
+    bit pass;
+    longint z;
+
+    for (int x = 0; x < 16; x++) begin
+      state[x] = STATE_EMPTY;
+      depth[x] = 0;
+      pixel_u[x] = '0;
+      pixel_v[x] = '0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      word = planes[SLOTS * tile + slot];
+      for (int x = 0; x < 16; x++) begin
+        if (word[PB_FIRST]) state[x] = STATE_EMPTY;
+        covered = word[PB_VALID];
+        for (int e = 0; e < 3; e++) begin
+          if (field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00, 33) +
+              16 * field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A, 17) * x +
+              16 * field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B, 17) * row < 0) begin
+            covered = 1'b0;
+          end
+        end
+        z = clamp((field(word, PB_Z_P00, 28) + field(word, PB_Z_GX, 24) * x +
+                   field(word, PB_Z_GY, 24) * row) >>> 8, 0, 65535);
+        if (state[x] == STATE_EMPTY) pass = covered;
+        else if (word[PB_STRETCHED]) pass = 1'b0;
+        else pass = covered && (state[x] == STATE_STRETCHED || z < depth[x]);
+        if (pass) begin
+          state[x] = word[PB_STRETCHED] ? STATE_STRETCHED : STATE_NORMAL;
+          depth[x] = z;
+          pixel_u[x] = 11'(clamp((field(word, PB_U_P00, 22) + field(word, PB_U_GX, 18) * x +
+                                  field(word, PB_U_GY, 18) * row) >>> 4, 0, 2047));
+          pixel_v[x] = 11'(clamp((field(word, PB_V_P00, 22) + field(word, PB_V_GX, 18) * x +
+                                  field(word, PB_V_GY, 18) * row) >>> 4, 0, 128 * LANES - 1));
+        end
+      end
+    end
+    for (int x = 0; x < 16; x++) begin
+      expected_pixels[16 * tile + x] = state[x] == STATE_EMPTY ? 24'd0 : {state[x], pixel_u[x], pixel_v[x]};
+    end
+  endfunction
+
+  function automatic void put_tile(input int tile, input triangle_t first, input triangle_t second,
+                                   input triangle_t third);
+    planes[SLOTS * tile] = plane_word(first);
+    planes[SLOTS * tile + 1] = plane_word(second);
+    planes[SLOTS * tile + 2] = plane_word(third);
+    for (int slot = 3; slot < SLOTS; slot++) begin
+      planes[SLOTS * tile + slot] = plane_word(null_triangle(1'b0));
+    end
+    expect_tile(tile);
+  endfunction
+
+  // A second triangle at the same depth, 1 nearer, 8 farther and 8 nearer than the first, at
+  // every pixel. A tie keeps the first triangle, so between them every bit of a stored depth
+  // that reads back wrong flips a test. Each tile goes twice, once into each bank.
+  // The last pair has a null first triangle and leaves columns 6 to 12 empty.
+  function automatic void add_directed_tiles();
+    longint offsets [4] = '{0, -1, 8, -8};
+    int tile;
+    triangle_t base;
+    triangle_t test;
+    triangle_t left;
+    triangle_t right;
+
+    directed_first = tile_count;
+    tile = directed_first;
+    for (int i = 0; i < 4; i++) begin
+      base = span(0, 15, 20000 + 1000 * i, 100 + 40 * i, 30 + 10 * i, 1'b0);
+      base.first_slot = 1'b1;
+      test = span(0, 15, 20000 + 1000 * i + offsets[i], 900 + 40 * i, 600 + 10 * i, 1'b0);
+      for (int bank = 0; bank < 2; bank++) begin
+        put_tile(tile, base, test, null_triangle(1'b0));
+        tile++;
+      end
+    end
+    left = span(0, 5, 41000, 1200, 1000, 1'b0);
+    right = span(13, 15, 40000, 1300, 1100, 1'b1);
+    for (int bank = 0; bank < 2; bank++) begin
+      put_tile(tile, null_triangle(1'b1), left, right);
+      tile++;
+    end
+  endfunction
+
   // Schedule, one entry for each cycle of the lane's own time: a plane word index,
   // IDLE, NULL_SLOT, or RESET_BASE - n for a reset held n cycles.
   localparam int IDLE = -1;
@@ -207,7 +391,7 @@ module rpu_lane_tb;
 
     half = tile_count / 2;
     plan_reset(5);
-    plan_idle(6);
+    plan_reset_reads();
     for (int tile = 0; tile < half; tile++) begin
       plan_tile(tile, SLOTS);
     end
@@ -220,6 +404,9 @@ module rpu_lane_tb;
     for (int tile = half; tile < tile_count; tile++) begin
       plan_tile(tile, SLOTS);
     end
+    for (int tile = directed_first; tile < directed_first + DIRECTED_TILES; tile++) begin
+      plan_tile(tile, SLOTS);
+    end
 
     plan_null();
     plan_idle(TILE_CYCLES - 4 + 9);
@@ -227,9 +414,18 @@ module rpu_lane_tb;
     plan_idle(40);
   endfunction
 
+  // Every column of the front bank, then of the other bank once a null tile has swapped them
+  function automatic void plan_reset_reads();
+    plan_idle(RESET_READS);
+    plan_null();
+    plan_idle(TILE_CYCLES - 4);
+  endfunction
+
   function automatic void plan_reset_test();
     plan_reset(5);
-    plan_idle(6);
+    plan_reset_reads();
+    plan_tile(directed_first + DIRECTED_TILES - 2, SLOTS);
+    plan_tile(directed_first + DIRECTED_TILES - 1, SLOTS);
     plan_tile(0, SLOTS);
     plan_tile(1, SLOTS);
     plan_tile(2, 25);
@@ -237,7 +433,7 @@ module rpu_lane_tb;
     plan_reset(3);
 
     // Both banks read empty until the first tile after reset has finished.
-    plan_idle(5);
+    plan_reset_reads();
     plan_tile(3, SLOTS);
     plan_tile(4, SLOTS);
     plan_null();
@@ -381,6 +577,7 @@ module rpu_lane_tb;
     end
 
     if (errors == 0) begin
+      add_directed_tiles();
       if (test == "case") begin
         plan_case();
       end else if (test == "reset") begin
