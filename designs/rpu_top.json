@@ -66,7 +66,8 @@
       "tests/cases/edges",
       "tests/cases/window_reuse",
       "tests/cases/cfg_a",
-      "tests/cases/cfg_b"
+      "tests/cases/cfg_b",
+      "tests/cases/overlap"
     ],
     "seconds": 40,
     "plusargs": [

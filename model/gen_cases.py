@@ -251,6 +251,64 @@ def config_cases(root):
     return first, second
 
 
+def slats(base, steps, diagonal):
+    """Depth constant along slats one grid cell wide, stepping by `steps` from slat to slat."""
+    def depth(sx, sy):
+        slat = (sx >> 3) + ((sy >> 3) if diagonal else 0)
+        return base + steps[slat % len(steps)]
+    return depth
+
+
+def parallax_tiles(positions, parallax, depth_at, depth):
+    # The window sits where a sample at depth `depth_at` lands, 9 pixels left and 3 above
+    shift = parallax * 65536 / depth_at
+    tiles = []
+    for index, (tile_x, tile_y) in enumerate(positions):
+        wx = int(tile_x - shift - 9)
+        tiles.append(make_tile(tile_x, tile_y, wx, tile_y - 3, depth, last=index == len(positions) - 1))
+    return tiles
+
+
+def spread_depth(sx, sy):
+    # numbers the vertices of each 6 x 6 block of the grid in steps of 8 from 516
+    column, row = sx >> 3, sy >> 3
+    return 512 + (8 * (column + 6 * (row % 6)) + 4) % 512
+
+
+def overlap_case(root):
+    # Fold: diagonal slats at 256 to 260 under a sideways parallax of 7.5 pixels at z = 1,
+    # where a step of one depth unit moves a slat 7.5 pixels, so each nearer slat folds over
+    # its neighbour. Normal triangles meet normal pixels at equal depths and one unit apart.
+    fold_pose = pose_delta(parallax=(-7.5, 0.0))
+    fold_positions = [(1024 + 16 * column, 256 + 16 * row) for row in range(2) for column in range(6)]
+    fold = parallax_tiles(fold_positions, -7.5, 258, slats(256, (0, 2, 0, 4, 0, 3, 3), True))
+
+    # Stretch: slats at 300, 400 and 800. The gap behind each 400 slat is filled by
+    # stretched triangles, which the next 300 slat then covers, and the folded triangles
+    # in front of each 800 slat are stretched ones over normal pixels.
+    stretch_pose = pose_delta(parallax=(-0.25, 0.0))
+    stretch_positions = [(256 + 16 * column, 256 + 16 * row) for row in range(2) for column in range(6)]
+    stretch = parallax_tiles(stretch_positions, -0.25, 400, slats(400, (0, 0, 400, -100, -100), False))
+
+    # Spread: scale 0.4 with yaw and pitch and no parallax, so the mesh does not fold and
+    # the vertex depths and the visible triangle areas fall in every seed entry. A window
+    # then covers only the upper left of its tile, and the rest of the tile is holes.
+    scale, yaw, pitch = 0.4, 0.0008, 0.0003
+    spread_pose = [[q420(scale), 0, 0, 0], [0, q420(scale), 0, 0], [q420(yaw), q420(pitch), q420(1.0), 0]]
+    spread = []
+    for row in range(3):
+        for column in range(8):
+            tile_x, tile_y = 64 + 16 * column, 64 + 16 * row
+            # the divide at the source pixel that lands on the tile's corner
+            w = 1 / (1 - (yaw * tile_x + pitch * tile_y) / scale)
+            spread.append(make_tile(tile_x, tile_y, int(tile_x * w / scale) - 4, int(tile_y * w / scale) - 4,
+                                    spread_depth, last=row == 2 and column == 7))
+
+    frames = [(fold_pose, fold), (stretch_pose, stretch), (spread_pose, spread)]
+    windows = [source_window(tile, scene_texel) for _, tiles in frames for tile in tiles]
+    return write_top_case(root, "overlap", frames, windows, 0x18, 0x100)
+
+
 # Lane cases
 
 FULL_TILE = ((-400, -400), (1200, -400), (-400, 1200))
@@ -482,6 +540,7 @@ CASES = {
     "edges": edges_case,
     "window_reuse": window_reuse_case,
     "cfg": config_cases,
+    "overlap": overlap_case,
     "lane_random": lane_random_case,
     "lane_edges": lane_edges_case,
 }

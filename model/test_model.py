@@ -1,9 +1,11 @@
 """Checks of the reference model against the arithmetic it must follow."""
 
+import dataclasses
 import filecmp
 import random
 import sys
 import tempfile
+from collections import Counter
 from fractions import Fraction
 from pathlib import Path
 
@@ -168,6 +170,106 @@ def test_stream_round_trip():
     window = [[random.Random(tx * 97 + ty).getrandbits(30) for tx in range(32)] for ty in range(32)]
     beats = rpu.encode_window(window, lambda index: (1 << 128) - 1)
     assert rpu.decode_window(beats) == window
+
+
+def read_top_case(name):
+    folder = gen_cases.ROOT / "tests" / "cases" / name
+    values = {}
+    for stem in ("depth", "config"):
+        lines = (folder / f"{stem}.hex").read_text().split("\n")[1:]
+        values[stem] = [int(line, 16) for line in lines if line]
+    ratio, near = values["config"]
+    return rpu.parse_depth_stream(values["depth"]), ratio, near
+
+
+def depth_rule_events(triangles, row):
+    """Replays one lane row, counting what each inside fragment met, per pixel evaluator (x mod 4).
+
+    Returns the events and the slots that own a pixel at the end.
+    """
+    events = Counter()
+    pixels = [rpu.Pixel() for _ in range(rpu.TILE_WIDTH)]
+    owners = [None] * rpu.TILE_WIDTH
+    for slot, triangle in enumerate(triangles):
+        fragments = rpu.raster_row([dataclasses.replace(triangle, first=True)], row)
+        if triangle.first:
+            pixels = [rpu.Pixel() for _ in range(rpu.TILE_WIDTH)]
+            owners = [None] * rpu.TILE_WIDTH
+        for x, fragment in enumerate(fragments):
+            if fragment.state == rpu.EMPTY:
+                continue
+            pixel = pixels[x]
+            if pixel.state == rpu.EMPTY:
+                passes = True
+            elif triangle.stretched:
+                passes = False
+                events["stretched against filled", x % 4] += 1
+            elif pixel.state == rpu.STRETCHED:
+                passes = True
+                events["normal over stretched", x % 4] += 1
+            else:
+                passes = fragment.z < pixel.z
+                events["normal passes normal" if passes else "normal fails normal", x % 4] += 1
+                if fragment.z == pixel.z:
+                    events[f"tie at {'odd' if fragment.z % 2 else 'even'} depth", x % 4] += 1
+                if abs(fragment.z - pixel.z) == 1:
+                    events["depths one apart", x % 4] += 1
+            if passes:
+                pixels[x] = fragment
+                owners[x] = slot
+    assert pixels == rpu.raster_row(triangles, row)
+    return events, {slot for slot in owners if slot is not None}
+
+
+DEPTH_RULE_EVENTS = ("normal passes normal", "normal fails normal", "tie at even depth", "tie at odd depth",
+                     "depths one apart", "normal over stretched", "stretched against filled")
+
+
+def depth_rule_misses(name):
+    frames, ratio, near = read_top_case(name)
+    events = Counter()
+    for frame in frames:
+        for tile in frame.tiles:
+            triangles = rpu.tile_triangles(frame.pose, tile, ratio, near)
+            for row in range(rpu.LANES):
+                row_events, _ = depth_rule_events(triangles, row)
+                for (kind, evaluator), count in row_events.items():
+                    events[kind, row, evaluator] += count
+    return [(kind, row, evaluator) for kind in DEPTH_RULE_EVENTS for row in range(rpu.LANES)
+            for evaluator in range(4) if not events[kind, row, evaluator]]
+
+
+def seed_index(n):
+    k = n.bit_length()
+    m = n << (16 - k) if k <= 16 else n >> (k - 16)
+    return (m >> 9) & 63
+
+
+def test_overlap_case_meets_every_depth_rule():
+    # Every lane, at each of its four pixel evaluators, sees each outcome of the depth rule
+    misses = depth_rule_misses("overlap")
+    assert not misses, misses[:8]
+
+
+def test_overlap_case_uses_every_seed():
+    # The depths of valid vertices, and the areas of normal triangles that still own a
+    # pixel at the end of their tile, fall in every entry of the seed table.
+    frames, ratio, near = read_top_case("overlap")
+    depth_entries = set()
+    area_entries = set()
+    for frame in frames:
+        for tile in frame.tiles:
+            vertices = rpu.tile_vertices(frame.pose, tile.grid, tile.wx, tile.wy, near)
+            depth_entries |= {seed_index(vertex.zq) for row in vertices for vertex, _, _ in row if vertex.valid}
+            triangles = rpu.setup_tile(vertices, tile.tile_x, tile.tile_y, ratio)
+            for row in range(rpu.LANES):
+                _, owners = depth_rule_events(triangles, row)
+                for slot in owners:
+                    if not triangles[slot].stretched:
+                        (a0, b0, _), (a1, b1, _), _ = triangles[slot].edges
+                        area_entries.add(seed_index(a0 * b1 - a1 * b0))
+    assert depth_entries == set(range(64)), sorted(set(range(64)) - depth_entries)
+    assert area_entries == set(range(64)), sorted(set(range(64)) - area_entries)
 
 
 def test_cases_are_current():

@@ -19,6 +19,8 @@ module rpu_tb;
   localparam int FRAMES_POLLS    = 50;
   localparam int RESET_OFFSETS   = 12;
   localparam int START_OFFSETS   = 20;
+  localparam int IDLE_START      = 600;
+  localparam int START_SLACK     = 8;
   localparam int WORKLOAD_TILES  = 32;
   localparam int TEXEL_DROP_REPORTS = 8;
 
@@ -172,6 +174,8 @@ module rpu_tb;
   int pix_discarded = 0;
   longint first_pixel_cycle = -1;
   longint last_pixel_cycle = -1;
+  longint first_depth_cycle = -1;
+  int start_latency [START_OFFSETS + 1];
 
   bit pixel_waiting = 1'b0;
   logic [31:0] pixel_waiting_data = '0;
@@ -445,6 +449,7 @@ module rpu_tb;
     depth_fire = depth_valid && (depth_ready === 1'b1);
     texel_fire = texel_valid && (texel_ready === 1'b1);
     pixel_fire = pixel_ready && (pixel_valid === 1'b1);
+    if (depth_fire && first_depth_cycle < 0) first_depth_cycle = core_cycle;
 
     // First cycle after a core reset
     if (check_readies_low) begin
@@ -772,6 +777,7 @@ module rpu_tb;
     pix_bad_b = 0;
     first_pixel_cycle = -1;
     last_pixel_cycle = -1;
+    first_depth_cycle = -1;
   endtask
 
   task automatic offer(input int depth_from, input int depth_to, input int texel_from, input int texel_to);
@@ -926,25 +932,37 @@ module rpu_tb;
 
     // The first tile after a restart must not depend on the cycle in which the streams
     // start, so we restart with them starting 0 to START_OFFSETS - 1 cycles after the readies
-    // rise and check that tile each time.
+    // rise and check that tile each time. The pipeline is empty after a reset, so the tile
+    // must also start its period at once: the last restart leaves the streams idle for
+    // IDLE_START cycles, well past any tile period, and every restart must reach the first
+    // pixel as soon after the first depth beat as that one does, give or take two slots.
     load_case("workload");
-    for (int offset = 0; offset < START_OFFSETS; offset++) begin
+    for (int restart = 0; restart <= START_OFFSETS; restart++) begin
       assert_core_reset(1'b1);
       core_cycles(20);
       stop_sources();
       release_core_reset();
       while (depth_ready !== 1'b1) @(posedge core_clk);
-      core_cycles(offset);
+      core_cycles(restart < START_OFFSETS ? restart : IDLE_START);
       expect_pixels(0, TILE_PIXELS, 1'b0, 1'b0);
       offer(0, frame_depth_start[1], 0, texel_count);
       wait_pixels();
+      start_latency[restart] = int'(first_pixel_cycle - first_depth_cycle);
       pix_discard = 1'b1;
     end
     assert_core_reset(1'b1);
     core_cycles(20);
     stop_sources();
     release_core_reset();
-    $display("first tile correct with the streams starting at %0d offsets", START_OFFSETS);
+    for (int restart = 0; restart < START_OFFSETS; restart++) begin
+      if (start_latency[restart] > start_latency[START_OFFSETS] + START_SLACK ||
+          start_latency[restart] < start_latency[START_OFFSETS] - START_SLACK) begin
+        fail($sformatf("first tile after a reset, streams %0d cycles late: first pixel %0d cycles after the first depth beat, %0d when idle",
+                       restart, start_latency[restart], start_latency[START_OFFSETS]));
+      end
+    end
+    $display("first tile correct with the streams starting at %0d offsets, first pixel %0d cycles after the first depth beat when idle",
+             START_OFFSETS + 1, start_latency[START_OFFSETS]);
     wait_commit_closed();
   endtask
 
@@ -1131,6 +1149,18 @@ module rpu_tb;
     check_frames(frame_count);
   endtask
 
+  // The overlap case follows with its own configuration
+  task automatic test_edges();
+    int frames;
+    test_single_case("edges");
+    frames = frame_count;
+    load_case("overlap");
+    commit_config(ratio_a, near_a);
+    run_case(1'b0);
+    quiet_tail();
+    check_frames(frames + frame_count);
+  endtask
+
   task automatic test_frame_end();
     int frames;
     load_case("small");
@@ -1201,7 +1231,7 @@ module rpu_tb;
       "ring_reset":        test_ring_reset();
       "ring_hold":         test_ring_hold();
       "uncommitted_reset": test_uncommitted_reset();
-      "edges":             test_single_case("edges");
+      "edges":             test_edges();
       "window_reuse":      test_single_case("window_reuse");
       "frame_end":         test_frame_end();
       "grid_burst":        test_grid_burst();
