@@ -3,3 +3,15 @@
 
 # Higher effort in placement and repair: the top's setup repair gains on it
 set_effort high
+
+# Nets held to a range of layers (hold_net_layers in the flow)
+proc hold_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# No cures against crosstalk at the top. They buffer every net into or over
+# a lane, which no sign-off limit asks for, and at global route they took
+# 18,499 buffers.
+if {$::level eq "rpu_top"} {
+    set_signoff_parts -noise_cures 0
+}
