@@ -66,12 +66,12 @@ $(1)-$(2): $(1)-$(3)
 	  sh -c "$(call layout_env,$(1)) $(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)"
 endef
 
-.PHONY: all lane top lane-place top-place lane-views images ci-flow rpu_lane-checks rpu_top-checks \
+.PHONY: all lane top lane-place top-place lane-route top-route lane-views images routed-images rpu_lane-gds rpu_top-gds ci-flow rpu_lane-checks rpu_top-checks \
   check-floorplan check-floorplan-bad check-flow-bad signoff-early
 
 all: lane top
 
-lane: rpu_lane-report lane-views
+lane: rpu_lane-report lane-route
 top: rpu_top-report
 
 # Synthesis
@@ -112,12 +112,31 @@ $(foreach level,rpu_lane rpu_top,\
   $(eval $(call layout_step,$(level),place,repair,))\
   $(eval $(call layout_step,$(level),report,place,)))
 
+# From the clock tree on, steps repair at the slow and fast corners together
+LANE_LIB_FF := $(LANE_VIEWS)/rpu_lane_ff.lib
+closing_env = $(call layout_env,$(1)) \
+  LIBS_FAST='$(call cell_libs,FF) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_LIB_FF))'
+LEVEL_CLOSING_INPUTS_rpu_lane :=
+LEVEL_CLOSING_INPUTS_rpu_top := $(LANE_LIB_FF)
+
+define closing_step
+$(1)-$(2): $(1)-$(3)
+	@$(STAGE) $(BUILD)/$(1)/$(2).stamp $(BUILD)/$(1)/$(3).odb flow/$(2).tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $$(wildcard flow/$(1)/$(2).tcl) constraints/$(1).sdc $$(LEVEL_INPUTS_$(1)) $$(LEVEL_CLOSING_INPUTS_$(1)) $(4) -- \
+	  sh -c "$(call closing_env,$(1)) $(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)"
+endef
+
+$(foreach level,rpu_lane rpu_top,\
+  $(eval $(call closing_step,$(level),cts,place,))\
+  $(eval $(call closing_step,$(level),grt,cts,))\
+  $(eval $(call closing_step,$(level),route,grt,))\
+  $(eval $(call closing_step,$(level),final,route,)))
+
 # Lane views for the top, one session a corner: $(1) SS, TT or FF, $(2) its
 # name in lower case
 define lane_view
-lane-view-$(2): rpu_lane-place
+lane-view-$(2): rpu_lane-final
 	@mkdir -p $(LANE_VIEWS)
-	@$(STAGE) $(LANE_VIEWS)/$(2).stamp $(LANE)/place.odb flow/views.tcl $(FLOW_COMMON) flow/rpu_lane/settings.tcl constraints/rpu_lane.sdc -- \
+	@$(STAGE) $(LANE_VIEWS)/$(2).stamp $(LANE)/final.odb $(LANE)/final.spef flow/views.tcl flow/abstract.tcl $(FLOW_COMMON) flow/rpu_lane/settings.tcl constraints/rpu_lane.sdc -- \
 	  sh -c "VIEW_CORNER=$(2) $(call layout_env,rpu_lane,$(1)) $(call pnr_run,flow/views.tcl,$(LANE)/logs/views_$(2).log)"
 endef
 $(eval $(call lane_view,SS,ss))
@@ -129,6 +148,26 @@ lane-views: lane-view-ss lane-view-tt lane-view-ff
 lane-place: rpu_lane-place
 top-place: rpu_top-place
 
+# GDS of a routed level: the final DEF with the kit's cells and, at the top,
+# the routed lane
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+rpu_lane-gds: rpu_lane-final
+	@$(STAGE) $(LANE)/gds.stamp $(LANE)/final.def flow/merge_gds.py $(KLAYOUT_TECH) -- \
+	  sh -c "$(PYTHON) flow/merge_gds.py --def $(LANE)/final.def --top rpu_lane --lyt $(KLAYOUT_TECH) \
+	    --lef $(CELL_LEFS) --gds $(CELL_GDS) --out $(LANE)/final.gds > $(LANE)/logs/gds.log 2>&1 || { tail $(LANE)/logs/gds.log; exit 1; }"
+
+# fakeram ships no layout, so its cells stay empty as black boxes
+rpu_top-gds: rpu_top-final rpu_lane-gds
+	@$(STAGE) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/merge_gds.py $(KLAYOUT_TECH) -- \
+	  sh -c "$(PYTHON) flow/merge_gds.py --def $(TOP)/final.def --top rpu_top --lyt $(KLAYOUT_TECH) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef --gds $(CELL_GDS) \
+	    --block rpu_lane=$(LANE)/final.gds --allow-empty 'fakeram.*' --out $(TOP)/final.gds > $(TOP)/logs/gds.log 2>&1 || { tail $(TOP)/logs/gds.log; exit 1; }"
+
+lane-route: rpu_lane-gds lane-views
+top-route: rpu_top-gds
+
 # Equivalence of a lane netlist to its RTL: global placement by default,
 # EQUIV_STEP=place for the repaired one
 EQUIV_STEP ?= gplace
@@ -138,6 +177,7 @@ rpu_lane-equiv: rpu_lane-$(EQUIV_STEP)
 # Pictures of the placed levels for the documentation. The top's cells are
 # too small to draw at its scale, so its picture shows their density.
 images: doc/images/rpu_lane_placed.png doc/images/rpu_top_placed.png
+routed-images: doc/images/rpu_lane_routed.png doc/images/rpu_top_routed.png
 
 doc/images/rpu_lane_placed.png: rpu_lane-place
 	@mkdir -p doc/images
@@ -150,6 +190,48 @@ doc/images/rpu_top_placed.png: rpu_top-place
 	@LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' IMAGE_DEF=$(TOP)/place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 \
 	  IMAGE_HIDE='Nets/Signal Nets/Power Nets/Ground' IMAGE_SHOW='{Heat Maps/Placement Density}' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image.log 2>&1
+
+doc/images/rpu_lane_routed.png: rpu_lane-final
+	@mkdir -p doc/images
+	@LEFS='$(CELL_LEFS)' IMAGE_DEF=$(LANE)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.06 \
+	  IMAGE_HIDE='{Instances/Physical/Fill cell}' IMAGE_SHOW='' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LANE)/logs/image_routed.log 2>&1
+
+doc/images/rpu_top_routed.png: rpu_top-final
+	@mkdir -p doc/images
+	@LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 \
+	  IMAGE_HIDE='{Instances/Physical/Fill cell} Nets/Power Nets/Ground' IMAGE_SHOW='' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image_routed.log 2>&1
+
+# Clock insertion and skew of core_clk, timed flat in sta at the slow corner:
+# the lane alone, and the top with every lane's own netlist and wires
+LANE_INSTANCES := $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,g_lane[$(lane)].u_lane)
+clock_env = CLOCK_LIBS='$(call cell_libs,SS) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS))' CLOCK_TOP=$(1) \
+  $(if $(filter rpu_top,$(1)),CLOCK_BLOCK=rpu_lane) \
+  CLOCK_SDC=constraints/$(1).sdc CLOCK_REPORT=$(BUILD)/$(1)/reports/clock_report.txt \
+  CLOCK_NETLISTS='$(LANE)/final.v $(if $(filter rpu_top,$(1)),$(TOP)/final.v)' \
+  CLOCK_SPEF='{} $(BUILD)/$(1)/final.spef $(if $(filter rpu_top,$(1)),$(foreach lane,$(LANE_INSTANCES),$(lane) $(LANE)/final.spef))'
+clock_run = $(call clock_env,$(1)) sta -no_splash -exit scripts/clock_report.tcl > $(BUILD)/$(1)/logs/clock_report.log 2>&1
+
+clock-report-lane: rpu_lane-final
+	@$(call clock_run,rpu_lane); status=$$?; grep '^PASS\|^FAIL\|rror' $(LANE)/logs/clock_report.log; exit $$status
+
+clock-report-top: rpu_top-final rpu_lane-final
+	@$(call clock_run,rpu_top); status=$$?; grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report.log; exit $$status
+
+# SLVT share of each routed level
+slvt-share: rpu_lane-final rpu_top-final
+	@$(PYTHON) scripts/slvt_share.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def
+
+# The route's own checks must see each of these faults: a register clocked
+# 450 ps late, a layout with too many SLVT cells, and a lane wire on the
+# layer that its abstract leaves open
+check-route-bad: rpu_lane-final
+	@sh scripts/expect_failure.sh "FAIL skew" \
+	  "$(call clock_env,rpu_lane) CLOCK_DAMAGE=tests/cases/clock_late_register.tcl sta -no_splash -exit scripts/clock_report.tcl"
+	@sh scripts/expect_failure.sh "FAIL bad" "$(PYTHON) scripts/slvt_share.py bad=tests/cases/slvt_heavy.def"
+	@sh scripts/expect_failure.sh "which its abstract leaves open" \
+	  "echo 'source flow/abstract.tcl; write_abstract tests/cases/lane_wire_on_open_layer.def /dev/null M6' > $(LANE)/logs/abstract_bad.tcl; $(PNR_TOOL) -no_splash -exit $(LANE)/logs/abstract_bad.tcl"
 
 # Floorplan targets, on a placed DEF of each level
 FLOORPLAN_LANE_DEF ?= $(LANE)/place.def
@@ -222,11 +304,17 @@ check-model:
 	$(PYTHON) -m pytest -q model
 
 # Lock, design, bench and mutants of both levels, as sign-off judges them
-signoff-function:
-	signoff run signoff/rpu_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rpu_lane.function
-	signoff run signoff/rpu_top.toml --only lock,design,bench --out $(BUILD)/signoff/rpu_top.function
+signoff-function: signoff-function-lane signoff-function-top
+
+signoff-function-lane:
+	signoff run signoff/rpu_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/rpu_lane.function
+
+signoff-function-top:
+	signoff run signoff/rpu_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/rpu_top.function
 
 # The test command of every landing
-ci: check-model signoff-function ci-flow lane-count
+ci: check-model
+	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
+	$(MAKE) --no-print-directory ci-flow lane-count
 
-.PHONY: lane-count check-model signoff-function ci
+.PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top ci

@@ -50,9 +50,10 @@ set_input_delay {*}$launch -max 300 $timed_inputs
 set_input_delay {*}$launch -min 30 $timed_inputs
 if {[info exists ::env(SCAN_EN_FREE)]} {
     # The layout flow times scan_en at the functional clock only to give it a
-    # buffer tree and hold repair. Its real limit is the shift clock's, so it
-    # is taken to arrive with the clock there.
-    set_input_delay {*}$launch 0 [get_ports scan_en]
+    # buffer tree and hold repair. Its real limit is the shift clock's. The
+    # top brings it from its west edge to lanes up to 380 um away, so the lane
+    # takes it 450 ps after the clock and keeps its own tree short.
+    set_input_delay {*}$launch 450 [get_ports scan_en]
 }
 
 set_output_delay {*}$launch -max 400 [all_outputs]

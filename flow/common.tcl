@@ -6,9 +6,17 @@ set platform $::env(PLATFORM_DIR)
 file mkdir $build_dir/reports
 source flow/$level/settings.tcl
 
+# From the clock tree on, a step repairs at the slow and the fast corner
+# together (LIBS_FAST given); earlier steps and the views read one corner.
 proc load_kit {} {
     foreach lef $::env(LEFS) { read_lef $lef }
-    foreach lib $::env(LIBS) { read_liberty $lib }
+    if {[info exists ::env(LIBS_FAST)] && $::env(LIBS_FAST) ne ""} {
+        define_corners slow fast
+        foreach lib $::env(LIBS) { read_liberty -corner slow $lib }
+        foreach lib $::env(LIBS_FAST) { read_liberty -corner fast $lib }
+    } else {
+        foreach lib $::env(LIBS) { read_liberty $lib }
+    }
     set_dont_use $::env(DONT_USE)
 }
 
@@ -44,12 +52,22 @@ proc read_constraints {{scan_free 1}} {
     set_wire_rc -clock -layer M5
 }
 
+# Stages from the clock tree on time propagated clocks, and their port
+# budgets follow the tree
 proc load_stage {stage} {
     load_kit
     read_db $::build_dir/$stage.odb
+    set ::clock_tree_built [expr {$stage in {cts grt route final}}]
     read_constraints
-    set_routing_layers -signal $::routing_layers -clock $::routing_layers
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+    set_routing_layers -signal $::routing_layers -clock $::clock_layers
     run_hook
+}
+
+# Holds named nets to a range of layers through global and detailed routing.
+# OpenROAD has no such command, so the layout tool's hook must supply one.
+proc hold_net_layers {layers nets} {
+    error "the layout tool cannot hold nets to $layers"
 }
 
 # Settings of the layout tool that go beyond OpenROAD's, if the tool has any
@@ -60,4 +78,37 @@ proc run_hook {} {
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+}
+
+# Slack of each corner, the clock's spread and the cells, for the run records
+proc write_figures {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set figures {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        foreach {key side} {setup max hold min} {
+            lappend figures ${key}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+            lappend figures ${key}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+        with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
+        if {[regexp {\n\s*([-\d.]+)\s+([-\d.]+) latency\n\s*([-\d.]+) skew} $text -> early late skew]} {
+            lappend figures latency_${corner}_ps "$early $late" skew_${corner}_ps $skew
+        }
+    }
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    lappend figures cells $cells cell_area_um2 [format %.1f $area] slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]
+    set file [open $::build_dir/reports/${stage}_figures.txt w]
+    foreach {key value} $figures { puts $file "$key $value" }
+    close $file
+    puts "$stage figures of $::level: $figures"
 }

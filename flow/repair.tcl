@@ -5,6 +5,8 @@
 source flow/common.tcl
 load_stage gplace
 
+# Every port that switches meets a buffer of its own before any logic
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

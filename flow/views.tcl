@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed lane at one corner (VIEW_CORNER)
+# Abstract and timing view of the routed lane at one corner (VIEW_CORNER)
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock to output. The constraints
 # are read without driving cells, which the model would fold into its arcs.
@@ -8,10 +8,13 @@ set corner $::env(VIEW_CORNER)
 file mkdir $build_dir/views
 
 set ::env(TIMING_VIEW) 1
-load_stage place
-estimate_parasitics -placement
+load_stage final
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name rpu_lane_$corner $build_dir/views/rpu_lane_$corner.lib
+
+source flow/abstract.tcl
+
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/rpu_lane.lef
+    write_abstract $build_dir/final.def $build_dir/views/rpu_lane.lef $open_layers
 }

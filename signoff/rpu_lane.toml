@@ -3,7 +3,18 @@ design = "designs/rpu_lane.json"
 
 [files]
 synth = "build/rpu_lane/synth.v"
-def = "build/rpu_lane/place.def"
+def = "build/rpu_lane/final.def"
+gds = "build/rpu_lane/final.gds"
+
+# Lane ports: inputs come from the top's plane, stall and readout registers
+# 100 to 250 um away and arrive 300 ps after the clock; outputs leave 400 ps
+# for the wire to the readout registers (constraints, port budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 [[mode]]
 name = "func"
@@ -18,3 +29,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed lane and do not exist in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["plane_data[37]", "plane_data[38]", "plane_data[39]", "plane_data[40]",
+         "plane_data[104]", "plane_data[105]", "plane_data[106]", "plane_data[107]",
+         "plane_data[171]", "plane_data[172]", "plane_data[173]", "plane_data[174]"]
+reason = "bits 3:0 of each edge's E00: the lane adds only multiples of 16 to E00 and tests the sign, so they never change a result, and synthesis drops their plane register bits"

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/rpu_top/synth.v"
-def = "build/rpu_top/place.def"
+def = "build/rpu_top/final.def"
+gds = "build/rpu_top/final.gds"
 
 # Ports without a stream budget of their own (scan and the resets)
 [[timing.port]]

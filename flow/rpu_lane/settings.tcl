@@ -9,6 +9,7 @@ set repair_allowance 0.07
 set aspect_target 2.0
 set core_margin 0.54
 set routing_layers M2-M6
+set clock_layers M2-M5
 set signal_top_layer M6
 
 # Pins, all on the south edge
@@ -34,3 +35,36 @@ set sync_first_stage *stage1*
 # Asynchronous inputs and the clock of their synchronizers: none, the lane
 # registers its reset at the pin
 set async_inputs {}
+
+# Clock tree and its repair
+# LVT buffers give about 180 ps of insertion at the slow corner, close to the
+# 200 ps that the lane's share of the clock budget allows.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set setup_margin 5
+# Flat timing of the top reads hold inside a lane a few ps worse than the
+# lane alone, so hold is repaired to 5 ps.
+set hold_margin 5
+
+# Routing
+# The global router keeps a quarter of each layer's tracks for the detailed
+# router, as the platform does.
+set routing_adjustment 0.25
+# The lane leaves M6 to its supply straps, so that the top can run its
+# wires along the spine over the lanes on M6. Its abstract blocks every
+# other layer whole and leaves M6 open but for the straps.
+set reserved_layers {M6 1.0}
+set route_top_layer M5
+set open_layers {M6}
+set held_nets {}
+
+# Fill
+# A gap takes fill of its neighbours' threshold, so every flavor in use is
+# listed (RVT for the clock gates).
+set fill_cells {}
+foreach flavor {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -9,9 +9,10 @@ set lane_columns 8
 set channel 9.936
 set side_margin 6.048
 set end_margin 2.16
-set spine_height 55.08
+set spine_height 70.2
 set row_gap 0.54
 set routing_layers M2-M7
+set clock_layers M4-M7
 set signal_top_layer M7
 
 # Spine macros, west to east: stream ports, the two grid SRAMs, then the
@@ -54,3 +55,28 @@ set sync_first_stage *stage1*
 
 # Asynchronous inputs and the clock of their synchronizers
 set async_inputs {core_rst_n core_clk ring_rst_n ring_clk}
+
+# Clock tree and its repair
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+# An SRAM's clock pin loads 25 fF, so its own buffer is a strong one
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_buffer_offset 3.0
+set setup_margin 5
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+set reserved_layers {}
+set route_top_layer M7
+# The clock trunk runs on M6 along the spine and M7 down the channel
+set held_nets {M6-M7 {core_clk clk_root clk_trunk_west clk_trunk_east}}
+
+# Fill
+set fill_cells {}
+foreach flavor {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}

@@ -1,0 +1,32 @@
+# Clock tree, port budgets on the built tree, and setup and hold repair at
+# the slow and fast corners
+
+source flow/common.tcl
+load_stage place
+
+source flow/$level/cts.tcl
+
+# The port budgets count from the tree's mean arrival once it stands, so the
+# constraints are read again before any repair.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $build_dir/reports/cts_tree.txt
+report_clock_skew -digits 1 >> $build_dir/reports/cts_tree.txt
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $build_dir/reports/cts_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report
+report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
+write_figures cts
+
+save_stage cts
