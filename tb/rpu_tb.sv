@@ -448,7 +448,7 @@ module rpu_tb;
 
     depth_fire = depth_valid && (depth_ready === 1'b1);
     texel_fire = texel_valid && (texel_ready === 1'b1);
-    pixel_fire = pixel_ready && (pixel_valid === 1'b1);
+    pixel_fire = core_checks_on && pixel_ready && (pixel_valid === 1'b1);
     if (depth_fire && first_depth_cycle < 0) first_depth_cycle = core_cycle;
 
     // First cycle after a core reset
