@@ -393,8 +393,10 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` may be asserted at any time, without a
 clock edge. Each is synchronized by two flip-flops in its own domain and
 distributed through pipeline registers, and a lane registers its reset at
-its pin. The logic inside is reset synchronously. The internal reset stays
-asserted for at least two cycles after the pin is released.
+its pin. The logic inside is reset synchronously, so the block acts on a reset
+three cycles after the pin falls, and the clock must run while the pin is
+low. Outputs are not defined in those first cycles. The internal reset
+stays asserted for at least two cycles after the pin is released.
 
 A reset of one domain alone leaves the other running.
 
