@@ -72,7 +72,7 @@ endef
 all: lane top
 
 lane: rpu_lane-report lane-route
-top: rpu_top-report
+top: rpu_top-report top-route
 
 # Synthesis
 rpu_lane-synth:
@@ -193,7 +193,7 @@ doc/images/rpu_top_placed.png: rpu_top-place
 
 doc/images/rpu_lane_routed.png: rpu_lane-final
 	@mkdir -p doc/images
-	@LEFS='$(CELL_LEFS)' IMAGE_DEF=$(LANE)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.06 \
+	@LEFS='$(CELL_LEFS)' IMAGE_DEF=$(LANE)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.1 \
 	  IMAGE_HIDE='{Instances/Physical/Fill cell}' IMAGE_SHOW='' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(LANE)/logs/image_routed.log 2>&1
 

@@ -22,9 +22,10 @@ def read_def(args):
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    # The technology file names its LEF relative to the DEF's folder; give
-    # every LEF by its full path instead, or the vias are lost with a warning.
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes LEF paths relative to the DEF's folder, and one that
+    # it can't find costs the vias or turns a macro into a dummy with only a
+    # warning, so every LEF goes by its full path.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)

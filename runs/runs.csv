@@ -1,8 +1,16 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
-rpu_lane_place,uncommitted,rpu_lane,place,23.2,0.0,19.0,,,1609.2,3% repair allowance; utilization 61.0% misses 58 +- 2
-rpu_lane_place,uncommitted,rpu_lane,place,27.0,0.0,19.7,,,1603.1,7% repair allowance; utilization 57.8%; ideal clocks; worst path from lane_row
-rpu_lane_place,uncommitted,rpu_lane,place,37.0,0.0,18.8,,,1587.3,final flow: higher effort, second setup repair, SLVT swaps; utilization 57.3%
-rpu_top_place,uncommitted,rpu_top,place,-55.1,-2891.5,-8.2,,,7662.5,spine units wired in a scratch copy of the top (same netlist); one setup repair; RTL at fe88a8e
-rpu_top_place,uncommitted,rpu_top,place,-9.2,-23.3,-8.3,,,7717.6,second setup repair after detailed placement; higher effort
-rpu_top_place,uncommitted,rpu_top,place,-3.7,-7.1,-8.3,,,7127.9,scan_en taken to arrive with the clock in the flow
-rpu_top_place,uncommitted,rpu_top,place,5.3,0.0,-8.2,,,6938.5,RTL edited after fe88a8e (readout; sequencer; texel store; pixel out; top); 51331 cells
+rpu_lane_place,before faa604a,rpu_lane,place,23.2,0.0,19.0,,,1609.2,3% repair allowance; utilization 61.0% misses 58 +- 2
+rpu_lane_place,before faa604a,rpu_lane,place,27.0,0.0,19.7,,,1603.1,7% repair allowance; utilization 57.8%; ideal clocks; worst path from lane_row
+rpu_lane_place,faa604a,rpu_lane,place,37.0,0.0,18.8,,,1587.3,final flow: higher effort, second setup repair, SLVT swaps; utilization 57.3%
+rpu_top_place,fe88a8e,rpu_top,place,-55.1,-2891.5,-8.2,,,7662.5,spine units wired in a scratch copy of the top (same netlist); one setup repair; RTL at fe88a8e
+rpu_top_place,fe88a8e,rpu_top,place,-9.2,-23.3,-8.3,,,7717.6,second setup repair after detailed placement; higher effort
+rpu_top_place,fe88a8e,rpu_top,place,-3.7,-7.1,-8.3,,,7127.9,scan_en taken to arrive with the clock in the flow
+rpu_top_place,bcbb345,rpu_top,place,5.3,0.0,-8.2,,,6938.5,RTL edited after fe88a8e (readout; sequencer; texel store; pixel out; top); 51331 cells
+rpu_lane_route,uncommitted,rpu_lane,cts,44.9,0.0,6.6,,,1723.4,clock tree 181 to 189 ps; 1252 hold buffers; hold is the worse of SS and FF
+rpu_lane_route,uncommitted,rpu_lane,grt,39.5,0.0,8.2,0,,1733.8,repaired on global routes; M6 left to the supply straps
+rpu_lane_route,uncommitted,rpu_lane,final,48.7,0.0,6.1,0,0,1733.8,extracted; sign-off PASS (setup 49.1 ps at SS; hold 6.1 ps at FF)
+rpu_top_route,uncommitted,rpu_top,grt,-220.5,-23036.1,,9392,,,spine 55.08 um; M6 open over the lanes; before repair; repair stopped
+rpu_top_route,uncommitted,rpu_top,grt,-1.6,-1.6,,1080,,,spine 70.2 um; before repair
+rpu_top_route,uncommitted,rpu_top,cts,9.7,0.0,6.0,,,6579.0,own trunk and taps; no crosstalk buffers; 5947 hold buffers
+rpu_top_route,uncommitted,rpu_top,grt,17.9,0.0,8.7,1213,,6987.2,repaired on global routes; 4283 hold buffers
+rpu_top_route,uncommitted,rpu_top,final,18.6,0.0,8.6,,0,6987.2,extracted; flat clock 287 to 347 ps with 59.7 ps skew

@@ -80,9 +80,19 @@ if {[info exists ::env(CLOCK_BLOCK)]} {
 } else {
     set blocks {}
 }
+# A block's pin is hierarchical here and has no arrival of its own, so it is
+# read at the cells that the pin's net reaches inside the block.
 foreach cell $blocks {
     set pin [get_pins [get_full_name $cell]/$clock_name]
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival ""
+    foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"] {
+        set time [get_property $load arrival_max_rise]
+        if {$time ne "" && $time ne "INF" && $time > -1e6 && ($arrival eq "" || $time > $arrival)} { set arrival $time }
+    }
+    if {$arrival eq ""} {
+        lappend faults "[get_full_name $pin] has no clock arrival"
+        continue
+    }
     puts $report [format "block pin %s %.1f ps" [get_full_name $pin] $arrival]
     if {$arrival > $block_pin_limit} {
         lappend faults [format "%s at %.1f ps, over %.0f ps" [get_full_name $pin] $arrival $block_pin_limit]

@@ -47,3 +47,34 @@ reason = "scan chains are stitched into the placed design and do not exist in th
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "each reset pin is synchronized by two flip-flops in its own domain"
+
+# Configuration and status handshakes between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_request", "u_config.status_ack", "u_config_sync.cfg_ack", "u_config_sync.cfg_loaded",
+        "u_config_sync.reload_request", "u_config_sync.status_request"]
+reason = "request, acknowledge and the core's loaded and reload flags of the four-phase handshakes, each through two flip-flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.staging_ratio", "u_config.staging_near"]
+to = ["u_config_sync.pending_ratio", "u_config_sync.pending_near"]
+reason = "the staging bundle stays still from request to acknowledge, and the core takes it through a clock gate opened by its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_frames"]
+to = ["u_config.frames"]
+reason = "the frame count stays still from status request to acknowledge, and the ring takes it through a clock gate opened by its synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["texel_data[30]", "texel_data[31]", "texel_data[62]", "texel_data[63]",
+         "texel_data[94]", "texel_data[95]", "texel_data[126]", "texel_data[127]"]
+reason = "bits 31:30 of each texel of a quad are ignored by the texel stream's format, and SRAM words are written with zeros there"
+
+[[allow]]
+what = "unread_input"
+names = ["texel_data[30]", "texel_data[31]", "texel_data[62]", "texel_data[63]",
+         "texel_data[94]", "texel_data[95]", "texel_data[126]", "texel_data[127]"]
+reason = "the two bits above each 30-bit texel of a quad carry nothing, and the interface description says they are ignored"

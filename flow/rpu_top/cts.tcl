@@ -20,10 +20,12 @@ proc column_middle {column} {
     expr {$::side_margin + $column * $::pitch + $::lane_width / 2}
 }
 
+# A buffer clkbuf_NAME driving the net clk_NAME (a netlist can't give a cell
+# and a net one name)
 proc add_trunk_buffer {name x y input} {
     set master [$::db findMaster $::trunk_buffer]
-    set inst [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set inst [odb::dbInst_create $::block $master clkbuf_$name]
+    set net [odb::dbNet_create $::block clk_$name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -36,14 +38,14 @@ proc add_trunk_buffer {name x y input} {
 # Trunk and taps
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
-set root [add_trunk_buffer clk_root $die_middle $spine_middle $clock_net]
+set root [add_trunk_buffer root $die_middle $spine_middle $clock_net]
 set half [expr {$lane_columns / 2}]
-set west [add_trunk_buffer clk_trunk_west [column_middle [expr {($half - 1) / 2.0}]] $spine_middle $root]
-set east [add_trunk_buffer clk_trunk_east [column_middle [expr {$half + ($half - 1) / 2.0}]] $spine_middle $root]
+set west [add_trunk_buffer trunk_west [column_middle [expr {($half - 1) / 2.0}]] $spine_middle $root]
+set east [add_trunk_buffer trunk_east [column_middle [expr {$half + ($half - 1) / 2.0}]] $spine_middle $root]
 set taps {}
 for {set column 0} {$column < $lane_columns} {incr column} {
     set trunk [expr {$column < $half ? $west : $east}]
-    lappend taps [add_trunk_buffer clk_tap_$column [column_middle $column] $spine_middle $trunk]
+    lappend taps [add_trunk_buffer tap_$column [column_middle $column] $spine_middle $trunk]
 }
 
 # Each sink moves to the tap of its column. The SRAMs come off the clock for
@@ -67,7 +69,8 @@ foreach iterm $sinks {
 
 detailed_placement
 set trunk_nets [list $clock_net $root $west $east]
-foreach name [concat clk_root clk_trunk_west clk_trunk_east [lmap tap $taps { $tap getName }]] {
+foreach net [concat $root $west $east $taps] {
+    set name clkbuf_[string range [$net getName] 4 end]
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
     set_dont_touch $name
@@ -140,16 +143,15 @@ foreach iterm $srams {
     }
     set leaf_buffer [$best getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
-    set name clk_sram_$index
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clk_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {round($pin_x - $sram_buffer_offset * $dbu)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts [format "%s/clk from %s beside %s" [[$iterm getInst] getName] $name [$leaf_buffer getName]]
+    puts [format "%s/clk from clkbuf_sram_%d beside %s" [[$iterm getInst] getName] $index [$leaf_buffer getName]]
     incr index
 }
 detailed_placement
