@@ -427,8 +427,11 @@ Sizes (derived):
   cells (1,315 um2), and with scan flops and about 7% of repair growth the
   floorplan at 58% is 38.016 x 76.140 um.
 * Top outline: eight lanes of 38.016 um with seven channels of 9.936 um and
-  margins of 6.048 um give 385.776 um across; two lanes of 76.140 um, the
-  55.080 um spine and margins of 2.160 um give 211.680 um (1.82:1).
+  margins of 6.048 um give 385.776 um across; two lanes of 76.140 um, a
+  70.200 um spine and margins of 2.160 um give 226.800 um (1.70:1). The
+  spine is taller than the plan's 55 um because the texel SRAMs block M1 to
+  M4, and the plane bus from each P1 copy must pass them east to west in
+  the strips above and below them.
 
 The core clock enters on the north edge in the centre channel, drops to the
 spine centre and runs east and west along the spine as a trunk on M6 and M7

@@ -6,11 +6,13 @@ rpu_top_place,fe88a8e,rpu_top,place,-55.1,-2891.5,-8.2,,,7662.5,spine units wire
 rpu_top_place,fe88a8e,rpu_top,place,-9.2,-23.3,-8.3,,,7717.6,second setup repair after detailed placement; higher effort
 rpu_top_place,fe88a8e,rpu_top,place,-3.7,-7.1,-8.3,,,7127.9,scan_en taken to arrive with the clock in the flow
 rpu_top_place,bcbb345,rpu_top,place,5.3,0.0,-8.2,,,6938.5,RTL edited after fe88a8e (readout; sequencer; texel store; pixel out; top); 51331 cells
-rpu_lane_route,uncommitted,rpu_lane,cts,44.9,0.0,6.6,,,1723.4,clock tree 181 to 189 ps; 1252 hold buffers; hold is the worse of SS and FF
-rpu_lane_route,uncommitted,rpu_lane,grt,39.5,0.0,8.2,0,,1733.8,repaired on global routes; M6 left to the supply straps
-rpu_lane_route,uncommitted,rpu_lane,final,48.7,0.0,6.1,0,0,1733.8,extracted; sign-off PASS (setup 49.1 ps at SS; hold 6.1 ps at FF)
-rpu_top_route,uncommitted,rpu_top,grt,-220.5,-23036.1,,9392,,,spine 55.08 um; M6 open over the lanes; before repair; repair stopped
-rpu_top_route,uncommitted,rpu_top,grt,-1.6,-1.6,,1080,,,spine 70.2 um; before repair
-rpu_top_route,uncommitted,rpu_top,cts,9.7,0.0,6.0,,,6579.0,own trunk and taps; no crosstalk buffers; 5947 hold buffers
-rpu_top_route,uncommitted,rpu_top,grt,17.9,0.0,8.7,1213,,6987.2,repaired on global routes; 4283 hold buffers
-rpu_top_route,uncommitted,rpu_top,final,18.6,0.0,8.6,,0,6987.2,extracted; flat clock 287 to 347 ps with 59.7 ps skew
+rpu_lane_route,09c71dc,rpu_lane,cts,44.9,0.0,6.6,,,1723.4,clock tree 181 to 189 ps; 1252 hold buffers; hold is the worse of SS and FF
+rpu_lane_route,09c71dc,rpu_lane,grt,39.5,0.0,8.2,0,,1733.8,repaired on global routes; M6 left to the supply straps
+rpu_lane_route,09c71dc,rpu_lane,final,48.7,0.0,6.1,0,0,1733.8,extracted; sign-off PASS (setup 49.1 ps at SS; hold 6.1 ps at FF)
+rpu_top_route,09c71dc,rpu_top,grt,-220.5,-23036.1,,9392,,,spine 55.08 um; M6 open over the lanes; before repair; repair stopped
+rpu_top_route,09c71dc,rpu_top,grt,-1.6,-1.6,,1080,,,spine 70.2 um; before repair
+rpu_top_route,09c71dc,rpu_top,cts,9.7,0.0,6.0,,,6579.0,own trunk and taps; no crosstalk buffers; 5947 hold buffers
+rpu_top_route,09c71dc,rpu_top,grt,17.9,0.0,8.7,1213,,6987.2,repaired on global routes; 4283 hold buffers
+rpu_top_route,09c71dc,rpu_top,final,18.6,0.0,8.6,,0,6987.2,extracted; flat clock 287 to 347 ps with 59.7 ps skew
+rpu_top_signoff,3725fd5,rpu_top,signoff,24.7,0.0,8.2,,0,6987.2,whole run 2: 26 checks passed; structure, crossings and ir (2.32%) failed
+rpu_lane_signoff,09c71dc,rpu_lane,signoff,49.1,0.0,6.1,,0,1733.8,whole run: SIGNOFF PASS

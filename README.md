@@ -1,0 +1,104 @@
+# IRRAWADDY-RPU
+
+IRRAWADDY-RPU is the depth-aware positional reprojection unit of a headset
+display SoC. It moves each eye's rendered frame, one 16 x 16 output tile at a
+time, to the head pose at scan-out: the frame's depth grid is transformed by
+a pose delta, every grid cell becomes two triangles, sixteen raster lanes
+find the nearest triangle for each pixel, and the top blends the source
+texels under it into one pixel per cycle for the display composer. It is an
+ASAP7 hard macro at 1.1 GHz in two levels, `rpu_lane` (hardened once,
+placed 16 times) and `rpu_top` (setup, blend, ten SRAMs and the
+configuration ring).
+
+![rpu_top after routing](doc/images/rpu_top_routed.png)
+
+## Targets and results
+
+The lane is signed off: `signoff run signoff/rpu_lane.toml` gave SIGNOFF
+PASS on the routed lane of commit 09c71dc. The top is routed but not
+signed off: its last whole run, on the layout of commit 3725fd5, passed 26
+checks and failed three, which stand in `signoff/pending`
+(`runs/rpu_top_route.rst`). The other figures come from the layout
+reports of `make` (`build/*/reports/`) at those commits, the project's
+clock report and the testbench runs named in the table.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup at SS | 909 ps | lane +49.1 ps, top +24.7 ps | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | lane +6.1 ps, top +8.2 ps | sign-off `slack` |
+| throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
+| function | bit-exact to the model | 12 top runs and 8 lane runs pass, on RTL and netlists | sign-off `bench`, `gatesim` |
+| mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
+| coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
+| insertion delay | at most 595 ps | 287 to 347 ps at SS over both levels | `scripts/clock_report.tcl` |
+| skew across both levels | at most 100 ps | 59.7 ps at SS; 9.4 ps inside each lane | `scripts/clock_report.tcl` |
+| lane outline | 1:2 at 58% | 38.016 x 76.140 um at 57.3% | `runs/rpu_lane_place.rst` |
+| top outline | about 2:1 | 385.776 x 226.800 um (1.70:1) | `runs/rpu_top_route.rst` |
+| SLVT share | at most 35% per partition | lane 5.3%, top 17.4% of cells after routing | `final_figures.txt` |
+| cells | about 368,000 placed | about 243,000 (16 lanes of 12,072 and a top of 49,974) | `runs/sizing.rst` |
+| static IR drop | 1% lane, 2% top | lane passes; top 2.32% on VDD, 2.28% on VSS (open) | sign-off `ir` |
+| DRC, LVS | as the kit's stock blocks | pass at both levels | sign-off `drc`, `lvs` |
+| flat timing across the levels | setup and hold at SS and FF | clock only so far | `runs/rpu_top_route.rst` |
+
+## Status
+
+Closed: the specification, interface description, integration notes and
+design review; the bit-exact reference model and its cases; the RTL of
+both levels at full size; both testbenches, with mutants and coverage; the
+lane count; constraints by mode; synthesis, scan, floorplan, power grid,
+placement, clock trees and routing of both levels, with GDS; the lane's
+views; sign-off of the lane.
+
+Open: the top's IR drop at the texel SRAMs and the re-run of its
+structure and crossings checks (`signoff/pending`); the flat-timing report
+of data paths across both levels; the four-state reset simulation; the
+scan-shift simulation through every chain; coverage in CI; the RTL
+freeze; `make signoff`.
+
+Known weaknesses: the low four bits of each edge's E00 on the plane bus
+are never read by the lane (adding multiples of 16 cannot change the
+sign), so 12 lane pins and their plane registers in the top serve no
+function; five mutants of the top cannot be shown at its ports
+(`runs/rpu_top_mutants.rst`).
+
+## Building and testing
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the model's tests; `signoff run --only lock,design,bench,mutants`
+of both levels; the lane's layout through global placement with its
+checks and the equivalence proof of its netlist; the top through the scan
+swap (on the routed lane's views); the checks of the floorplan and of the
+flow on bad inputs; the lane-count script and the early sign-off of both
+levels.
+
+Other targets: `make lane` and `make top` build each level, `make
+lane-route top-route` take them to GDS, `make images` draws the pictures,
+and `python3 model/gen_cases.py` rewrites the test cases.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off: only
+SIGNOFF PASS at every level signs the design off. The synthesis, layout,
+simulation and equivalence tools, with their versions and the step each
+one runs, are listed in `tools/README.rst`. The rest are the open tools of
+the ASAP7 platform: OpenROAD for pictures and reports, KLayout for the GDS
+merge.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface description, integration notes, design review |
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `models/` | the project's simulation models of the SRAM macros and the clock-gate cell |
+| `model/` | the bit-exact reference model and the case generator |
+| `tb/` | testbenches of the top and the lane |
+| `tests/cases/` | generated vectors and the bad inputs of the project's checks |
+| `constraints/` | SDC of each level |
+| `flow/`, `scripts/`, `Makefile` | layout stages and the project's own checks |
+| `tools/` | everything that names the tools |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | the run table and records |
