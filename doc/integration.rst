@@ -26,7 +26,7 @@ the README.
 Placement in the SoC
 --------------------
 
-The macro is about 386 x 212 um. The texel and depth streams enter on the
+The macro is about 386 x 227 um. The texel and depth streams enter on the
 west edge, the pixel stream leaves on the east edge to the abutting display
 composer, and the ring and both clocks enter in the north centre channel.
 Scan ports sit on the west edge below the streams. Signals use M1 to M7
