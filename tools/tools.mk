@@ -1,5 +1,5 @@
 # Tools of the flow, and the commands that run them.
-# Synthesis: gatesyn; layout (floorplan to placement): laypnr;
+# Synthesis: gatesyn; layout (floorplan to the final database): laypnr;
 # equivalence: eqcheck; simulation: poppy. Versions are in tools/README.rst.
 
 SYNTH_TOOL ?= gatesyn
