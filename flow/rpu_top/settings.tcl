@@ -9,6 +9,9 @@ set lane_columns 8
 set channel 9.936
 set side_margin 6.048
 set end_margin 2.16
+# The SRAMs block M1 to M4, so the spine leaves strips of about 14 um above
+# and below them for the plane bus to pass east to west; at 55 um the global
+# route overflowed over the texel SRAMs.
 set spine_height 70.2
 set row_gap 0.54
 set routing_layers M2-M7
