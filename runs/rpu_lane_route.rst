@@ -126,7 +126,17 @@ passed on the same DEF and wrote the lane's row of ``runs/signoff.csv``. The
 GDS was then streamed again without time stamps, so that the top's levels
 check finds the same file, and the run above was repeated on it.
 
-The SLVT share of the routed lane is 5.3% (``make slvt-share``).
+The SLVT share of the routed lane is 5.3% (``make slvt-share``). The
+clock report and the SLVT count were each seen to fail on a bad input kept
+in ``tests/cases`` (a register clocked 450 ps late, and a layout with 75%
+SLVT), and so was the abstract's guard on a lane wire on M6
+(``make check-route-bad``):
+
+.. code-block:: text
+
+   caught as expected: FAIL skew 453.2 ps, over 100 ps
+   caught as expected: FAIL bad: 3 of 4 standard cells are SLVT, 75.0% against 35%
+   caught as expected: ... the lane has signal wires on M6, which its abstract leaves open
 
 Not checked here: flat timing of the lane inside the top beyond its clock
 (``make clock-report-top``), crosstalk, and metal density, which the

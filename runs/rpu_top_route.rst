@@ -3,8 +3,8 @@ rpu_top from placement to GDS
 
 The top was built on the routed lane's views, through its own clock trunk,
 global and detailed routing, fill and a merged GDS, and ran whole through
-sign-off twice. The tool logs behind the figures are in
-``tools/logs/rpu_top_route.txt``.
+sign-off four times, the last of them a pass. The tool logs behind the
+figures are in ``tools/logs/rpu_top_route.txt``.
 
 Clock tree
 ----------
@@ -32,18 +32,21 @@ corner on extracted wires without derates (``make clock-report-top``):
 .. code-block:: text
 
    group                    registers   min (ps)   max (ps)  skew (ps)
-   top                          6646      294.1      346.9       52.8
-   g_lane[0].u_lane             2137      290.3      299.7        9.4
+   top                          6646      344.8      409.1       64.3
+   g_lane[0].u_lane             2137      345.0      354.4        9.4
    ...
-   earliest 287.2 ps at g_lane[7].u_lane/u_eval.row_edge_a[0][12]$_DFF_P_/CLK
-   latest 346.9 ps at u_texel_store.g_window[0].g_bank[1].u_sram.u_macro/clk
-   skew 59.7 ps over 40838 clock pins
-   PASS clock: 40838 clock pins, insertion 287.2 to 346.9 ps, skew 59.7 ps
+   earliest 338.8 ps at g_lane[2].u_lane/u_eval.row_edge_a[0][12]$_DFF_P_/CLK
+   latest 409.1 ps at u_texel_store.g_window[0].g_bank[1].u_sram.u_macro/clk
+   skew 70.4 ps over 40838 clock pins
+   PASS clock: 40838 clock pins, insertion 338.8 to 409.1 ps, skew 70.4 ps
 
-The lanes' clock pins see the clock at 128.8 to 134.5 ps, and every
-register of both levels between 287 and 347 ps, against 390 ps, 595 ps and
-100 ps of skew. The latest pins are the texel SRAMs'. Sign-off reads a mean
-latency of 306 ps and 45.7 ps of skew over the top's own registers at SS.
+The lanes' clock pins see the clock at 179.5 to 190.1 ps, and every
+register and SRAM clock pin of both levels between 339 and 409 ps, against
+390 ps, 595 ps and 100 ps of skew. The latest pins are the texel SRAMs'.
+The tree builder put one buffer between each tap and its lanes, so that the
+lanes' registers meet the spine's gated registers. On the layout before the
+last change to the supply grid, with its own tree, the same report read 287
+to 347 ps with 59.7 ps of skew.
 
 Spine height
 ------------
@@ -62,22 +65,26 @@ The tool also buffered every net into or over a lane against crosstalk,
 which no sign-off limit asks for: 18,499 buffers at global route. The
 layout hook turns those cures off for the top.
 
-==================================  ==========  ==========  ==========  ==========
-global route                        55.080 um,  55.080 um,  70.200 um   70.200 um,
-                                    lanes       M6 open                 no crosstalk
-                                    closed      over lanes              buffers
-==================================  ==========  ==========  ==========  ==========
-tracks over the router's reserve    99,747      9,392       1,080       1,213
-edges short of tracks               43,009      0           0           0
-setup WNS at SS before repair (ps)  not run     -220.5      -1.6        -29.9
-standard cells after repair         not run     not run     74,954      49,974
-==================================  ==========  ==========  ==========  ==========
+==================================  ========  ========  ========  ========  ========
+global route                        55.080    55.080    70.200    70.200    70.200
+                                    um,       um, M6    um        um, no    um, final
+                                    lanes     open                cross-    supply
+                                    closed                        talk      grid
+                                                                  buffers
+==================================  ========  ========  ========  ========  ========
+tracks over the router's reserve    99,747    9,392     1,080     1,213     1,822
+edges short of tracks               43,009    0         0         0         0
+setup WNS at SS before repair (ps)  not run   -220.5    -1.6      -29.9     -82.4
+standard cells after repair         not run   not run   74,954    49,974    51,680
+==================================  ========  ========  ========  ========  ========
 
 The first column is what was left after 16 rounds, after which the router
 went on and stopped with an error. The second column's repair was stopped
-after half an hour without converging. Every edge of the last three had free tracks left,
-which the router accepts. In the last column repair on the global routes
-closed setup and hold, and the detailed route ended with no violations.
+after half an hour without converging. Every edge of the last three had
+free tracks left, which the router accepts. In the last two columns repair
+on the global routes closed setup and hold, and the detailed route ended
+with no violations. The final grid's wider M5 straps (see below) cost the signal
+wires some tracks in the spine.
 
 Figures by stage
 ----------------
@@ -87,34 +94,34 @@ figure                         place     tree      global    global    final
                                                    route     route,
                                                              repaired
 =============================  ========  ========  ========  ========  ========
-setup WNS at SS (ps)           +40.7     +9.7      -29.9     +17.9     +18.6
-setup TNS at SS (ps)           0         0         -90.5     0         0
-hold WNS at SS (ps)            +10.7     +19.4     +3.5      +21.7     +19.5
-setup WNS at FF (ps)                     +201.6    +170.5    +205.2    +227.1
-hold WNS at FF (ps)                      +6.0      -18.8     +8.7      +8.6
-hold TNS at FF (ps)                      0         -279.3    0         0
-standard cells                 43,639    45,211    45,211    49,974    49,974
-cell area (um2)                6,200.9   6,579.0   6,579.0   6,987.2   6,987.2
-SLVT share of cells            12.5%     13.4%     13.4%     17.4%     17.4%
+setup WNS at SS (ps)           +37.8     +6.7      -82.4     +24.6     +28.5
+setup TNS at SS (ps)           0         0         -288.4    0         0
+hold WNS at SS (ps)            +10.7     +15.4     +8.3      +18.0     +15.7
+setup WNS at FF (ps)                     +201.1    +180.8    +202.7    +218.8
+hold WNS at FF (ps)                      +5.9      -12.5     +7.7      +8.0
+hold TNS at FF (ps)                      0         -75.1     0         0
+standard cells                 43,410    46,463    46,463    51,680    51,680
+cell area (um2)                6,018.1   6,651.1   6,651.1   7,096.5   7,096.5
+SLVT share of cells            12.8%     9.0%      9.0%      7.8%      7.8%
 =============================  ========  ========  ========  ========  ========
 
 Placement is timed with ideal clocks at the slow corner alone. Hold took
-5,947 buffers after the tree and 4,283 after global route, most on scan
+6,693 buffers after the tree and 4,137 after global route, most on scan
 chains that cross between clock gates' branches and on the SRAMs' inputs.
 
 =============================  ================
-wire length                    762,225 um
-wire on M6 / M7                213,481 / 79,822 um
+wire length                    776,174 um
+wire on M6 / M7                215,796 / 82,827 um
 router violations              0
-fill and decap cells           72,864
-SLVT share                     17.4% (8,696 of 49,974)
+fill and decap cells           70,937
+SLVT share                     7.8% (4,006 of 51,680)
 =============================  ================
 
 Sign-off
 --------
 
-The first whole run (``build/signoff/rpu_top.route1``) failed for three
-faults of the flow, all mended since:
+The first whole run (``build/signoff/rpu_top.route1``) failed for two
+faults of the flow, both mended since:
 
 * The trunk's buffers and their nets had the same names (``clk_root``),
   which the final netlist can't hold, so every check that reads it stopped
@@ -131,9 +138,10 @@ Its timing passed in both modes at every corner (setup 24.7 ps at SS, hold
 ``macros``, ``levels`` and ``goals``.
 
 The second whole run (``build/signoff/rpu_top.route2``, on the layout of
-commit 3725fd5, before its new crossing and unread-input entries) passed 26 checks, among them ``slack`` in both
-modes at every corner, ``gatesim``, ``equiv``, ``rtl``, ``lvs``, ``drc``,
-``power``, ``mutants`` and ``levels``, and failed three:
+commit 3725fd5, before its new crossing and unread-input entries) passed
+26 checks, among them ``slack`` in both modes at every corner,
+``gatesim``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``power``, ``mutants``
+and ``levels``, and failed three:
 
 .. code-block:: text
 
@@ -147,11 +155,59 @@ modes at every corner, ``gatesim``, ``equiv``, ``rtl``, ``lvs``, ``drc``,
 
 The eight texel bits carry nothing by the interface and are now listed as
 unread inputs, and the handshake crossings as synchronisers and qualified
-data; neither has been run again. The drop sits at the texel SRAMs, which
-draw 32 mW in the middle of the spine: with M5 straps of 0.12 um and M8
-and M9 at a pitch of 21.6 um the grid there is too thin. A denser grid
-(M5 of 0.216 um, M8 and M9 at 10.8 um) is written but not yet run, so the
-item stands in ``signoff/pending``.
+data. The drop sat at the texel SRAMs, which draw 32 mW in the middle of
+the spine, where M5 straps of 0.12 um and M8 and M9 at a pitch of 21.6 um
+were too thin. The grid now has M5 straps of 0.216 um and M8 and M9 at
+10.8 um, and the layout was rebuilt from the grid on.
+
+The third whole run (``build/signoff/rpu_top.route3``) on that layout
+passed every check. It still reported ``structure``, ``crossings`` and
+``ir`` as failed, only because ``signoff/pending`` held a row for each
+with nothing failing under it, and those rows are gone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row rpu_top:ir: remove the row
+   drop/VDD: 1.1733 % (at most 2), 8.21 mV at u_texel_store.g_window[0].g_bank[3].u_sram.u_macro
+   drop/VSS: 1.094 % (at most 2), 7.66 mV at u_texel_store.g_window[0].g_bank[3].u_sram.u_macro
+
+==============================  =======  =======  =======
+slack (ns)                      SS       TT       FF
+==============================  =======  =======  =======
+setup, func                     0.033    0.180    0.230
+hold, func and shift            0.010    0.007    0.003
+==============================  =======  =======  =======
+
+Sign-off reads a mean clock latency of 358 ps at SS and 53.6 ps of skew over
+the top's own registers, 15.5 ps of port skew and a clock slew of 22.4 ps.
+The top draws 137.6 mW on the bench's workload, 115.7 mW of it in the
+macros. All levels together hold 179,520 cells.
+
+With the pending rows gone, the fourth whole run
+(``build/signoff/rpu_top.route4``) on the same layout, that of commit
+ee66ed0, signed the top off:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_pixels_per_kilocycle=1000 synth_cells=33418 die_area_um2=87494
+     core_area_um2=26665 cell_area_um2=7096.5 wire_length_um=7.7617e+05 power_mw=137.62
+     period_ns=0.909 setup_slack_ns=0.033156 hold_slack_ns=0.00271 timed_endpoints=40878
+     exceptions=10 excepted_endpoints=192 max_delays_ns=0.909
+   SIGNOFF PASS rpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The third run wrote the top's rows of ``runs/signoff.csv``, and the fourth
+held its figures to them.
 
 Not checked here: the flat timing of data paths across both levels (only
 the clock was timed flat), crosstalk, and the top's IR drop with a real

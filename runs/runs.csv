@@ -16,3 +16,7 @@ rpu_top_route,09c71dc,rpu_top,grt,17.9,0.0,8.7,1213,,6987.2,repaired on global r
 rpu_top_route,09c71dc,rpu_top,final,18.6,0.0,8.6,,0,6987.2,extracted; flat clock 287 to 347 ps with 59.7 ps skew
 rpu_top_signoff,3725fd5,rpu_top,signoff,24.7,0.0,8.2,,0,6987.2,whole run 2: 26 checks passed; structure, crossings and ir (2.32%) failed
 rpu_lane_signoff,09c71dc,rpu_lane,signoff,49.1,0.0,6.1,,0,1733.8,whole run: SIGNOFF PASS
+rpu_top_route,ee66ed0,rpu_top,grt,-82.4,-288.4,-12.5,1822,,6651.1,final supply grid (M5 0.216 um; M8 and M9 at 10.8 um); before repair
+rpu_top_route,ee66ed0,rpu_top,grt,24.6,0.0,7.7,2146,,7096.5,final supply grid; repaired on global routes
+rpu_top_route,ee66ed0,rpu_top,final,28.5,0.0,8.0,,0,7096.5,final supply grid; extracted; flat clock 339 to 409 ps with 70.4 ps skew; sign-off PASS (setup 33.2 ps at SS; hold 2.7 ps at FF)
+rpu_top_signoff,ee66ed0,rpu_top,signoff,33.2,0.0,2.7,,0,7096.5,whole run 4 on the final supply grid: SIGNOFF PASS (run 3 passed every check but three stale pending rows)

@@ -14,29 +14,28 @@ configuration ring).
 
 ## Targets and results
 
-The lane is signed off: `signoff run signoff/rpu_lane.toml` gave SIGNOFF
-PASS on the routed lane of commit 09c71dc. The top is routed but not
-signed off: its last whole run, on the layout of commit 3725fd5, passed 26
-checks and failed three, which stand in `signoff/pending`
-(`runs/rpu_top_route.rst`). The other figures come from the layout
-reports of `make` (`build/*/reports/`) at those commits, the project's
-clock report and the testbench runs named in the table.
+Both levels are signed off: `signoff run` gave SIGNOFF PASS on the routed
+lane of commit 09c71dc (`runs/rpu_lane_route.rst`) and on the routed top
+of commit ee66ed0, built on that lane's views (`runs/rpu_top_route.rst`).
+The other figures come from the layout reports of `make`
+(`build/*/reports/`) at those commits, the project's clock report and the
+testbench runs named in the table.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps | lane +49.1 ps, top +24.7 ps | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | lane +6.1 ps, top +8.2 ps | sign-off `slack` |
+| core clock, setup at SS | 909 ps | lane +49.1 ps, top +33.2 ps | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | lane +6.1 ps, top +2.7 ps | sign-off `slack` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
 | function | bit-exact to the model | 12 top runs and 8 lane runs pass, on RTL and netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
 | coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
-| insertion delay | at most 595 ps | 287 to 347 ps at SS over both levels | `scripts/clock_report.tcl` |
-| skew across both levels | at most 100 ps | 59.7 ps at SS; 9.4 ps inside each lane | `scripts/clock_report.tcl` |
+| insertion delay | at most 595 ps | 339 to 409 ps at SS over both levels | `scripts/clock_report.tcl` |
+| skew across both levels | at most 100 ps | 70.4 ps at SS; 9.4 ps inside each lane | `scripts/clock_report.tcl` |
 | lane outline | 1:2 at 58% | 38.016 x 76.140 um at 57.3% | `runs/rpu_lane_place.rst` |
 | top outline | about 2:1 | 385.776 x 226.800 um (1.70:1) | `runs/rpu_top_route.rst` |
-| SLVT share | at most 35% per partition | lane 5.3%, top 17.4% of cells after routing | `final_figures.txt` |
-| cells | about 368,000 placed | about 243,000 (16 lanes of 12,072 and a top of 49,974) | `runs/sizing.rst` |
-| static IR drop | 1% lane, 2% top | lane passes; top 2.32% on VDD, 2.28% on VSS (open) | sign-off `ir` |
+| SLVT share | at most 35% per partition | lane 5.3%, top 7.8% of cells after routing | `scripts/slvt_share.py` |
+| cells | about 368,000 placed | about 245,000 (16 lanes of 12,072 and a top of 51,680) | `runs/sizing.rst` |
+| static IR drop | 1% lane, 2% top | lane passes; top 1.17% on VDD, 1.09% on VSS | sign-off `ir` |
 | DRC, LVS | as the kit's stock blocks | pass at both levels | sign-off `drc`, `lvs` |
 | flat timing across the levels | setup and hold at SS and FF | clock only so far | `runs/rpu_top_route.rst` |
 
@@ -47,11 +46,9 @@ design review; the bit-exact reference model and its cases; the RTL of
 both levels at full size; both testbenches, with mutants and coverage; the
 lane count; constraints by mode; synthesis, scan, floorplan, power grid,
 placement, clock trees and routing of both levels, with GDS; the lane's
-views; sign-off of the lane.
+views; sign-off of both levels (nothing stands in `signoff/pending`).
 
-Open: the top's IR drop at the texel SRAMs and the re-run of its
-structure and crossings checks (`signoff/pending`); the flat-timing report
-of data paths across both levels; the four-state reset simulation; the
+Open: the flat-timing report of data paths across both levels; the four-state reset simulation; the
 scan-shift simulation through every chain; coverage in CI; the RTL
 freeze; `make signoff`.
 
