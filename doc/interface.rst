@@ -181,6 +181,9 @@ word offered in the first ring cycle    not taken: ``ring_in_ready`` rises only 
 after ``ring_rst_n`` rises              synchronized reset ends
 beat offered in the first core cycle    not taken: the readies stay low until the first
 after ``core_rst_n`` rises              configuration load
+core leaves reset before the ring's     the core ignores the ring's request until
+reset has acted                         ``ring_rst_n`` rises, so it never loads an undefined
+                                        bundle
 grid write and vertex read on one       the vertex read goes first; the write waits in the grid
 grid SRAM                               store's buffer
 window write and window read            never meet: the loader writes the other window; a freed

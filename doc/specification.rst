@@ -398,6 +398,13 @@ three cycles after the pin falls, and the clock must run while the pin is
 low. Outputs are not defined in those first cycles. The internal reset
 stays asserted for at least two cycles after the pin is released.
 
+The ring's registers are undefined until its own reset has acted, three
+ring cycles after the pin falls. A core that leaves reset earlier could
+otherwise see an undefined commit request and load an undefined bundle, so
+the core also synchronizes ``ring_rst_n`` by two flip-flops and ignores the
+request while that pin is low. The two pins can then be released in any
+order, each after at least three cycles of its own clock.
+
 A reset of one domain alone leaves the other running.
 
 * **Core reset.** The pipeline is flushed, windows and grid store are

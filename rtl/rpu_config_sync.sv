@@ -14,6 +14,7 @@ module rpu_config_sync (
   output logic [15:0] cfg_near,
   output logic        cfg_loaded,
 
+  input  logic        ring_rst_n,
   input  logic        cfg_request,
   input  logic [7:0]  staging_ratio,
   input  logic [15:0] staging_near,
@@ -25,6 +26,8 @@ module rpu_config_sync (
 );
 
   logic        request_synced;
+  logic        ring_running;
+  logic        request_seen;
   logic        status_ack_synced;
 
   logic [7:0]  pending_ratio;
@@ -52,6 +55,17 @@ module rpu_config_sync (
     .sync_out (request_synced)
   );
 
+  // Until the ring's own reset has acted, its request flop is undefined and
+  // could start a load of an undefined bundle. We ignore the request while
+  // the ring's reset pin is low, which it must be for three ring cycles.
+  rpu_sync u_ring_rst_sync (
+    .clk      (clk),
+    .async_in (ring_rst_n),
+    .sync_out (ring_running)
+  );
+
+  assign request_seen = request_synced && ring_running;
+
   rpu_sync u_status_ack_sync (
     .clk      (clk),
     .async_in (status_ack),
@@ -61,7 +75,7 @@ module rpu_config_sync (
   // Configuration handshake. The reload request rises only once the reset
   // has ended, so that a commit written during the reset is not queued
   // behind a reload of the old bundle. Any capture after the reset ends it.
-  assign capture          = request_synced && !cfg_ack;
+  assign capture          = request_seen && !cfg_ack;
   assign load_after_reset = captured && !cfg_loaded;
   assign load             = load_after_reset || (cfg_loaded && frame_start);
 
@@ -72,7 +86,7 @@ module rpu_config_sync (
       reload_request <= 1'b0;
       cfg_loaded     <= 1'b0;
     end else begin
-      cfg_ack        <= request_synced;
+      cfg_ack        <= request_seen;
       captured       <= captured || capture;
       reload_request <= !captured && !capture;
       cfg_loaded     <= cfg_loaded || load_after_reset;

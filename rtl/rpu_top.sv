@@ -162,6 +162,7 @@ module rpu_top #(
     .cfg_ratio      (cfg_ratio),
     .cfg_near       (cfg_near),
     .cfg_loaded     (cfg_loaded),
+    .ring_rst_n     (ring_rst_n),
     .cfg_request    (cfg_request),
     .staging_ratio  (staging_ratio),
     .staging_near   (staging_near),
