@@ -219,9 +219,127 @@ clock-report-lane: rpu_lane-final
 clock-report-top: rpu_top-final rpu_lane-final
 	@$(call clock_run,rpu_top); status=$$?; grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report.log; exit $$status
 
+# Flat timing of the top with every lane's own netlist and wires, at SS and
+# FF in both modes. Each session loads one corner, because clock latencies
+# mix when several are loaded. $(4) names a lane to leave without wires.
+FLAT := $(BUILD)/flat
+FLAT_INPUTS := $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef \
+  constraints/rpu_top.sdc scripts/flat_timing.tcl
+flat_env = FLAT_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+  FLAT_TOP=rpu_top FLAT_BLOCK=rpu_lane FLAT_SDC=constraints/rpu_top.sdc \
+  FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) \
+  FLAT_SPEF='{} $(TOP)/final.spef $(foreach lane,$(filter-out $(4),$(LANE_INSTANCES)),$(lane) $(LANE)/final.spef)'
+flat_name = flat_timing_$(subst SS,ss,$(subst FF,ff,$(1)))_$(2)
+
+.PHONY: flat-timing check-flat-bad
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT) $(TOP)/reports
+	@status=0; \
+	$(foreach corner,SS FF,$(foreach mode,func shift,\
+	  { $(call flat_env,$(corner),$(mode),$(TOP)/reports/$(call flat_name,$(corner),$(mode)).txt) \
+	    $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/$(call flat_name,$(corner),$(mode)).log) \
+	    && grep -q '^PASS flat timing' $(FLAT)/$(call flat_name,$(corner),$(mode)).log; } || status=1; \
+	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/$(call flat_name,$(corner),$(mode)).log;)) \
+	exit $$status
+
+# The flat check must fail on a stall that reaches one lane 400 ps late, and
+# on a lane left without its parasitics
+check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl
+	@mkdir -p $(FLAT)
+	@sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
+	  "$(call flat_env,SS,func,$(FLAT)/flat_stall_late.txt) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
+	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_stall_late.log); status=\$$?; cat $(FLAT)/flat_stall_late.log; exit \$$status"
+	@sh scripts/expect_failure.sh "FAIL parasitics: g_lane.7..u_lane has no parasitics file" \
+	  "$(call flat_env,SS,func,$(FLAT)/flat_lane_unwired.txt,g_lane[7].u_lane) \
+	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_lane_unwired.log); status=\$$?; cat $(FLAT)/flat_lane_unwired.log; exit \$$status"
+
+# Gate-level simulation of the routed levels: scan shift through every
+# chain, and control outputs known after reset. The kit ships RVT cell models
+# only, so each run uses a renamed copy for every threshold, with the kit's
+# clock gate model in netlist and RTL runs alike.
+SIM := $(BUILD)/sim
+SIM_TIMEOUT ?= 900
+SIM_CELLS := $(SIM)/cells/asap7_cells.v
+SRAM_MODELS := models/fakeram7_256x32.sv models/fakeram_256x64.sv
+LANE_SIM_NETLIST := $(SIM_CELLS) $(LANE)/final.v
+TOP_SIM_NETLIST := $(SIM_CELLS) $(LANE)/final.v $(TOP)/final.v $(SRAM_MODELS)
+
+# Verdict of the simulation log $(1): its exit code and a PASS line
+sim_verdict = status=$$?; sed -n '/^rpu_/,$$p' $(1); [ $$status -eq 0 ] && grep -q '^PASS' $(1) || { grep -q '^rpu_' $(1) || tail -5 $(1); exit 1; }
+
+$(SIM_CELLS): $(LANE)/final.v $(TOP)/final.v scripts/sim_cells.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@ $(LANE)/final.v $(TOP)/final.v
+
+$(SIM)/rpu_lane/scan_chains.sv: $(LANE)/logs/gplace.log scripts/scan_shift.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/gplace.log --out $@
+
+$(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/gplace.log $(TOP)/logs/gplace.log scripts/scan_shift.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/gplace.log --top-log $(TOP)/logs/gplace.log --lanes 16 --out $@
+
+.PHONY: scan-shift check-scan-bad reset-x reset-x-rtl check-reset-x-bad
+
+# Every chain of the lane, then of the top with its 16 lanes
+scan-shift: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv $(SIM)/rpu_top/scan_chains.sv
+	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/rpu_lane/scan_chains.sv tb/rpu_scan_shift_tb.sv) \
+	  > $(LANE)/reports/scan_shift.log 2>&1; $(call sim_verdict,$(LANE)/reports/scan_shift.log)
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(TOP_SIM_NETLIST) $(SIM)/rpu_top/scan_chains.sv tb/rpu_scan_shift_tb.sv,SCAN_TOP) \
+	  > $(TOP)/reports/scan_shift.log 2>&1; $(call sim_verdict,$(TOP)/reports/scan_shift.log)
+
+# The scan check must see a lane chain that skips one flop, and a stitch log
+# that gives a chain one flop too many
+check-scan-bad: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv
+	@mkdir -p $(SIM)/bad
+	@$(PYTHON) scripts/scan_shift.py break --netlist $(LANE)/final.v --chain 0 --out $(SIM)/bad/rpu_lane_skip.v
+	@sh scripts/expect_failure.sh "FAIL scan shift rpu_lane: 1 of 2 chains wrong" \
+	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(SIM_CELLS) $(SIM)/bad/rpu_lane_skip.v $(SIM)/rpu_lane/scan_chains.sv tb/rpu_scan_shift_tb.sv)"
+	@$(PYTHON) scripts/scan_shift.py lengths --lane-log tests/cases/lane_stitch_long.log --out $(SIM)/bad/scan_chains.sv
+	@sh scripts/expect_failure.sh "FAIL scan shift rpu_lane: 1 of 2 chains wrong" \
+	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/bad/scan_chains.sv tb/rpu_scan_shift_tb.sv)"
+
+# Control outputs of the lane, then of the top, from an all-X start. The top
+# runs twice: core reset released first, then the ring's first.
+RING_FIRST := +core_reset_cycles=200 +ring_reset_cycles=3
+reset-x: $(SIM_CELLS)
+	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv) \
+	  > $(LANE)/reports/reset_x.log 2>&1; $(call sim_verdict,$(LANE)/reports/reset_x.log)
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP) \
+	  > $(TOP)/reports/reset_x.log 2>&1; $(call sim_verdict,$(TOP)/reports/reset_x.log)
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST)) \
+	  > $(TOP)/reports/reset_x_ring_first.log 2>&1; $(call sim_verdict,$(TOP)/reports/reset_x_ring_first.log)
+
+# The same check on the RTL, with the project's clock gate model; CI runs it
+reset-x-rtl:
+	@mkdir -p $(SIM)/rtl
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv) \
+	  > $(SIM)/rtl/rpu_lane_reset_x.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_lane_reset_x.log)
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv,RESET_TOP) \
+	  > $(SIM)/rtl/rpu_top_reset_x.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_top_reset_x.log)
+	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST)) \
+	  > $(SIM)/rtl/rpu_top_reset_x_ring_first.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_top_reset_x_ring_first.log)
+
+# The reset check must see a lane whose reset pin stays at X, and one whose
+# reset is never asserted
+check-reset-x-bad: $(SIM_CELLS)
+	@sh scripts/expect_failure.sh "FAIL reset check rpu_lane" \
+	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,$(file < tests/cases/reset_pin_x.args))"
+	@sh scripts/expect_failure.sh "FAIL reset check rpu_lane" \
+	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,$(file < tests/cases/reset_pin_never.args))"
+
 # SLVT share of each routed level
 slvt-share: rpu_lane-final rpu_top-final
 	@$(PYTHON) scripts/slvt_share.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def
+
+# Outline, utilization and SLVT share of each routed level
+FIGURE_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef
+level-figures: rpu_lane-final rpu_top-final lane-views
+	@$(PYTHON) scripts/level_figures.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def -- $(FIGURE_LEFS) \
+	  | tee $(TOP)/reports/level_figures.txt
 
 # The route's own checks must see each of these faults: a register clocked
 # 450 ps late, a layout with too many SLVT cells, and a lane wire on the
@@ -230,6 +348,8 @@ check-route-bad: rpu_lane-final
 	@sh scripts/expect_failure.sh "FAIL skew" \
 	  "$(call clock_env,rpu_lane) CLOCK_DAMAGE=tests/cases/clock_late_register.tcl sta -no_splash -exit scripts/clock_report.tcl"
 	@sh scripts/expect_failure.sh "FAIL bad" "$(PYTHON) scripts/slvt_share.py bad=tests/cases/slvt_heavy.def"
+	@sh scripts/expect_failure.sh "is not 1:2" \
+	  "$(PYTHON) scripts/level_figures.py rpu_lane=tests/cases/lane_outline_square.def -- $(CELL_LEFS)"
 	@sh scripts/expect_failure.sh "which its abstract leaves open" \
 	  "echo 'source flow/abstract.tcl; write_abstract tests/cases/lane_wire_on_open_layer.def /dev/null M6' > $(LANE)/logs/abstract_bad.tcl; $(PNR_TOOL) -no_splash -exit $(LANE)/logs/abstract_bad.tcl"
 
@@ -303,18 +423,31 @@ lane-count: rpu_lane-synth rpu_top-synth
 check-model:
 	$(PYTHON) -m pytest -q model
 
-# Lock, design, bench and mutants of both levels, as sign-off judges them
+# Lock, design, bench, mutants and coverage of both levels, as sign-off judges them
 signoff-function: signoff-function-lane signoff-function-top
 
 signoff-function-lane:
-	signoff run signoff/rpu_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/rpu_lane.function
+	signoff run signoff/rpu_lane.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/rpu_lane.function
 
 signoff-function-top:
-	signoff run signoff/rpu_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/rpu_top.function
+	signoff run signoff/rpu_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/rpu_top.function
+
+# Sign-off of every level from the sources: both layouts to GDS, the
+# sign-off command on the lane and then on the top, and the project's own
+# checks. Every part runs, and any failure fails the target.
+SIGNOFF_CHECKS := clock-report-top level-figures flat-timing scan-shift reset-x reset-x-rtl \
+  check-route-bad check-flat-bad check-scan-bad check-reset-x-bad
+signoff: lane-route top-route
+	@status=0; \
+	signoff run signoff/rpu_lane.toml --release --out $(BUILD)/signoff/rpu_lane || status=1; \
+	signoff run signoff/rpu_top.toml --release --out $(BUILD)/signoff/rpu_top || status=1; \
+	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 # The test command of every landing
 ci: check-model
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl
 
-.PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top ci
+.PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
+.PHONY: slvt-share level-figures clock-report-lane clock-report-top check-route-bad
