@@ -160,3 +160,28 @@ Second review
        the first quad of its first window, and the composer discards the
        partial frame.
      - ``core_reset``
+
+Found in the first full pass
+----------------------------
+
+The four-state reset simulation of the routed top found a case that
+neither review had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A core that leaves reset before the ring's synchronous reset has
+       acted samples an undefined commit request, may load an undefined
+       bundle, and raises its readies on it.
+     - serious
+     - The core synchronizes ``ring_rst_n`` by two flip-flops of its own
+       and ignores the request while that pin is low.
+     - ``make reset-x`` and ``make reset-x-rtl`` (either reset released
+       first, from an all-X start)

@@ -4,7 +4,7 @@ rpu_top from placement to GDS
 The top was built on the routed lane's views, through its own clock trunk,
 global and detailed routing, fill and a merged GDS, and ran whole through
 sign-off four times, the last of them a pass. The tool logs behind the
-figures are in ``tools/logs/rpu_top_route.txt``.
+figures of the last layout are in ``tools/logs/rpu_top_route.txt``.
 
 Clock tree
 ----------
@@ -209,6 +209,66 @@ ee66ed0, signed the top off:
 The third run wrote the top's rows of ``runs/signoff.csv``, and the fourth
 held its figures to them.
 
-Not checked here: the flat timing of data paths across both levels (only
-the clock was timed flat), crosstalk, and the top's IR drop with a real
-bump map, since the power sources are the default straps.
+Rebuild with the reset fix
+--------------------------
+
+Commit 00434ee added a synchronizer of ``ring_rst_n`` in the core domain
+(``runs/rpu_checks.rst``), two flops more, so the top was synthesized and
+laid out again with the same flow and settings. The lane and its views
+were not touched.
+
+=============================  ==========  ==========
+figure, final database         ee66ed0     00434ee
+=============================  ==========  ==========
+setup WNS at SS (ps)           +28.5       +24.7
+hold WNS at FF (ps)            +8.0        +6.3
+standard cells                 51,680      50,254
+cell area (um2)                7,096.5     7,049.5
+SLVT share of cells            7.8%        21.7%
+wire length (um)               776,174     771,721
+fill and decap cells           70,937      75,823
+clock over both levels (ps)    339 to 409  341 to 396
+skew over both levels (ps)     70.4        55.5
+=============================  ==========  ==========
+
+Repair on the global routes chose more SLVT cells this time, still far
+under the 35% limit. The fifth whole run (``build/signoff/rpu_top.route5``)
+passed every check but ``record``, which found 196 excepted endpoints
+against the 192 recorded, the new synchronizer's. The sixth run
+(``build/signoff/rpu_top.route6``) renewed the top's rows of
+``runs/signoff.csv`` with ``--record``:
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   drop/VDD: 1.1757 % (at most 2), 8.23 mV at u_texel_store.g_window[0].g_bank[3].u_sram.u_macro
+   drop/VSS: 1.0957 % (at most 2), 7.67 mV at u_texel_store.g_window[0].g_bank[3].u_sram.u_macro
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  =======  =======  =======
+slack (ns)                      SS       TT       FF
+==============================  =======  =======  =======
+setup, func                     0.034    0.185    0.234
+hold, func and shift            0.018    0.010    0.006
+==============================  =======  =======  =======
+
+Sign-off reads a mean clock latency of 353 ps at SS and 47.3 ps of skew
+over the top's own registers, 20.4 ps of port skew and a clock slew of
+25.3 ps. The top draws 138.3 mW on the bench's workload, 115.7 mW of it in
+the macros.
+
+A clean checkout at commit ad7f15c, built by ``make signoff`` into an
+empty folder, gave a lane and a top whose DEF and GDS are identical to
+these, byte for byte.
+
+Not checked here: crosstalk, and the top's IR drop with a real bump map,
+since the power sources are the default straps. Flat timing of both
+levels is in ``runs/rpu_checks.rst``.

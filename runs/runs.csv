@@ -20,3 +20,9 @@ rpu_top_route,ee66ed0,rpu_top,grt,-82.4,-288.4,-12.5,1822,,6651.1,final supply g
 rpu_top_route,ee66ed0,rpu_top,grt,24.6,0.0,7.7,2146,,7096.5,final supply grid; repaired on global routes
 rpu_top_route,ee66ed0,rpu_top,final,28.5,0.0,8.0,,0,7096.5,final supply grid; extracted; flat clock 339 to 409 ps with 70.4 ps skew; sign-off PASS (setup 33.2 ps at SS; hold 2.7 ps at FF)
 rpu_top_signoff,ee66ed0,rpu_top,signoff,33.2,0.0,2.7,,0,7096.5,whole run 4 on the final supply grid: SIGNOFF PASS (run 3 passed every check but three stale pending rows)
+rpu_top_route,00434ee,rpu_top,grt,-35.5,-142.3,-14.7,1055,,6616.4,reset fix; before repair
+rpu_top_route,00434ee,rpu_top,grt,22.6,0.0,9.8,1309,,7049.5,reset fix; repaired on global routes
+rpu_top_route,00434ee,rpu_top,final,24.7,0.0,6.3,,0,7049.5,reset fix; extracted; flat clock 341 to 396 ps with 55.5 ps skew
+rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 5: every check passed but record (196 excepted endpoints against 192 recorded)
+rpu_flat,00434ee,rpu_top,flat,24.7,0.0,6.1,,,,flat timing of both levels at SS and FF in func and shift: PASS
+rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 6 with --record: SIGNOFF PASS; IR 1.18%

@@ -1,0 +1,162 @@
+Own checks of the routed levels
+===============================
+
+These checks cover what sign-off does not measure. They ran on the routed
+lane of commit 09c71dc and the routed top of commit 00434ee (the top's
+layout after the reset fix below), with the targets that ``make signoff``
+runs after sign-off. Each one was also seen to fail on a bad input, with
+the lines quoted at the end.
+
+Four-state reset
+----------------
+
+``make reset-x`` starts each final netlist from X with the kit's cell
+models, holds both resets for 20 core and 4 ring cycles with every input
+idle, and samples the outputs at every core cycle for 220 cycles. From the
+fourth clock edge after the pin falls, every control output must be 0 or 1.
+The top runs twice, once with the core released first and once with the
+ring released first (core held 200 cycles, ring 3).
+
+The first run on the signed-off top of commit 5dff2db failed, and so did
+the same bench on the RTL:
+
+.. code-block:: text
+
+   output          domain  samples  X or Z  first X (ns)  last X (ns)  known since (ns)  end  result
+   depth_ready       core      263     241        23.634      241.794             never    x  FAIL
+   texel_ready       core      263     241        23.634      241.794             never    x  FAIL
+   pixel_valid       core      263       0             -            -             3.636    0  PASS
+   ring_in_ready     ring      225       0             -            -            38.178    1  PASS
+   ring_out_valid    ring      225       0             -            -            38.178    0  PASS
+   FAIL reset check rpu_top: 2 outputs unknown after reset
+
+The core left reset at 20.9 ns, before the ring's synchronous reset had
+acted at its third edge (37.3 ns). The core's request synchronizer then
+sampled the ring's undefined ``cfg_request``, and ``captured`` and
+``cfg_loaded``, which hold their value, kept the unknown. In silicon this
+is a random first handshake, in which the core may load an undefined
+bundle and raise its readies on it. The run passed only with the core held
+40 cycles or more, so the bring-up rule of three cycles and release in any
+order was not enough.
+
+Commit 00434ee adds a two-flop synchronizer of ``ring_rst_n`` in the core
+domain and masks the request with it. With that change the lane and both
+orders of the top pass, on the RTL and on the rebuilt top:
+
+.. code-block:: text
+
+   PASS reset check rpu_lane: every control output known from the fourth edge after reset
+   PASS reset check rpu_top: every control output known from the fourth edge after reset
+   PASS reset check rpu_top: every control output known from the fourth edge after reset
+
+``pixel_data`` stays X on all 32 bits to the end of the run, but only
+while ``pixel_valid`` is low. ``make reset-x-rtl``, the same bench on the
+RTL, is part of CI.
+
+Scan shift
+----------
+
+``make scan-shift`` runs the final netlists with ``scan_en`` high, shifts
+16 zeros and then 1,133 pseudo-random bits into every chain at once, and
+compares each ``scan_out`` with its input delayed by the chain's length
+from the stitch log. Every stage inverts (SDFH has only QN), so a chain of
+odd length gives the pattern back inverted.
+
+==================================  ========  ========  =========  ======
+chains                              expected  measured  polarity   result
+==================================  ========  ========  =========  ======
+lane 0, and top 0, 2, ... 30        1069      1069      inverted   PASS
+lane 1, and top 1, 3, ... 31        1068      1068      true       PASS
+top 32 to 38 (core)                 948       948       true       PASS
+top 39 (ring)                       134       134       true       PASS
+==================================  ========  ========  =========  ======
+
+All 2 lane chains and 40 top chains pass, in 2,234 shift cycles at 5 ns.
+The bench is zero-delay and shifts only, so it says nothing about capture
+or about timing on the scan paths, which sign-off times in shift mode.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads both final netlists, the top's wires and each
+lane's own wires (``read_spef -path``), and the top's SDC with the built
+tree, one corner a session. No driven net was without parasitics.
+
+===========  ==========  ==========
+run          setup (ps)  hold (ps)
+===========  ==========  ==========
+SS, func     +24.7       +13.3
+SS, shift    +650.5      +13.3
+FF, func     +213.9      +6.1
+FF, shift    +777.9      +6.1
+===========  ==========  ==========
+
+The stall reaches all 15 clock gates of every lane. Its worst setup is
++125.6 ps (lane 8, from ``u_sequencer.stall_w`` at SS) and its worst hold
++142.3 ps (lane 5, at FF). On the plane bus, P0 to P1 has +517.5 ps of
+setup and +16.1 ps of hold, and P1 into the lanes' registers at least
++214.5 ps of setup and +34.1 ps of hold (lane 4, at FF). The worst hold of
+the whole design, +6.1 ps at FF, lies inside lane 2, the same as the lane
+alone.
+
+The SRAMs have a typical view only, which the flat runs use at SS and FF
+with the SDC's 10% derate.
+
+On the top of commit 5dff2db, before the rebuild, the flat runs failed
+hold at five input ports by up to 10.9 ps at FF (``pixel_ready`` and three
+``scan_in`` bits). Register-to-register hold passed there too. The SDC
+counts the port budgets from the register nearest the mean clock arrival,
+and read flat that mean takes in the lanes' 34,192 registers, which sit
+earlier than the top's own (342.6 against 350.9 ps at SS on the rebuilt
+top). Sign-off counts only the top's registers, so the flat runs are the
+stricter reading of the input budgets. On the rebuilt top they pass.
+
+Clock, outline and thresholds
+-----------------------------
+
+``make clock-report-top`` on the rebuilt top:
+
+.. code-block:: text
+
+   group                    registers   min (ps)   max (ps)  skew (ps)
+   top                          6648      345.1      396.2       51.1
+   g_lane[0].u_lane             2137      347.6      357.0        9.4
+   PASS clock: 40840 clock pins, insertion 340.7 to 396.2 ps, skew 55.5 ps
+
+``make level-figures`` (utilization counts logic cells over the core less
+the SRAMs, without fill, decap and tap cells):
+
+==========  ====================  ======  ===========  ====
+level       outline (um)          aspect  utilization  SLVT
+==========  ====================  ======  ===========  ====
+rpu_lane    38.016 x 76.140       1:2.00  62.5%        5.3%
+rpu_top     385.776 x 226.800     1.70:1  31.6%        21.7%
+==========  ====================  ======  ===========  ====
+
+The lane was placed at 57.3% (the floorplan check in CI holds it to 58%
+plus or minus 2), and repair and the tree brought it to 62.5%. The top is
+1.70:1 rather than 2:1 because the spine was made 70.2 um tall, so that the
+plane bus can pass over the texel SRAMs.
+
+Bad inputs
+----------
+
+.. code-block:: text
+
+   caught as expected: FAIL stall into g_lane[5].u_lane setup -76.2 ps
+   caught as expected: FAIL parasitics: g_lane[7].u_lane has no parasitics file
+   caught as expected: FAIL scan shift rpu_lane: 1 of 2 chains wrong
+   caught as expected: FAIL scan shift rpu_lane: 1 of 2 chains wrong
+   caught as expected: FAIL reset check rpu_lane: 3 outputs unknown after reset
+   caught as expected: FAIL reset check rpu_lane: 3 outputs unknown after reset
+   caught as expected: FAIL skew 453.2 ps, over 100 ps
+   caught as expected: FAIL bad: 3 of 4 standard cells are SLVT, 75.0% against 35%
+   caught as expected: FAIL rpu_lane: outline 50.000 x 50.000 um is not 1:2
+
+They are, in order: the stall into lane 5 delayed by 400 ps, lane 7 read
+without its wires, a lane chain that skips one flop, a stitch log one flop
+too long, a reset pin held at X, a reset never asserted, a register
+clocked 450 ps late, a layout with 75% SLVT cells and a square lane.
+
+Not checked here: capture through the scan chains, timing in the netlist
+simulations, crosstalk, and the TT corner in flat timing.

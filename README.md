@@ -16,47 +16,66 @@ configuration ring).
 
 Both levels are signed off: `signoff run` gave SIGNOFF PASS on the routed
 lane of commit 09c71dc (`runs/rpu_lane_route.rst`) and on the routed top
-of commit ee66ed0, built on that lane's views (`runs/rpu_top_route.rst`).
+of commit 00434ee, built on that lane's views (`runs/rpu_top_route.rst`).
+The project's own checks ran on the same layouts (`runs/rpu_checks.rst`).
 The other figures come from the layout reports of `make`
-(`build/*/reports/`) at those commits, the project's clock report and the
-testbench runs named in the table.
+(`build/*/reports/`) at those commits and from the testbench runs named in
+the table.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps | lane +49.1 ps, top +33.2 ps | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | lane +6.1 ps, top +2.7 ps | sign-off `slack` |
+| core clock, setup at SS | 909 ps | lane +49.1 ps, top +34.1 ps; flat +24.7 ps | sign-off `slack`; `make flat-timing` |
+| hold at FF | 8 ps uncertainty | lane +6.1 ps, top +6.2 ps; flat +6.1 ps | sign-off `slack`; `make flat-timing` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
 | function | bit-exact to the model | 12 top runs and 8 lane runs pass, on RTL and netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
-| coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
-| insertion delay | at most 595 ps | 339 to 409 ps at SS over both levels | `scripts/clock_report.tcl` |
-| skew across both levels | at most 100 ps | 70.4 ps at SS; 9.4 ps inside each lane | `scripts/clock_report.tcl` |
-| lane outline | 1:2 at 58% | 38.016 x 76.140 um at 57.3% | `runs/rpu_lane_place.rst` |
-| top outline | about 2:1 | 385.776 x 226.800 um (1.70:1) | `runs/rpu_top_route.rst` |
-| SLVT share | at most 35% per partition | lane 5.3%, top 7.8% of cells after routing | `scripts/slvt_share.py` |
-| cells | about 368,000 placed | about 245,000 (16 lanes of 12,072 and a top of 51,680) | `runs/sizing.rst` |
-| static IR drop | 1% lane, 2% top | lane passes; top 1.17% on VDD, 1.09% on VSS | sign-off `ir` |
+| coverage | 90% lines and branches | lane 100% and 100%, top 99.9% and 99.0% | sign-off `coverage` |
+| insertion delay | at most 595 ps | 340.7 to 396.2 ps at SS over both levels | `make clock-report-top` |
+| skew across both levels | at most 100 ps | 55.5 ps at SS; 9.4 ps inside each lane | `make clock-report-top` |
+| lane outline | 1:2 at 58% | 38.016 x 76.140 um, placed at 57.3% | `runs/rpu_lane_place.rst` |
+| top outline | about 2:1 | 385.776 x 226.800 um (1.70:1) | `make level-figures` |
+| SLVT share | at most 35% per partition | lane 5.3%, top 21.7% of cells after routing | `make level-figures` |
+| cells | about 368,000 placed | about 243,000 (16 lanes of 12,072 and a top of 50,254) | `runs/sizing.rst` |
+| static IR drop | 1% lane, 2% top | lane passes; top 1.18% on VDD, 1.10% on VSS | sign-off `ir` |
 | DRC, LVS | as the kit's stock blocks | pass at both levels | sign-off `drc`, `lvs` |
-| flat timing across the levels | setup and hold at SS and FF | clock only so far | `runs/rpu_top_route.rst` |
+| flat timing across the levels | setup and hold at SS and FF | pass in both modes; stall and plane bus into every lane | `make flat-timing` |
+| scan | every chain shifts | 42 chains of both levels pass on the final netlists | `make scan-shift` |
+| reset | no control output unknown after reset | pass at both levels, either reset released first | `make reset-x` |
 
 ## Status
 
 Closed: the specification, interface description, integration notes and
 design review; the bit-exact reference model and its cases; the RTL of
-both levels at full size; both testbenches, with mutants and coverage; the
-lane count; constraints by mode; synthesis, scan, floorplan, power grid,
-placement, clock trees and routing of both levels, with GDS; the lane's
-views; sign-off of both levels (nothing stands in `signoff/pending`).
+both levels at full size, frozen at commit 00434ee (`runs/rtl_freeze.rst`);
+both testbenches, with mutants and coverage; the lane count; constraints by
+mode; synthesis, scan, floorplan, power grid, placement, clock trees and
+routing of both levels, with GDS; the lane's views; sign-off of both
+levels (nothing stands in `signoff/pending`); flat timing, scan shift,
+four-state reset, clock and outline checks; `make signoff`.
 
-Open: the flat-timing report of data paths across both levels; the four-state reset simulation; the
-scan-shift simulation through every chain; coverage in CI; the RTL
-freeze; `make signoff`.
+Open: nothing of the sign-off plan. Left for later work: the IR drop with
+the chip's real bump map (sign-off took the top straps as sources),
+crosstalk, capture through the scan chains, and two repeated blocks in the
+layout scripts (the lane geometry in `flow/rpu_top/cts.tcl` and
+`flow/rpu_top/floorplan.tcl`, and the repair and report steps of
+`flow/cts.tcl` and `flow/grt.tcl`).
+
+RTL freeze: the RTL is frozen at commit 00434ee. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 Known weaknesses: the low four bits of each edge's E00 on the plane bus
 are never read by the lane (adding multiples of 16 cannot change the
 sign), so 12 lane pins and their plane registers in the top serve no
 function; five mutants of the top cannot be shown at its ports
-(`runs/rpu_top_mutants.rst`).
+(`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin only
+at the third clock edge, so outputs are undefined for those cycles; the
+design is about 243,000 placed cells against the planned 368,000, because
+the lane synthesizes to 9,135 cells against its estimate of 22,000
+(`runs/sizing.rst`); the top is 1.70:1, not 2:1, because its spine grew
+to 70.2 um for routing over the texel SRAMs; the SRAMs have a typical
+timing view only, so their timing at SS and FF, their power and the IR
+drop are estimates; the netlist simulations have no delays and test scan
+shift but not capture.
 
 ## Building and testing
 
@@ -64,12 +83,23 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests; `signoff run --only lock,design,bench,mutants`
-of both levels; the lane's layout through global placement with its
-checks and the equivalence proof of its netlist; the top through the scan
-swap (on the routed lane's views); the checks of the floorplan and of the
-flow on bad inputs; the lane-count script and the early sign-off of both
-levels.
+It runs the model's tests; `signoff run --only
+lock,design,bench,mutants,coverage` of both levels; the lane's layout
+through global placement with its checks and the equivalence proof of its
+netlist; the top through the scan swap (on the routed lane's views); the
+checks of the floorplan and of the flow on bad inputs; the lane-count
+script; the early sign-off of both levels; and the four-state reset check
+on the RTL.
+
+`make signoff` runs outside CI. It takes both levels to GDS from the
+sources, runs `signoff run --release` on the lane and then on the top,
+and then the project's own checks with their bad inputs: the clock report,
+outline and SLVT figures, flat timing, scan shift and four-state reset on
+the final netlists. Run from an empty build folder at commit ad7f15c, it
+rebuilt a lane and a top whose DEF and GDS equal those signed off, byte
+for byte; the lane gave SIGNOFF PASS, and the top failed only `record`,
+whose figures had not yet been renewed for the reset fix
+(`runs/rpu_top_route.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images` draws the pictures,
