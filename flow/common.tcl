@@ -80,6 +80,23 @@ proc save_stage {stage} {
     write_def $::build_dir/$stage.def
 }
 
+# Repair at both corners after the tree and on the global routes
+proc repair_both_corners {} {
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin
+    detailed_placement
+}
+
+# Worst paths at both corners, and the stage's figures
+proc report_stage {stage} {
+    set report $::build_dir/reports/${stage}_timing.txt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report
+    report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $report
+    report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
+    write_figures $stage
+}
+
 # Slack of each corner, the clock's spread and the cells, for the run records
 proc write_figures {stage} {
     set block [ord::get_db_block]

@@ -15,18 +15,11 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $build_dir/reports/cts_tree.txt
 report_clock_skew -digits 1 >> $build_dir/reports/cts_tree.txt
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+repair_both_corners
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-set report $build_dir/reports/cts_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report
-report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
-write_figures cts
+report_stage cts
 
 save_stage cts

@@ -16,8 +16,4 @@ extract_parasitics
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
-set report $build_dir/reports/final_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report
-report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
-write_figures final
+report_stage final

@@ -15,19 +15,12 @@ estimate_parasitics -global_routing
 write_figures grt_unrepaired
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+repair_both_corners
 global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
-set report $build_dir/reports/grt_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $report
-report_checks -path_delay min -scenes slow -group_path_count 3 -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
-write_figures grt
+report_stage grt
 
 write_guides $build_dir/grt.guide
 save_stage grt

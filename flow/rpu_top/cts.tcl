@@ -9,10 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set lane [$db findMaster $lane_master]
-set lane_width [expr {double([$lane getWidth]) / $dbu}]
-set lane_height [expr {double([$lane getHeight]) / $dbu}]
-set pitch [expr {$lane_width + $channel}]
+lane_geometry
 set spine_middle [expr {$end_margin + $lane_height + $spine_height / 2}]
 set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
 

@@ -5,10 +5,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set lane [$db findMaster $lane_master]
-set lane_width [expr {double([$lane getWidth]) / $dbu}]
-set lane_height [expr {double([$lane getHeight]) / $dbu}]
-set pitch [expr {$lane_width + $channel}]
+lane_geometry
 
 # Outline
 set die_width [expr {2 * $side_margin + $lane_columns * $lane_width + ($lane_columns - 1) * $channel}]

@@ -13,6 +13,16 @@ set end_margin 2.16
 # and below them for the plane bus to pass east to west; at 55 um the global
 # route overflowed over the texel SRAMs.
 set spine_height 70.2
+
+# Lane size and column pitch, from the lane's abstract once it is read
+proc lane_geometry {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lane [[ord::get_db] findMaster $::lane_master]
+    set ::lane_width [expr {double([$lane getWidth]) / $dbu}]
+    set ::lane_height [expr {double([$lane getHeight]) / $dbu}]
+    set ::pitch [expr {$::lane_width + $::channel}]
+}
+
 set row_gap 0.54
 set routing_layers M2-M7
 set clock_layers M4-M7
