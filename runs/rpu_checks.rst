@@ -130,7 +130,7 @@ the SRAMs, without fill, decap and tap cells):
 level       outline (um)          aspect  utilization  SLVT
 ==========  ====================  ======  ===========  ====
 rpu_lane    38.016 x 76.140       1:2.00  62.5%        5.3%
-rpu_top     385.776 x 226.800     1.70:1  31.6%        21.7%
+rpu_top     385.776 x 226.800     1.70:1  31.4%        21.7%
 ==========  ====================  ======  ===========  ====
 
 The lane was placed at 57.3% (the floorplan check in CI holds it to 58%

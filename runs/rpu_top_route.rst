@@ -267,7 +267,11 @@ the macros.
 
 A clean checkout at commit ad7f15c, built by ``make signoff`` into an
 empty folder, gave a lane and a top whose DEF and GDS are identical to
-these, byte for byte.
+these, byte for byte. Commit 71c0691 then moved the repeated repair and
+report steps of the layout scripts into procedures. Both levels were
+rebuilt from the floorplan on, and their DEF, GDS, netlists, parasitics
+and the lane's timing views came out identical to the signed-off ones,
+so the sign-off above stands for that commit.
 
 Not checked here: crosstalk, and the top's IR drop with a real bump map,
 since the power sources are the default straps. Flat timing of both

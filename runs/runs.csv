@@ -26,3 +26,4 @@ rpu_top_route,00434ee,rpu_top,final,24.7,0.0,6.3,,0,7049.5,reset fix; extracted;
 rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 5: every check passed but record (196 excepted endpoints against 192 recorded)
 rpu_flat,00434ee,rpu_top,flat,24.7,0.0,6.1,,,,flat timing of both levels at SS and FF in func and shift: PASS
 rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 6 with --record: SIGNOFF PASS; IR 1.18%
+make_signoff,46088c1,both,signoff,34.1,0.0,6.2,,0,7049.5,make signoff from an empty folder: SIGNOFF PASS at both levels with --release; every own check passed; GDS identical to the working tree's

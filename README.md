@@ -55,10 +55,7 @@ four-state reset, clock and outline checks; `make signoff`.
 
 Open: nothing of the sign-off plan. Left for later work: the IR drop with
 the chip's real bump map (sign-off took the top straps as sources),
-crosstalk, capture through the scan chains, and two repeated blocks in the
-layout scripts (the lane geometry in `flow/rpu_top/cts.tcl` and
-`flow/rpu_top/floorplan.tcl`, and the repair and report steps of
-`flow/cts.tcl` and `flow/grt.tcl`).
+crosstalk, and capture through the scan chains.
 
 RTL freeze: the RTL is frozen at commit 00434ee. A later RTL change needs
 a reason from a report, a review or a failing test.
@@ -95,11 +92,10 @@ on the RTL.
 sources, runs `signoff run --release` on the lane and then on the top,
 and then the project's own checks with their bad inputs: the clock report,
 outline and SLVT figures, flat timing, scan shift and four-state reset on
-the final netlists. Run from an empty build folder at commit ad7f15c, it
-rebuilt a lane and a top whose DEF and GDS equal those signed off, byte
-for byte; the lane gave SIGNOFF PASS, and the top failed only `record`,
-whose figures had not yet been renewed for the reset fix
-(`runs/rpu_top_route.rst`).
+the final netlists. Run from an empty build folder at commit 46088c1, it
+gave SIGNOFF PASS on both levels and passed every own check, and its GDS
+of both levels equals the one signed off, byte for byte
+(`runs/make_signoff.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images` draws the pictures,
