@@ -54,7 +54,7 @@ levels (nothing stands in `signoff/pending`); flat timing, scan shift,
 four-state reset, clock and outline checks; `make signoff`.
 
 Open: nothing of the sign-off plan. Left for later work: the IR drop with
-the chip's real bump map (sign-off took the top straps as sources),
+the chip's real bump map (sign-off fed the grid at its 108 M9 pin shapes),
 crosstalk, and capture through the scan chains.
 
 RTL freeze: the RTL is frozen at commit 00434ee. A later RTL change needs
