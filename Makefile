@@ -256,8 +256,7 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl
 
 # Gate-level simulation of the routed levels: scan shift through every
 # chain, and control outputs known after reset. The kit ships RVT cell models
-# only, so each run uses a renamed copy for every threshold, with the kit's
-# clock gate model in netlist and RTL runs alike.
+# only, so each netlist run uses a renamed copy for every threshold.
 SIM := $(BUILD)/sim
 SIM_TIMEOUT ?= 900
 SIM_CELLS := $(SIM)/cells/asap7_cells.v
@@ -267,6 +266,9 @@ TOP_SIM_NETLIST := $(SIM_CELLS) $(LANE)/final.v $(TOP)/final.v $(SRAM_MODELS)
 
 # Verdict of the simulation log $(1): its exit code and a PASS line
 sim_verdict = status=$$?; sed -n '/^rpu_/,$$p' $(1); [ $$status -eq 0 ] && grep -q '^PASS' $(1) || { grep -q '^rpu_' $(1) || tail -5 $(1); exit 1; }
+
+# A simulation as sim_run takes it ($(1) to $(4)) whose log $(5) must end in a PASS line
+sim_check = timeout $(SIM_TIMEOUT) $(call sim_run,$(1),$(2),$(3),$(4)) > $(5) 2>&1; $(call sim_verdict,$(5))
 
 $(SIM_CELLS): $(LANE)/final.v $(TOP)/final.v scripts/sim_cells.py
 	@mkdir -p $(@D)
@@ -285,10 +287,8 @@ $(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/gplace.log $(TOP)/logs/gplace.log sc
 # Every chain of the lane, then of the top with its 16 lanes
 scan-shift: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv $(SIM)/rpu_top/scan_chains.sv
 	@mkdir -p $(LANE)/reports $(TOP)/reports
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/rpu_lane/scan_chains.sv tb/rpu_scan_shift_tb.sv) \
-	  > $(LANE)/reports/scan_shift.log 2>&1; $(call sim_verdict,$(LANE)/reports/scan_shift.log)
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(TOP_SIM_NETLIST) $(SIM)/rpu_top/scan_chains.sv tb/rpu_scan_shift_tb.sv,SCAN_TOP) \
-	  > $(TOP)/reports/scan_shift.log 2>&1; $(call sim_verdict,$(TOP)/reports/scan_shift.log)
+	@$(call sim_check,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/rpu_lane/scan_chains.sv tb/rpu_scan_shift_tb.sv,,,$(LANE)/reports/scan_shift.log)
+	@$(call sim_check,rpu_scan_shift_tb,$(TOP_SIM_NETLIST) $(SIM)/rpu_top/scan_chains.sv tb/rpu_scan_shift_tb.sv,SCAN_TOP,,$(TOP)/reports/scan_shift.log)
 
 # The scan check must see a lane chain that skips one flop, and a stitch log
 # that gives a chain one flop too many
@@ -306,22 +306,17 @@ check-scan-bad: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv
 RING_FIRST := +core_reset_cycles=200 +ring_reset_cycles=3
 reset-x: $(SIM_CELLS)
 	@mkdir -p $(LANE)/reports $(TOP)/reports
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv) \
-	  > $(LANE)/reports/reset_x.log 2>&1; $(call sim_verdict,$(LANE)/reports/reset_x.log)
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP) \
-	  > $(TOP)/reports/reset_x.log 2>&1; $(call sim_verdict,$(TOP)/reports/reset_x.log)
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST)) \
-	  > $(TOP)/reports/reset_x_ring_first.log 2>&1; $(call sim_verdict,$(TOP)/reports/reset_x_ring_first.log)
+	@$(call sim_check,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,,$(LANE)/reports/reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,,$(TOP)/reports/reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST),$(TOP)/reports/reset_x_ring_first.log)
 
 # The same check on the RTL, with the project's clock gate model; CI runs it
+RTL_SIM_SOURCES := models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv
 reset-x-rtl:
 	@mkdir -p $(SIM)/rtl
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv) \
-	  > $(SIM)/rtl/rpu_lane_reset_x.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_lane_reset_x.log)
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv,RESET_TOP) \
-	  > $(SIM)/rtl/rpu_top_reset_x.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_top_reset_x.log)
-	@timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST)) \
-	  > $(SIM)/rtl/rpu_top_reset_x_ring_first.log 2>&1; $(call sim_verdict,$(SIM)/rtl/rpu_top_reset_x_ring_first.log)
+	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),,,$(SIM)/rtl/rpu_lane_reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,,$(SIM)/rtl/rpu_top_reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,$(RING_FIRST),$(SIM)/rtl/rpu_top_reset_x_ring_first.log)
 
 # The reset check must see a lane whose reset pin stays at X, and one whose
 # reset is never asserted

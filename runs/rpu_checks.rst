@@ -67,7 +67,8 @@ chains                              expected  measured  polarity   result
 ==================================  ========  ========  =========  ======
 lane 0, and top 0, 2, ... 30        1069      1069      inverted   PASS
 lane 1, and top 1, 3, ... 31        1068      1068      true       PASS
-top 32 to 38 (core)                 948       948       true       PASS
+top 32 to 37 (core)                 949       949       inverted   PASS
+top 38 (core)                       944       944       true       PASS
 top 39 (ring)                       134       134       true       PASS
 ==================================  ========  ========  =========  ======
 

@@ -334,6 +334,15 @@ proc judge {what lane check slack} {
     }
 }
 
+# Worst setup and hold of the paths chosen by the options, each judged
+proc setup_hold {what lane args} {
+    lassign [worst max 1 {*}$args] setup
+    lassign [worst min 1 {*}$args] hold
+    judge $what $lane setup $setup
+    judge $what $lane hold $hold
+    list $setup $hold
+}
+
 # Pins of each lane by port
 set earlier [llength $faults]
 foreach lane $lanes {
@@ -388,11 +397,8 @@ if {![llength $p0] || ![info exists p1] || [dict size $p1] != 2} {
     fault "plane registers P0 or P1 not found"
 } else {
     foreach half {0 1} side {west east} {
-        lassign [worst max 1 -from $p0 -to [dict get $p1 $half]] setup
-        lassign [worst min 1 -from $p0 -to [dict get $p1 $half]] hold
+        lassign [setup_hold "plane bus" "P0 to P1 $side" -from $p0 -to [dict get $p1 $half]] setup hold
         say [format "  %-24s %12s %12s" "P0 to P1 $side" [shown $setup] [shown $hold]]
-        judge "plane bus" "P0 to P1 $side" setup $setup
-        judge "plane bus" "P0 to P1 $side" hold $hold
     }
 }
 say
@@ -404,11 +410,8 @@ foreach lane $lanes {
     foreach port {plane_data plane_load} {
         set pins $lane_pins($lane,$port)
         lappend all_plane {*}$pins
-        lassign [worst max 1 -through $pins] setup
-        lassign [worst min 1 -through $pins] hold
+        lassign [setup_hold $port $lane -through $pins] setup hold
         lappend row [shown $setup] [shown $hold]
-        judge $port $lane setup $setup
-        judge $port $lane hold $hold
     }
     say [format "  %-18s %12s %12s %12s %12s" {*}$row]
 }
@@ -439,19 +442,12 @@ foreach lane $lanes {
         lappend row "tied $value"
         if {$value != $index} { fault "$lane has lane_row tied to $value" }
     } else {
-        lassign [worst max 1 -through $lane_pins($lane,lane_row)] setup
-        lassign [worst min 1 -through $lane_pins($lane,lane_row)] hold
+        lassign [setup_hold lane_row $lane -through $lane_pins($lane,lane_row)] setup hold
         lappend row "[shown $setup] / [shown $hold]"
-        judge lane_row $lane setup $setup
-        judge lane_row $lane hold $hold
     }
     foreach port $ports {
-        set pins $lane_pins($lane,$port)
-        lassign [worst max 1 -through $pins] setup
-        lassign [worst min 1 -through $pins] hold
+        lassign [setup_hold $port $lane -through $lane_pins($lane,$port)] setup hold
         lappend row "[shown $setup] / [shown $hold]"
-        judge $port $lane setup $setup
-        judge $port $lane hold $hold
     }
     say [format "  %-18s %8s %15s %15s %15s %15s %15s" {*}$row]
 }

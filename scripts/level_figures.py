@@ -10,13 +10,11 @@ macros. Exits with 1 on a missed target or a DEF that can't be read.
 import re
 import sys
 
-from slvt_share import LIMIT_PCT, PHYSICAL, share
+from slvt_share import LIMIT_PCT, PHYSICAL
 
 # Targets of the specification (Floorplan and clocking)
 LANE_ASPECT = 2.0
 LANE_ASPECT_TOLERANCE = 0.04
-LANE_PLACED_UTILIZATION_PCT = 58.0
-TOP_ASPECT = 2.0
 ROW_HEIGHT = 0.27
 
 MACRO = re.compile(r"^MACRO\s+(\S+)")
@@ -45,7 +43,9 @@ def read_def(path, sizes):
     units = None
     die = None
     rows = []
-    cells = {}
+    cell_area = 0.0
+    cells = 0
+    slvt = 0
     macros = []
     missing = set()
     inside = False
@@ -74,7 +74,9 @@ def read_def(path, sizes):
                 width, height = sizes[master]
                 if "_ASAP7_75t_" in master:
                     if not master.startswith(PHYSICAL):
-                        cells[master] = cells.get(master, 0) + width * height
+                        cell_area += width * height
+                        cells += 1
+                        slvt += master.endswith("_SL")
                 else:
                     placed = PLACED.search(line)
                     if not placed:
@@ -99,7 +101,7 @@ def read_def(path, sizes):
         overlap_y = min(top, y + height) - max(bottom, y)
         if overlap_x > 0 and overlap_y > 0:
             blocked += overlap_x * overlap_y
-    return die, core, sum(cells.values()), blocked, missing
+    return die, core, cell_area, blocked, missing, cells, slvt
 
 
 def main():
@@ -115,7 +117,7 @@ def main():
           f"{'macros in core (um2)':>20} {'cells (um2)':>11} {'util':>6} {'SLVT':>6}")
     for level, path in levels:
         try:
-            die, core, cell_area, macro_area, missing = read_def(path, sizes)
+            die, core, cell_area, macro_area, missing, count, slvt = read_def(path, sizes)
         except (OSError, ValueError) as error:
             print(f"FAIL {level}: {error}")
             failed = True
@@ -123,7 +125,6 @@ def main():
         if missing:
             print(f"FAIL {level}: no LEF size for {', '.join(sorted(missing))}")
             failed = True
-        count, slvt = share(path)
         slvt_pct = 100.0 * slvt / count if count else 100.0
         free = core[0] * core[1] - macro_area
         utilization = 100.0 * cell_area / free

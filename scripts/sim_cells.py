@@ -13,10 +13,11 @@ import os
 import re
 import sys
 
+from slvt_share import PHYSICAL
+
 # Flop outputs change 10 ps after the edge. With zero delay, a flop whose
 # clock passes more gates could take its neighbour's new value on that edge.
 CLOCK_TO_Q_NS = "0.01"
-PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 KIT_SUFFIX = "_ASAP7_75t_R"
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", re.M)
 MODULE = re.compile(r"^module\s+(\w+)", re.M)

@@ -102,14 +102,8 @@ module rpu_scan_shift_tb;
     end
   endtask
 
-  // Delay and polarity at which the whole response repeats the stimulus
-  function automatic bit repeats(int chain, int delay, bit inverted);
-    for (int t = delay; t < cycles; t++) begin
-      if (response[chain][t] !== (stimulus[chain][t - delay] ^ inverted)) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
+  // First cycle at which the response differs from the stimulus delayed and
+  // inverted as given, or -1 if the whole response repeats it
   function automatic int first_mismatch(int chain, int delay, bit inverted);
     for (int t = delay; t < cycles; t++) begin
       if (response[chain][t] !== (stimulus[chain][t - delay] ^ inverted)) return t;
@@ -149,7 +143,7 @@ module rpu_scan_shift_tb;
       measured = -1;
       for (int delay = 1; delay <= longest + MARGIN_BITS && measured < 0; delay++) begin
         for (int polarity = 0; polarity < 2 && measured < 0; polarity++) begin
-          if (repeats(chain, delay, bit'(polarity))) begin
+          if (first_mismatch(chain, delay, bit'(polarity)) < 0) begin
             measured = delay;
             inverted = bit'(polarity);
           end
