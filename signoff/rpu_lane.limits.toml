@@ -23,3 +23,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the 1:2 rectangle at 58% utilization after
+# placement, 38.0 x 76.1 um; the bounds allow the row and site grid,
+# about 57% to 60% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2770
+max = 2925
