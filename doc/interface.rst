@@ -208,7 +208,7 @@ port                   dir  width  notes
 ``lane_row``           in   4      tile row of this lane, tied at the top
 ``stall``              in   1      holds every lane register at the end of the cycle
 ``plane_load``         in   1      a triangle is on ``plane_data`` (every 4 cycles)
-``plane_data``         in   396    the plane bus word (specification, Plane bus)
+``plane_data``         in   384    the plane bus word (specification, Plane bus)
 ``read_col``           in   4      column to read from the front bank
 ``read_u``             out  11     u of the pixel read, 5.6
 ``read_v``             out  11     v of the pixel read, 5.6

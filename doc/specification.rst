@@ -168,6 +168,14 @@ Per triangle, with vertices in the order above:
    pixel is inside when all three values are at least zero. This is the
    top-left rule: a centre exactly on a left edge, or on a horizontal top
    edge, belongs to the triangle, and one on any other edge does not.
+
+   Only the sign of E(x, y) is used, and every step from E00 is a multiple
+   of 16, so the four low bits of E00 never change a result and are not
+   sent. The setup sends ``E00 >> 4`` (an arithmetic shift, 29 bits), and
+   a lane tests ``(E00 >> 4) + A x + B y >= 0``, which has the sign of
+   E(x, y). For example, with 16 A x + 16 B y = 16, E00 = -5 gives E = 11
+   and -1 + 1 = 0 (inside), and E00 = -17 gives E = -1 and -2 + 1 = -1
+   (outside).
 7. **Attribute planes.** Depth uses the vertex depths zq with F = 8
    fraction bits. The source planes use ``ru`` and ``rv`` with F = 10. For a
    stretched triangle the two source planes are flat, at the ``ru`` and
@@ -202,7 +210,7 @@ coverage, so that every tile takes the same 4L slots.
 Plane bus
 ---------
 
-A triangle reaches the lanes as one 396-bit word, ``plane_data``, LSB first:
+A triangle reaches the lanes as one 384-bit word, ``plane_data``, LSB first:
 
 ==========  ========  ==========================================
 bits        width     field
@@ -210,18 +218,18 @@ bits        width     field
 0           1         valid (0: null triangle, covers nothing)
 1           1         first (slot 0 of a tile)
 2           1         stretched
-3 +67 e     17        A of edge e (e = 0, 1, 2)
-20 +67 e    17        B of edge e
-37 +67 e    33        E00 of edge e
-204         24        depth Gx
-228         24        depth Gy
-252         28        depth P00
-280         18        u Gx
-298         18        u Gy
-316         22        u P00
-338         18        v Gx
-356         18        v Gy
-374         22        v P00
+3 +63 e     17        A of edge e (e = 0, 1, 2)
+20 +63 e    17        B of edge e
+37 +63 e    29        E00 >> 4 of edge e
+192         24        depth Gx
+216         24        depth Gy
+240         28        depth P00
+268         18        u Gx
+286         18        u Gy
+304         22        u P00
+326         18        v Gx
+344         18        v Gy
+362         22        v P00
 ==========  ========  ==========================================
 
 Raster lanes
@@ -424,11 +432,11 @@ Floorplan and clocking
 
 Sizes (derived):
 
-* Plane bus: 3 x 67 + 76 + 58 + 58 + 3 = 396 bits.
-* Lane pins: 396 plane, 4 column, 24 read, stall, load, clock, reset, row
-  (4) and scan (5), 437 in all. M5's pitch is 0.048 um, so an edge of 38 um
-  holds 396 pins at two tracks each, and M3 (0.036 um) carries the rest on
-  the same edge.
+* Plane bus: 3 x 63 + 76 + 58 + 58 + 3 = 384 bits.
+* Lane pins: 384 plane, 4 column, 24 read, stall, load, clock, reset, row
+  (4) and scan (5), 425 in all. M5's pitch is 0.048 um, so the 384 plane
+  pins at two tracks each take 36.9 um of the 38 um edge, and M3
+  (0.036 um) carries the rest on the same edge.
 * Lane outline: the plan's estimate of 22,000 cells at about 0.13 um2 each
   and 58% utilization gave about 50 x 100 um. The lane synthesizes to 9,135
   cells (1,315 um2), and with scan flops and about 7% of repair growth the

@@ -324,8 +324,10 @@ def random_points(generator, size):
 
 
 def garbage_null(generator):
-    # A null slot may carry anything beyond its valid bit.
-    triangle = rpu.unpack_plane(generator.getrandbits(rpu.PLANE_BITS) & ~0b11)
+    # A null slot may carry anything beyond its valid bit. We always draw 13 words, so the
+    # random triangles after it stay the same when the plane word changes width.
+    bits = generator.getrandbits(13 * 32) & ((1 << rpu.PLANE_BITS) - 1)
+    triangle = rpu.unpack_plane(bits & ~0b11)
     triangle.valid = False
     return triangle
 

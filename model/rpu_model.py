@@ -22,7 +22,7 @@ STRETCHED = 2
 DEPTH_FRACTION = 8
 SOURCE_FRACTION = 10
 
-PLANE_BITS = 396
+PLANE_BITS = 384
 
 
 def clamp(value, low, high):
@@ -109,7 +109,7 @@ PLANE_FORMATS = {
 
 
 def edge_equations(points):
-    """Edges 0, 1, 2 as (A, B, E00), for points already in positive winding."""
+    """Edges 0, 1, 2 as (A, B, E00 >> 4), for points already in positive winding."""
     edges = []
     for a, b in ((1, 2), (2, 0), (0, 1)):
         xa, ya = points[a][0], points[a][1]
@@ -119,7 +119,9 @@ def edge_equations(points):
         coef_c = xa * yb - xb * ya
         top_left = coef_a > 0 or (coef_a == 0 and coef_b > 0)
         e00 = 8 * coef_a + 8 * coef_b + coef_c - (0 if top_left else 1)
-        edges.append((coef_a, coef_b, e00))
+        # Every step from pixel to pixel is a multiple of 16, so the bits below
+        # 16 can never change the sign and the plane word leaves them out.
+        edges.append((coef_a, coef_b, e00 >> 4))
     return edges
 
 
@@ -230,16 +232,16 @@ def setup_tile(vertices, tile_x, tile_y, ratio):
 def _plane_fields():
     fields = [("valid", 0, 1, False), ("first", 1, 1, False), ("stretched", 2, 1, False)]
     for edge in range(3):
-        base = 3 + 67 * edge
+        base = 3 + 63 * edge
         fields += [
             (f"a{edge}", base, 17, True),
             (f"b{edge}", base + 17, 17, True),
-            (f"e{edge}", base + 34, 33, True),
+            (f"e{edge}", base + 34, 29, True),
         ]
     fields += [
-        ("depth_gx", 204, 24, True), ("depth_gy", 228, 24, True), ("depth_p00", 252, 28, True),
-        ("u_gx", 280, 18, True), ("u_gy", 298, 18, True), ("u_p00", 316, 22, True),
-        ("v_gx", 338, 18, True), ("v_gy", 356, 18, True), ("v_p00", 374, 22, True),
+        ("depth_gx", 192, 24, True), ("depth_gy", 216, 24, True), ("depth_p00", 240, 28, True),
+        ("u_gx", 268, 18, True), ("u_gy", 286, 18, True), ("u_p00", 304, 22, True),
+        ("v_gx", 326, 18, True), ("v_gy", 344, 18, True), ("v_p00", 362, 22, True),
     ]
     return fields
 
@@ -253,10 +255,10 @@ def _field_values(triangle):
         "first": int(triangle.first),
         "stretched": int(triangle.stretched),
     }
-    for edge, (coef_a, coef_b, e00) in enumerate(triangle.edges):
+    for edge, (coef_a, coef_b, e00_high) in enumerate(triangle.edges):
         values[f"a{edge}"] = coef_a
         values[f"b{edge}"] = coef_b
-        values[f"e{edge}"] = e00
+        values[f"e{edge}"] = e00_high
     for name in ("depth", "u", "v"):
         plane = getattr(triangle, name)
         values[f"{name}_gx"] = plane.gx
@@ -312,10 +314,10 @@ def raster_row(triangles, row):
         if not triangle.valid:
             continue
 
-        row_edges = [(coef_a, e00 + 16 * coef_b * row) for coef_a, coef_b, e00 in triangle.edges]
+        row_edges = [(coef_a, e00_high + coef_b * row) for coef_a, coef_b, e00_high in triangle.edges]
         depth, u_plane, v_plane = triangle.depth, triangle.u, triangle.v
         for x in range(TILE_WIDTH):
-            if any(base + 16 * coef_a * x < 0 for coef_a, base in row_edges):
+            if any(base + coef_a * x < 0 for coef_a, base in row_edges):
                 continue
             z = clamp((depth.p00 + depth.gx * x + depth.gy * row) >> 8, 0, 65535)
             u = clamp((u_plane.p00 + u_plane.gx * x + u_plane.gy * row) >> 4, 0, 2047)

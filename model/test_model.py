@@ -159,6 +159,39 @@ def test_plane_word_round_trip():
         assert rpu.unpack_plane(word) == triangle
 
 
+def test_edge_field_keeps_coverage():
+    # The lane sees only E00 >> 4, so its coverage must match the full edge values
+    # E00 + 16 A x + 16 B y, out to the clamp of the tile-relative positions.
+    generator = random.Random(17)
+    checked = 0
+    for _ in range(400):
+        span = generator.choice((300, 2000, 32768))
+        points = [(generator.randrange(-span, span), generator.randrange(-span, span)) for _ in range(3)]
+        triangle = rpu.setup_triangle([p + (30000, 0, 0) for p in points], 0x20)
+        if not triangle.valid:
+            continue
+        rpu.pack_plane(triangle)
+        triangle.first = True
+
+        (x0, y0), (x1, y1), (x2, y2) = points
+        if (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0) < 0:
+            points[1], points[2] = points[2], points[1]
+        edges = []
+        for a, b in ((1, 2), (2, 0), (0, 1)):
+            (xa, ya), (xb, yb) = points[a], points[b]
+            coef_a, coef_b = ya - yb, xb - xa
+            top_left = coef_a > 0 or (coef_a == 0 and coef_b > 0)
+            e00 = 8 * coef_a + 8 * coef_b + xa * yb - xb * ya - (0 if top_left else 1)
+            edges.append((coef_a, coef_b, e00))
+
+        for y, row in enumerate(rpu.raster_tile([triangle])):
+            for x, pixel in enumerate(row):
+                inside = all(e00 + 16 * coef_a * x + 16 * coef_b * y >= 0 for coef_a, coef_b, e00 in edges)
+                assert (pixel.state != rpu.EMPTY) == inside, (points, x, y)
+                checked += inside
+    assert checked > 10000
+
+
 def test_stream_round_trip():
     tile = rpu.Tile(48, 32, 37, 29, True, [[(7 * i + 13 * j) * 401 for i in range(6)] for j in range(6)])
     pose = gen_cases.pose_delta(angle=-0.03, shift=(1.25, -0.5), parallax=(1.5, 0.25), yaw=0.0001)

@@ -7,7 +7,7 @@ module rpu_lane #(
   input  logic [3:0]   lane_row,
   input  logic         stall,
   input  logic         plane_load,
-  input  logic [395:0] plane_data,
+  input  logic [383:0] plane_data,
   input  logic [3:0]   read_col,
   output logic [10:0]  read_u,
   output logic [10:0]  read_v,

@@ -1,7 +1,7 @@
 // Plane input register, row base and pixel evaluation of one raster lane.
 // P2 takes a triangle when plane_load is high. In the next cycle we fold the
-// lane's row into every plane (E00 + 16 B y, P00 + Gy y) and register those row
-// bases, which then step by four pixels a cycle while four evaluators produce
+// lane's row into every plane ((E00 >> 4) + B y, P00 + Gy y) and register those
+// row bases, which then step by four pixels a cycle while four evaluators produce
 // the inside flag and the clamped z, u and v of pixels 4k to 4k+3 in phase k.
 module rpu_lane_eval
   import rpu_pkg::*;
@@ -127,9 +127,12 @@ module rpu_lane_eval
 
   assign row_y = {1'b0, lane_row};
 
+  // The bus carries E00 >> 4, so an edge value here is (E00 >> 4) + A x + B y,
+  // the full value divided by 16 and rounded down. Its sign, which is all the
+  // inside test reads, is the same.
   for (genvar e = 0; e < 3; e++) begin : g_edge_load
     assign edge_b_row[e] = plane_edge_b[e] * row_y;
-    assign edge_base_load[e] = EDGE_W'(plane_edge_e00[e]) + (EDGE_W'(edge_b_row[e]) <<< 4);
+    assign edge_base_load[e] = EDGE_W'(plane_edge_e00[e]) + EDGE_W'(edge_b_row[e]);
   end
 
   assign z_gy_row = plane_z_gy * row_y;
@@ -193,7 +196,7 @@ module rpu_lane_eval
       row_v_base <= v_base_load;
     end else begin
       for (int e = 0; e < 3; e++) begin
-        row_edge_base[e] <= row_edge_base[e] + (EDGE_W'(row_edge_a[e]) <<< 6);
+        row_edge_base[e] <= row_edge_base[e] + (EDGE_W'(row_edge_a[e]) <<< 2);
       end
       row_z_base <= row_z_base + (Z_W'(row_z_gx) <<< 2);
       row_u_base <= row_u_base + (UV_W'(row_u_gx) <<< 2);
@@ -225,7 +228,7 @@ module rpu_lane_eval
 
     for (genvar e = 0; e < 3; e++) begin : g_edge
       assign edge_offset[e] = row_edge_a[e] * OFFSET;
-      assign edge_value[e] = row_edge_base[e] + (EDGE_W'(edge_offset[e]) <<< 4);
+      assign edge_value[e] = row_edge_base[e] + EDGE_W'(edge_offset[e]);
     end
 
     assign inside_next[j] = row_valid & ~edge_value[0][EDGE_W-1] & ~edge_value[1][EDGE_W-1] & ~edge_value[2][EDGE_W-1];

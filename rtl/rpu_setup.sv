@@ -535,13 +535,14 @@ module rpu_setup
   assign edge_e_next[2] = 33'((swap_2 ? pre_fold_1 : pre_fold_2) - 36'(fold_next[2]));
 
   // Edge 0 follows a cycle later from the other two. Before the folds the three edge values
-  // add up to the area, which after the swap is its magnitude.
-  logic [2:0]         fold_4;
-  logic signed [32:0] edge_e0_5;
+  // add up to the area, which after the swap is its magnitude. The bus takes bits 32:4 of
+  // each E00, so edge 0 registers only those.
+  logic [2:0]                 fold_4;
+  logic signed [EDGE_E_W-1:0] edge_e0_5;
 
   always_ff @(posedge phase_clk[1]) begin
-    edge_e0_5 <= 33'(36'(area_magnitude) - 36'(edge_e_4[1]) - 36'(edge_e_4[2])
-                     - 36'(fold_4[0]) - 36'(fold_4[1]) - 36'(fold_4[2]));
+    edge_e0_5 <= EDGE_E_W'((36'(area_magnitude) - 36'(edge_e_4[1]) - 36'(edge_e_4[2])
+                            - 36'(fold_4[0]) - 36'(fold_4[1]) - 36'(fold_4[2])) >> 4);
   end
 
   // Edges of the u and v gradients: edge 1 (half 0) or 2 (half 1) for u, edge 2 or 0 for v,
@@ -721,8 +722,8 @@ module rpu_setup
         early_next[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: EDGE_AB_W] = edge_b_4[e];
       end
       early_next[PB_EDGE0 + PB_EDGE_E00 +: EDGE_E_W] = edge_e0_5;
-      early_next[PB_EDGE0 + PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[1];
-      early_next[PB_EDGE0 + 2 * PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[2];
+      early_next[PB_EDGE0 + PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[1][32:4];
+      early_next[PB_EDGE0 + 2 * PB_EDGE_STRIDE + PB_EDGE_E00 +: EDGE_E_W] = edge_e_4[2][32:4];
       early_next[PB_Z_GX +: Z_G_W] = gzx_7;
       if (~c4.stretched) begin
         early_next[PB_U_GX +: UV_G_W] = gux_7;

@@ -22,3 +22,20 @@ and 18 of 20), by ``signoff run --only lock,design,bench,mutants,coverage``
 on commit 00434ee, and the four-state reset check (``make reset-x-rtl``).
 The lane's RTL has not changed since commit 7e9da3e, so its layout of
 commit 09c71dc, signed off whole, stands.
+
+The RTL has changed once since the freeze, in this change. A review of the
+signed-off design found that bits 3:0 of each edge's E00 on the plane bus
+never change a lane's result, because the lane adds only multiples of 16 to
+E00 before it tests the sign (Design review, row C2). Those 12 lane pins,
+their plane register bits in the top and 192 wires across the top served no
+function, so they are gone. The plane bus now carries ``E00 >> 4`` in 29 bits for each edge and is 384 bits
+wide instead of 396. The setup registers only those bits of edge 0, and the
+lane steps its edge values by A and B instead of 16 A and 16 B. The lane's
+outputs are the same for every triangle. When the cases were regenerated
+from the model, only the plane words of the two lane cases changed, and
+every expected pixel and lane result stayed byte-identical. The lane
+evaluator before and after the change, simulated side by side on 120,000
+random plane words at four rows with random stalls, gave the same outputs,
+and ``signoff run --only lock,design,bench`` passes at both levels. The
+lane's RTL and pins no longer match its layout of commit 09c71dc, so both
+levels must be laid out and signed off again.

@@ -29,10 +29,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched into the placed lane and do not exist in the RTL"
-
-[[allow]]
-what = "unread_input"
-names = ["plane_data[37]", "plane_data[38]", "plane_data[39]", "plane_data[40]",
-         "plane_data[104]", "plane_data[105]", "plane_data[106]", "plane_data[107]",
-         "plane_data[171]", "plane_data[172]", "plane_data[173]", "plane_data[174]"]
-reason = "bits 3:0 of each edge's E00: the lane adds only multiples of 16 to E00 and tests the sign, so they never change a result, and synthesis drops their plane register bits"

@@ -112,8 +112,8 @@ module rpu_lane_tb;
   endtask
 
   function automatic logic [PLANE_W-1:0] random_word();
-    logic [415:0] bits;
-    for (int i = 0; i < 13; i++) begin
+    logic [32 * ((PLANE_W + 31) / 32) - 1:0] bits;
+    for (int i = 0; i < (PLANE_W + 31) / 32; i++) begin
       bits[32 * i +: 32] = $urandom();
     end
     return bits[PLANE_W-1:0];
@@ -183,7 +183,7 @@ module rpu_lane_tb;
     bit      stretched;
     int      edge_a [3];
     int      edge_b [3];
-    longint  edge_e00 [3];
+    int      edge_e [3];
     longint  z_gx;
     longint  z_gy;
     longint  z_p00;
@@ -202,19 +202,19 @@ module rpu_lane_tb;
     word[PB_FIRST] = t.first_slot;
     word[PB_STRETCHED] = t.stretched;
     for (int e = 0; e < 3; e++) begin
-      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A +: 17] = 17'(t.edge_a[e]);
-      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: 17] = 17'(t.edge_b[e]);
-      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00 +: 33] = 33'(t.edge_e00[e]);
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A +: EDGE_AB_W] = EDGE_AB_W'(t.edge_a[e]);
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B +: EDGE_AB_W] = EDGE_AB_W'(t.edge_b[e]);
+      word[PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00 +: EDGE_E_W] = EDGE_E_W'(t.edge_e[e]);
     end
-    word[PB_Z_GX +: 24] = 24'(t.z_gx);
-    word[PB_Z_GY +: 24] = 24'(t.z_gy);
-    word[PB_Z_P00 +: 28] = 28'(t.z_p00);
-    word[PB_U_GX +: 18] = 18'(t.u_gx);
-    word[PB_U_GY +: 18] = 18'(t.u_gy);
-    word[PB_U_P00 +: 22] = 22'(t.u_p00);
-    word[PB_V_GX +: 18] = 18'(t.v_gx);
-    word[PB_V_GY +: 18] = 18'(t.v_gy);
-    word[PB_V_P00 +: 22] = 22'(t.v_p00);
+    word[PB_Z_GX +: Z_G_W] = Z_G_W'(t.z_gx);
+    word[PB_Z_GY +: Z_G_W] = Z_G_W'(t.z_gy);
+    word[PB_Z_P00 +: Z_P_W] = Z_P_W'(t.z_p00);
+    word[PB_U_GX +: UV_G_W] = UV_G_W'(t.u_gx);
+    word[PB_U_GY +: UV_G_W] = UV_G_W'(t.u_gy);
+    word[PB_U_P00 +: UV_P_W] = UV_P_W'(t.u_p00);
+    word[PB_V_GX +: UV_G_W] = UV_G_W'(t.v_gx);
+    word[PB_V_GY +: UV_G_W] = UV_G_W'(t.v_gy);
+    word[PB_V_P00 +: UV_P_W] = UV_P_W'(t.v_p00);
     return word;
   endfunction
 
@@ -227,13 +227,13 @@ module rpu_lane_tb;
     t.stretched = stretched;
     t.edge_a[0] = 1;
     t.edge_b[0] = 0;
-    t.edge_e00[0] = -16 * first_column;
+    t.edge_e[0] = -first_column;
     t.edge_a[1] = -1;
     t.edge_b[1] = 0;
-    t.edge_e00[1] = 16 * last_column;
+    t.edge_e[1] = last_column;
     t.edge_a[2] = 0;
     t.edge_b[2] = -1;
-    t.edge_e00[2] = 16 * 15;
+    t.edge_e[2] = 15;
     t.z_gx = 37 * 256;
     t.z_gy = 53 * 256;
     t.z_p00 = z0 * 256 + 90;
@@ -287,24 +287,24 @@ module rpu_lane_tb;
         if (word[PB_FIRST]) state[x] = STATE_EMPTY;
         covered = word[PB_VALID];
         for (int e = 0; e < 3; e++) begin
-          if (field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00, 33) +
-              16 * field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A, 17) * x +
-              16 * field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B, 17) * row < 0) begin
+          if (field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_E00, EDGE_E_W) +
+              field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_A, EDGE_AB_W) * x +
+              field(word, PB_EDGE0 + PB_EDGE_STRIDE * e + PB_EDGE_B, EDGE_AB_W) * row < 0) begin
             covered = 1'b0;
           end
         end
-        z = clamp((field(word, PB_Z_P00, 28) + field(word, PB_Z_GX, 24) * x +
-                   field(word, PB_Z_GY, 24) * row) >>> 8, 0, 65535);
+        z = clamp((field(word, PB_Z_P00, Z_P_W) + field(word, PB_Z_GX, Z_G_W) * x +
+                   field(word, PB_Z_GY, Z_G_W) * row) >>> 8, 0, 65535);
         if (state[x] == STATE_EMPTY) pass = covered;
         else if (word[PB_STRETCHED]) pass = 1'b0;
         else pass = covered && (state[x] == STATE_STRETCHED || z < depth[x]);
         if (pass) begin
           state[x] = word[PB_STRETCHED] ? STATE_STRETCHED : STATE_NORMAL;
           depth[x] = z;
-          pixel_u[x] = 11'(clamp((field(word, PB_U_P00, 22) + field(word, PB_U_GX, 18) * x +
-                                  field(word, PB_U_GY, 18) * row) >>> 4, 0, 2047));
-          pixel_v[x] = 11'(clamp((field(word, PB_V_P00, 22) + field(word, PB_V_GX, 18) * x +
-                                  field(word, PB_V_GY, 18) * row) >>> 4, 0, 128 * LANES - 1));
+          pixel_u[x] = 11'(clamp((field(word, PB_U_P00, UV_P_W) + field(word, PB_U_GX, UV_G_W) * x +
+                                  field(word, PB_U_GY, UV_G_W) * row) >>> 4, 0, 2047));
+          pixel_v[x] = 11'(clamp((field(word, PB_V_P00, UV_P_W) + field(word, PB_V_GX, UV_G_W) * x +
+                                  field(word, PB_V_GY, UV_G_W) * row) >>> 4, 0, 128 * LANES - 1));
         end
       end
     end

@@ -103,7 +103,7 @@ module rpu_reset_x_tb;
     .lane_row   (4'd0),
     .stall      (1'b0),
     .plane_load (1'b0),
-    .plane_data (396'd0),
+    .plane_data ('0),
     .read_col   (4'd0),
     .read_u     (read_u),
     .read_v     (read_v),

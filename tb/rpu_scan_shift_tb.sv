@@ -55,7 +55,7 @@ module rpu_scan_shift_tb;
     .lane_row   (4'd0),
     .stall      (1'b0),
     .plane_load (1'b0),
-    .plane_data (396'd0),
+    .plane_data ('0),
     .read_col   (4'd0),
     .read_u     (),
     .read_v     (),

@@ -33,7 +33,7 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "lane outline %.3f x %.3f um for %.1f um2 of cells" $die_width $die_height $cell_area]
 
 # Pins
-# The 438 pins need both layers: consecutive pins alternate between M5 and
+# The 425 pins need both layers: consecutive pins alternate between M5 and
 # M3, each layer keeping two tracks or more between its own pins. The clock
 # sits at the middle of the edge, with the readout pins west of it and the
 # control, reset, row and scan pins east of it. The plane bits run in order
@@ -71,12 +71,13 @@ proc bits {name width} {
     return $names
 }
 
-set plane [bits plane_data 396]
+set all_ports {}
+foreach term [$block getBTerms] { lappend all_ports [$term getName] }
+
+set plane [bits plane_data [llength [lsearch -all -glob $all_ports {plane_data\[*}]]]
 set readout [concat [bits read_u 11] [bits read_v 11] [bits read_state 2] [bits read_col 4]]
 set control [concat stall plane_load core_rst_n scan_en [bits lane_row 4] [bits scan_in 2] [bits scan_out 2]]
 
-set all_ports {}
-foreach term [$block getBTerms] { lappend all_ports [$term getName] }
 set placed [concat core_clk $plane $readout $control]
 foreach port $all_ports {
     if {$port ni $placed} { error "lane port $port has no place on the edge" }
