@@ -42,7 +42,10 @@ set async_inputs {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
-set setup_margin 5
+# Repair aims at 40 ps of setup, the lane's margin at its first sign-off
+# (+49 ps); at 5 ps, the lane of the 384-bit plane bus came out at +25.9 ps on
+# its edge step adders, whose clocks are 30 ps apart.
+set setup_margin 40
 # Flat timing of the top reads hold inside a lane a few ps worse than the
 # lane alone, so hold is repaired to 5 ps.
 set hold_margin 5
