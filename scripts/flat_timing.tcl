@@ -67,6 +67,17 @@ if {$mode ni {func shift}} {
     fault "mode $mode is neither func nor shift"
     finish $summary
 }
+
+# Coupling factors of the crosstalk bound, one scene each
+set coupling {}
+if {[info exists ::env(FLAT_COUPLING)] && [string trim $::env(FLAT_COUPLING)] ne ""} {
+    if {![regexp {^\s*(\d+(?:\.\d+)?)\s+(\d+(?:\.\d+)?)\s*$} $::env(FLAT_COUPLING) -> high low]} {
+        fault "FLAT_COUPLING '$::env(FLAT_COUPLING)' is not two factors, high and low"
+        finish $summary
+    }
+    set coupling [list $high $low]
+    append summary ", crosstalk bound"
+}
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
     if {![file readable $file]} { fault "$file is missing" }
 }
@@ -76,6 +87,12 @@ foreach {path file} $::env(FLAT_SPEF) {
 if {[llength $faults]} { finish $summary }
 
 say "Flat timing of $::env(FLAT_TOP) at $corner in $mode mode"
+if {[llength $coupling]} {
+    say [format "Coupling capacitance times %s in one scene and times %s in the other, each check judged over both" {*}$coupling]
+    say "This is a bound on the delay that crosstalk adds or takes away, not a sign-off crosstalk analysis."
+} else {
+    say "Coupling capacitance as extracted"
+}
 say
 
 # Libraries of one corner
@@ -96,8 +113,20 @@ foreach lib $::env(FLAT_LIBS) {
 if {[llength $faults]} { finish $summary }
 
 # Design and constraints
+# The bound has a scene for each factor, with the same libraries in both.
+set scenes {}
+if {[llength $coupling]} {
+    set scenes {high low}
+    define_corners {*}$scenes
+}
 if {[catch {
-    foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+    foreach lib $::env(FLAT_LIBS) {
+        if {[llength $scenes]} {
+            foreach scene $scenes { read_liberty -corner $scene $lib }
+        } else {
+            read_liberty $lib
+        }
+    }
     foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }
     link_design $::env(FLAT_TOP)
 } message]} {
@@ -115,14 +144,28 @@ if {[catch { read_sdc $::env(FLAT_SDC) } message]} {
 }
 set_propagated_clock [all_clocks]
 
+# For the bound each file is read once into each scene, with every coupling
+# capacitance of that scene's wires multiplied by its factor, so that a
+# path's data and both its clocks see the same factor. Setup and hold are
+# then the worst over both scenes.
+proc read_wires {args} {
+    if {![llength $::coupling]} {
+        read_spef {*}$args
+        return
+    }
+    lassign $::coupling high low
+    read_spef -corner high -coupling_reduction_factor $high {*}$args
+    read_spef -corner low -coupling_reduction_factor $low {*}$args
+}
+
 # Parasitics, the top's own and each lane's under its instance
 set spef_paths {}
 if {[catch {
     foreach {path spef} $::env(FLAT_SPEF) {
         if {$path eq ""} {
-            read_spef $spef
+            read_wires $spef
         } else {
-            read_spef -path $path $spef
+            read_wires -path $path $spef
             lappend spef_paths $path
         }
     }
