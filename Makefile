@@ -129,7 +129,8 @@ $(foreach level,rpu_lane rpu_top,\
   $(eval $(call closing_step,$(level),cts,place,))\
   $(eval $(call closing_step,$(level),grt,cts,))\
   $(eval $(call closing_step,$(level),route,grt,))\
-  $(eval $(call closing_step,$(level),final,route,)))
+  $(eval $(call closing_step,$(level),eco,route,$(BUILD)/$(level)/route.spef))\
+  $(eval $(call closing_step,$(level),final,eco,)))
 
 # Lane views for the top, one session a corner: $(1) SS, TT or FF, $(2) its
 # name in lower case
@@ -203,6 +204,11 @@ doc/images/rpu_top_routed.png: rpu_top-final
 	  IMAGE_HIDE='{Instances/Physical/Fill cell} Nets/Power Nets/Ground' IMAGE_SHOW='' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/image_routed.log 2>&1
 
+# Every own check removes its reports first and ends by asking that each of
+# them was written in this run and holds a PASS line, so that a step that
+# expands to nothing can't pass.
+GUARD := GUARD_DIR=$(BUILD)/guard sh scripts/report_guard.sh
+
 # Clock insertion and skew of core_clk, timed flat in sta at the slow corner:
 # the lane alone, and the top with every lane's own netlist and wires
 LANE_INSTANCES := $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,g_lane[$(lane)].u_lane)
@@ -217,42 +223,72 @@ clock-report-lane: rpu_lane-final
 	@$(call clock_run,rpu_lane); status=$$?; grep '^PASS\|^FAIL\|rror' $(LANE)/logs/clock_report.log; exit $$status
 
 clock-report-top: rpu_top-final rpu_lane-final
+	@$(GUARD) begin $@ $(TOP)/logs/clock_report.log
 	@$(call clock_run,rpu_top); status=$$?; grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report.log; exit $$status
+	@$(GUARD) end $@ $(TOP)/logs/clock_report.log
 
 # Flat timing of the top with every lane's own netlist and wires, at SS and
-# FF in both modes. Each session loads one corner, because clock latencies
-# mix when several are loaded. $(4) names a lane to leave without wires.
+# FF in both modes, once as extracted and once as a crosstalk bound. Each
+# session loads one corner, because clock latencies mix when several are
+# loaded. $(4) names a lane to leave without wires, $(5) gives the coupling
+# factors of the bound's two scenes.
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef \
   constraints/rpu_top.sdc scripts/flat_timing.tcl
 flat_env = FLAT_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP=rpu_top FLAT_BLOCK=rpu_lane FLAT_SDC=constraints/rpu_top.sdc \
-  FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) \
+  FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) FLAT_COUPLING='$(5)' \
   FLAT_SPEF='{} $(TOP)/final.spef $(foreach lane,$(filter-out $(4),$(LANE_INSTANCES)),$(lane) $(LANE)/final.spef)'
-flat_name = flat_timing_$(subst SS,ss,$(subst FF,ff,$(1)))_$(2)
 
-.PHONY: flat-timing check-flat-bad
+# The top's router leaves crosstalk unrepaired, so the bound times every
+# wire with its coupling capacitance counted twice, and again with none.
+FLAT_BOUND := 2 0
+FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,$(corner)_$(mode) $(corner)_$(mode)_bound))
+FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_timing_$(run).txt)
 
-flat-timing: $(FLAT_INPUTS)
+# The document names the last commit that changed the layouts' sources,
+# unless LAYOUT_COMMIT is given
+LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/layout_hook.tcl
+LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
+
+.PHONY: flat-timing flat-timing-start $(addprefix flat-run-,$(FLAT_RUNS)) check-flat-bad
+
+flat-timing-start:
+	@git diff --quiet HEAD -- $(LAYOUT_SOURCES) || [ "$(origin LAYOUT_COMMIT)" != file ] || \
+	  { echo "FAIL flat timing: the layouts' sources have local changes, so name their commit with LAYOUT_COMMIT"; exit 1; }
+	@$(GUARD) begin flat-timing $(FLAT_REPORTS)
+
+# One session each, which make -j can run side by side. A session passes
+# once its report holds a verdict, and flat-timing judges them all.
+$(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%: flat-timing-start $(FLAT_INPUTS)
 	@mkdir -p $(FLAT) $(TOP)/reports
-	@status=0; \
-	$(foreach corner,SS FF,$(foreach mode,func shift,\
-	  { $(call flat_env,$(corner),$(mode),$(TOP)/reports/$(call flat_name,$(corner),$(mode)).txt) \
-	    $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/$(call flat_name,$(corner),$(mode)).log) \
-	    && grep -q '^PASS flat timing' $(FLAT)/$(call flat_name,$(corner),$(mode)).log; } || status=1; \
-	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/$(call flat_name,$(corner),$(mode)).log;)) \
-	exit $$status
+	@$(call flat_env,$(if $(filter ss_%,$*),SS,FF),$(word 2,$(subst _, ,$*)),$(TOP)/reports/flat_timing_$*.txt,,$(if $(filter %_bound,$*),$(FLAT_BOUND))) \
+	  $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_timing_$*.log); \
+	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/flat_timing_$*.log; \
+	  grep -q '^PASS flat timing\|^FAIL flat timing' $(TOP)/reports/flat_timing_$*.txt
+
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
+	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out doc/flat_timing.rst $(FLAT_REPORTS)
+	@$(GUARD) end flat-timing $(FLAT_REPORTS) doc/flat_timing.rst
 
 # The flat check must fail on a stall that reaches one lane 400 ps late, and
-# on a lane left without its parasitics
-check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl
-	@mkdir -p $(FLAT)
+# on a lane left without its parasitics. The document must fail on that late
+# stall, and stop on a report whose plane bus table lacks lane 7.
+check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed
+	@mkdir -p $(FLAT)/bad
 	@sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
-	  "$(call flat_env,SS,func,$(FLAT)/flat_stall_late.txt) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
+	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func.txt) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_stall_late.log); status=\$$?; cat $(FLAT)/flat_stall_late.log; exit \$$status"
 	@sh scripts/expect_failure.sh "FAIL parasitics: g_lane.7..u_lane has no parasitics file" \
 	  "$(call flat_env,SS,func,$(FLAT)/flat_lane_unwired.txt,g_lane[7].u_lane) \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_lane_unwired.log); status=\$$?; cat $(FLAT)/flat_lane_unwired.log; exit \$$status"
+	@sh scripts/expect_failure.sh "FAIL SS func stall into lane 5 setup" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT)/bad/flat_timing_ss_func.txt $(filter-out %/flat_timing_ss_func.txt,$(FLAT_REPORTS))"
+	@sed -f tests/cases/flat_report_lane_missing.sed $(TOP)/reports/flat_timing_ss_func.txt > $(FLAT)/bad/flat_timing_ss_func.txt
+	@sh scripts/expect_failure.sh "lanes \[7\] missing" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT)/bad/flat_timing_ss_func.txt $(filter-out %/flat_timing_ss_func.txt,$(FLAT_REPORTS))"
 
 # Gate-level simulation of the routed levels: scan shift through every
 # chain, and control outputs known after reset. The kit ships RVT cell models
@@ -285,10 +321,13 @@ $(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/gplace.log $(TOP)/logs/gplace.log sc
 .PHONY: scan-shift check-scan-bad reset-x reset-x-rtl check-reset-x-bad
 
 # Every chain of the lane, then of the top with its 16 lanes
+SCAN_REPORTS := $(LANE)/reports/scan_shift.log $(TOP)/reports/scan_shift.log
 scan-shift: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv $(SIM)/rpu_top/scan_chains.sv
 	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@$(GUARD) begin $@ $(SCAN_REPORTS)
 	@$(call sim_check,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/rpu_lane/scan_chains.sv tb/rpu_scan_shift_tb.sv,,,$(LANE)/reports/scan_shift.log)
 	@$(call sim_check,rpu_scan_shift_tb,$(TOP_SIM_NETLIST) $(SIM)/rpu_top/scan_chains.sv tb/rpu_scan_shift_tb.sv,SCAN_TOP,,$(TOP)/reports/scan_shift.log)
+	@$(GUARD) end $@ $(SCAN_REPORTS)
 
 # The scan check must see a lane chain that skips one flop, and a stitch log
 # that gives a chain one flop too many
@@ -304,19 +343,25 @@ check-scan-bad: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv
 # Control outputs of the lane, then of the top, from an all-X start. The top
 # runs twice: core reset released first, then the ring's first.
 RING_FIRST := +core_reset_cycles=200 +ring_reset_cycles=3
+RESET_REPORTS := $(LANE)/reports/reset_x.log $(TOP)/reports/reset_x.log $(TOP)/reports/reset_x_ring_first.log
 reset-x: $(SIM_CELLS)
 	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@$(GUARD) begin $@ $(RESET_REPORTS)
 	@$(call sim_check,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,,$(LANE)/reports/reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,,$(TOP)/reports/reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST),$(TOP)/reports/reset_x_ring_first.log)
+	@$(GUARD) end $@ $(RESET_REPORTS)
 
 # The same check on the RTL, with the project's clock gate model; CI runs it
 RTL_SIM_SOURCES := models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv
+RESET_RTL_REPORTS := $(SIM)/rtl/rpu_lane_reset_x.log $(SIM)/rtl/rpu_top_reset_x.log $(SIM)/rtl/rpu_top_reset_x_ring_first.log
 reset-x-rtl:
 	@mkdir -p $(SIM)/rtl
+	@$(GUARD) begin $@ $(RESET_RTL_REPORTS)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),,,$(SIM)/rtl/rpu_lane_reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,,$(SIM)/rtl/rpu_top_reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,$(RING_FIRST),$(SIM)/rtl/rpu_top_reset_x_ring_first.log)
+	@$(GUARD) end $@ $(RESET_RTL_REPORTS)
 
 # The reset check must see a lane whose reset pin stays at X, and one whose
 # reset is never asserted
@@ -333,8 +378,48 @@ slvt-share: rpu_lane-final rpu_top-final
 # Outline, utilization and SLVT share of each routed level
 FIGURE_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef
 level-figures: rpu_lane-final rpu_top-final lane-views
+	@$(GUARD) begin $@ $(TOP)/reports/level_figures.txt
 	@$(PYTHON) scripts/level_figures.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def -- $(FIGURE_LEFS) \
 	  | tee $(TOP)/reports/level_figures.txt
+	@$(GUARD) end $@ $(TOP)/reports/level_figures.txt
+
+# Worst setup and hold endpoint of each class of path, for the run records.
+# Each level is timed alone on its own netlist, wires and constraints, the
+# top with the lanes as their Liberty views, one corner a session.
+worst_name = $(BUILD)/$(1)/$(2)/worst_paths_$(subst SS,ss,$(subst FF,ff,$(3)))
+worst_env = WORST_LEVEL=$(1) WORST_CORNER=$(2) WORST_SDC=constraints/$(1).sdc \
+  WORST_LIBS='$(call cell_libs,$(2)) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_VIEWS)/rpu_lane_$(subst SS,ss,$(subst FF,ff,$(2))).lib)' \
+  WORST_NETLIST=$(BUILD)/$(1)/final.v WORST_SPEF=$(BUILD)/$(1)/final.spef WORST_REPORT=$(call worst_name,$(1),reports,$(2)).txt
+WORST_REPORTS := $(foreach level,rpu_lane rpu_top,$(foreach corner,SS FF,$(call worst_name,$(level),reports,$(corner)).txt))
+
+.PHONY: worst-paths
+worst-paths: $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef $(LANE_LIB_SS) $(LANE_LIB_FF) scripts/worst_paths.tcl
+	@mkdir -p $(LANE)/reports $(TOP)/reports $(LANE)/logs $(TOP)/logs
+	@$(GUARD) begin $@ $(WORST_REPORTS)
+	@status=0; \
+	$(foreach level,rpu_lane rpu_top,$(foreach corner,SS FF,\
+	  $(call worst_env,$(level),$(corner)) \
+	    $(call timing_run,scripts/worst_paths.tcl,$(call worst_name,$(level),logs,$(corner)).log) || status=1; \
+	  grep '^PASS\|^FAIL' $(call worst_name,$(level),logs,$(corner)).log;)) \
+	exit $$status
+	@$(GUARD) end $@ $(WORST_REPORTS)
+
+# The guard must fail reset-x-rtl with its simulation step emptied, as a
+# misspelt function would, and the dry run must name a misspelt function
+check-guard-bad:
+	@sh scripts/expect_failure.sh "FAIL guard: reset-x-rtl did not write" \
+	  "$(CHECKS_MAKE) --no-print-directory reset-x-rtl sim_check= SIM=$(BUILD)/guard/bad"
+	@sh scripts/expect_failure.sh "undefined variable 'flat_evn'" \
+	  "sh scripts/make_calls.sh $(CHECKS_MAKE) -f Makefile -f tests/cases/make_misspelt_call.mk misspelt-call"
+
+# A dry run of the own checks, which must name no undefined variable
+check-make-calls:
+	@$(GUARD) begin $@ $(BUILD)/guard/make_calls.txt
+	@sh scripts/make_calls.sh $(CHECKS_MAKE) $(filter-out check-make-calls,$(SIGNOFF_CHECKS)) > $(BUILD)/guard/make_calls.txt; \
+	  status=$$?; cat $(BUILD)/guard/make_calls.txt; exit $$status
+	@$(GUARD) end $@ $(BUILD)/guard/make_calls.txt
+
+.PHONY: check-guard-bad check-make-calls
 
 # The route's own checks must see each of these faults: a register clocked
 # 450 ps late, a layout with too many SLVT cells, and a lane wire on the
@@ -345,8 +430,85 @@ check-route-bad: rpu_lane-final
 	@sh scripts/expect_failure.sh "FAIL bad" "$(PYTHON) scripts/slvt_share.py bad=tests/cases/slvt_heavy.def"
 	@sh scripts/expect_failure.sh "is not 1:2" \
 	  "$(PYTHON) scripts/level_figures.py rpu_lane=tests/cases/lane_outline_square.def -- $(CELL_LEFS)"
+	@sh scripts/expect_failure.sh "not about 2:1" \
+	  "$(PYTHON) scripts/level_figures.py rpu_top=tests/cases/top_outline_short.def -- $(CELL_LEFS)"
 	@sh scripts/expect_failure.sh "which its abstract leaves open" \
 	  "echo 'source flow/abstract.tcl; write_abstract tests/cases/lane_wire_on_open_layer.def /dev/null M6' > $(LANE)/logs/abstract_bad.tcl; $(PNR_TOOL) -no_splash -exit $(LANE)/logs/abstract_bad.tcl"
+
+# Clock insertion and skew of every lane, the top's registers and its SRAMs
+# at SS and FF, one corner a session, and doc/clock_report.rst written from
+# them. A session's report is removed first, so that a session that stops
+# leaves none behind for the generator.
+clock_doc_run = rm -f $(TOP)/reports/clock_report_$(2).txt; \
+  $(call clock_env,rpu_top) CLOCK_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' \
+  CLOCK_REPORT=$(TOP)/reports/clock_report_$(2).txt $(3) \
+  sta -no_splash -exit scripts/clock_report.tcl > $(TOP)/logs/clock_report_$(2).log 2>&1
+tree_state = $$(git status --porcelain | grep -q . && echo modified || echo clean)
+clock_doc = $(PYTHON) scripts/clock_report_rst.py --commit $$(git rev-parse HEAD) --tree $(tree_state) \
+  --lanes $(words $(LANE_INSTANCES)) --out $(1) $(2)
+CLOCK_DOC_REPORTS := $(TOP)/reports/clock_report_ss.txt $(TOP)/reports/clock_report_ff.txt
+
+clock-report-doc: rpu_top-final rpu_lane-final
+	@mkdir -p $(TOP)/reports
+	@$(call clock_doc_run,SS,ss); grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report_ss.log
+	@$(call clock_doc_run,FF,ff); grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report_ff.log
+	@$(call clock_doc,doc/clock_report.rst,$(CLOCK_DOC_REPORTS))
+
+# The report must fail on a register clocked 450 ps late at the top
+check-clock-report-bad: clock-report-doc tests/cases/clock_late_register.tcl
+	@sh scripts/expect_failure.sh "FAIL ss: skew across both levels" \
+	  "$(call clock_doc_run,SS,damaged,CLOCK_DAMAGE=tests/cases/clock_late_register.tcl); \
+	   $(call clock_doc,$(TOP)/reports/clock_report_damaged.rst,$(TOP)/reports/clock_report_damaged.txt $(TOP)/reports/clock_report_ff.txt)"
+
+# Hand-off to SoC integration, built whole into its own folder: layouts,
+# abstracts, timing views at SS and FF, netlists, wires, the SDC of each
+# mode, the scan chains, the reports and a manifest. Each timing view and
+# each SDC is written in a session of its own. The target fails if a file
+# is missing, doc/flat_timing.rst among them.
+HANDOFF := $(BUILD)/handoff
+handoff_top_libs = $(call cell_libs,$(1)) $(SRAM_LIBS) $(LANE_VIEWS)/rpu_lane_$(2).lib
+handoff_view = sh -c "$(call layout_env,rpu_top) LIBS='$(call handoff_top_libs,$(1),$(2))' \
+  HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(2) $(call handoff_run,flow/handoff.tcl,$(TOP)/logs/handoff_$(2).log)"
+handoff_sdc = sh -c "$(call layout_env,$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(2) \
+  $(call handoff_run,flow/handoff.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log)"
+handoff_check = $(PYTHON) scripts/check_handoff.py --dir $(HANDOFF) --cell-libs $(call cell_libs,SS) --sram-libs $(SRAM_LIBS)
+SCAN_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS)
+scan_description = $(PYTHON) scripts/scan_description.py --lef $(SCAN_LEFS) \
+  --lane-netlist $(HANDOFF)/rpu_lane.v --top-netlist $(HANDOFF)/rpu_top.v \
+  --lane-log $(1) --top-log $(TOP)/logs/gplace.log --out $(2)
+
+handoff: lane-route top-route clock-report-doc
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(LANE)/final.gds $(HANDOFF)/rpu_lane.gds
+	@cp $(TOP)/final.gds $(HANDOFF)/rpu_top.gds
+	@cp $(LANE_VIEWS)/rpu_lane.lef $(LANE_VIEWS)/rpu_lane_ss.lib $(LANE_VIEWS)/rpu_lane_ff.lib $(HANDOFF)/
+	@$(foreach level,rpu_lane rpu_top,cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && \
+	  cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef &&) true
+	@$(call handoff_view,SS,ss)
+	@$(call handoff_view,FF,ff)
+	@$(foreach level,rpu_lane rpu_top,$(foreach mode,func shift,$(call handoff_sdc,$(level),$(mode)) &&)) true
+	@$(call scan_description,$(LANE)/logs/gplace.log,$(HANDOFF)/scan_chains.rst)
+	@cp doc/clock_report.rst $(HANDOFF)/
+	@if [ -f doc/flat_timing.rst ]; then cp doc/flat_timing.rst $(HANDOFF)/; fi
+	@$(handoff_check)
+	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --layouts-commit $$(git rev-parse HEAD)
+
+# The hand-off check, on the folder that make handoff built
+check-handoff:
+	@$(handoff_check)
+
+# The check must refuse a top SDC that names a port the netlist lacks, and
+# the scan description a stitch log that gives a lane chain one flop too many
+check-handoff-bad: tests/cases/handoff_sdc_unknown_port.sdc tests/cases/lane_stitch_long.log
+	@sh scripts/expect_failure.sh "port 'texel_dat.0.' not found" \
+	  "$(handoff_check) --sdc rpu_top=tests/cases/handoff_sdc_unknown_port.sdc"
+	@mkdir -p $(BUILD)/handoff_check
+	@sh scripts/expect_failure.sh "flops in the netlist, [0-9]* in the stitch log" \
+	  "$(call scan_description,tests/cases/lane_stitch_long.log,$(BUILD)/handoff_check/scan_chains_bad.rst)"
+
+.PHONY: clock-report-doc check-clock-report-bad handoff check-handoff check-handoff-bad
 
 # Floorplan targets, on a placed DEF of each level
 FLOORPLAN_LANE_DEF ?= $(LANE)/place.def
@@ -360,7 +522,11 @@ check-floorplan:
 	  CHECK_SETTINGS=flow/rpu_top/settings.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep 'FLOORPLAN\|floorplan check\|rror' $(TOP)/logs/check_floorplan.log; exit $$status
 
-# The check must refuse settings that miss the targets
+# The check must refuse settings that miss the targets, a top of the first
+# routed outline and an SRAM outside the spine
+top_floorplan_check = LEVEL=rpu_top LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' \
+  CHECK_DEF=$(FLOORPLAN_TOP_DEF) CHECK_SETTINGS=flow/rpu_top/settings.tcl CHECK_DAMAGE=$(1) \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan-bad:
 	@if LEVEL=rpu_lane LEFS='$(CELL_LEFS)' CHECK_DEF=$(FLOORPLAN_LANE_DEF) \
 	    CHECK_SETTINGS=tests/cases/lane_settings_off_target.tcl \
@@ -369,6 +535,10 @@ check-floorplan-bad:
 	fi
 	@grep 'FLOORPLAN MISS' $(LANE)/logs/check_floorplan_bad.log
 	@echo "floorplan check refused the off-target settings, as it must"
+	@sh scripts/expect_failure.sh "not about 2:1" \
+	  "$(call top_floorplan_check,tests/cases/top_outline_short.tcl)"
+	@sh scripts/expect_failure.sh "leaves the spine" \
+	  "$(call top_floorplan_check,tests/cases/top_sram_in_lane_row.tcl)"
 
 # Checks of the lane at global placement and of the top after the scan swap:
 # constraints, supplies, thresholds and macros
@@ -407,7 +577,7 @@ ci-flow:
 	@$(MAKE) --no-print-directory rpu_top-checks
 	@$(MAKE) --no-print-directory check-flow-bad
 	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_TOP_DEF=$(TOP)/scan.def
-	@$(MAKE) --no-print-directory check-floorplan-bad
+	@$(MAKE) --no-print-directory check-floorplan-bad FLOORPLAN_TOP_DEF=$(TOP)/scan.def
 	@$(MAKE) --no-print-directory signoff-early
 
 # Lane count from both levels' synthesized cells
@@ -430,19 +600,22 @@ signoff-function-top:
 # Sign-off of every level from the sources: both layouts to GDS, the
 # sign-off command on the lane and then on the top, and the project's own
 # checks. Every part runs, and any failure fails the target.
-SIGNOFF_CHECKS := clock-report-top level-figures flat-timing scan-shift reset-x reset-x-rtl \
-  check-route-bad check-flat-bad check-scan-bad check-reset-x-bad
+SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths scan-shift reset-x reset-x-rtl \
+  check-make-calls check-route-bad check-flat-bad check-scan-bad check-reset-x-bad check-guard-bad
+# The checks' make is named through CHECKS_MAKE, because make -n runs any
+# recipe line that names $(MAKE), and here that would start both sign-off runs.
+CHECKS_MAKE := $(MAKE)
 signoff: lane-route top-route
 	@status=0; \
 	signoff run signoff/rpu_lane.toml --release --out $(BUILD)/signoff/rpu_lane || status=1; \
 	signoff run signoff/rpu_top.toml --release --out $(BUILD)/signoff/rpu_top || status=1; \
-	$(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
+	$(CHECKS_MAKE) -k --no-print-directory $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # The test command of every landing
 ci: check-model
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl check-make-calls
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
 .PHONY: slvt-share level-figures clock-report-lane clock-report-top check-route-bad

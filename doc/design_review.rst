@@ -185,3 +185,146 @@ neither review had.
        and ignores the request while that pin is low.
      - ``make reset-x`` and ``make reset-x-rtl`` (either reset released
        first, from an all-X start)
+
+Review of the signed-off design
+-------------------------------
+
+What was signed off at 1.70:1 was read again against the requirements
+(records, constraints, scripts and layout pictures). The arithmetic of the
+outline rows is in the specification (Floorplan and clocking).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top is 385.776 x 226.800 um, 1.70:1, against a rectangle of
+       about 2:1.
+     - high
+     - About 2:1 is read as 1.9:1 to 2.1:1. The spine runs on past the
+       lane array at both ends, as far as 2:1 needs: with the lane of the
+       384-bit plane bus, 33.696 um at the west end and 33.264 um at the
+       east end, which gives 449.280 x 224.640 um.
+     - ``make check-floorplan`` in CI and ``make level-figures`` hold the
+       outline to 1.9 to 2.1; both are seen to fail on the 1.70:1 outline
+       (``make check-floorplan-bad``, ``make check-route-bad``)
+   * - C2
+     - Bits 3:0 of each edge's E00 never change a result, because the lane
+       adds only multiples of 16 and tests the sign. Twelve lane pins, their
+       bits in every plane register and 192 wires through the spine serve
+       no function.
+     - medium
+     - The plane bus carries E00 >> 4 in 29 bits (384 bits in all), and the
+       lane tests E00 >> 4 + A x + B y. The unread-input allowance is gone.
+     - Lane and top testbenches bit-exact to the model, and the lane's
+       mutation run
+   * - C3
+     - The top's router runs with its crosstalk repair off, and nothing
+       bounds coupling on the plane bus, the stall net or the lanes'
+       inputs.
+     - medium
+     - Flat timing gains a bound: one scene with every coupling
+       capacitance counted twice and one with none, setup and hold judged
+       over both. It failed by 30 ps of setup and 6 ps of hold in the
+       top's wide adders, readout and ports. The clock nets below the
+       trunk and the scan ports' nets now have twice the spacing, and an
+       ECO after routing repairs setup and hold under the bound's wires.
+     - ``make flat-timing`` at SS and FF in both modes
+   * - C4
+     - Only the worst figures of the routed top were recorded, so its
+       margins could not be read by path class without a build.
+     - minor
+     - Each level's layout record lists the worst setup and hold endpoints
+       at SS and FF by class.
+     - ``make worst-paths``
+   * - C5
+     - At 2:1 with no end extensions the spine is about 36.3 um, with about
+       1,540 horizontal tracks against at least 1,624 nets across the
+       texel SRAMs.
+     - high
+     - The spine's height is set by the routing cut, never by the SRAM.
+     - Global route of each outline attempt, with the count of nets across
+       the SRAM row (top layout record)
+   * - C6
+     - End zones sized from their contents alone (about 71 um in all) with
+       a 41 um spine give 2.31:1, and a row of eight texel SRAMs at one end
+       gives 58% more area.
+     - high
+     - Choose the run past the lane array first, then the spine: with the
+       70.2 um spine it is 66.960 um.
+     - The floorplan check's outline figure
+   * - C7
+     - A stack of four texel SRAMs in a full-height end zone sits beside
+       the lane rows, outside the spine.
+     - medium
+     - The ends are as tall as the spine, and every SRAM stays within its
+       height.
+     - The floorplan check's SRAM positions, seen to fail on an SRAM moved
+       into a lane row (``make check-floorplan-bad``)
+
+Review of the 2:1 floorplan
+---------------------------
+
+The new floorplan was given to a reviewer who had no part in it, with the
+requirements and the specification. The cases were worked by arithmetic
+from the signed-off layout's reports, before any layout of the new
+outline ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The east P1 copy, fenced at the centre of its half, sits over the
+       texel SRAM row, so the bus from P0 runs east over four SRAMs and
+       back west to column 4. The reviewer estimated 8 to 19% more nets
+       across the SRAM row.
+     - medium
+     - Kept where the plan puts it. At global route the nets across the
+       row rose from 1,237 to 1,314 and the tracks over the router's
+       reserve from 1,055 to 1,254, with no edge short of tracks.
+     - Global route and detailed route of the top (top layout record)
+   * - P2
+     - The specification gave each P1 copy a region of 30 x 40 um, which
+       at the east copy covers two SRAMs, since the strips beside the SRAM
+       row are 14.04 and 13.08 um tall.
+     - medium
+     - The specification now says what the script builds: two boxes of
+       20 x 12 um in the strips.
+     - The floorplan log lists each fence and the cells it holds
+   * - P3
+     - The table gave the texel SRAMs as 243.2 to 362 um; they span 249.7
+       to 363.9 um.
+     - minor
+     - Table corrected.
+     - Macro positions in the floorplan log
+   * - P4
+     - The specification put the stall register at the die centre; the
+       placer had it 63 um east of the centre, and nothing fixes it.
+     - minor
+     - Reworded: the sequencer stays in the middle of the spine, with no
+       fixed place.
+     - Flat timing of the stall into every lane
+   * - P5
+     - The empty corners carry only M9, not M8 and M9, and the
+       integration notes still gave the old outline.
+     - minor
+     - Both documents corrected.
+     - The power grid's DEF
+   * - P6
+     - Two stream ports are not registered at the pin: the ``texel_ready``
+       register lands about 96 um in, and ``pixel_ready`` drives the
+       output FIFO's pop before any register.
+     - minor
+     - The specification says so; both meet their budgets.
+     - Sign-off's port timing at SS and FF

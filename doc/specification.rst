@@ -435,23 +435,73 @@ Sizes (derived):
 * Plane bus: 3 x 63 + 76 + 58 + 58 + 3 = 384 bits.
 * Lane pins: 384 plane, 4 column, 24 read, stall, load, clock, reset, row
   (4) and scan (5), 425 in all. M5's pitch is 0.048 um, so the 384 plane
-  pins at two tracks each take 36.9 um of the 38 um edge, and M3
+  pins at two tracks each take 36.9 um of the 37.6 um edge, and M3
   (0.036 um) carries the rest on the same edge.
 * Lane outline: the plan's estimate of 22,000 cells at about 0.13 um2 each
-  and 58% utilization gave about 50 x 100 um. The lane synthesizes to 9,135
-  cells (1,315 um2), and with scan flops and about 7% of repair growth the
-  floorplan at 58% is 38.016 x 76.140 um.
-* Top outline: eight lanes of 38.016 um with seven channels of 9.936 um and
-  margins of 6.048 um give 385.776 um across; two lanes of 76.140 um, a
-  70.200 um spine and margins of 2.160 um give 226.800 um (1.70:1). The
-  spine is taller than the plan's 55 um because the texel SRAMs block M1 to
-  M4, and the plane bus from each P1 copy must pass them east to west in
-  the strips above and below them.
+  and 58% utilization gave about 50 x 100 um. With the 384-bit plane bus
+  the lane synthesizes to 9,064 cells (1,310 um2), and with scan flops and
+  about 7% of repair growth the floorplan at 58% is 37.584 x 75.060 um
+  (2,821 um2).
+* Lane array: eight lanes of 37.584 um with seven channels of 9.936 um and
+  margins of 6.048 um give 382.320 um across. Two lanes of 75.060 um, a
+  70.200 um spine and margins of 2.160 um give 224.640 um down.
+* Spine height: the texel SRAMs block M1 to M4, so the plane bus from each
+  P1 copy, the readout and the texel data pass them east to west in the
+  strips above and below them. In the first routed layout a cut through the
+  texel SRAMs was crossed by 1,624 nets, about 99% of the horizontal tracks
+  that a 70.2 um spine leaves there, and a 55 um spine overflowed. The
+  spine's height is therefore set by that cut, never by the 42 um SRAM.
+* Top outline: we read "about 2:1" as a width of 1.9 to 2.1 times the
+  height. With the lane array alone, 2:1 needs a spine of
+  382.320 / 2 - 154.440 = 36.7 um, about half of what the cut needs. So the
+  spine runs on past the lane array at both ends. If it runs on by Z in all,
+  2:1 needs a spine of 36.7 + Z / 2 um. We keep the routed 70.200 um spine,
+  which gives Z = 2 x 224.640 - 382.320 = 66.960 um (155 sites of
+  0.432 um), 33.696 um at the west end and 33.264 um at the east end. The
+  outline is 449.280 x 224.640 um (2.00:1). The floorplan script works the
+  ends out from the lane's outline in the same way.
+* The ends are as tall as the spine only. Every SRAM stays within the
+  spine's height, and the four corners beside the outer lanes hold no
+  cells, only the M9 supply straps.
 
-The core clock enters on the north edge in the centre channel, drops to the
-spine centre and runs east and west along the spine as a trunk on M6 and M7
-with a non-default rule, with a tap for each column of lanes. An upper and a
-lower lane share each tap. Insertion delay from ``core_clk`` to any register
+Along the spine, from west to east, x counted from the die's west edge:
+
+==================  ====================  =====================================
+x (um)              units                 reason
+==================  ====================  =====================================
+0 to 34             stream ports          both streams enter on the west edge
+25.5 to 65.5        grid SRAMs            written from the depth port, read by
+                                          the vertex unit east of them
+65 to 240           vertex unit, setup,   P0 near the die centre (224.6), the
+                    sequencer, ring node  ring and clock pins above it
+119.3 to 139.3,     P1 copies             fenced at the centre of each half of
+310.4 to 330.4                            the lane array
+249.3 to 363.5      texel SRAMs           209.088 um and more from the lane
+                                          array's west edge, as in the routed
+                                          1.70:1 layout
+364 to 449.3        blend, output FIFO    pixels leave on the east edge
+==================  ====================  =====================================
+
+Each P1 copy is fenced in two boxes of 20 x 12 um, one in the strip above
+the SRAM row's height and one in the strip below it, centred on its half of
+the lane array, and no other cell may be placed there. Left free, the placer
+put both copies next to P0, so the outer columns' plane bus ran half the
+die from there. The east copy's fence lies over the texel SRAM row, so its
+bus from P0 and back to column 4 crosses those SRAMs twice. At global route
+that raised the nets across the SRAM row by about 6% and the tracks over
+the router's reserve by about 19% (see the top's layout record), with no
+edge short of tracks.
+
+The texel stream runs from the west pins to its SRAMs through three
+registers (port, quad and FIFO entry), over 249 to 364 um. The stall
+register sits with the sequencer, which the placer keeps in the middle of
+the spine but not at a fixed place, and reaches every lane within one cycle.
+
+The core clock enters on the north edge in the centre channel (x = 224.9
+um), drops to the spine centre and runs east and west along the spine as a
+trunk on M6 and M7 with a non-default rule, with a tap for each column of
+lanes. An upper and a lower lane share each tap, and the spine's ends hang
+on the taps of the outer columns. Insertion delay from ``core_clk`` to any register
 of either level is at most 595 ps, split as about 200 ps inside a lane and at
 most 390 ps from the pin to the lane clock pins, with at most 100 ps of skew
 between any two registers of both levels.
@@ -461,6 +511,10 @@ the top, with 4 mW for each 256x32 SRAM and 6 mW for each 256x64 SRAM.
 
 Port budgets (``func``): the texel stream 500 ps, the depth stream 455 ps,
 the pixel stream 364 ps, each way and counted from the mean clock arrival at
-the registers, and 5 ns each way on the ring. Every stream port is
-registered at the edge it enters or leaves by, so an input has
-909 - 500 - 30 = 379 ps for its wire and the setup of its first register.
+the registers, and 5 ns each way on the ring. Every stream port meets a
+register with no logic between, so an input has 909 - 500 - 30 = 379 ps
+for its wire and the setup of its first register. The one exception is
+``pixel_ready``, which drives the output FIFO's pop before any register
+(the usual skid-free output stage), and its 364 ps budget leaves room for
+that. The placer puts these registers where timing wants them, which is not
+always at the pin (the ``texel_ready`` register lands about 96 um in).

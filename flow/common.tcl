@@ -57,7 +57,7 @@ proc read_constraints {{scan_free 1}} {
 proc load_stage {stage} {
     load_kit
     read_db $::build_dir/$stage.odb
-    set ::clock_tree_built [expr {$stage in {cts grt route final}}]
+    set ::clock_tree_built [expr {$stage in {cts grt route eco final}}]
     read_constraints
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_routing_layers -signal $::routing_layers -clock $::clock_layers
@@ -86,6 +86,94 @@ proc repair_both_corners {} {
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement
+}
+
+# Every net of the clock trees below the nets given: through buffers,
+# inverters and clock gates down to the register and macro clock pins
+proc clock_tree_nets {nets} {
+    set found {}
+    set pending $nets
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set output [$inst findITerm GCLK]
+            } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+                set output [$inst findITerm Y]
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    dict values $found
+}
+
+# Clock nets below the trunk get twice the spacing, so that coupling moves
+# launch and capture clocks little: the crosstalk bound of flat timing (twice
+# the coupling on late paths, none on early ones) failed by 40 ps on scan
+# hops and ports with the clock nets at the default spacing. Nets that already
+# carry a rule keep it.
+proc space_clock_nets {} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] eq "CLOCK" || [$term getName] in {core_clk ring_clk}} {
+            if {[$term getNet] ne "NULL"} { lappend roots [$term getNet] }
+        }
+    }
+    create_ndr -name clock_space -spacing *2
+    set count 0
+    foreach net [clock_tree_nets $roots] {
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        assign_ndr -ndr clock_space -net [$net getName]
+        incr count
+    }
+    puts "clock nets with twice the spacing: $count"
+}
+
+# Nets of the ports given (glob patterns) and of the buffers and inverters
+# that carry them get twice the spacing. The top's scan ports run to lanes
+# across the die, and with their coupling counted twice the chains' ends
+# missed their port budgets by up to 30 ps.
+proc space_port_nets {patterns} {
+    if {![llength $patterns]} return
+    set block [ord::get_db_block]
+    set pending {}
+    foreach term [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$term getName]] && [$term getNet] ne "NULL"} {
+                lappend pending [$term getNet]
+                break
+            }
+        }
+    }
+    if {[lsearch -exact [lmap rule [$block getNonDefaultRules] { $rule getName }] port_space] < 0} {
+        create_ndr -name port_space -spacing *2
+    }
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr port_space -net [$net getName] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND}} { lappend pending $next }
+            }
+        }
+    }
+    puts "port nets with twice the spacing: [dict size $seen]"
 }
 
 # Worst paths at both corners, and the stage's figures

@@ -5,6 +5,7 @@ source flow/common.tcl
 load_stage place
 
 source flow/$level/cts.tcl
+space_clock_nets
 
 # The port budgets count from the tree's mean arrival once it stands, so the
 # constraints are read again before any repair.

@@ -10,12 +10,14 @@ foreach {layer adjustment} $reserved_layers {
 foreach {layers nets} $held_nets {
     hold_net_layers $layers $nets
 }
+space_port_nets $spaced_ports
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_figures grt_unrepaired
 
 global_route -start_incremental
 repair_both_corners
+space_port_nets $spaced_ports
 global_route -end_incremental
 check_placement -verbose
 

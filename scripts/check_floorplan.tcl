@@ -6,6 +6,7 @@ set level $::env(LEVEL)
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
 source $::env(CHECK_SETTINGS)
+if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,6 +85,52 @@ if {$level eq "rpu_lane"} {
         }
     }
     if {[llength $lanes] != 16} { miss "[llength $lanes] lanes, not 16" }
+
+    # About 2:1, read as 1.9 to 2.1 times as wide as tall
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    if {$aspect < 1.9 || $aspect > 2.1} {
+        miss [format "outline %.3f x %.3f um is %.2f:1, not about 2:1" [um [$die dx]] [um [$die dy]] $aspect]
+    }
+
+    # SRAMs inside the spine, between the lane rows
+    set spine_bottom [$die yMin]
+    set spine_top [$die yMax]
+    foreach lane $lanes {
+        set box [$lane getBBox]
+        if {[$box yMin] >= $middle} {
+            set spine_top [expr {min($spine_top, [$box yMin])}]
+        } else {
+            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match fakeram* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+            miss "SRAM [$inst getName] leaves the spine"
+        }
+    }
+
+    # Streams west, pixels east, ring and clocks north
+    set sides {depth_* west texel_* west scan_* west pixel_* east ring_* north core_clk north}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set name [$term getName]
+        set side ""
+        foreach {pattern wanted} $sides {
+            if {[string match $pattern $name]} {
+                set side $wanted
+                break
+            }
+        }
+        if {$side eq ""} continue
+        foreach pin [$term getBPins] {
+            set box [$pin getBBox]
+            set at [dict get [list west [expr {[$box xMin] == [$die xMin]}] \
+                east [expr {[$box xMax] == [$die xMax]}] north [expr {[$box yMax] == [$die yMax]}]] $side]
+            if {!$at} { miss "pin $name is off the $side edge" }
+        }
+    }
     set top_layer M7
 }
 

@@ -15,6 +15,8 @@ from slvt_share import LIMIT_PCT, PHYSICAL
 # Targets of the specification (Floorplan and clocking)
 LANE_ASPECT = 2.0
 LANE_ASPECT_TOLERANCE = 0.04
+# The specification reads "about 2:1" for the top as 1.9 to 2.1 times as wide as tall
+TOP_ASPECT = (1.9, 2.1)
 ROW_HEIGHT = 0.27
 
 MACRO = re.compile(r"^MACRO\s+(\S+)")
@@ -138,8 +140,8 @@ def main():
         if level == "rpu_lane" and abs(aspect - LANE_ASPECT) > LANE_ASPECT_TOLERANCE:
             print(f"FAIL {level}: outline {die[0]:.3f} x {die[1]:.3f} um is not 1:2")
             failed = True
-        if level == "rpu_top" and aspect < 1.0:
-            print(f"FAIL {level}: outline {die[0]:.3f} x {die[1]:.3f} um is taller than wide")
+        if level == "rpu_top" and not TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1]:
+            print(f"FAIL {level}: outline {die[0]:.3f} x {die[1]:.3f} um is {aspect:.2f}:1, not about 2:1")
             failed = True
 
     print("FAIL level figures" if failed else "PASS level figures")

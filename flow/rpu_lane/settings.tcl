@@ -50,7 +50,13 @@ set setup_margin 40
 # lane alone, so hold is repaired to 5 ps.
 set hold_margin 5
 
+# The ECO after routing aims a little past the crosstalk bound's zero
+set eco_setup_margin 5
+set eco_hold_margin 3
+
 # Routing
+# Ports whose nets get twice the spacing (space_port_nets)
+set spaced_ports {}
 # The global router keeps a quarter of each layer's tracks for the detailed
 # router, as the platform does.
 set routing_adjustment 0.25

@@ -1,7 +1,8 @@
 # Top clock tree: core_clk drops from its pin in the centre channel to a root
 # buffer at the spine centre, which drives a trunk buffer in each half, and
 # each of those drives the taps of its four columns of lanes. A tap feeds the
-# upper and lower lane of its column and the spine's registers nearest to it.
+# upper and lower lane of its column and the spine's registers nearest to it;
+# the outer taps also take the spine's ends.
 # The tree builder then balances what hangs below the taps, counting the
 # lanes' own insertion from their timing views.
 
@@ -11,10 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 lane_geometry
 set spine_middle [expr {$end_margin + $lane_height + $spine_height / 2}]
-set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+set array_middle [expr {$west_end + $side_margin + ($lane_columns / 2) * $pitch - $channel / 2}]
 
 proc column_middle {column} {
-    expr {$::side_margin + $column * $::pitch + $::lane_width / 2}
+    expr {$::west_end + $::side_margin + $column * $::pitch + $::lane_width / 2}
 }
 
 # A buffer clkbuf_NAME driving the net clk_NAME (a netlist can't give a cell
@@ -35,7 +36,7 @@ proc add_trunk_buffer {name x y input} {
 # Trunk and taps
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
-set root [add_trunk_buffer root $die_middle $spine_middle $clock_net]
+set root [add_trunk_buffer root $array_middle $spine_middle $clock_net]
 set half [expr {$lane_columns / 2}]
 set west [add_trunk_buffer trunk_west [column_middle [expr {($half - 1) / 2.0}]] $spine_middle $root]
 set east [add_trunk_buffer trunk_east [column_middle [expr {$half + ($half - 1) / 2.0}]] $spine_middle $root]
@@ -59,7 +60,7 @@ foreach iterm $sinks {
     }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set column [expr {int(floor(($x - $side_margin + $channel / 2) / $pitch))}]
+    set column [expr {int(floor(($x - $west_end - $side_margin + $channel / 2) / $pitch))}]
     set column [expr {min(max($column, 0), $lane_columns - 1)}]
     $iterm connect [lindex $taps $column]
 }

@@ -8,8 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 lane_geometry
 
 # Outline
-set die_width [expr {2 * $side_margin + $lane_columns * $lane_width + ($lane_columns - 1) * $channel}]
-set die_height [expr {2 * $end_margin + 2 * $lane_height + $spine_height}]
+set die_width [expr {$west_end + $array_width + $east_end}]
 set spine_bottom [expr {$end_margin + $lane_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 # Rows over the whole die at first: the floorplan and macro placement
@@ -18,7 +17,8 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
-puts [format "top outline %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
+puts [format "top outline %.3f x %.3f um, spine %.3f to %.3f um, ends %.3f and %.3f um" \
+    $die_width $die_height $spine_bottom $spine_top $west_end $east_end]
 
 # Lanes
 # Lane N holds tile row N: lanes 0 to 7 stand above the spine in R0 and 8 to
@@ -32,7 +32,7 @@ foreach cell $lanes {
     set name [get_full_name $cell]
     if {![regexp {(\d+)} $name -> index]} { error "lane $name has no number" }
     set column [expr {$index % $lane_columns}]
-    set x [expr {$side_margin + $column * $pitch}]
+    set x [expr {$west_end + $side_margin + $column * $pitch}]
     if {$index < $lane_columns} {
         place_macro -macro_name $name -location [list $x $spine_top] -orientation R0 -exact
     } else {
@@ -53,10 +53,37 @@ proc place_sram_row {master x} {
     return [llength $cells]
 }
 set grid_srams [place_sram_row $grid_sram_master $grid_sram_start]
-set texel_srams [place_sram_row $texel_sram_master $texel_sram_start]
+set texel_srams [place_sram_row $texel_sram_master [expr {$west_end + $texel_sram_start}]]
 puts "placed [llength $lanes] lanes, $grid_srams grid SRAMs and $texel_srams texel SRAMs"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# P1 copies
+# Each copy gets a fence of two boxes at the centre of its half of the lane
+# array, in the strips above and below the SRAM row, which leaves the middle
+# of the spine to the vertex unit and setup.
+lassign $plane_copy_box box_width box_height
+set sram_bottom [expr {$sram_y - 1.0 - $box_height}]
+set sram_top [expr {$sram_y + 42.0 + 1.0}]
+foreach pattern $plane_copy_cells half {0 1} {
+    set x [expr {$west_end + $array_width * (2 * $half + 1) / 4.0 - $box_width / 2}]
+    set region [odb::dbRegion_create $block plane_copy_$half]
+    $region setRegionType EXCLUSIVE
+    foreach y [list $sram_bottom $sram_top] {
+        odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round(($x + $box_width) * $dbu)}] [expr {round(($y + $box_height) * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region plane_copy_$half]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} { error "no cells match $pattern" }
+    puts [format "P1 copy %d: %d cells fenced at x = %.3f um" $half $count [expr {$x + $box_width / 2}]]
 }
 
 # The core, where the rows are, is the spine alone, clear of the lanes' edges
@@ -135,5 +162,5 @@ set pin_step 0.096
 set side_start [expr {$spine_top - $row_gap - $pin_step}]
 place_pin_row $west west $side_start [expr {-$pin_step}]
 place_pin_row $east east [expr {($spine_bottom + $spine_top - $pin_step * [llength $east]) / 2}] $pin_step
-set channel_middle [expr {$side_margin + ($lane_columns / 2) * $pitch - $channel / 2}]
+set channel_middle [expr {$west_end + $side_margin + ($lane_columns / 2) * $pitch - $channel / 2}]
 place_pin_row $north north [expr {$channel_middle - $pin_step * ([llength $north] - 1) / 2.0}] $pin_step

@@ -13,14 +13,23 @@ set end_margin 2.16
 # and below them for the plane bus to pass east to west; at 55 um the global
 # route overflowed over the texel SRAMs.
 set spine_height 70.2
+# The spine runs on past the lane array at both ends, as far as the outline
+# needs to be 2:1 (lane_geometry works out the two ends)
+set outline_aspect 2.0
 
-# Lane size and column pitch, from the lane's abstract once it is read
+# Lane size, column pitch and the spine's two ends, from the lane's abstract
+# once it is read. The ends take whole sites, the west one the odd site.
 proc lane_geometry {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set lane [[ord::get_db] findMaster $::lane_master]
     set ::lane_width [expr {double([$lane getWidth]) / $dbu}]
     set ::lane_height [expr {double([$lane getHeight]) / $dbu}]
     set ::pitch [expr {$::lane_width + $::channel}]
+    set ::array_width [expr {2 * $::side_margin + $::lane_columns * $::lane_width + ($::lane_columns - 1) * $::channel}]
+    set ::die_height [expr {2 * $::end_margin + 2 * $::lane_height + $::spine_height}]
+    set sites [expr {round(($::outline_aspect * $::die_height - $::array_width) / 0.432)}]
+    set ::west_end [expr {(($sites + 1) / 2) * 0.432}]
+    set ::east_end [expr {($sites / 2) * 0.432}]
 }
 
 set row_gap 0.54
@@ -28,16 +37,24 @@ set routing_layers M2-M7
 set clock_layers M4-M7
 set signal_top_layer M7
 
-# Spine macros, west to east: stream ports, the two grid SRAMs, then the
-# vertex unit, setup, P0, sequencer and ring node around the middle, the
-# eight texel SRAMs in a row and the blend and output FIFO at the east end.
+# Spine macros, west to east: stream ports and the two grid SRAMs in the
+# west end, then the vertex unit, setup, P0, sequencer and ring node around
+# the middle, the eight texel SRAMs in a row, and the blend and output FIFO
+# running into the east end.
 # Each SRAM keeps its pins (west edge, M4) towards the logic, with a gap of
-# rows in front of them for hold buffers.
+# rows in front of them for hold buffers. The grid SRAMs count from the die's
+# west edge, the texel SRAMs from the lane array's, so that they keep their
+# place over the lanes.
 set grid_sram_master fakeram_256x64
 set texel_sram_master fakeram7_256x32
 set grid_sram_start 19.008
 set texel_sram_start 209.088
 set sram_gap 6.48
+
+# Each P1 copy of the plane register is held near the centre of its half of
+# the lane array; left free, the placer put both next to P0.
+set plane_copy_cells {{u_plane_fanout.g_half\[0\].*} {u_plane_fanout.g_half\[1\].*}}
+set plane_copy_box {20.0 12.0}
 
 # Pins
 set pin_depth 0.3
@@ -76,10 +93,21 @@ set clock_max_skew 30
 # An SRAM's clock pin loads 25 fF, so its own buffer is a strong one
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_buffer_offset 3.0
-set setup_margin 5
+# Repair aims at 30 ps of setup, about the top's margin at its first
+# sign-off (+34 ps); at 5 ps the 2:1 top came out at +11.5 ps in setup's
+# multipliers, whose clocks are 41 ps apart.
+set setup_margin 30
 set hold_margin 5
 
+# The ECO after routing aims past the crosstalk bound's zero. Its setup
+# aims 15 ps further, because the lanes' timing views leave out the bound
+# inside a lane: with 5 ps, the readout into lane 0 missed by 0.2 ps flat.
+set eco_setup_margin 15
+set eco_hold_margin 3
+
 # Routing
+# Ports whose nets get twice the spacing (space_port_nets)
+set spaced_ports {scan_in* scan_out*}
 set routing_adjustment 0.25
 set reserved_layers {}
 set route_top_layer M7
