@@ -44,6 +44,7 @@ PATH_LINES = [
     ("note", re.compile(r"^\s+\(.+\)$")),
     ("group", re.compile(r"^Path Group: \S+$")),
     ("type", re.compile(r"^Path Type: (max|min)$")),
+    ("corner", re.compile(r"^Corner: (high|low)$")),
     ("blank", re.compile(r"^$")),
     ("header", re.compile(r"^\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")),
     ("rule", re.compile(r"^-+$")),
