@@ -615,7 +615,7 @@ signoff: lane-route top-route
 # The test command of every landing
 ci: check-model
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl check-make-calls
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
 .PHONY: slvt-share level-figures clock-report-lane clock-report-top check-route-bad

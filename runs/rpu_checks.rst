@@ -112,6 +112,69 @@ earlier than the top's own (342.6 against 350.9 ps at SS on the rebuilt
 top). Sign-off counts only the top's registers, so the flat runs are the
 stricter reading of the input budgets. On the rebuilt top they pass.
 
+Crosstalk bound
+---------------
+
+The top is routed with the router's crosstalk repair turned off, so
+``make flat-timing`` now repeats each of its four runs as a bound. One
+session reads every parasitics file twice, as late wires with the coupling
+capacitance doubled and as early wires without it. Setup then sees doubled
+coupling on its data and launch clock and none on its capture clock, and
+hold the reverse, while reconvergence pessimism removal takes the shared
+clock path back out. This bounds the delay that crosstalk can add or take
+away. It is not a sign-off crosstalk analysis, which would weigh when each
+neighbour switches and would also look for glitches.
+
+We ran the eight sessions two at a time on the layouts of commit 71c0691,
+which the top's routing record gives as byte for byte those signed off.
+The plain runs give the same figures as before, and the bound fails in
+every run:
+
+===========  ===========  ===========  ==========  ==========
+run          setup (ps)   bound        hold (ps)   bound
+===========  ===========  ===========  ==========  ==========
+SS, func     +24.7        -69.2        +13.3       -53.6
+SS, shift    +650.5       +579.4       +13.3       -53.6
+FF, func     +213.9       +156.9       +6.1        -29.9
+FF, shift    +777.9       +742.8       +6.1        -29.9
+===========  ===========  ===========  ==========  ==========
+
+Setup fails at SS at 126 endpoints, 90 of them in the top, and the worst
+is ``scan_out[38]`` at -69.2 ps. Into lanes 0, 8 and 9 the plane load
+(down to -42.4 ps), the stall (down to -28.4 ps) and ``read_col`` (down to
+-24.8 ps) fail as well. Hold fails at 35 endpoints at SS and 168 at FF,
+many of them launched at input ports (26 and 92, ``scan_in`` and
+``texel_data`` among them), but register-to-register hold fails too, by
+-6.7 ps at SS and -21.9 ps at FF in the top.
+
+Much of this comes from the clock tree, since below their shared point the
+launch and capture clocks get opposite factors. We also ran the milder
+reading by hand at func mode, one session with the factor 2 on every wire
+for setup and one with 0 for hold. It still fails, by -45.3 ps of setup at
+SS over 13 endpoints and -7.2 ps of hold at FF over 3. Those two runs are
+not a make target.
+
+``make flat-timing`` now ends by writing the flat timing document (Flat
+timing of rpu_top) from the eight reports, with every lane's stall and
+plane bus figures, the worst path listings and the bound beside the plain
+figures. The script stops on a report that lacks a section or has a line
+it can't parse, and the document ends with FAIL while the bound fails.
+
+Report guard
+------------
+
+A make function that expands to nothing leaves an empty recipe line, and
+the check then passes without running. Without the guard, ``make
+reset-x-rtl sim_check=`` (its simulation step emptied) passed and wrote no
+log. Every own check target now removes
+its reports first and ends by asking that each one is newer than a stamp
+taken at its start and holds a PASS line. ``make check-guard-bad`` runs the
+same emptied step and sees the guard fail. ``make check-make-calls`` makes
+a dry run of the own checks with ``--warn-undefined-variables`` and fails
+on any undefined name other than a numbered argument, which a call may
+leave out. The same dry run fails on a target that calls a misspelt
+function.
+
 Clock, outline and thresholds
 -----------------------------
 
@@ -153,11 +216,19 @@ Bad inputs
    caught as expected: FAIL skew 453.2 ps, over 100 ps
    caught as expected: FAIL bad: 3 of 4 standard cells are SLVT, 75.0% against 35%
    caught as expected: FAIL rpu_lane: outline 50.000 x 50.000 um is not 1:2
+   caught as expected: FAIL SS func stall into lane 5 setup -76.2 ps
+   caught as expected: FAIL flat timing document: build/flat/bad/flat_timing_ss_func.txt: lanes [7] missing
+   caught as expected: FAIL guard: reset-x-rtl did not write build/guard/bad/rtl/rpu_lane_reset_x.log in this run
+   caught as expected: tests/cases/make_misspelt_call.mk:4: warning: undefined variable 'flat_evn'
 
 They are, in order: the stall into lane 5 delayed by 400 ps, lane 7 read
 without its wires, a lane chain that skips one flop, a stitch log one flop
 too long, a reset pin held at X, a reset never asserted, a register
-clocked 450 ps late, a layout with 75% SLVT cells and a square lane.
+clocked 450 ps late, a layout with 75% SLVT cells, a square lane, the
+document written with the late stall, a report whose plane bus table lacks
+lane 7, the RTL reset check with its simulation step emptied and a check
+that calls a misspelt function.
 
 Not checked here: capture through the scan chains, timing in the netlist
-simulations, crosstalk, and the TT corner in flat timing.
+simulations, crosstalk beyond the bound above, and the TT corner in flat
+timing.
