@@ -116,49 +116,20 @@ Crosstalk bound
 ---------------
 
 The top is routed with the router's crosstalk repair turned off, so
-``make flat-timing`` now repeats each of its four runs as a bound. One
-session reads every parasitics file twice, as late wires with the coupling
-capacitance doubled and as early wires without it. Setup then sees doubled
-coupling on its data and launch clock and none on its capture clock, and
-hold the reverse, while reconvergence pessimism removal takes the shared
-clock path back out. This bounds the delay that crosstalk can add or take
-away. It is not a sign-off crosstalk analysis, which would weigh when each
-neighbour switches and would also look for glitches.
-
-We ran the eight sessions two at a time on the layouts of commit 71c0691,
-which the top's routing record gives as byte for byte those signed off.
-The plain runs give the same figures as before, and the bound fails in
-every run:
-
-===========  ===========  ===========  ==========  ==========
-run          setup (ps)   bound        hold (ps)   bound
-===========  ===========  ===========  ==========  ==========
-SS, func     +24.7        -69.2        +13.3       -53.6
-SS, shift    +650.5       +579.4       +13.3       -53.6
-FF, func     +213.9       +156.9       +6.1        -29.9
-FF, shift    +777.9       +742.8       +6.1        -29.9
-===========  ===========  ===========  ==========  ==========
-
-Setup fails at SS at 126 endpoints, 90 of them in the top, and the worst
-is ``scan_out[38]`` at -69.2 ps. Into lanes 0, 8 and 9 the plane load
-(down to -42.4 ps), the stall (down to -28.4 ps) and ``read_col`` (down to
--24.8 ps) fail as well. Hold fails at 35 endpoints at SS and 168 at FF,
-many of them launched at input ports (26 and 92, ``scan_in`` and
-``texel_data`` among them), but register-to-register hold fails too, by
--6.7 ps at SS and -21.9 ps at FF in the top.
-
-Much of this comes from the clock tree, since below their shared point the
-launch and capture clocks get opposite factors. We also ran the milder
-reading by hand at func mode, one session with the factor 2 on every wire
-for setup and one with 0 for hold. It still fails, by -45.3 ps of setup at
-SS over 13 endpoints and -7.2 ps of hold at FF over 3. Those two runs are
-not a make target.
+``make flat-timing`` now repeats each of its four runs as a bound: one
+session times two scenes, one with every coupling capacitance counted
+twice and one with none, and judges setup and hold over both. This bounds
+the delay that crosstalk can add or take away. It is not a sign-off
+crosstalk analysis, which would weigh when each neighbour switches and
+would also look for glitches. What the bound found on the layouts and how
+it was met is in the crosstalk record (``runs/rpu_top_crosstalk.rst``).
 
 ``make flat-timing`` now ends by writing the flat timing document (Flat
 timing of rpu_top) from the eight reports, with every lane's stall and
 plane bus figures, the worst path listings and the bound beside the plain
 figures. The script stops on a report that lacks a section or has a line
-it can't parse, and the document ends with FAIL while the bound fails.
+it can't parse, and the document ends with FAIL if any figure is below
+zero.
 
 Report guard
 ------------
@@ -166,14 +137,14 @@ Report guard
 A make function that expands to nothing leaves an empty recipe line, and
 the check then passes without running. Without the guard, ``make
 reset-x-rtl sim_check=`` (its simulation step emptied) passed and wrote no
-log. Every own check target now removes
-its reports first and ends by asking that each one is newer than a stamp
+log. Every own check target now removes its reports first and ends by asking that each one is newer than a stamp
 taken at its start and holds a PASS line. ``make check-guard-bad`` runs the
 same emptied step and sees the guard fail. ``make check-make-calls`` makes
 a dry run of the own checks with ``--warn-undefined-variables`` and fails
 on any undefined name other than a numbered argument, which a call may
 leave out. The same dry run fails on a target that calls a misspelt
-function.
+function. CI doesn't run that dry run, because without the routed top make
+stops at its missing netlist; ``make signoff`` runs it.
 
 Clock, outline and thresholds
 -----------------------------
