@@ -2,52 +2,155 @@ Integration notes
 =================
 
 IRRAWADDY-RPU is delivered as one hard macro, ``rpu_top``, which contains
-sixteen placed copies of the hardened lane ``rpu_lane``. The SoC sees only
-``rpu_top``. These notes cover what chip integration needs beyond the port
-and register tables of the interface description.
+sixteen placed copies of the hardened lane ``rpu_lane`` and ten SRAMs. The
+SoC sees only ``rpu_top``. These notes cover what chip integration needs
+beyond the port and register tables of the interface description. The
+figures come from the release run named in the README.
 
 Views
 -----
 
-=====================  ======================================================
-view                   made by
-=====================  ======================================================
-GDS, LEF               the layout flow of each level (``make``)
-Liberty, SS and FF     one timing session per corner, from the SDC without
-                       driving cells
-netlist                the scan-inserted netlist of each level
-SPEF                   the extraction of the routed database
-SDC                    ``constraints/rpu_top.sdc``, by mode
-=====================  ======================================================
+``make handoff`` collects every view into ``build/handoff/``, checks it and
+writes a manifest with the size, SHA-256 and commit of each file. All views
+of a hand-off come from one routed layout of both levels.
 
-None of these views is signed off yet: the status of each level stands in
-the README.
+=======================  ===================================================
+view                     how it is made
+=======================  ===================================================
+GDS                      the final DEF of each level merged with the kit's
+                         cell layouts. The top's GDS holds the sixteen
+                         lanes. The SRAMs are empty cells, because the kit
+                         ships no layout for them.
+LEF                      an abstract of each level's final database. Every
+                         metal layer that the level uses is blocked over
+                         the whole macro, except the layer given to the
+                         supply (M6 in the lane, M9 at the top).
+Liberty, SS and FF       a timing model of each level, written in one
+                         timing session per corner from the routed netlist
+                         and its extracted wires. The top's session reads
+                         the lane's own Liberty and LEF views. The
+                         constraints are read without driving cells,
+                         because the model would count the driving cell
+                         into every arc, and with ``scan_en`` timed as an
+                         input, so that it has arcs too.
+netlist                  the scan-inserted, routed netlist of each level.
+                         The top instantiates ``rpu_lane`` sixteen times.
+SPEF                     the extraction of each routed database. The kit's
+                         extraction rules hold a single model, so there is
+                         one SPEF per level. The top's SPEF stops at the
+                         lane pins.
+SDC, func and shift      the constraints of each level as sign-off reads
+                         them, one file per mode, with every clock, delay
+                         and exception written out as numbers and nothing
+                         sourced.
+scan chains              each chain's ports, length, clock and inversion,
+                         traced from the netlists.
+reports                  the clock insertion and skew report and the flat
+                         timing report, both generated from the same
+                         layouts.
+=======================  ===================================================
+
+The hand-off check reads the folder in a fresh timing session. The top's
+netlist, LEF and both Liberty views must hold the same ports with the same
+directions, every input must have setup and hold arcs to ``core_clk`` or
+``ring_clk`` and every output a clock-to-output arc, and every SDC must
+read onto its netlist without a warning.
+
+Two gaps in the arcs are expected. The eight inputs ``texel_data[31:30]``,
+``[63:62]``, ``[95:94]`` and ``[127:126]`` are unread, since each texel is
+RGB10 in the low 30 bits of its word, so they have no arcs. ``core_rst_n``
+and ``ring_rst_n`` have setup arcs but no hold arcs, because hold is a
+false path from both reset pins. The timing models also leave out path
+exceptions that have ``-to`` or ``-through``, here the bounds on the
+crossings between ``core_clk`` and ``ring_clk``, so a model may be tighter
+than the macro itself.
 
 Placement in the SoC
 --------------------
 
-The macro is about 386 x 227 um. The texel and depth streams enter on the
-west edge, the pixel stream leaves on the east edge to the abutting display
-composer, and the ring and both clocks enter in the north centre channel.
-Scan ports sit on the west edge below the streams. Signals use M1 to M7
-inside the macro, and the SoC must not route over it on those layers. Power
-enters on the M8 and M9 mesh over the whole macro.
+The macro is 449.280 x 224.640 um (2.00:1). The lane array and its spine
+fill the middle, and the spine runs on 33.7 um to the west edge and 33.3 um
+to the east edge, so the four corners beside the outer lanes hold no cells.
+The texel and depth streams enter on the west edge, the pixel stream leaves
+on the east edge to the abutting display composer, and the ring, both
+clocks and both resets enter in the centre channel of the north edge.
+Signal pins are 0.3 um deep.
+
+=======  ==============================================  ==========  =======
+edge     ports                                           position    layers
+=======  ==============================================  ==========  =======
+north    ``core_clk``, ``core_rst_n``, ``ring_clk``,     x 223.0 to  M5, M7
+         ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``   226.7 um
+west     ``scan_out``, ``scan_in``, ``scan_en``          y 120.3 to  M4, M6
+                                                         128.0 um
+west     ``texel_*``, then ``depth_*``                   y 128.1 to  M4, M6
+                                                         146.8 um
+east     ``pixel_valid``, ``pixel_ready``,               y 110.7 to  M4, M6
+         ``pixel_data``                                  113.9 um
+=======  ==============================================  ==========  =======
+
+Signals use M2 to M7 inside the macro, and the abstract blocks M1 to M8
+over all of it. The SoC must not route over the macro on those layers. M9
+is left open in the abstract, but it carries the macro's supply straps, so
+the SoC can only connect to them there.
+
+Supply
+------
+
+The macro has one supply pair, ``VDD`` and ``VSS``, with pins on the M9
+straps that run the full height of the macro, 1.6 um wide at a pitch of
+10.8 um. The SoC grid should drop onto these straps from above. The pins
+also have small shapes on lower layers where rails and straps meet the die
+edge. They lie under the blocked layers and are not meant for connection.
+
+The static IR drop budget is 3% per rail for the macro, split as 1% for
+the lane and 2% for the top. Sign-off's figures are in the README. They
+take the macro's own M9 supply pins as ideal sources, so the drop in the
+SoC grid down to those pins comes on top and belongs to the SoC's budget.
 
 Clocks and timing
 -----------------
 
 ``core_clk`` runs at 909 ps and ``ring_clk`` at 10 ns, with no phase
 relation. In scan shift both run at 5 ns with ``scan_en`` held high. The
-stream budgets (500 ps texel, 455 ps depth, 364 ps pixel, each way) count
-from the mean clock arrival at the macro's port registers, so the NoC bridge
-and composer clock trees must be built to the same insertion delay as the
-macro's, at most 595 ps from the ``core_clk`` pin.
+SDC of each mode holds ``scan_en`` by case analysis (0 in ``func``, 1 in
+``shift``).
 
-Bring-up
---------
+=================  =========  ===================================
+ports              clock      budget each way (``func``)
+=================  =========  ===================================
+``texel_*``        core_clk   500 ps
+``depth_*``        core_clk   455 ps
+``pixel_*``        core_clk   364 ps
+``ring_in_*``,     ring_clk   5 ns
+``ring_out_*``
+``scan_in``,       core_clk,  300 ps in, 400 ps out (chain 39 on
+``scan_out``       ring_clk   ``ring_clk``)
+=================  =========  ===================================
+
+The budgets count from the mean clock arrival at the macro's registers.
+They assume that the NoC bridge and the composer clock their own flops at
+the same time as the macro clocks its registers, so the SoC's clock tree
+must match the macro's insertion delay at the flops that face these ports.
+The per-lane clock report in the hand-off gives the insertion from the
+``core_clk`` pin to every register and SRAM at SS and FF. The limits are
+595 ps of insertion and 100 ps of skew between any two registers of both
+levels. The Liberty views carry the macro's clock tree delay, so a chip
+timing run with them checks the match directly.
+
+Both resets are asynchronous at the pins. Each goes to a two-flop
+synchronizer only, and the SDC bounds the wire from the pin to one core
+period (909 ps, ignoring clock latency) and drops hold. The ring and core
+domains cross only inside the macro, through synchronized handshakes that
+the SDC bounds to one core period.
+
+Bring-up and reset
+------------------
 
 1. Hold ``core_rst_n`` and ``ring_rst_n`` low for at least three cycles of
-   their own clock, with the clocks running, then release them in any order.
+   their own clock, with the clocks running. The macro acts on a reset
+   only at the third clock edge after the pin falls, and its outputs are
+   undefined until then. The pins can then be released in any order.
 2. Over the ring, write RATIO and NEAR to node 5 and then COMMIT. Poll
    STATUS until bit 0 is low (the commit has closed) and bit 1 is high (the
    core holds a configuration).
@@ -58,4 +161,52 @@ Bring-up
 A new configuration takes effect at the next frame header after its commit
 closes. After a core reset alone, both senders restart with a frame header
 and a window's first quad, the composer discards the partial frame, and the
-core reloads the last committed configuration by itself.
+core reloads the last committed configuration by itself. A ring reset
+alone leaves the core running with its configuration.
+
+Scan
+----
+
+The macro has 40 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 31 are the lanes' (chain k of lane N is chain 2N+k), 32 to 38
+hold the top's own core flops, and chain 39 the ring domain's flops on
+``ring_clk``. The scan chain file in the hand-off gives each chain's length.
+
+``scan_en`` is active high: 1 selects the scan input of every flop. Shift
+with both clocks at 5 ns and ``scan_en`` held high for the whole shift. The
+clock gates take ``scan_en`` on their test enable, so every gated clock
+runs during shift. Neither mode's SDC times ``scan_en``, because each holds
+it constant. The layout gave it a buffer tree that reaches every flop
+within one core period of the pin, so change it at least 909 ps before the
+next clock edge.
+
+Every scan flop has only an inverted output, so every flop inverts the data
+shifted through it, and so do the inverters that repair added on some
+chain paths. Whether a chain as a whole inverts depends on the count of
+inverting stages, which the scan chain file gives for each chain.
+
+Shift has been simulated through every chain on the routed netlists.
+Capture through the chains has not, and no test patterns exist yet.
+
+Power
+-----
+
+Sign-off reads the power of the whole macro on the testbench's sustained
+workload at 909 ps, with each lane counted at the power of its own run and
+the SRAMs at 4 mW for each 256x32 and 6 mW for each 256x64, 44 mW for the
+ten. The figure is in the README.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs have a typical timing view only. Their timing at SS and FF is
+  that view with a 10% derate instead of the 5% of the cells, and their
+  power is the fixed figure above.
+* Crosstalk is bounded, not analysed. The top's router ran with its
+  crosstalk repair off. Flat timing times every path once with each
+  coupling capacitance counted twice and once with none, and the layout
+  meets both, with the margins given in the flat timing report. A reading
+  that gives a path's launch and capture clocks opposite factors has not
+  been met.
+* The IR drop takes the macro's own M9 supply pins as ideal sources, not
+  the chip's bump map.
