@@ -292,7 +292,9 @@ outline ran.
      - medium
      - Kept where the plan puts it. At global route the nets across the
        row rose from 1,237 to 1,314 and the tracks over the router's
-       reserve from 1,055 to 1,254, with no edge short of tracks.
+       reserve from 1,055 to 1,254, with no edge short of tracks. On the
+       final layout, with the 384-bit plane bus, 1,194 nets cross the row
+       and 1,673 tracks lie over the reserve, again with none short.
      - Global route and detailed route of the top (top layout record)
    * - P2
      - The specification gave each P1 copy a region of 30 x 40 um, which

@@ -1,6 +1,69 @@
 rpu_lane from placement to GDS
 ==============================
 
+The lane was laid out again for the 384-bit plane bus (commit 377089a),
+with its clock nets below the root spaced twice (``space_clock_nets``) and
+the ECO stage after routing, which found the lane within the crosstalk
+bound and changed nothing. The sections after this one describe the lane
+of commit 09c71dc, whose floorplan, tree and routing settings the new lane
+keeps.
+
+The lane of the 384-bit plane bus
+---------------------------------
+
+The lane synthesizes to 9,064 cells and its floorplan to 37.584 x 75.060 um
+(2,821 um2, inside the specification's 2,770 to 2,925 um2), placed at
+59.6%. With the repair aiming at 5 ps of setup, as before, it came out at
++25.9 ps on its edge step adders (``row_edge_a`` to ``row_edge_base``),
+whose launch and capture clocks were 30 ps apart. The repair now aims at
+40 ps, and the lane came out at +75.3 ps in the flow and +80.2 ps at
+sign-off.
+
+``signoff run signoff/rpu_lane.toml --record`` on the trial build of the
+flow of commit c5bb93c, whose DEF, GDS and views ``make signoff`` later
+rebuilt byte for byte from the release commit:
+
+.. code-block:: text
+
+   figures: synth_cells=9064 die_area_um2=2821.1 core_area_um2=2700.6 cell_area_um2=1738.9
+     wire_length_um=48225 power_mw=2.5525 period_ns=0.909 setup_slack_ns=0.080237
+     hold_slack_ns=0.005627 timed_endpoints=8630 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS rpu_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+     levels, faults, record
+
+Hold at FF is 0.5 ps below the lane of commit 09c71dc (+5.6 against
++6.1 ps); the hold repair aims at 5 ps as before, and we left it there.
+
+Worst paths by class, from ``make worst-paths`` on the flow's extraction
+in func mode (ps):
+
+========================  ===============  ========================================
+class, check              SS / FF          worst endpoint (SS / FF)
+========================  ===============  ========================================
+register to register,     +89.0 / +429.3   ``u_eval.row_u_base[19]`` /
+setup                                      ``u_eval.frag_v[26]``
+register to register,     +22.9 / +6.2     ``u_eval.frag_u[7]`` (SI) /
+hold                                       ``u_store.g_bank[1].g_group[0].v[3][4]``
+                                           (SI)
+from input ports, setup   +76.4 / +291.3   ``u_eval.row_edge_base[1][29]``
+from input ports, hold    +9.5 / +12.1     ``u_eval.plane[6]``
+to output ports, setup    +231.0 / +354.2  ``read_u[9]``
+to output ports, hold     +102.6 / +47.5   ``scan_out[0]``
+========================  ===============  ========================================
+
+.. code-block:: text
+
+   register to register, setup +89.0 ps
+     from   u_eval.row_u_gx[0]$_DFF_P_/QN (arrival 259.6)
+     stage    +41.1  cell _13309_/CON (FAx1_ASAP7_75t_SL)
+     stage    +41.4  cell _13388_/CON (FAx1_ASAP7_75t_SL)
+     stage    +45.5  cell _13408_/CON (FAx1_ASAP7_75t_SL)
+     stage    +77.2  cell _13416_/SN (FAx1_ASAP7_75t_L)
+     to     u_eval.row_u_base[19]$_DFF_P_/D (arrival 939.3, required 1028.4)
+
+The lane of commit 09c71dc
+--------------------------
+
 The placed lane got its clock tree, global and detailed routing, fill, a
 GDS and its views for the top, and passed a whole sign-off run in both
 modes at SS, TT and FF. The flow repairs setup and hold at the slow and
@@ -8,7 +71,7 @@ fast corners together from the clock tree on. The tool logs behind the
 figures below are in ``tools/logs/rpu_lane_route.txt``.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree starts at the clock pin in the middle of the spine edge and is
 built of LVT buffers with 20 ps of skew allowed, on clock wires estimated
@@ -24,7 +87,7 @@ That is a little under the 200 ps that the specification gives the lane.
 Sign-off reads 171 ps of mean latency and 9.6 ps of skew at SS.
 
 Hold
-----
+~~~~
 
 After the tree the hold repair found 610 endpoints short of its 5 ps margin
 and added 1,252 buffers (5.6% of cell area). Most are on the scan chain,
@@ -34,7 +97,7 @@ gates, and on the plane inputs, whose earliest arrival the constraints put
 of the top reads hold inside a lane a few ps worse than the lane alone.
 
 Ports and the scan enable
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first sign-off run failed ``electrical:port_buffers`` on nine inputs
 that met logic without a buffer, so the repair step now puts a buffer on
@@ -53,7 +116,7 @@ short enough for the top to bring the enable across the die. Sign-off
 still holds ``scan_en`` constant in both modes.
 
 Routing
--------
+~~~~~~~
 
 Global routing on M2 to M6 kept every edge within its tracks, with the
 tightest gcell at 81% of what detailed routing can fill, and the detailed
@@ -92,7 +155,7 @@ fill and decap cells           9,869
 =============================  ================
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/rpu_lane.toml --out build/signoff/rpu_lane.route3``,
 on the final DEF and the GDS streamed without time stamps:

@@ -15,22 +15,22 @@ reserve, the nets whose global routes cross the texel SRAM row (a vertical
 cut 250 um east of the lane array's west edge, within the spine), and the
 worst setup at SS before repair. All three were then routed to the end.
 
-==================================  ==========  ==========  ==========  ==========
-global route                        1.70:1      2:1, 396    2:1, 384    2:1, 384
-                                    (signed     bits        bits        bits,
-                                    off)                                repair to
-                                                                        30 ps
-==================================  ==========  ==========  ==========  ==========
-outline (um)                        385.776 x   453.600 x   449.280 x   449.280 x
-                                    226.800     226.800     224.640     224.640
-tracks over the router's reserve    1,055       1,254       1,874       see below
-edges short of tracks               0           0           0           0
-nets across the texel SRAM row      1,237       1,314       1,338       see below
-setup WNS at SS before repair (ps)  -35.5       -34.4       -20.9       see below
-setup WNS at SS, final (ps)         +24.7       not run     +11.5       see below
-hold WNS at FF, final (ps)          +6.3        not run     +7.6        see below
-detailed route violations           0           0           0           see below
-==================================  ==========  ==========  ==========  ==========
+==================================  =========  =========  =========  =========  =========
+global route                        1.70:1     2:1, 396   2:1, 384   2:1,       2:1,
+                                    (signed    bits       bits       repair to  spaced
+                                    off)                             30 ps      clocks,
+                                                                                ECO
+==================================  =========  =========  =========  =========  =========
+outline (um)                        385.776 x  453.600 x  449.280 x  449.280 x  449.280 x
+                                    226.800    226.800    224.640    224.640    224.640
+tracks over the router's reserve    1,055      1,254      1,874      2,276      1,673
+edges short of tracks               0          0          0          0          0
+nets across the texel SRAM row      1,237      1,314      1,338      1,336      1,194
+setup WNS at SS before repair (ps)  -35.5      -34.4      -20.9      -24.3      -16.4
+setup WNS at SS, final (ps)         +24.7      not run    +11.5      +33.4      +28.4
+hold WNS at FF, final (ps)          +6.3       not run    +7.6       +2.8       +7.4
+detailed route violations           0          0          0          0          0
+==================================  =========  =========  =========  =========  =========
 
 The first 2:1 attempt still had the lane of the 396-bit plane bus. Its
 figures differ from the signed-off top's in the outline and the P1 fences
@@ -45,9 +45,16 @@ The second attempt has the lane of the 384-bit plane bus, 37.584 x
 short and the detailed route was clean. Setup after repair came out at
 +11.5 ps, on a multiplier path in setup whose clocks are 41 ps apart.
 Repair stopped there because it aimed at 5 ps, so the third attempt aims
-at 30 ps, near the signed-off top's margin.
+at 30 ps, near the signed-off top's margin. It reached +33.4 ps, but failed
+the crosstalk bound of flat timing by 29.8 ps. The last layout spaces the
+clock nets below the trunk and the scan ports' nets, and repairs under the
+bound after routing (``runs/rpu_top_crosstalk.rst``). It is the one signed
+off. Its static IR drop at sign-off is 1.04% on VDD and 1.02% on VSS,
+against 1.18% and 1.10% on the 1.70:1 top. The floorplan's review
+expected that, since the texel SRAMs moved under more of the spine's M5
+straps; we did not check the cause further.
 
 The static IR drop of the placed grid was not measured at global route for
-the first two attempts; the grid is the signed-off one, drawn over the
-wider spine, and sign-off's IR check of the chosen layout is in the top's
-layout record.
+the attempts. The grid is the signed-off one, drawn over the wider spine,
+and sign-off measured it on the last layout only (and on attempt 3, where
+it also passed).

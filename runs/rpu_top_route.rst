@@ -1,13 +1,109 @@
 rpu_top from placement to GDS
 =============================
 
+The top was laid out again at 2:1 (449.280 x 224.640 um) on the lane of
+the 384-bit plane bus, with the clock and scan port nets spaced and an ECO
+after routing under the crosstalk bound. The outline attempts are in
+``runs/rpu_top_outline.rst`` and the crosstalk work in
+``runs/rpu_top_crosstalk.rst``. The sections after this one describe the
+1.70:1 top of commit 00434ee, whose clock tree, supply grid and routing
+settings the 2:1 top keeps.
+
+The 2:1 top
+-----------
+
+``signoff run signoff/rpu_top.toml --record`` on the trial build of the
+flow of commit c5bb93c, whose DEF, GDS and netlist ``make signoff`` later
+rebuilt byte for byte from the release commit:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 1.0381 % (at most 2), 7.27 mV at u_texel_store.g_window[1].g_bank[0].u_sram.u_macro
+         drop/VSS 1.0199 % (at most 2), 7.14 mV at u_texel_store.g_window[0].g_bank[3].u_sram.u_macro
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: die_area_um2=1.0093e+05 cell_area_um2=6949.2 wire_length_um=7.7629e+05
+     power_mw=137.88 setup_slack_ns=0.035837 hold_slack_ns=0.009146
+   SIGNOFF PASS rpu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+===============================  ============  ============
+figure                           1.70:1 top    2:1 top
+===============================  ============  ============
+setup at SS, sign-off (ps)       +34.1         +35.8
+hold at FF, sign-off (ps)        +6.2          +9.1
+static IR drop, VDD / VSS        1.18 / 1.10%  1.04 / 1.02%
+power (mW)                       138.3         137.9
+standard cells after routing     50,254        49,744
+SLVT share of cells              21.7%         19.1%
+utilization of the spine         31.4%         25.9%
+===============================  ============  ============
+
+Worst paths by class
+~~~~~~~~~~~~~~~~~~~~
+
+``make worst-paths`` times each level alone on its final netlist and the
+flow's extraction, the top with the lanes as their Liberty views, in func
+mode, one corner a session. Its slacks are the flow's, a few ps from
+sign-off's (+28.4 against +35.8 ps of setup at SS).
+
+========================  ===============  =================================================
+class, check              SS / FF (ps)     worst endpoint (SS, then FF where it differs)
+========================  ===============  =================================================
+inside the top, setup     +28.4 / +398.5   ``u_setup.u_offset_9[27]`` / ``u_setup.gzx_7[21]``
+inside the top, hold      +25.2 / +9.9     ``u_pixel_out.g_entry[1].entry[17]`` (SI) /
+                                           ``u_plane_fanout.g_half[0].data[132]`` (SI)
+into the lanes, setup     +99.0 / +330.8   ``g_lane[15]`` ``read_col[1]`` / ``g_lane[14]``
+                                           ``scan_in[1]``
+into the lanes, hold      +44.6 / +19.6    ``g_lane[0]`` ``scan_in[0]``
+out of the lanes, setup   +73.5 / +230.4   ``scan_out[12]`` / ``scan_out[15]``
+out of the lanes, hold    +106.6 / +40.7   ``u_readout.group_v[1][4]`` / ``group_u[3][5]``
+input ports, setup        +116.3 / +227.6  ``u_texel_in.input_data[24]``
+input ports, hold         +28.8 / +8.8     ``u_vertex.u_multiplier.sum[25]`` (SI, from
+                                           ``scan_in``)
+output ports, setup       +73.5 / +230.4   ``scan_out[12]`` / ``scan_out[15]``
+output ports, hold        +105.2 / +45.2   ``pixel_data[12]``
+into the SRAMs, setup     +75.4 / +412.2   ``u_grid_store.u_even`` ``addr_in[0]``
+into the SRAMs, hold      +85.3 / +22.6    ``u_grid_store.u_odd`` ``wd_in[52]``
+out of the SRAMs, setup   +300.2 / +444.9  ``u_blend.t10[3]`` / ``u_blend.t01[12]``
+out of the SRAMs, hold    +211.6 / +198.4  ``u_vertex.near[9]``
+========================  ===============  =================================================
+
+The worst setup inside the top, at SS:
+
+.. code-block:: text
+
+   inside the top, setup +28.4 ps
+     from   u_setup.g_narrow[0].u_multiplier.sum[1]$_DFF_P_/QN (arrival 457.8)
+     stage    +49.6  cell _49620_/Y (XNOR2x2_ASAP7_75t_L)
+     stage    +44.8  cell _49621_/Y (XOR2x2_ASAP7_75t_SL)
+     stage    +38.9  cell _50144_/Y (MAJx2_ASAP7_75t_L)
+     stage    +52.3  cell _50248_/Y (OA331x1_ASAP7_75t_L)
+     to     u_setup.u_offset_9[27]$_DFF_P_/D (arrival 1172.1, required 1200.6)
+
+   into the lanes, setup +99.0 ps
+     from   u_readout.read_col_e[1]$_DFF_P_/QN (arrival 462.0)
+     stage    +34.6  cell rebuffer3994/Y (INVx2_ASAP7_75t_SL)
+     stage    +64.2  cell load_slew8041/Y (BUFx3_ASAP7_75t_SL)
+     stage    +46.5  cell rebuffer3993/Y (INVx2_ASAP7_75t_SL)
+     stage    +18.0  wire to g_lane[15].u_lane/read_col[1]
+     to     g_lane[15].u_lane/read_col[1] (arrival 646.9, required 745.9)
+
+The full listings are in ``build/rpu_top/reports/worst_paths_{ss,ff}.txt``.
+The tightest hold, at FF, is the top's scan hops and ``scan_in`` paths
+(+8.8 to +9.9 ps), and the flat runs read the lanes' own hold at +6.2 ps.
+
+The 1.70:1 top
+--------------
+
 The top was built on the routed lane's views, through its own clock trunk,
 global and detailed routing, fill and a merged GDS, and ran whole through
 sign-off four times, the last of them a pass. The tool logs behind the
 figures of the last layout are in ``tools/logs/rpu_top_route.txt``.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree follows the specification's trunk. ``core_clk`` drops from its pin
 in the centre channel to a root buffer at the spine centre, which drives
@@ -49,7 +145,7 @@ last change to the supply grid, with its own tree, the same report read 287
 to 347 ps with 59.7 ps of skew.
 
 Spine height
-------------
+~~~~~~~~~~~~
 
 With the 55.080 um spine the global router could not fit the horizontal
 wires past the SRAMs. They block M1 to M4, so over the texel SRAMs only M6
@@ -87,7 +183,7 @@ with no violations. The final grid's wider M5 straps (see below) cost the signal
 wires some tracks in the spine.
 
 Figures by stage
-----------------
+~~~~~~~~~~~~~~~~
 
 =============================  ========  ========  ========  ========  ========
 figure                         place     tree      global    global    final
@@ -118,7 +214,7 @@ SLVT share                     7.8% (4,006 of 51,680)
 =============================  ================
 
 Sign-off
---------
+~~~~~~~~
 
 The first whole run (``build/signoff/rpu_top.route1``) failed for two
 faults of the flow, both mended since:
@@ -210,7 +306,7 @@ The third run wrote the top's rows of ``runs/signoff.csv``, and the fourth
 held its figures to them.
 
 Rebuild with the reset fix
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit 00434ee added a synchronizer of ``ring_rst_n`` in the core domain
 (``runs/rpu_checks.rst``), two flops more, so the top was synthesized and

@@ -23,7 +23,7 @@ on commit 00434ee, and the four-state reset check (``make reset-x-rtl``).
 The lane's RTL has not changed since commit 7e9da3e, so its layout of
 commit 09c71dc, signed off whole, stands.
 
-The RTL has changed once since the freeze, in this change. A review of the
+The RTL has changed once since the freeze, in commit 377089a. A review of the
 signed-off design found that bits 3:0 of each edge's E00 on the plane bus
 never change a lane's result, because the lane adds only multiples of 16 to
 E00 before it tests the sign (Design review, row C2). Those 12 lane pins,
@@ -35,7 +35,10 @@ outputs are the same for every triangle. When the cases were regenerated
 from the model, only the plane words of the two lane cases changed, and
 every expected pixel and lane result stayed byte-identical. The lane
 evaluator before and after the change, simulated side by side on 120,000
-random plane words at four rows with random stalls, gave the same outputs,
-and ``signoff run --only lock,design,bench`` passes at both levels. The
-lane's RTL and pins no longer match its layout of commit 09c71dc, so both
-levels must be laid out and signed off again.
+random plane words at four rows with random stalls, gave the same outputs
+(a scratch comparison, not kept in the repository). ``signoff run --only
+lock,design,bench,mutants,coverage`` passes at both levels on commit
+377089a: every bench run is bit-exact to the model, the lane's mutants are
+caught 30 of 30 and 20 of 20, and the top's 27 of 30 and 18 of 20, the same
+five survivors as before (``runs/rpu_top_mutants.rst``). Both
+levels were laid out and signed off again on it (``runs/release_1.0.rst``).

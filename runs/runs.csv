@@ -27,3 +27,12 @@ rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 5: ever
 rpu_flat,00434ee,rpu_top,flat,24.7,0.0,6.1,,,,flat timing of both levels at SS and FF in func and shift: PASS
 rpu_top_signoff,00434ee,rpu_top,signoff,34.1,0.0,6.2,,0,7049.5,whole run 6 with --record: SIGNOFF PASS; IR 1.18%
 make_signoff,46088c1,both,signoff,34.1,0.0,6.2,,0,7049.5,make signoff from an empty folder: SIGNOFF PASS at both levels with --release; every own check passed; GDS identical to the working tree's
+rpu_top_outline,before c5bb93c,rpu_top,grt,-34.4,-276.4,,1254,,,2:1 attempt 1 (453.600 x 226.800 um; lane of 396 plane bits); P1 fenced; before repair; 1314 nets across the texel SRAM row
+rpu_top_outline,before c5bb93c,rpu_top,final,,,,,0,,2:1 attempt 1 routed with no violation
+rpu_lane_route,0ecf018,rpu_lane,final,75.3,0.0,6.5,,0,1737.8,384-bit plane bus; 37.584 x 75.060 um; repair aims at 40 ps (25.9 ps with 5)
+rpu_top_outline,before c5bb93c,rpu_top,grt,-20.9,-193.6,,1874,,,2:1 attempt 2 (449.280 x 224.640 um; 384-bit lane); before repair; 1338 nets across the texel SRAM row
+rpu_top_outline,before c5bb93c,rpu_top,final,11.5,0.0,7.6,,0,7006.9,2:1 attempt 2; repair aimed at 5 ps
+rpu_top_outline,before c5bb93c,rpu_top,final,33.4,0.0,2.8,2276,0,6972.4,2:1 attempt 3; repair aims at 30 ps; crosstalk bound fails (setup -29.8 ps at SS)
+rpu_top_crosstalk,c5bb93c,rpu_top,final,28.4,0.0,6.2,1380,0,6949.2,clock and scan port nets spaced; ECO under the bound; flat bound setup +4.4 ps and hold +5.9 ps (trial build)
+rpu_lane_signoff,c5bb93c,rpu_lane,signoff,80.2,0.0,5.6,,0,1738.9,whole run with --record on the trial build: SIGNOFF PASS
+rpu_top_signoff,c5bb93c,rpu_top,signoff,35.8,0.0,9.1,,0,6949.2,whole run with --record on the trial build: SIGNOFF PASS; IR 1.04% VDD and 1.02% VSS
