@@ -191,14 +191,24 @@ Bad inputs
    caught as expected: FAIL flat timing document: build/flat/bad/flat_timing_ss_func.txt: lanes [7] missing
    caught as expected: FAIL guard: reset-x-rtl did not write build/guard/bad/rtl/rpu_lane_reset_x.log in this run
    caught as expected: tests/cases/make_misspelt_call.mk:4: warning: undefined variable 'flat_evn'
+   caught as expected: FAIL rpu_top: outline 385.776 x 226.800 um is 1.70:1, not about 2:1
+   caught as expected: FAIL ss: skew across both levels 459.8 ps (u_vertex.row_b[9]$_DFF_P_/CLK to core_rst$_DFF_P_/CLK), over 100 ps
+   caught as expected: FAIL tests/cases/handoff_sdc_unknown_port.sdc: Warning 366: handoff_sdc_unknown_port.sdc line 3, port 'texel_dat[0]' not found.
+   caught as expected: FAIL rpu_lane scan_in[0]: 1069 flops in the netlist, 1070 in the stitch log
 
 They are, in order: the stall into lane 5 delayed by 400 ps, lane 7 read
 without its wires, a lane chain that skips one flop, a stitch log one flop
 too long, a reset pin held at X, a reset never asserted, a register
 clocked 450 ps late, a layout with 75% SLVT cells, a square lane, the
 document written with the late stall, a report whose plane bus table lacks
-lane 7, the RTL reset check with its simulation step emptied and a check
-that calls a misspelt function.
+lane 7, the RTL reset check with its simulation step emptied, a check
+that calls a misspelt function, the top's level figures on the 1.70:1
+outline, the per-lane clock report with a register clocked 450 ps late
+(``make check-clock-report-bad``), a hand-off SDC that names a port the
+netlist lacks and a stitch log one flop too long for the scan description
+(``make check-handoff-bad``). The last three ran on the layouts of release
+1.0 after its run. The floorplan check's own bad cases (the 1.70:1 outline
+and an SRAM moved into a lane row) run in CI (``make check-floorplan-bad``).
 
 Not checked here: capture through the scan chains, timing in the netlist
 simulations, crosstalk beyond the bound above, and the TT corner in flat
