@@ -116,10 +116,10 @@ proc clock_tree_nets {nets} {
 }
 
 # Clock nets below the trunk get twice the spacing, so that coupling moves
-# launch and capture clocks little: the crosstalk bound of flat timing (twice
-# the coupling on late paths, none on early ones) failed by 40 ps on scan
-# hops and ports with the clock nets at the default spacing. Nets that already
-# carry a rule keep it.
+# launch and capture clocks little. With the clock nets at the default
+# spacing, a reading of the crosstalk bound that gives a path's launch and
+# capture clocks opposite factors failed by 40 ps on scan hops and ports.
+# Nets that already carry a rule keep it.
 proc space_clock_nets {} {
     set block [ord::get_db_block]
     set roots {}

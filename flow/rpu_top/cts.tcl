@@ -12,7 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 lane_geometry
 set spine_middle [expr {$end_margin + $lane_height + $spine_height / 2}]
-set array_middle [expr {$west_end + $side_margin + ($lane_columns / 2) * $pitch - $channel / 2}]
 
 proc column_middle {column} {
     expr {$::west_end + $::side_margin + $column * $::pitch + $::lane_width / 2}
@@ -36,7 +35,7 @@ proc add_trunk_buffer {name x y input} {
 # Trunk and taps
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
-set root [add_trunk_buffer root $array_middle $spine_middle $clock_net]
+set root [add_trunk_buffer root $channel_middle $spine_middle $clock_net]
 set half [expr {$lane_columns / 2}]
 set west [add_trunk_buffer trunk_west [column_middle [expr {($half - 1) / 2.0}]] $spine_middle $root]
 set east [add_trunk_buffer trunk_east [column_middle [expr {$half + ($half - 1) / 2.0}]] $spine_middle $root]

@@ -162,5 +162,4 @@ set pin_step 0.096
 set side_start [expr {$spine_top - $row_gap - $pin_step}]
 place_pin_row $west west $side_start [expr {-$pin_step}]
 place_pin_row $east east [expr {($spine_bottom + $spine_top - $pin_step * [llength $east]) / 2}] $pin_step
-set channel_middle [expr {$west_end + $side_margin + ($lane_columns / 2) * $pitch - $channel / 2}]
 place_pin_row $north north [expr {$channel_middle - $pin_step * ([llength $north] - 1) / 2.0}] $pin_step

@@ -17,8 +17,9 @@ set spine_height 70.2
 # needs to be 2:1 (lane_geometry works out the two ends)
 set outline_aspect 2.0
 
-# Lane size, column pitch and the spine's two ends, from the lane's abstract
-# once it is read. The ends take whole sites, the west one the odd site.
+# Lane size, column pitch, the spine's two ends and the middle of the centre
+# channel (where the clock comes in), from the lane's abstract once it is
+# read. The ends take whole sites, the west one the odd site.
 proc lane_geometry {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set lane [[ord::get_db] findMaster $::lane_master]
@@ -30,6 +31,7 @@ proc lane_geometry {} {
     set sites [expr {round(($::outline_aspect * $::die_height - $::array_width) / 0.432)}]
     set ::west_end [expr {(($sites + 1) / 2) * 0.432}]
     set ::east_end [expr {($sites / 2) * 0.432}]
+    set ::channel_middle [expr {$::west_end + $::side_margin + ($::lane_columns / 2) * $::pitch - $::channel / 2}]
 }
 
 set row_gap 0.54
