@@ -234,7 +234,7 @@ clock-report-top: rpu_top-final rpu_lane-final
 # factors of the bound's two scenes.
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef \
-  constraints/rpu_top.sdc scripts/flat_timing.tcl
+  constraints/rpu_top.sdc scripts/flat_timing.tcl scripts/check_report.tcl
 flat_env = FLAT_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP=rpu_top FLAT_BLOCK=rpu_lane FLAT_SDC=constraints/rpu_top.sdc \
   FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) FLAT_COUPLING='$(5)' \
@@ -393,7 +393,7 @@ worst_env = WORST_LEVEL=$(1) WORST_CORNER=$(2) WORST_SDC=constraints/$(1).sdc \
 WORST_REPORTS := $(foreach level,rpu_lane rpu_top,$(foreach corner,SS FF,$(call worst_name,$(level),reports,$(corner)).txt))
 
 .PHONY: worst-paths
-worst-paths: $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef $(LANE_LIB_SS) $(LANE_LIB_FF) scripts/worst_paths.tcl
+worst-paths: $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef $(LANE_LIB_SS) $(LANE_LIB_FF) scripts/worst_paths.tcl scripts/check_report.tcl
 	@mkdir -p $(LANE)/reports $(TOP)/reports $(LANE)/logs $(TOP)/logs
 	@$(GUARD) begin $@ $(WORST_REPORTS)
 	@status=0; \

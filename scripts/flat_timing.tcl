@@ -18,14 +18,11 @@ foreach row [lrange [split [string trim [read $table]] \n] 1 end] {
 }
 close $table
 
-set lines {}
-set faults {}
-proc say {{text ""}} { lappend ::lines $text }
-proc fault {text} { lappend ::faults $text }
+source [file join [file dirname [info script]] check_report.tcl]
 
 # What is written before a stop still reaches the report
 proc finish {summary} {
-    global lines faults started
+    global faults started
     set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     set memory "unknown"
     if {![catch {open /proc/self/status} status]} {
@@ -36,23 +33,7 @@ proc finish {summary} {
     }
     say [format "Run time %.0f s, peak memory %s" $seconds $memory]
     say
-    foreach text $faults { say "FAIL $text" }
-    if {[llength $faults]} {
-        set verdict "FAIL flat timing $summary: [join $faults {; }]"
-    } else {
-        set verdict "PASS flat timing $summary"
-    }
-    say $verdict
-    if {[info exists ::env(FLAT_REPORT)] && ![catch {open $::env(FLAT_REPORT) w} report]} {
-        puts $report [join $lines \n]
-        close $report
-    } else {
-        puts "FAIL flat timing: report file not written"
-        exit 1
-    }
-    foreach text $faults { puts "FAIL $text" }
-    puts $verdict
-    exit [expr {[llength $faults] ? 1 : 0}]
+    finish_report "flat timing" FLAT_REPORT $summary [join $faults {; }]
 }
 
 # Inputs

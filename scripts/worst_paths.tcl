@@ -1,29 +1,10 @@
 # Worst setup and hold endpoint of each class of path on one level, one corner a session
 
 set stage_count 4
-set lines {}
-set faults {}
-proc say {{text ""}} { lappend ::lines $text }
-proc fault {text} { lappend ::faults $text }
 
+source [file join [file dirname [info script]] check_report.tcl]
 proc finish {summary} {
-    global lines faults
-    foreach text $faults { say "FAIL $text" }
-    if {[llength $faults]} {
-        set verdict "FAIL worst paths $summary: [llength $faults] faults"
-    } else {
-        set verdict "PASS worst paths $summary"
-    }
-    say $verdict
-    if {![info exists ::env(WORST_REPORT)] || [catch {open $::env(WORST_REPORT) w} report]} {
-        puts "FAIL worst paths: report file not written"
-        exit 1
-    }
-    puts $report [join $lines \n]
-    close $report
-    foreach text $faults { puts "FAIL $text" }
-    puts $verdict
-    exit [expr {[llength $faults] ? 1 : 0}]
+    finish_report "worst paths" WORST_REPORT $summary "[llength $::faults] faults"
 }
 
 # Inputs
