@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 20ae886 (tag ``v1.0``). A clean clone of it, with
+Release 1.0 is commit 20ae886. A clean clone of it, with
 ``build/`` linked to an empty folder, ran ``make signoff`` and then ``make
 handoff`` once, on the 15-core machine with 8 layout threads. Both exited
 0, after 67 minutes in all. The clone stood beside the locked limits, so

@@ -36,3 +36,5 @@ rpu_top_outline,before c5bb93c,rpu_top,final,33.4,0.0,2.8,2276,0,6972.4,2:1 atte
 rpu_top_crosstalk,c5bb93c,rpu_top,final,28.4,0.0,6.2,1380,0,6949.2,clock and scan port nets spaced; ECO under the bound; flat bound setup +4.4 ps and hold +5.9 ps (trial build)
 rpu_lane_signoff,c5bb93c,rpu_lane,signoff,80.2,0.0,5.6,,0,1738.9,whole run with --record on the trial build: SIGNOFF PASS
 rpu_top_signoff,c5bb93c,rpu_top,signoff,35.8,0.0,9.1,,0,6949.2,whole run with --record on the trial build: SIGNOFF PASS; IR 1.04% VDD and 1.02% VSS
+release_1.0,20ae886,rpu_lane,signoff,80.2,0.0,5.6,,0,1738.9,release 1.0: make signoff then make handoff from a clean clone into an empty build folder; both exited 0 in 67 minutes; SIGNOFF PASS with --release
+release_1.0,20ae886,rpu_top,signoff,35.8,0.0,9.1,,0,6949.2,release 1.0: same run; SIGNOFF PASS with --release; IR 1.04% VDD and 1.02% VSS; hand-off check passed

@@ -12,7 +12,7 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.0 is commit 20ae886, tagged `v1.0` (`runs/release_1.0.rst`).
+Release 1.0 is commit 20ae886 (`runs/release_1.0.rst`).
 The figures below are that run's. Later commits change records, and two of
 them (288b0e2, a50a895) tidy the top's layout scripts and the report code
 of flat timing; both levels rebuilt from them byte for byte the same, and
