@@ -17,11 +17,13 @@ synth_run = $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(
 
 # A layout step: script $(1), log $(2); the hook holds the tool's own settings
 LAYOUT_HOOK ?= tools/layout_hook.tcl
-pnr_run = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+pnr_run = LAYOUT_HOOK=$(LAYOUT_HOOK) TIMING_HOOK=$(TIMING_HOOK) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Flat timing of the whole design: script $(1), log $(2). It runs on four
-# threads, so that it can go beside a layout step.
-timing_run = $(PNR_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1
+# threads, so that it can go beside a layout step. The timing hook holds the
+# tool's crosstalk analysis by timing windows.
+TIMING_HOOK ?= tools/timing_hook.tcl
+timing_run = TIMING_HOOK=$(TIMING_HOOK) $(PNR_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1
 
 # A hand-off view: script $(1), log $(2), with the layout hook and on four
 # threads, so that it can go beside a layout step
