@@ -47,7 +47,7 @@ LANE_VIEWS := $(LANE)/views
 LANE_LIB_SS := $(LANE_VIEWS)/rpu_lane_ss.lib
 
 # Inputs that every layout step reads
-FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK)
+FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK) $(TIMING_HOOK)
 
 # Environment of a layout step of level $(1), at corner $(2) (SS if not given)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -228,28 +228,31 @@ clock-report-top: rpu_top-final rpu_lane-final
 	@$(GUARD) end $@ $(TOP)/logs/clock_report.log
 
 # Flat timing of the top with every lane's own netlist and wires, at SS and
-# FF in both modes, once as extracted and once as a crosstalk bound. Each
-# session loads one corner, because clock latencies mix when several are
-# loaded. $(4) names a lane to leave without wires, $(5) gives the coupling
-# factors of the bound's two scenes.
+# FF in both modes, under four readings of crosstalk: plain (coupling as
+# extracted), the bound of one factor a scene, the strict reading (late
+# wires with the high factor, early wires with the low one) and the timing
+# tool's analysis by timing windows, which is judged. Each session loads one
+# corner, because clock latencies mix when several are loaded. $(4) names a
+# lane to leave without wires, $(5) the reading, $(6) its two factors.
 FLAT := $(BUILD)/flat
 FLAT_INPUTS := $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef \
-  constraints/rpu_top.sdc scripts/flat_timing.tcl scripts/check_report.tcl
+  constraints/rpu_top.sdc scripts/flat_timing.tcl scripts/check_report.tcl $(TIMING_HOOK)
 flat_env = FLAT_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP=rpu_top FLAT_BLOCK=rpu_lane FLAT_SDC=constraints/rpu_top.sdc \
-  FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) FLAT_COUPLING='$(5)' \
+  FLAT_NETLISTS='$(LANE)/final.v $(TOP)/final.v' FLAT_REPORT=$(3) FLAT_READING=$(or $(5),plain) FLAT_COUPLING='$(6)' \
   FLAT_SPEF='{} $(TOP)/final.spef $(foreach lane,$(filter-out $(4),$(LANE_INSTANCES)),$(lane) $(LANE)/final.spef)'
 
-# The top's router leaves crosstalk unrepaired, so the bound times every
-# wire with its coupling capacitance counted twice, and again with none.
+# The bound and the strict reading count every coupling capacitance twice on
+# one side and not at all on the other.
 FLAT_BOUND := 2 0
-FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,$(corner)_$(mode) $(corner)_$(mode)_bound))
+FLAT_READINGS := plain bound strict windowed
+FLAT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach reading,$(FLAT_READINGS),$(corner)_$(mode)_$(reading))))
 FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_timing_$(run).txt)
 
-# The document names the last commit that changed the layouts' sources,
-# unless LAYOUT_COMMIT is given
-LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/layout_hook.tcl
-LAYOUT_COMMIT ?= $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
+# The flat timing and clock documents name the commit that the layouts were
+# built from, the checkout's own unless LAYOUT_COMMIT is given
+LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/layout_hook.tcl tools/timing_hook.tcl
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: flat-timing flat-timing-start $(addprefix flat-run-,$(FLAT_RUNS)) check-flat-bad
 
@@ -262,33 +265,61 @@ flat-timing-start:
 # once its report holds a verdict, and flat-timing judges them all.
 $(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%: flat-timing-start $(FLAT_INPUTS)
 	@mkdir -p $(FLAT) $(TOP)/reports
-	@$(call flat_env,$(if $(filter ss_%,$*),SS,FF),$(word 2,$(subst _, ,$*)),$(TOP)/reports/flat_timing_$*.txt,,$(if $(filter %_bound,$*),$(FLAT_BOUND))) \
+	@$(call flat_env,$(if $(filter ss_%,$*),SS,FF),$(word 2,$(subst _, ,$*)),$(TOP)/reports/flat_timing_$*.txt,,$(word 3,$(subst _, ,$*)),$(FLAT_BOUND)) \
 	  $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_timing_$*.log); \
 	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/flat_timing_$*.log; \
 	  grep -q '^PASS flat timing\|^FAIL flat timing' $(TOP)/reports/flat_timing_$*.txt
 
-flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
-	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out doc/flat_timing.rst $(FLAT_REPORTS)
-	@$(GUARD) end flat-timing $(FLAT_REPORTS) doc/flat_timing.rst
+# Each level alone at SS and FF in both modes, under the same four readings
+# in one session: the lane on its own netlist and wires, the top on its own
+# with the lanes as their timing views. The plain and windowed readings are
+# judged.
+ALONE_RUNS := $(foreach level,lane top,$(foreach corner,ss ff,$(foreach mode,func shift,$(level)_$(corner)_$(mode))))
+ALONE_REPORTS := $(foreach run,$(ALONE_RUNS),$(BUILD)/alone/alone_timing_$(run).txt)
+alone_level = $(if $(filter lane_%,$(1)),rpu_lane,rpu_top)
+alone_corner = $(if $(findstring _ss_,$(1)),SS,FF)
+alone_env = ALONE_TOP=$(call alone_level,$(1)) ALONE_CORNER=$(call alone_corner,$(1)) ALONE_MODE=$(lastword $(subst _, ,$(1))) \
+  ALONE_LIBS='$(call cell_libs,$(call alone_corner,$(1))) $(SRAM_LIBS) $(if $(filter top_%,$(1)),$(LANE_VIEWS)/rpu_lane_$(if $(findstring _ss_,$(1)),ss,ff).lib)' \
+  ALONE_NETLIST=$(BUILD)/$(call alone_level,$(1))/final.v ALONE_SPEF=$(BUILD)/$(call alone_level,$(1))/final.spef \
+  ALONE_SDC=constraints/$(call alone_level,$(1)).sdc ALONE_COUPLING='$(FLAT_BOUND)' ALONE_REPORT=$(2)
 
-# The flat check must fail on a stall that reaches one lane 400 ps late, and
-# on a lane left without its parasitics. The document must fail on that late
-# stall, and stop on a report whose plane bus table lacks lane 7.
+.PHONY: alone-timing $(addprefix alone-run-,$(ALONE_RUNS))
+$(addprefix alone-run-,$(ALONE_RUNS)): alone-run-%: $(FLAT_INPUTS) $(LANE_LIB_SS) $(LANE_LIB_FF) scripts/alone_timing.tcl
+	@mkdir -p $(BUILD)/alone
+	@$(call alone_env,$*,$(BUILD)/alone/alone_timing_$*.txt) \
+	  $(call timing_run,scripts/alone_timing.tcl,$(BUILD)/alone/alone_timing_$*.log); \
+	  grep '^PASS level\|^FAIL level\|rror' $(BUILD)/alone/alone_timing_$*.log; \
+	  grep -q '^PASS level timing\|^FAIL level timing' $(BUILD)/alone/alone_timing_$*.txt
+
+alone-timing: $(addprefix alone-run-,$(ALONE_RUNS))
+
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_RUNS))
+	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out doc/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)
+	@$(GUARD) end flat-timing $(FLAT_REPORTS) $(ALONE_REPORTS) doc/flat_timing.rst
+
+# The flat check must fail on a stall that reaches one lane 400 ps late, in
+# the plain and in the windowed reading, and on a lane left without its
+# parasitics. The document must fail on that late stall in either reading,
+# and stop on a report whose plane bus table lacks lane 7.
+FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
 check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed
 	@mkdir -p $(FLAT)/bad
-	@sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
-	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func.txt) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
-	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_stall_late.log); status=\$$?; cat $(FLAT)/flat_stall_late.log; exit \$$status"
+	@$(foreach reading,plain windowed,sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
+	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func_$(reading).txt,,$(reading)) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
+	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_stall_late_$(reading).log); status=\$$?; cat $(FLAT)/flat_stall_late_$(reading).log; exit \$$status" &&) true
 	@sh scripts/expect_failure.sh "FAIL parasitics: g_lane.7..u_lane has no parasitics file" \
 	  "$(call flat_env,SS,func,$(FLAT)/flat_lane_unwired.txt,g_lane[7].u_lane) \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_lane_unwired.log); status=\$$?; cat $(FLAT)/flat_lane_unwired.log; exit \$$status"
 	@sh scripts/expect_failure.sh "FAIL SS func stall into lane 5 setup" \
 	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_timing_ss_func.txt $(filter-out %/flat_timing_ss_func.txt,$(FLAT_REPORTS))"
-	@sed -f tests/cases/flat_report_lane_missing.sed $(TOP)/reports/flat_timing_ss_func.txt > $(FLAT)/bad/flat_timing_ss_func.txt
+	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
+	@sh scripts/expect_failure.sh "FAIL SS func windowed stall into lane 5 setup" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT)/bad/flat_timing_ss_func_windowed.txt $(call FLAT_OTHERS,windowed)"
+	@sed -f tests/cases/flat_report_lane_missing.sed $(TOP)/reports/flat_timing_ss_func_plain.txt > $(FLAT)/bad/flat_timing_ss_func_plain.txt
 	@sh scripts/expect_failure.sh "lanes \[7\] missing" \
 	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_timing_ss_func.txt $(filter-out %/flat_timing_ss_func.txt,$(FLAT_REPORTS))"
+	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
 
 # Gate-level simulation of the routed levels: scan shift through every
 # chain, and control outputs known after reset. The kit ships RVT cell models
@@ -444,7 +475,7 @@ clock_doc_run = rm -f $(TOP)/reports/clock_report_$(2).txt; \
   CLOCK_REPORT=$(TOP)/reports/clock_report_$(2).txt $(3) \
   sta -no_splash -exit scripts/clock_report.tcl > $(TOP)/logs/clock_report_$(2).log 2>&1
 tree_state = $$(git status --porcelain | grep -q . && echo modified || echo clean)
-clock_doc = $(PYTHON) scripts/clock_report_rst.py --commit $$(git rev-parse HEAD) --tree $(tree_state) \
+clock_doc = $(PYTHON) scripts/clock_report_rst.py --commit $(LAYOUT_COMMIT) --tree $(tree_state) \
   --lanes $(words $(LANE_INSTANCES)) --out $(1) $(2)
 CLOCK_DOC_REPORTS := $(TOP)/reports/clock_report_ss.txt $(TOP)/reports/clock_report_ff.txt
 

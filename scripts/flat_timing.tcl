@@ -49,16 +49,39 @@ if {$mode ni {func shift}} {
     finish $summary
 }
 
-# Coupling factors of the crosstalk bound, one scene each
+# Reading of crosstalk: plain (coupling as extracted), bound (every coupling
+# capacitance times the high factor in one scene and the low one in the
+# other, each check judged over both), strict (the high factor on late wires
+# and the low one on early wires in one scene, so that setup takes its data
+# and launch clock late and its capture clock early, hold the reverse, with
+# the common clock path's pessimism removed) or windowed (the timing tool's
+# crosstalk analysis by timing windows, from the timing hook)
+set reading plain
+if {[info exists ::env(FLAT_READING)] && $::env(FLAT_READING) ne ""} { set reading $::env(FLAT_READING) }
+if {$reading ni {plain bound strict windowed}} {
+    fault "reading '$reading' is none of plain, bound, strict and windowed"
+    finish $summary
+}
 set coupling {}
-if {[info exists ::env(FLAT_COUPLING)] && [string trim $::env(FLAT_COUPLING)] ne ""} {
-    if {![regexp {^\s*(\d+(?:\.\d+)?)\s+(\d+(?:\.\d+)?)\s*$} $::env(FLAT_COUPLING) -> high low]} {
-        fault "FLAT_COUPLING '$::env(FLAT_COUPLING)' is not two factors, high and low"
+if {$reading in {bound strict}} {
+    if {![info exists ::env(FLAT_COUPLING)] || ![regexp {^\s*(\d+(?:\.\d+)?)\s+(\d+(?:\.\d+)?)\s*$} $::env(FLAT_COUPLING) -> high low]} {
+        fault "the $reading reading needs FLAT_COUPLING, two factors, high and low"
         finish $summary
     }
     set coupling [list $high $low]
-    append summary ", crosstalk bound"
 }
+if {$reading eq "windowed"} {
+    if {![info exists ::env(TIMING_HOOK)] || ![file readable $::env(TIMING_HOOK)]} {
+        fault "windowed reading: no timing hook"
+        finish $summary
+    }
+    source $::env(TIMING_HOOK)
+    if {[info commands time_crosstalk_windows] eq ""} {
+        fault "windowed reading: the timing tool has no crosstalk analysis by timing windows"
+        finish $summary
+    }
+}
+if {$reading ne "plain"} { append summary ", $reading" }
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
     if {![file readable $file]} { fault "$file is missing" }
 }
@@ -68,11 +91,20 @@ foreach {path file} $::env(FLAT_SPEF) {
 if {[llength $faults]} { finish $summary }
 
 say "Flat timing of $::env(FLAT_TOP) at $corner in $mode mode"
-if {[llength $coupling]} {
-    say [format "Coupling capacitance times %s in one scene and times %s in the other, each check judged over both" {*}$coupling]
-    say "This is a bound on the delay that crosstalk adds or takes away, not a sign-off crosstalk analysis."
-} else {
-    say "Coupling capacitance as extracted"
+switch $reading {
+    plain { say "Coupling capacitance as extracted" }
+    bound {
+        say [format "Coupling capacitance times %s in one scene and times %s in the other, each check judged over both" {*}$coupling]
+        say "This is a bound on the delay that crosstalk adds or takes away, not a sign-off crosstalk analysis."
+    }
+    strict {
+        say [format "Coupling capacitance times %s on late wires and times %s on early wires, common clock pessimism removed" {*}$coupling]
+        say "Setup takes data and launch clock late and the capture clock early, hold the reverse."
+    }
+    windowed {
+        say "Crosstalk by timing windows: a neighbour delays or speeds an edge where its timing window meets the victim's"
+        say "The delays are the tables' with crosstalk added, and no other term."
+    }
 }
 say
 
@@ -96,7 +128,7 @@ if {[llength $faults]} { finish $summary }
 # Design and constraints
 # The bound has a scene for each factor, with the same libraries in both.
 set scenes {}
-if {[llength $coupling]} {
+if {$reading eq "bound"} {
     set scenes {high low}
     define_corners {*}$scenes
 }
@@ -128,15 +160,24 @@ set_propagated_clock [all_clocks]
 # For the bound each file is read once into each scene, with every coupling
 # capacitance of that scene's wires multiplied by its factor, so that a
 # path's data and both its clocks see the same factor. Setup and hold are
-# then the worst over both scenes.
+# then the worst over both scenes. For the strict reading each file is read
+# once as late wires and once as early wires. Couplings are kept by pairs of
+# nets, so that a path's aggressors can be listed; the timer counts them
+# to ground all the same.
 proc read_wires {args} {
-    if {![llength $::coupling]} {
-        read_spef {*}$args
-        return
+    switch $::reading {
+        bound {
+            lassign $::coupling high low
+            read_spef -keep_capacitive_coupling -corner high -coupling_reduction_factor $high {*}$args
+            read_spef -keep_capacitive_coupling -corner low -coupling_reduction_factor $low {*}$args
+        }
+        strict {
+            lassign $::coupling high low
+            read_spef -keep_capacitive_coupling -max -coupling_reduction_factor $high {*}$args
+            read_spef -keep_capacitive_coupling -min -coupling_reduction_factor $low {*}$args
+        }
+        default { read_spef -keep_capacitive_coupling {*}$args }
     }
-    lassign $::coupling high low
-    read_spef -corner high -coupling_reduction_factor $high {*}$args
-    read_spef -corner low -coupling_reduction_factor $low {*}$args
 }
 
 # Parasitics, the top's own and each lane's under its instance
@@ -154,6 +195,7 @@ if {[catch {
     fault "parasitics not read: $message"
     finish $summary
 }
+if {$reading eq "windowed"} { time_crosstalk_windows }
 if {[info exists ::env(FLAT_DAMAGE)]} { source $::env(FLAT_DAMAGE) }
 
 # Lane instances
@@ -294,6 +336,10 @@ foreach {check side} $checks {
         if {![llength $pin]} { set pin [get_ports [lindex $entry 1]] }
         set end [lindex [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
         lappend ends($check) $end
+        if {$end eq ""} {
+            fault "$check: no path found to failing endpoint [lindex $entry 1]"
+            continue
+        }
         if {[get_property [$end startpoint] is_port]} { incr from_ports($check) }
     }
 }
@@ -477,6 +523,117 @@ foreach lane $lanes {
 }
 say
 
+# Classes of paths
+# The worst setup and hold path of each class, with the launch clock's
+# arrival at the start register's clock pin (for a port, the arrival at the
+# port: its clock's at the reference register plus the port's budget), the
+# data's delay from there, clock to output included, and the capture
+# clock's arrival at the end. Comparing these between the
+# readings shows whether crosstalk moves a class through its clock nets or
+# its data nets. A class without a path in a mode (scan hops in func mode,
+# where scan_en holds them off) shows none.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk ring_clk}} { lappend data_inputs $port }
+}
+set sram_cells [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+set sram_inputs [get_pins -quiet -of_objects $sram_cells -filter "direction == input"]
+set scan_inputs [get_pins -quiet -hierarchical -filter "lib_pin_name == SI"]
+set classes [list \
+    "plane bus" [list -through $all_plane] \
+    "stall" [list -through $all_stall -to $all_enable] \
+    "scan hops" [list -to $scan_inputs] \
+    "input ports" [list -from $data_inputs] \
+    "output ports" [list -to [all_outputs]] \
+    "into SRAMs" [list -to $sram_inputs] \
+    "out of SRAMs" [list -from $sram_cells] \
+    "whole design" {}]
+proc path_parts {end side} {
+    set start [$end startpoint]
+    set launch [sta::time_sta_ui [[lindex [$end points] 0] arrival]]
+    if {![get_property $start is_port]} {
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "lib_pin_name =~ CLK || lib_pin_name =~ clk"]
+        set value [expr {[llength $clock] == 1 ? [get_property $clock arrival_${side}_rise] : ""}]
+        if {![string is double -strict $value] || abs($value) > 1e20} {
+            fault "classes: no clock arrival at the start of [get_full_name $start]"
+        } else {
+            set launch $value
+        }
+    }
+    set arrival [sta::time_sta_ui [$end data_arrival_time]]
+    list [sta::time_sta_ui [$end slack]] $launch [expr {$arrival - $launch}] [sta::time_sta_ui [$end target_clk_delay]]
+}
+say "Classes: worst path of each, in ps"
+say [format "  %-14s %-6s %9s %9s %9s %9s  %-44s %s" class check slack launch data capture startpoint endpoint]
+set class_ends {}
+foreach {class options} $classes {
+    foreach {check side} $checks {
+        # One path a group: the worst over the groups
+        set end ""
+        if {![catch { find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$options } found]} {
+            foreach candidate $found {
+                set value [sta::time_sta_ui [$candidate slack]]
+                if {abs($value) > 1e20} continue
+                if {$end eq "" || $value < [sta::time_sta_ui [$end slack]]} { set end $candidate }
+            }
+        }
+        if {$end eq "" || abs([sta::time_sta_ui [$end slack]]) > 1e20} {
+            say [format "  %-14s %-6s %9s" $class $check none]
+            continue
+        }
+        dict set class_ends "$class $check" $end
+        say [format "  %-14s %-6s %+9.1f %9.1f %9.1f %9.1f  %-44s %s" $class $check {*}[path_parts $end $side] \
+            [get_full_name [$end startpoint]] [get_full_name [[$end path] pin]]]
+    }
+}
+say
+
+# Aggressors
+# For the worst setup and hold path of each class, the three nets of the
+# path with the most coupling capacitance, each with its three largest
+# aggressors, as extracted (fF).
+proc couplings {net} {
+    with_output_to_variable text { report_net_couplings -digits 2 $net }
+    set total ""
+    set others {}
+    foreach line [split $text \n] {
+        if {[regexp {^Net \S+: ([\d.]+) fF, coupled ([\d.]+), unnamed ([\d.]+)$} $line -> wire coupled unnamed]} {
+            set total $coupled
+        } elseif {[regexp {^\s+(\S+) ([\d.]+)$} $line -> other value]} {
+            lappend others [list [string map {\\ {}} $other] $value]
+        } elseif {[regexp {^\[WARNING STA-0101\] there is no net '(.+)'\.$} $line]} {
+            # A lane's port net, which its parasitics name by the net inside
+            return [list "" {}]
+        } elseif {[string trim $line] ne ""} {
+            fault "aggressors: unparsed line '$line'"
+        }
+    }
+    if {$total eq ""} { fault "aggressors: no couplings of $net" }
+    list $total [lsort -real -decreasing -index 1 $others]
+}
+say "Aggressors of the worst paths: the three path nets with the most coupling (fF), each with its three largest neighbours"
+dict for {key end} $class_ends {
+    set nets {}
+    foreach point [$end points] {
+        set pin [$point pin]
+        if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set name [get_full_name $net]
+        if {[dict exists $nets $name]} continue
+        lassign [couplings $name] total others
+        if {$total ne ""} { dict set nets $name [list $total [lrange $others 0 2]] }
+    }
+    set ranked [lsort -real -decreasing -index 1 [lmap {name entry} $nets { list $name [lindex $entry 0] }]]
+    say "  $key"
+    foreach item [lrange $ranked 0 2] {
+        lassign $item name total
+        set neighbours [lmap pair [lindex [dict get $nets $name] 1] { format "%s %.2f" {*}$pair }]
+        say [format "    %-48s %6.2f  %s" $name $total [join $neighbours {, }]]
+    }
+}
+say
+
 # Failing endpoints
 # The start column is the arrival at the start point (a register's output
 # or a port), capture is the clock latency at the end, and the widest wire
@@ -489,6 +646,7 @@ foreach {check side} $checks {
     say [format "  %8s %8s %8s %8s  %-40s %-52s %s" slack start data capture startpoint endpoint "widest wire (ps)"]
     foreach entry [lrange $failing($check) 0 [expr {$report_count - 1}]] end [lrange $ends($check) 0 [expr {$report_count - 1}]] {
         lassign $entry slack name
+        if {$end eq ""} continue
         set points [$end points]
         set start [sta::time_sta_ui [[lindex $points 0] arrival]]
         set arrival [sta::time_sta_ui [$end data_arrival_time]]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the flat timing document from the eight flat timing reports."""
+"""Writes the flat timing document from the flat and level timing reports."""
 
 import argparse
 import re
@@ -9,35 +9,69 @@ import textwrap
 LANES = 16
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
-BOUND_NOTE = "This is a bound on the delay that crosstalk adds or takes away, not a sign-off crosstalk analysis."
+LEVELS = ("rpu_lane", "rpu_top")
+READINGS = ("plain", "windowed", "strict", "bound")
+JUDGED = ("plain", "windowed")
+REPORTED = ("strict", "bound")
+# Path classes, in report order
+CLASSES = ("plane bus", "stall", "scan hops", "input ports", "output ports", "into SRAMs", "out of SRAMs", "whole design")
+CHECKS = ("setup", "hold")
 NUMBER = r"[+-]?\d+\.\d"
+FACTOR = r"(\d+(?:\.\d+)?)"
+# A slack or delay beyond this is a unit or parse fault, not a figure in ps
+LIMIT = 1e6
 
+# Flat report
 TITLE = re.compile(r"^Flat timing of (\S+) at (SS|FF) in (func|shift) mode$")
-COUPLING = re.compile(r"^Coupling capacitance (?:as extracted|times (\S+) in one scene and times (\S+) in the other, each check judged over both)$")
-VERDICT = re.compile(r"^(PASS|FAIL) flat timing (SS|FF) (func|shift)(, crosstalk bound)?(?:: .*)?$")
+READING_LINES = {
+    "plain": [re.compile(r"^Coupling capacitance as extracted$")],
+    "bound": [
+        re.compile(rf"^Coupling capacitance times {FACTOR} in one scene and times {FACTOR} in the other, each check judged over both$"),
+        re.compile(r"^This is a bound on the delay that crosstalk adds or takes away, not a sign-off crosstalk analysis\.$"),
+    ],
+    "strict": [
+        re.compile(rf"^Coupling capacitance times {FACTOR} on late wires and times {FACTOR} on early wires, common clock pessimism removed$"),
+        re.compile(r"^Setup takes data and launch clock late and the capture clock early, hold the reverse\.$"),
+    ],
+    "windowed": [
+        re.compile(r"^Crosstalk by timing windows: a neighbour delays or speeds an edge where its timing window meets the victim's$"),
+        re.compile(r"^The delays are the tables' with crosstalk added, and no other term\.$"),
+    ],
+}
+VERDICT = re.compile(r"^(PASS|FAIL) flat timing (SS|FF) (func|shift)(?:, (bound|strict|windowed))?(?:: .*)?$")
 
+# Flat report tables
 WHOLE_HEADER = re.compile(r"^\s+check\s+WNS \(ps\)\s+TNS \(ps\)\s+failing endpoints\s+launched at ports$")
 WHOLE_ROW = re.compile(rf"^\s+(setup|hold)\s+({NUMBER})\s+({NUMBER})\s+(\d+)\s+(\d+)$")
 STALL_HEADER = re.compile(r"^\s+lane\s+gates\s+reached\s+setup \(ps\)\s+hold \(ps\)$")
 STALL_ROW = re.compile(rf"^\s+g_lane\[(\d+)\]\.u_lane\s+(\d+)\s+(\d+)\s+({NUMBER})\s+({NUMBER})$")
 PLANE_HEADER = re.compile(r"^\s+lane\s+data setup\s+data hold\s+load setup\s+load hold$")
 PLANE_ROW = re.compile(rf"^\s+g_lane\[(\d+)\]\.u_lane\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})$")
+CLASS_HEADER = re.compile(r"^\s+class\s+check\s+slack\s+launch\s+data\s+capture\s+startpoint\s+endpoint$")
+CLASS_ROW = re.compile(rf"^  (\S.*?)\s+(setup|hold)\s+(?:none|({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)\s+(\S+))$")
+AGGRESSOR_PATH = re.compile(r"^  (\S.*) (setup|hold)$")
+AGGRESSOR_NET = re.compile(r"^    (\S+) +(\d+\.\d\d)(?:  (.*))?$")
+NEIGHBOUR = re.compile(r"^(\S+) (\d+\.\d\d)$")
 
+# Section headings. The plane heading keeps its indent from the report.
 SECTIONS = {
     "whole": "Whole design",
     "stall": "Stall into each lane's clock gates (ENA)",
     "plane": "  P1 to P2, through each lane's plane pins",
+    "classes": "Classes: worst path of each, in ps",
+    "aggressors": "Aggressors of the worst paths: the three path nets with the most coupling (fF), each with its three largest neighbours",
 }
+BLANK = re.compile(r"^$")
+
+# Path listings
 LISTINGS = {
     ("stall", "setup"): "Worst setup stall path into a clock gate",
     ("stall", "hold"): "Worst hold stall path into a clock gate",
     ("plane", "setup"): "Worst setup plane bus path into a lane",
     ("plane", "hold"): "Worst hold plane bus path into a lane",
 }
-PATHS = {"stall": "stall", "plane": "plane bus"}
+PATH_NAMES = {"stall": "stall", "plane": "plane bus"}
 LISTING_END = re.compile(r"^(Worst |Run time |FAIL |PASS )")
-
-# Lines of a full path report
 PATH_LINES = [
     ("start", re.compile(r"^Startpoint: (\S+)$")),
     ("end", re.compile(r"^Endpoint: (\S+)$")),
@@ -45,23 +79,68 @@ PATH_LINES = [
     ("group", re.compile(r"^Path Group: \S+$")),
     ("type", re.compile(r"^Path Type: (max|min)$")),
     ("corner", re.compile(r"^Corner: (high|low)$")),
-    ("blank", re.compile(r"^$")),
+    ("blank", BLANK),
     ("header", re.compile(r"^\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")),
     ("rule", re.compile(r"^-+$")),
     ("slack", re.compile(rf"^\s+({NUMBER})\s+slack \((MET|VIOLATED)\)$")),
     ("row", re.compile(rf"^((?:\s+{NUMBER}){{1,4}})\s+(?:[\^v] )?(\S.*)$")),
 ]
+# The listing and the lane table each round to 0.1 ps, so allow one step between them
+LISTING_TOLERANCE = 0.11
+
+# Report of one level alone
+ALONE_TITLE = re.compile(r"^Timing of (rpu_lane|rpu_top) alone at (SS|FF) in (func|shift) mode, in ps$")
+ALONE_HEADER = re.compile(r"^\s+reading\s+setup\s+hold\s+judged$")
+ALONE_ROW = re.compile(rf"^\s+(plain|windowed|strict|bound)\s+({NUMBER})\s+({NUMBER})\s+(yes|no)$")
+ALONE_FACTORS = re.compile(rf"^Strict reading with coupling times {FACTOR} on late wires and {FACTOR} on early ones; bound with one factor a scene, {FACTOR} and {FACTOR}$")
+ALONE_TAIL = re.compile(r"^(Run time \d+ s|FAIL .+|)$")
+ALONE_VERDICT = re.compile(r"^(PASS|FAIL) level timing (rpu_lane|rpu_top) (SS|FF) (func|shift)(?:: .+)?$")
 
 
-# A report that lacks a section, or a line of it that does not parse, stops
-# the script before it writes anything.
 class ReportError(Exception):
-    pass
+    """A missing section or an unparsed line, which stops the script before it writes anything."""
 
 
-def figure(text):
+def figure(name, text):
     """Slack in ps, with the sign as printed, so that -0.0 counts as negative."""
-    return (float(text), text.startswith("-"))
+    value = float(text)
+    if abs(value) > LIMIT:
+        raise ReportError(f"{name}: {text} is out of range for a figure in ps")
+    return (value, text.startswith("-"))
+
+
+def fails(value):
+    return value is not None and (value[0] < 0 or value[1])
+
+
+def with_reading(name, reading):
+    return name if reading == "plain" else f"{name} {reading}"
+
+
+def run_name(corner, mode, reading):
+    return with_reading(f"{corner} {mode}", reading)
+
+
+def alone_name(level, corner, mode):
+    return f"{level} alone {corner} {mode}"
+
+
+def last_line(lines):
+    filled = [line for line in lines if line.strip()]
+    return filled[-1] if filled else ""
+
+
+def section(name, lines, heading, what="section", end=BLANK):
+    """Lines under a heading that occurs once, up to the first line that matches end."""
+    places = [index for index, line in enumerate(lines) if line == heading]
+    if len(places) != 1:
+        raise ReportError(f"{name}: {what} '{heading.strip()}' found {len(places)} times")
+    body = []
+    for line in lines[places[0] + 1:]:
+        if end.match(line):
+            break
+        body.append(line)
+    return body
 
 
 def parse_listing(name, lines):
@@ -85,7 +164,7 @@ def parse_listing(name, lines):
     for kind in ("start", "end", "slack", "type"):
         if kind not in listing:
             raise ReportError(f"{name}: the path has no '{kind}' line")
-    listing["slack"] = figure(listing["slack"])
+    listing["slack"] = figure(name, listing["slack"])
     return listing
 
 
@@ -110,38 +189,76 @@ def lane_table(name, lines, header, row):
     return lanes
 
 
-def section(name, lines, heading):
-    """Lines under a heading, up to the first blank line."""
-    places = [index for index, line in enumerate(lines) if line == heading]
-    if len(places) != 1:
-        raise ReportError(f"{name}: section '{heading.strip()}' found {len(places)} times")
-    body = []
-    for line in lines[places[0] + 1:]:
-        if line == "":
-            break
-        body.append(line)
-    return body
+def parse_classes(name, lines):
+    """Worst path of each class and check, or None where the class has no path."""
+    if not lines or not CLASS_HEADER.match(lines[0]):
+        raise ReportError(f"{name}: the classes table has no column header")
+    classes = {}
+    for line in lines[1:]:
+        match = CLASS_ROW.match(line)
+        if not match or match.group(1) not in CLASSES:
+            raise ReportError(f"{name}: unparsed line '{line}' in the classes table")
+        key = (match.group(1), match.group(2))
+        if key in classes:
+            raise ReportError(f"{name}: class {' '.join(key)} twice")
+        if match.group(3) is None:
+            classes[key] = None
+        else:
+            slack, launch, data, capture = (figure(name, text) for text in match.groups()[2:6])
+            classes[key] = {"slack": slack, "launch": launch[0], "data": data[0], "capture": capture[0],
+                            "start": match.group(7), "end": match.group(8)}
+    missing = [f"{path_class} {check}" for path_class in CLASSES for check in CHECKS if (path_class, check) not in classes]
+    if missing:
+        raise ReportError(f"{name}: the classes table lacks {', '.join(missing)}")
+    return classes
 
 
-def parse_report(path):
-    with open(path, encoding="utf-8") as handle:
-        lines = handle.read().split("\n")
-    name = path
-    report = {"path": path}
+def parse_aggressors(name, lines, classes):
+    """Nets of each class's worst path, as (net, coupling, [(neighbour, coupling)])."""
+    aggressors = {}
+    key = None
+    for line in lines:
+        match = AGGRESSOR_PATH.match(line)
+        if match:
+            key = (match.group(1), match.group(2))
+            if key not in classes or classes[key] is None or key in aggressors:
+                raise ReportError(f"{name}: aggressors of '{line.strip()}', which has no path in the classes table or comes twice")
+            aggressors[key] = []
+            continue
+        match = AGGRESSOR_NET.match(line)
+        if not match or key is None:
+            raise ReportError(f"{name}: unparsed line '{line}' among the aggressors")
+        neighbours = []
+        for text in (match.group(3) or "").strip().split(", "):
+            if text == "":
+                continue
+            pair = NEIGHBOUR.match(text)
+            if not pair:
+                raise ReportError(f"{name}: unparsed neighbour '{text}' of {match.group(1)}")
+            neighbours.append((pair.group(1), pair.group(2)))
+        if len(aggressors[key]) == 3 or len(neighbours) > 3:
+            raise ReportError(f"{name}: more than three nets or neighbours under {' '.join(key)}")
+        aggressors[key].append((match.group(1), match.group(2), neighbours))
+    missing = [" ".join(key) for key, path in classes.items() if path is not None and key not in aggressors]
+    if missing:
+        raise ReportError(f"{name}: no aggressors of {', '.join(missing)}")
+    return aggressors
 
-    match = TITLE.match(lines[0]) if lines else None
-    if not match:
-        raise ReportError(f"{name}: no title line")
-    report["design"], report["corner"], report["mode"] = match.groups()
-    match = COUPLING.match(lines[1]) if len(lines) > 1 else None
-    if not match:
-        raise ReportError(f"{name}: no coupling line")
-    report["bound"] = match.group(1) is not None
-    if report["bound"]:
-        report["factors"] = (match.group(1), match.group(2))
-        if len(lines) < 3 or lines[2] != BOUND_NOTE:
-            raise ReportError(f"{name}: the bound has no note that it is not a sign-off crosstalk analysis")
 
+def parse_flat(name, lines):
+    report = {"path": name, "kind": "flat"}
+    report["design"], report["corner"], report["mode"] = TITLE.match(lines[0]).groups()
+
+    report["reading"] = None
+    for reading, patterns in READING_LINES.items():
+        matches = [pattern.match(line) for pattern, line in zip(patterns, lines[1:])]
+        if len(matches) == len(patterns) and all(matches):
+            report["reading"] = reading
+            report["factors"] = matches[0].groups() or None
+    if report["reading"] is None:
+        raise ReportError(f"{name}: no reading of crosstalk after the title")
+
+    # Whole design
     whole = section(name, lines, SECTIONS["whole"])
     if not whole or not WHOLE_HEADER.match(whole[0]):
         raise ReportError(f"{name}: whole design table has no column header")
@@ -150,10 +267,11 @@ def parse_report(path):
         match = WHOLE_ROW.match(line)
         if not match:
             raise ReportError(f"{name}: unparsed line '{line}' in the whole design table")
-        report["whole"][match.group(1)] = figure(match.group(2))
+        report["whole"][match.group(1)] = figure(name, match.group(2))
     if sorted(report["whole"]) != ["hold", "setup"]:
         raise ReportError(f"{name}: whole design table lacks setup or hold")
 
+    # Stall and plane bus of each lane
     stall = lane_table(name, section(name, lines, SECTIONS["stall"]), STALL_HEADER, STALL_ROW)
     plane = lane_table(name, section(name, lines, SECTIONS["plane"]), PLANE_HEADER, PLANE_ROW)
     report["lanes"] = {}
@@ -161,42 +279,86 @@ def parse_report(path):
         gates, reached, setup, hold = stall[lane]
         if gates != reached:
             raise ReportError(f"{name}: the stall reaches {reached} of {gates} clock gates of lane {lane}")
-        data_setup, data_hold, load_setup, load_hold = (figure(text) for text in plane[lane])
+        data_setup, data_hold, load_setup, load_hold = (figure(name, text) for text in plane[lane])
         report["lanes"][lane] = {
-            ("stall", "setup"): figure(setup),
-            ("stall", "hold"): figure(hold),
+            ("stall", "setup"): figure(name, setup),
+            ("stall", "hold"): figure(name, hold),
             ("plane", "setup"): min(data_setup, load_setup),
             ("plane", "hold"): min(data_hold, load_hold),
         }
 
+    # Classes and their aggressors
+    report["classes"] = parse_classes(name, section(name, lines, SECTIONS["classes"]))
+    report["aggressors"] = parse_aggressors(name, section(name, lines, SECTIONS["aggressors"]), report["classes"])
+
+    # Worst paths
     report["listings"] = {}
     for key, heading in LISTINGS.items():
-        places = [index for index, line in enumerate(lines) if line == heading]
-        if len(places) != 1:
-            raise ReportError(f"{name}: path '{heading}' found {len(places)} times")
-        body = []
-        for line in lines[places[0] + 1:]:
-            if LISTING_END.match(line):
-                break
-            body.append(line)
-        listing = parse_listing(f"{name}: {heading}", body)
+        listing = parse_listing(f"{name}: {heading}", section(name, lines, heading, "path", LISTING_END))
         worst = min(report["lanes"][lane][key] for lane in range(LANES))
-        if abs(listing["slack"][0] - worst[0]) > 0.11:
+        if abs(listing["slack"][0] - worst[0]) > LISTING_TOLERANCE:
             raise ReportError(f"{name}: '{heading}' has slack {listing['slack'][0]}, the lane table {worst[0]}")
         report["listings"][key] = listing
 
-    ends = [line for line in lines if line.strip()]
-    match = VERDICT.match(ends[-1]) if ends else None
+    match = VERDICT.match(last_line(lines))
     if not match:
         raise ReportError(f"{name}: the last line is no verdict")
-    if (match.group(2), match.group(3), match.group(4) is not None) != (report["corner"], report["mode"], report["bound"]):
+    if (match.group(2), match.group(3), match.group(4) or "plain") != (report["corner"], report["mode"], report["reading"]):
         raise ReportError(f"{name}: the verdict names another run than the title")
     report["verdict"] = match.group(1)
     return report
 
 
+def parse_alone(name, lines):
+    report = {"path": name, "kind": "alone", "readings": {}}
+    report["level"], report["corner"], report["mode"] = ALONE_TITLE.match(lines[0]).groups()
+
+    # Header, four readings and the factors
+    if len(lines) < 7 or not ALONE_HEADER.match(lines[1]):
+        raise ReportError(f"{name}: the table has no column header")
+    for line in lines[2:6]:
+        match = ALONE_ROW.match(line)
+        if not match:
+            raise ReportError(f"{name}: unparsed line '{line}' in the table")
+        reading, setup, hold, judged = match.groups()
+        if reading in report["readings"]:
+            raise ReportError(f"{name}: reading {reading} twice")
+        if judged != ("yes" if reading in JUDGED else "no"):
+            raise ReportError(f"{name}: the {reading} reading is judged '{judged}', but this document judges only plain and windowed")
+        report["readings"][reading] = {"setup": figure(name, setup), "hold": figure(name, hold)}
+    match = ALONE_FACTORS.match(lines[6])
+    if not match:
+        raise ReportError(f"{name}: unparsed line '{lines[6]}' where the factors should be")
+    if match.group(1, 2) != match.group(3, 4):
+        raise ReportError(f"{name}: the strict reading and the bound use different factors")
+    report["factors"] = match.group(1, 2)
+
+    # Verdict, after run time and failure lines
+    verdict = last_line(lines[7:])
+    match = ALONE_VERDICT.match(verdict)
+    if not match:
+        raise ReportError(f"{name}: the last line is no verdict")
+    if match.group(2, 3, 4) != (report["level"], report["corner"], report["mode"]):
+        raise ReportError(f"{name}: the verdict names another run than the title")
+    report["verdict"] = match.group(1)
+    for line in lines[7:]:
+        if line != verdict and not ALONE_TAIL.match(line):
+            raise ReportError(f"{name}: unparsed line '{line}'")
+    return report
+
+
+def parse_report(path):
+    with open(path, encoding="utf-8") as handle:
+        lines = handle.read().split("\n")
+    if TITLE.match(lines[0]):
+        return parse_flat(path, lines)
+    if ALONE_TITLE.match(lines[0]):
+        return parse_alone(path, lines)
+    raise ReportError(f"{path}: neither a flat nor a level timing report")
+
+
 def clock_figures(listing, check):
-    """Period of the capture edge and uncertainty, from a full path listing."""
+    """Time of the capture edge and the clock uncertainty of a path listing."""
     edges = [row for row in listing["rows"] if re.match(r"clock \S+ \(rise edge\)$", row[2])]
     uncertainty = [row for row in listing["rows"] if row[2] == "clock uncertainty"]
     if len(edges) != 2 or len(uncertainty) != 1:
@@ -205,151 +367,347 @@ def clock_figures(listing, check):
 
 
 def shown(value):
-    return f"{value[0]:+.1f}"
+    return "none" if value is None else f"{value[0]:+.1f}"
+
+
+def signed(value):
+    """A difference in ps, with no -0.0."""
+    return f"{round(value, 1) + 0.0:+.1f}"
+
+
+def change(before, after):
+    return signed(after - before)
+
+
+def names(items):
+    return items[0] if len(items) == 1 else f"{', '.join(items[:-1])} and {items[-1]}"
+
+
+def setup_hold(figures):
+    return [shown(figures["setup"]), shown(figures["hold"])]
+
+
+def reading_columns():
+    return [f"{reading}\n{check}" for reading in READINGS for check in CHECKS]
+
+
+def class_slack(run, key):
+    path = run["classes"][key]
+    return shown(path and path["slack"])
 
 
 def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    """Simple table whose header cells may take several lines ("plain\\nsetup").
+
+    The first column's header must take one line, because a line with a
+    blank first column continues the row above it.
+    """
+    header = [cell.split("\n") for cell in header]
+    depth = max(len(cell) for cell in header)
+    header = [cell + [""] * (depth - len(cell)) for cell in header]
+    widths = [max([len(line) for line in cell] + [len(str(row[column])) for row in rows]) for column, cell in enumerate(header)]
     rule = "  ".join("=" * width for width in widths)
-    out = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    out = [rule]
+    for line in range(depth):
+        out.append("  ".join(cell[line].ljust(width) for cell, width in zip(header, widths)).rstrip())
+    out.append(rule)
     for row in rows:
         out.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     out.append(rule)
-    return out
+    return out + [""]
 
 
 def paragraph(text):
-    return textwrap.wrap(text, 76) + [""]
+    return textwrap.wrap(text, 76, break_on_hyphens=False) + [""]
 
 
-def document(runs, commit, script):
-    plain = {key: run for key, run in runs.items() if not key[2]}
-    bound = {key: run for key, run in runs.items() if key[2]}
-    factors = next(iter(bound.values()))["factors"]
-    design = next(iter(runs.values()))["design"]
+def heading(text):
+    return [text, "-" * len(text), ""]
 
-    period = {}
+
+def code(lines):
+    return [".. code-block:: text", ""] + [f"   {line}".rstrip() for line in lines] + [""]
+
+
+def aggressor_block(run):
+    """Failing worst paths, or at least the three worst, with their nets."""
+    paths = {}
+    for (path_class, check), path in run["classes"].items():
+        if path is None:
+            continue
+        key = (check, path["start"], path["end"])
+        paths.setdefault(key, {"classes": [], "path": path, "nets": run["aggressors"][(path_class, check)]})
+        paths[key]["classes"].append(path_class)
+    ranked = sorted(paths.items(), key=lambda item: item[1]["path"]["slack"][0])
+    failing = [item for item in ranked if fails(item[1]["path"]["slack"])]
+    lines = []
+    for (check, start, end), entry in ranked[:max(3, len(failing))]:
+        lines.append(f"{names(entry['classes'])} {check}, {shown(entry['path']['slack'])} ps: {start} to {end}")
+        for net, coupling, neighbours in entry["nets"]:
+            others = ", ".join(f"{other} {value}" for other, value in neighbours)
+            lines.append(f"  {net:<40} {coupling:>6}  {others}".rstrip())
+        lines.append("")
+    return lines[:-1]
+
+
+def clock_setting(runs):
+    """Clock periods of both modes and the setup and hold uncertainty, which every run must share."""
+    periods = {}
     for mode in MODES:
-        period[mode] = {clock_figures(plain[(corner, mode, False)]["listings"][("stall", "setup")], "setup")[0] for corner in CORNERS}
-    setup_margin = {clock_figures(run["listings"][("stall", "setup")], "setup")[1] for run in runs.values()}
-    hold_margin = {clock_figures(run["listings"][("stall", "hold")], "hold")[1] for run in runs.values()}
-    if any(len(values) != 1 for values in list(period.values()) + [setup_margin, hold_margin]):
+        periods[mode] = {clock_figures(runs[(corner, mode, "plain")]["listings"][("stall", "setup")], "setup")[0] for corner in CORNERS}
+    setup_uncertainty = {clock_figures(run["listings"][("stall", "setup")], "setup")[1] for run in runs.values()}
+    hold_uncertainty = {clock_figures(run["listings"][("stall", "hold")], "hold")[1] for run in runs.values()}
+    if any(len(values) != 1 for values in list(periods.values()) + [setup_uncertainty, hold_uncertainty]):
         raise ReportError("the runs disagree on the clock period or uncertainty")
-    func_period, shift_period = (period[mode].pop() for mode in MODES)
-    setup_margin, hold_margin = setup_margin.pop(), hold_margin.pop()
+    func_period, shift_period = (periods[mode].pop() for mode in MODES)
+    return func_period, shift_period, setup_uncertainty.pop(), hold_uncertainty.pop()
 
+
+def judge(runs, alone):
+    """Failed runs and figures below zero of the judged readings, and failed runs of the others."""
     failed_runs = []
     failures = []
-    for is_bound in (False, True):
+    for reading in JUDGED:
         for mode in MODES:
             for corner in CORNERS:
-                run = runs[(corner, mode, is_bound)]
-                label = f"{corner} {mode}{' bound' if is_bound else ''}"
+                run = runs[(corner, mode, reading)]
+                label = run_name(corner, mode, reading)
                 if run["verdict"] != "PASS":
                     failed_runs.append(label)
                 for check, value in run["whole"].items():
-                    if value[0] < 0 or value[1]:
+                    if fails(value):
                         failures.append((label, f"whole design {check}", value))
                 for lane, figures in run["lanes"].items():
                     for (path, check), value in figures.items():
-                        if value[0] < 0 or value[1]:
-                            failures.append((label, f"{PATHS[path]} into lane {lane} {check}", value))
+                        if fails(value):
+                            failures.append((label, f"{PATH_NAMES[path]} into lane {lane} {check}", value))
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                report = alone[(level, corner, mode)]
+                label = alone_name(level, corner, mode)
+                if report["verdict"] != "PASS":
+                    failed_runs.append(label)
+                for reading in JUDGED:
+                    for check in CHECKS:
+                        value = report["readings"][reading][check]
+                        if fails(value):
+                            failures.append((with_reading(label, reading), check, value))
+    reported_failures = [run_name(corner, mode, reading) for reading in REPORTED for mode in MODES for corner in CORNERS
+                         if runs[(corner, mode, reading)]["verdict"] != "PASS"]
+    return failed_runs, failures, reported_failures
 
+
+def document(runs, alone, commit, script):
+    design = runs[("SS", "func", "plain")]["design"]
+    factors = runs[("SS", "func", "bound")]["factors"]
+    func_period, shift_period, setup_uncertainty, hold_uncertainty = clock_setting(runs)
+    failed_runs, failures, reported_failures = judge(runs, alone)
+
+    # Introduction and readings
     title = f"Flat timing of {design}"
     out = [title, "=" * len(title), ""]
     out += paragraph(
-        f"This document is generated by ``{script}`` from the eight reports of "
-        f"``make flat-timing``, on the routed lane and top of commit {commit}. "
-        "Edit the script rather than the document.")
+        f"This document is generated by ``{script}`` from the sixteen reports of "
+        "``make flat-timing`` and the eight of ``make alone-timing``, which time the routed "
+        f"lane and top of commit {commit}. Changes belong in the script, not here.")
     out += paragraph(
-        "The top is timed flat, with both final netlists, the top's wires and each lane's own "
-        "wires under its instance, one corner and mode a session. Every slack is in ps against "
-        f"the core clock of {func_period:.0f} ps in func mode and {shift_period:.0f} ps in shift "
-        f"mode, with {setup_margin:.0f} ps of setup and {hold_margin:.0f} ps of hold uncertainty, "
-        "and it passes at zero or above.")
+        f"We time {design} flat. Each session reads the final netlists of the top and the lanes, "
+        "the top's wires and each lane's wires under its instance, and it times one corner, one "
+        "mode and one reading of crosstalk. Slacks are in ps against the core clock, whose "
+        f"period is {func_period:.0f} ps in func mode and {shift_period:.0f} ps in shift mode, "
+        f"with a clock uncertainty of {setup_uncertainty:.0f} ps for setup and "
+        f"{hold_uncertainty:.0f} ps for hold. A slack passes at zero or above.")
     out += paragraph(
-        "Every run is made twice. The plain run takes the coupling capacitance once, as "
-        "extracted. The bound run times two scenes in one session, one with every coupling "
+        "Each corner and mode is timed under four readings of crosstalk. The plain and "
+        "windowed readings are judged, and the strict and bound readings are only reported "
+        "beside them.")
+    out += paragraph(
+        "The plain reading takes the coupling capacitance once, as extracted. This is the "
+        "timing without crosstalk that sign-off reads.")
+    out += paragraph(
+        "The windowed reading is the crosstalk analysis of the timing tool, which works by "
+        "timing windows. A neighbour delays or speeds up an edge only where its timing window "
+        "meets the victim's. The delays are those of the library tables with crosstalk added "
+        "and no other term.")
+    out += paragraph(
+        "The strict reading uses one scene in which late wires carry their coupling "
+        f"capacitance multiplied by {factors[0]} and early wires multiplied by {factors[1]}. "
+        "Setup takes its data and launch clock late and its capture clock early, and hold "
+        "does the reverse. Common path pessimism is removed.")
+    out += paragraph(
+        "The bound reading times two scenes in one session, one with every coupling "
         f"capacitance multiplied by {factors[0]} and one with every coupling capacitance "
         f"multiplied by {factors[1]}, and takes the worst setup and the worst hold over both. "
-        "A path's data and both its clocks see the same factor in a scene. This is a bound "
-        "on the delay that crosstalk can add or take away, not a sign-off crosstalk analysis, "
-        "which would weigh when each neighbour switches and would also look for glitches.")
+        "The data and both clocks of a path see the same factor in a scene. This bounds the "
+        "delay that crosstalk can add or take away, but it is not a sign-off crosstalk "
+        "analysis.")
 
-    out += ["Whole design", "------------", ""]
+    # Whole design
+    out += heading("Whole design")
     rows = []
     for mode in MODES:
         for corner in CORNERS:
-            first, second = runs[(corner, mode, False)], runs[(corner, mode, True)]
-            rows.append([mode, corner, shown(first["whole"]["setup"]), shown(second["whole"]["setup"]),
-                         shown(first["whole"]["hold"]), shown(second["whole"]["hold"]),
-                         first["verdict"], second["verdict"]])
-    out += table(["mode", "corner", "setup", "setup, bound", "hold", "hold, bound", "run", "run, bound"], rows)
-    out.append("")
+            row = [mode, corner]
+            for reading in READINGS:
+                row += setup_hold(runs[(corner, mode, reading)]["whole"])
+            row += [runs[(corner, mode, reading)]["verdict"] for reading in JUDGED]
+            rows.append(row)
+    out += table(["mode", "corner"] + reading_columns() + [f"{reading}\nrun" for reading in JUDGED], rows)
     out += paragraph(
-        "A run also fails on a lane figure below zero and on missing parasitics, so a run "
-        "column can fail where both slack columns pass.")
+        "A run also fails when any path between the top and a lane has a slack below zero, "
+        "or when parasitics are missing. A run column can therefore show FAIL while both of "
+        "its slack columns pass.")
+    if reported_failures:
+        out += paragraph(f"Of the runs that are only reported, {names(reported_failures)} failed.")
+    else:
+        out += paragraph("Every run that is only reported passed as well.")
 
-    out += ["Lanes", "-----", ""]
+    # Each level alone
+    out += heading("Each level alone")
     out += paragraph(
-        "Each table gives, for every lane, the worst slack of the stall into the lane's clock "
-        "gate enables and of the plane bus into the lane, with the bound figure after each "
-        "plain one. The plane bus figure is the worse of the data bits, which end at the "
-        "lane's P2 registers, and the load bit, which ends at its plane clock gate.")
-    keys = (("stall", "setup"), ("stall", "hold"), ("plane", "setup"), ("plane", "hold"))
-    columns = ["lane", "stall setup", "bound", "stall hold", "bound", "plane setup", "bound", "plane hold", "bound"]
+        "Each level is also timed alone, with all four readings in one session. The lane is "
+        "timed with its netlist and wires, and the top with its netlist and wires and the "
+        "lanes as their Liberty timing views. The plain and windowed readings are judged "
+        "here as well, and the run column gives the level's verdict over both.")
+    rows = []
+    for level in LEVELS:
+        for corner in CORNERS:
+            for mode in MODES:
+                report = alone[(level, corner, mode)]
+                row = [level, corner, mode]
+                for reading in READINGS:
+                    row += setup_hold(report["readings"][reading])
+                rows.append(row + [report["verdict"]])
+    out += table(["level", "corner", "mode"] + reading_columns() + ["run"], rows)
+
+    # Lanes
+    out += heading("Lanes")
+    out += paragraph(
+        "The tables below give, for every lane, the worst slack of the stall into the lane's "
+        "clock gate enables and of the plane bus into the lane, under the plain and windowed "
+        "readings. A plane column takes the worse of the bus's data bits, which end at the "
+        "lane's P2 registers, and its load bit, which ends at the lane's plane clock gate. "
+        "The strict and bound figures are left out to keep the tables readable, and the "
+        "reports contain them.")
+    lane_keys = (("stall", "setup"), ("stall", "hold"), ("plane", "setup"), ("plane", "hold"))
+    columns = [f"{path}\n{check}\n{reading}" for path, check in lane_keys for reading in JUDGED]
     for corner in CORNERS:
-        first, second = runs[(corner, "func", False)], runs[(corner, "func", True)]
         out += [f"{corner}, func mode:", ""]
         rows = []
         for lane in range(LANES):
             row = [str(lane)]
-            for key in keys:
-                row += [shown(first["lanes"][lane][key]), shown(second["lanes"][lane][key])]
+            for key in lane_keys:
+                row += [shown(runs[(corner, "func", reading)]["lanes"][lane][key]) for reading in JUDGED]
             rows.append(row)
-        out += table(columns, rows)
-        out.append("")
+        out += table(["lane"] + columns, rows)
     out += paragraph(
-        "In shift mode the same paths are timed against the slower shift clock. This table "
+        "In shift mode the same paths are timed against the longer clock period. This table "
         "gives the worst lane of each column, with its number in parentheses.")
     rows = []
     for corner in CORNERS:
-        first, second = runs[(corner, "shift", False)], runs[(corner, "shift", True)]
         row = [corner]
-        for key in keys:
-            for run in (first, second):
+        for key in lane_keys:
+            for reading in JUDGED:
+                run = runs[(corner, "shift", reading)]
                 lane = min(range(LANES), key=lambda lane: run["lanes"][lane][key][0])
                 row.append(f"{shown(run['lanes'][lane][key])} ({lane})")
         rows.append(row)
-    out += table(["corner"] + columns[1:], rows)
-    out.append("")
+    out += table(["corner"] + columns, rows)
 
-    out += ["Worst paths", "-----------", ""]
+    # Classes
+    out += heading("Classes")
     out += paragraph(
-        "These are the worst stall path and the worst plane bus path of the plain func run at "
-        "each corner, whichever of setup and hold has less slack.")
+        "The paths fall into these classes: the plane bus through the lanes' plane pins, the "
+        "stall into the lanes' clock gates, scan hops into scan inputs, paths from the input "
+        "ports and to the output ports, paths into and out of the SRAMs, and the whole "
+        "design. Each figure is the slack of the worst path of a class under one reading, "
+        "and a class without any path shows none.")
     for corner in CORNERS:
-        run = runs[(corner, "func", False)]
-        for path in ("stall", "plane"):
-            check = min(("setup", "hold"), key=lambda check: run["listings"][(path, check)]["slack"][0])
-            listing = run["listings"][(path, check)]
-            out += [f"{PATHS[path].capitalize()} at {corner}, {check}:", "", ".. code-block:: text", ""]
-            out += [f"   {line}".rstrip() for line in listing["lines"]]
-            out.append("")
+        out += [f"{corner}, func mode:", ""]
+        rows = [[path_class, check] + [class_slack(runs[(corner, "func", reading)], (path_class, check)) for reading in READINGS]
+                for path_class in CLASSES for check in CHECKS]
+        out += table(["class", "check"] + list(READINGS), rows)
+    out += paragraph("Shift mode, both corners:")
+    rows = [[path_class, check] + [class_slack(runs[(corner, "shift", reading)], (path_class, check))
+                                   for corner in CORNERS for reading in READINGS]
+            for path_class in CLASSES for check in CHECKS]
+    out += table(["class", "check"] + [f"{corner}\n{reading}" for corner in CORNERS for reading in READINGS], rows)
 
-    out += ["Verdict", "-------", ""]
+    # Crosstalk on the worst paths
+    out += paragraph(
+        "The next tables show how crosstalk changes the worst path of each class in func "
+        "mode. Every column is the windowed figure minus the plain one, for the slack, the "
+        "launch clock arrival at the startpoint, the data delay from there (clock to output "
+        "included) and the capture clock arrival at the endpoint. The worst paths of a class "
+        "under the two readings may be different paths, and the last column says whether "
+        "they have the same startpoint and endpoint. For setup, a later launch clock or a "
+        "longer data delay takes slack away and a later capture clock gives it back. For "
+        "hold it is the other way round.")
+    for corner in CORNERS:
+        out += [f"{corner}, func mode, windowed minus plain (ps):", ""]
+        rows = []
+        same = []
+        for path_class in CLASSES:
+            for check in CHECKS:
+                before = runs[(corner, "func", "plain")]["classes"][(path_class, check)]
+                after = runs[(corner, "func", "windowed")]["classes"][(path_class, check)]
+                if before is None or after is None:
+                    rows.append([path_class, check] + ["none"] * 5)
+                    continue
+                shared = (before["start"], before["end"]) == (after["start"], after["end"])
+                if shared:
+                    same.append((before, after))
+                rows.append([path_class, check, change(before["slack"][0], after["slack"][0])]
+                            + [change(before[part], after[part]) for part in ("launch", "data", "capture")]
+                            + ["yes" if shared else "no"])
+        out += table(["class", "check", "slack", "launch", "data", "capture", "same path"], rows)
+        if same:
+            data = max((after["data"] - before["data"] for before, after in same), key=abs)
+            clock = max((after[part] - before[part] for before, after in same for part in ("launch", "capture")), key=abs)
+            out += paragraph(
+                f"Where a class has the same worst path under both readings at {corner}, the "
+                f"largest change in data delay is {signed(data)} ps and the largest change in "
+                f"clock arrival is {signed(clock)} ps.")
+
+    # Aggressors
+    out += heading("Aggressors")
+    out += paragraph(
+        "For the worst path of each class, the windowed report lists the three nets on the "
+        "path with the most extracted coupling capacitance, each with its three largest "
+        "neighbours, all in fF. We show the worst paths that fail in func mode, or the three "
+        "worst paths when fewer fail. Classes that share a worst path are named together.")
+    for corner in CORNERS:
+        out += [f"{corner}, func mode, windowed:", ""]
+        out += code(aggressor_block(runs[(corner, "func", "windowed")]))
+
+    # Worst paths
+    out += heading("Worst paths")
+    out += paragraph(
+        "For each corner we list the worst stall path and the worst plane bus path of the "
+        "windowed func run, taking whichever of setup and hold has less slack.")
+    for corner in CORNERS:
+        run = runs[(corner, "func", "windowed")]
+        for path in ("stall", "plane"):
+            check = min(CHECKS, key=lambda check: run["listings"][(path, check)]["slack"][0])
+            listing = run["listings"][(path, check)]
+            out += [f"{PATH_NAMES[path].capitalize()} at {corner}, {check}, windowed:", ""]
+            out += code(listing["lines"])
+
+    # Verdict
+    out += heading("Verdict")
+    out += paragraph(
+        "The verdict counts only the judged runs, which are the plain and windowed flat runs "
+        "and the plain and windowed readings of each level alone.")
     if failed_runs:
-        names = failed_runs[0] if len(failed_runs) == 1 else f"{', '.join(failed_runs[:-1])} and {failed_runs[-1]}"
-        out += paragraph(f"These runs failed: {names}.")
+        out += paragraph(f"These runs failed: {names(failed_runs)}.")
     if failures:
         out += paragraph("These figures are below zero:")
         out += table(["run", "figure", "slack (ps)"], [[label, what, shown(value)] for label, what, value in failures])
-        out.append("")
-    problems = len(failed_runs) + len(failures)
-    if problems:
+    if failed_runs or failures:
         out.append(f"FAIL flat timing of {design}: {len(failed_runs)} runs failed, {len(failures)} figures below zero")
     else:
-        out += paragraph("Every figure is zero or more, and every run passed.")
+        out += paragraph("Every judged figure is zero or more, and every judged run passed.")
         out.append(f"PASS flat timing of {design}")
     messages = [f"the {label} run failed" for label in failed_runs]
     messages += [f"{label} {what} {shown(value)} ps" for label, what, value in failures]
@@ -360,37 +718,50 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--commit", required=True, help="commit of the layouts that the reports read")
     parser.add_argument("--out", required=True)
-    parser.add_argument("reports", nargs="+")
+    parser.add_argument("reports", nargs="+", help="flat and level timing reports, in any order")
     args = parser.parse_args()
 
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
         print(f"FAIL flat timing document: '{args.commit}' is not a commit")
         return 1
+
     runs = {}
+    alone = {}
     try:
         for path in args.reports:
             report = parse_report(path)
-            key = (report["corner"], report["mode"], report["bound"])
-            if key in runs:
-                raise ReportError(f"{path} and {runs[key]['path']} are the same run")
-            runs[key] = report
-        wanted = {(corner, mode, bound) for corner in CORNERS for mode in MODES for bound in (False, True)}
-        if set(runs) != wanted:
-            missing = ", ".join(f"{c} {m}{' bound' if b else ''}" for c, m, b in sorted(wanted - set(runs)))
-            raise ReportError(f"no report of {missing}")
-        if len({report["factors"] for key, report in runs.items() if key[2]}) != 1:
-            raise ReportError("the bound runs use different coupling factors")
-        lines, failures = document(runs, args.commit, "scripts/flat_timing_doc.py")
+            if report["kind"] == "flat":
+                reports, key = runs, (report["corner"], report["mode"], report["reading"])
+            else:
+                reports, key = alone, (report["level"], report["corner"], report["mode"])
+            if key in reports:
+                raise ReportError(f"{path} and {reports[key]['path']} are the same run")
+            reports[key] = report
+
+        missing = [run_name(corner, mode, reading) for mode in MODES for corner in CORNERS for reading in READINGS
+                   if (corner, mode, reading) not in runs]
+        missing += [alone_name(level, corner, mode) for level in LEVELS for corner in CORNERS for mode in MODES
+                    if (level, corner, mode) not in alone]
+        if missing:
+            raise ReportError(f"no report of {', '.join(missing)}")
+        if len({report["design"] for report in runs.values()}) != 1:
+            raise ReportError("the flat runs time different designs")
+        factors = {report["factors"] for key, report in runs.items() if key[2] in REPORTED}
+        factors |= {report["factors"] for report in alone.values()}
+        if len(factors) != 1:
+            raise ReportError(f"the bound and strict readings use different coupling factors: {sorted(factors)}")
+
+        lines, messages = document(runs, alone, args.commit, "scripts/flat_timing_doc.py")
     except (OSError, ReportError) as error:
         print(f"FAIL flat timing document: {error}")
         return 1
 
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
-    for failure in failures:
-        print(f"FAIL {failure}")
+    for message in messages:
+        print(f"FAIL {message}")
     print(lines[-1])
-    return 1 if failures else 0
+    return 1 if messages else 0
 
 
 if __name__ == "__main__":
