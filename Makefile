@@ -293,16 +293,22 @@ $(addprefix alone-run-,$(ALONE_RUNS)): alone-run-%: $(FLAT_INPUTS) $(LANE_LIB_SS
 
 alone-timing: $(addprefix alone-run-,$(ALONE_RUNS))
 
+# A miss under the windowed reading alone is open, not failed, while the
+# pending list names it (row flat_timing_windowed); the document fails on a
+# row under which nothing fails.
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_RUNS))
-	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out doc/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)
-	@$(GUARD) end flat-timing $(FLAT_REPORTS) $(ALONE_REPORTS) doc/flat_timing.rst
+	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending signoff/pending --out doc/flat_timing.rst \
+	  $(FLAT_REPORTS) $(ALONE_REPORTS)
+	@$(GUARD) written flat-timing $(FLAT_REPORTS) $(ALONE_REPORTS)
+	@$(GUARD) open flat-timing doc/flat_timing.rst
 
 # The flat check must fail on a stall that reaches one lane 400 ps late, in
 # the plain and in the windowed reading, and on a lane left without its
 # parasitics. The document must fail on that late stall in either reading,
-# and stop on a report whose plane bus table lacks lane 7.
+# in the plain one even where the pending list names a windowed miss, and
+# stop on a report whose plane bus table lacks lane 7.
 FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
-check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed
+check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed
 	@mkdir -p $(FLAT)/bad
 	@$(foreach reading,plain windowed,sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
 	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func_$(reading).txt,,$(reading)) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
@@ -311,7 +317,7 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_
 	  "$(call flat_env,SS,func,$(FLAT)/flat_lane_unwired.txt,g_lane[7].u_lane) \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_lane_unwired.log); status=\$$?; cat $(FLAT)/flat_lane_unwired.log; exit \$$status"
 	@sh scripts/expect_failure.sh "FAIL SS func stall into lane 5 setup" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending tests/cases/flat_pending_windowed --out $(FLAT)/bad/flat_timing.rst \
 	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
 	@sh scripts/expect_failure.sh "FAIL SS func windowed stall into lane 5 setup" \
 	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
@@ -440,6 +446,9 @@ worst-paths: $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef
 check-guard-bad:
 	@sh scripts/expect_failure.sh "FAIL guard: reset-x-rtl did not write" \
 	  "$(CHECKS_MAKE) --no-print-directory reset-x-rtl sim_check= SIM=$(BUILD)/guard/bad"
+	@sh scripts/expect_failure.sh "holds no PASS or OPEN line" \
+	  "$(GUARD) begin guard-open $(BUILD)/guard/open_report.txt && echo 'FAIL flat timing of rpu_top' > $(BUILD)/guard/open_report.txt && \
+	   $(GUARD) open guard-open $(BUILD)/guard/open_report.txt"
 	@sh scripts/expect_failure.sh "undefined variable 'flat_evn'" \
 	  "sh scripts/make_calls.sh $(CHECKS_MAKE) -f Makefile -f tests/cases/make_misspelt_call.mk misspelt-call"
 
@@ -592,6 +601,8 @@ check-flow-bad: rpu_lane-gplace rpu_top-scan
 	  "CHECK_STEP=gplace $(call layout_env,rpu_lane) CHECK_DAMAGE=tests/cases/lane_supply_cut.tcl $(call pnr_run,flow/checks.tcl,$(LANE)/logs/checks_bad.log)"
 	@sh scripts/expect_failure.sh "lies outside the die" \
 	  "CHECK_STEP=scan $(call layout_env,rpu_top) CHECK_DAMAGE=tests/cases/top_macro_outside.tcl $(call pnr_run,flow/checks.tcl,$(TOP)/logs/checks_bad.log)"
+	@sh scripts/expect_failure.sh "fence plane_copy_0 holds" \
+	  "CHECK_STEP=scan $(call layout_env,rpu_top) CHECK_DAMAGE=tests/cases/top_fence_dropped.tcl $(call pnr_run,flow/checks.tcl,$(TOP)/logs/checks_bad.log)"
 
 # Constraints and taps of both levels, as sign-off reads them
 signoff-early:

@@ -486,16 +486,20 @@ Each P1 copy is fenced in two boxes of 20 x 12 um, one in the strip above
 the SRAM row's height and one in the strip below it, centred on its half of
 the lane array, and no other cell may be placed there. Left free, the placer
 put both copies next to P0, so the outer columns' plane bus ran half the
-die from there. The east copy's fence lies over the texel SRAM row, so its
+die from there. The scan swap recreates every flop, and each new flop joins
+the fence of the one it replaces; until release 1.1 it did not, so only the
+two clock gates of each copy were held and its flops lay near P0. The east copy's fence lies over the texel SRAM row, so its
 bus from P0 and back to column 4 crosses those SRAMs twice. At global route
 that raised the nets across the SRAM row by about 6% and the tracks over
 the router's reserve by about 19% (see the top's layout record), with no
 edge short of tracks.
 
 The texel stream runs from the west pins to its SRAMs through three
-registers (port, quad and FIFO entry), over 249 to 364 um. The stall
-register sits with the sequencer, which the placer keeps in the middle of
-the spine but not at a fixed place, and reaches every lane within one cycle.
+registers (port, quad and FIFO entry), over 249 to 364 um. The sequencer
+keeps its own stall register (to the texel SRAMs) in the middle of the
+spine, while the stall register of each half of the lane array (stall_w,
+stall_e) is fenced with that half's P1 copy, so that it reaches all eight
+lanes of its half within one cycle under crosstalk by timing windows.
 
 The core clock enters on the north edge in the centre channel (x = 224.9
 um), drops to the spine centre and runs east and west along the spine as a

@@ -87,6 +87,24 @@ foreach inst [$block getInsts] {
 }
 if {$legal && [catch {check_placement -verbose} message]} { lappend faults "placement: $message" }
 
+# Fences: each holds every cell that its patterns name
+if {[info exists plane_copy_cells]} {
+    foreach patterns $plane_copy_cells half {0 1} {
+        set group [$block findGroup plane_copy_$half]
+        set members [expr {$group eq "NULL" ? 0 : [llength [$group getInsts]]}]
+        set named 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                    incr named
+                    break
+                }
+            }
+        }
+        if {$members != $named} { lappend faults "fence plane_copy_$half holds $members of the $named cells that its patterns name" }
+    }
+}
+
 if {[llength $faults]} {
     foreach fault $faults { puts "FAIL $level $step: $fault" }
     error "[llength $faults] checks failed on $level $step"

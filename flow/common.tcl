@@ -70,6 +70,20 @@ proc hold_net_layers {layers nets} {
     error "the layout tool cannot hold nets to $layers"
 }
 
+# Timing with crosstalk by timing windows, which the timing tool's hook
+# supplies: a neighbour delays or speeds an edge only where its timing
+# window meets the victim's. Repairs from the clock tree on aim at it.
+proc crosstalk_windows {} {
+    if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} { source $::env(TIMING_HOOK) }
+    if {[info commands time_crosstalk_windows] eq ""} {
+        error "the timing tool has no crosstalk analysis by timing windows"
+    }
+    time_crosstalk_windows
+}
+proc crosstalk_plain {} {
+    time_crosstalk_off
+}
+
 # Settings of the layout tool that go beyond OpenROAD's, if the tool has any
 proc run_hook {} {
     if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} { source $::env(LAYOUT_HOOK) }
@@ -115,10 +129,10 @@ proc clock_tree_nets {nets} {
     dict values $found
 }
 
-# Clock nets below the trunk get twice the spacing, so that coupling moves
-# launch and capture clocks little. With the clock nets at the default
-# spacing, a reading of the crosstalk bound that gives a path's launch and
-# capture clocks opposite factors failed by 40 ps on scan hops and ports.
+# Clock nets below the trunk get twice the width and spacing, so that
+# coupling moves launch and capture clocks little. With the clock nets at
+# the default rule, the strict reading of crosstalk (launch and capture
+# clocks with opposite factors) failed by 40 ps on scan hops and ports.
 # Nets that already carry a rule keep it.
 proc space_clock_nets {} {
     set block [ord::get_db_block]
@@ -128,42 +142,53 @@ proc space_clock_nets {} {
             if {[$term getNet] ne "NULL"} { lappend roots [$term getNet] }
         }
     }
-    create_ndr -name clock_space -spacing *2
+    create_ndr -name clock_space -width *2 -spacing *2
     set count 0
     foreach net [clock_tree_nets $roots] {
         if {[$net getNonDefaultRule] ne "NULL"} continue
         assign_ndr -ndr clock_space -net [$net getName]
         incr count
     }
-    puts "clock nets with twice the spacing: $count"
+    puts "clock nets with twice the width and spacing: $count"
 }
 
-# Nets of the ports given (glob patterns) and of the buffers and inverters
-# that carry them get twice the spacing. The top's scan ports run to lanes
-# across the die, and with their coupling counted twice the chains' ends
-# missed their port budgets by up to 30 ps.
-proc space_port_nets {patterns} {
-    if {![llength $patterns]} return
-    set block [ord::get_db_block]
-    set pending {}
-    foreach term [$block getBTerms] {
+# Nets of the ports given (glob patterns)
+proc port_nets {patterns} {
+    set nets {}
+    foreach term [[ord::get_db_block] getBTerms] {
         foreach pattern $patterns {
             if {[string match $pattern [$term getName]] && [$term getNet] ne "NULL"} {
-                lappend pending [$term getNet]
+                lappend nets [$term getNet]
                 break
             }
         }
     }
-    if {[lsearch -exact [lmap rule [$block getNonDefaultRules] { $rule getName }] port_space] < 0} {
-        create_ndr -name port_space -spacing *2
+    return $nets
+}
+
+# Output nets of the cells given (glob patterns)
+proc driver_nets {patterns} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {![string match $pattern [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+            break
+        }
     }
+    return $nets
+}
+
+# The nets given and the nets of the buffers and inverters that carry them
+proc buffered_nets {pending} {
     set seen {}
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr port_space -net [$net getName] }
+        dict set seen [$net getName] $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
@@ -173,7 +198,45 @@ proc space_port_nets {patterns} {
             }
         }
     }
-    puts "port nets with twice the spacing: [dict size $seen]"
+    dict values $seen
+}
+
+# Twice the spacing for the nets of the ports given, and of the buffers and
+# inverters that carry them. The top's scan ports run to lanes across the
+# die, and with their coupling counted twice the chains' ends missed their
+# port budgets by up to 30 ps.
+proc space_port_nets {patterns} {
+    puts "port nets with twice the spacing: [space_nets [port_nets $patterns] net_space {-spacing *2}]"
+}
+
+# Twice the spacing for the output nets of the cells given and their
+# buffers and inverters
+proc space_driver_nets {patterns} {
+    puts "driver nets with twice the spacing: [space_nets [driver_nets $patterns] net_space {-spacing *2}]"
+}
+
+# Rule $rule (created with options $options) on the nets given, their
+# buffers' and inverters' nets, except nets that carry a rule already
+proc space_nets {nets rule options} {
+    set nets [buffered_nets $nets]
+    if {![llength $nets]} { return 0 }
+    set block [ord::get_db_block]
+    if {[lsearch -exact [lmap existing [$block getNonDefaultRules] { $existing getName }] $rule] < 0} {
+        create_ndr -name $rule {*}$options
+    }
+    foreach net $nets {
+        if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr $rule -net [$net getName] }
+    }
+    llength $nets
+}
+
+# Nets of the ports given, through their buffers and inverters, held to the
+# layers given. Buffers that repairs add later take the layers over.
+proc hold_port_layers {layers patterns} {
+    if {![llength $patterns]} return
+    set names [lmap net [buffered_nets [port_nets $patterns]] { $net getName }]
+    hold_net_layers $layers $names
+    puts "port nets held to $layers: [llength $names]"
 }
 
 # Worst paths at both corners, and the stage's figures

@@ -20,7 +20,12 @@ repair_both_corners
 optimize_mirroring
 check_placement -verbose
 
+# Repairs here time the tables alone: on estimated wires the windowed
+# crosstalk was seen to mislead them, so it is only measured
 estimate_parasitics -placement
+crosstalk_windows
+write_figures cts_windowed
+crosstalk_plain
 report_stage cts
 
 save_stage cts

@@ -1,43 +1,64 @@
-# Repair of the routed design under the crosstalk bound of flat timing, as
-# an ECO: setup with every coupling capacitance counted twice, hold with
-# none, then the changed nets routed again
+# Repair of the routed design under crosstalk by timing windows, as ECO
+# rounds on the extracted wires, each routing the changed nets again
 
 source flow/common.tcl
 load_stage route
 save_stage eco
-
-# Bound slack of both corners
-set bound_spef $build_dir/route.spef
-proc read_bound {factor} {
-    read_spef -coupling_reduction_factor $factor $::bound_spef
-}
-proc bound_slack {} {
-    read_bound 2
-    set setup [worst_slack -max]
-    read_bound 0
-    set hold [worst_slack -min]
-    list $setup $hold
-}
-lassign [bound_slack] setup hold
-puts [format "crosstalk bound before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
-
-# Cells as routed, to find what the repair changes
 set block [ord::get_db_block]
-set routed {}
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Setup is repaired and judged with scan_en held at 0, as sign-off reads the
+# functional mode; with scan_en free, the scan hops timed at the functional
+# period held the ECO 34 ps below what sign-off's modes see. Hold keeps
+# scan_en free, so that the shift paths are repaired too.
+proc functional {on} {
+    if {$on} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
 }
 
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
-    global_route -start_incremental
+# Windowed slack of both corners on the wires of file $spef. Nets that a
+# repair adds take estimates.
+proc windowed_slack {spef} {
     estimate_parasitics -placement
-    read_bound 2
+    read_spef $spef
+    crosstalk_windows
+    functional 1
+    set setup [worst_slack -max]
+    functional 0
+    list $setup [worst_slack -min]
+}
+
+# What is left to repair, in ps below the margins
+proc shortfall {setup hold} {
+    expr {max(0.0, $::eco_setup_margin - $setup) + max(0.0, $::eco_hold_margin - $hold)}
+}
+
+lassign [windowed_slack $build_dir/route.spef] setup hold
+puts [format "crosstalk by windows before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+set round 0
+while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco_rounds} {
+    incr round
+
+    # Cells as routed, to find what the repair changes
+    set routed {}
+    foreach inst [$block getInsts] {
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    functional 1
     repair_timing -setup -setup_margin $eco_setup_margin
-    read_bound 0
+    functional 0
     repair_timing -hold -hold_margin $eco_hold_margin
-    # Hold buffers can take the setup that the bound needs back
-    read_bound 2
+    # Hold buffers can take back the setup that the first pass won
+    functional 1
     repair_timing -setup -setup_margin $eco_setup_margin
+    functional 0
+    crosstalk_plain
 
     # Only new and resized cells move into legal places
     foreach inst [$block getInsts] {
@@ -65,19 +86,33 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     space_port_nets $spaced_ports
-    puts "ECO: [dict size $changed] nets routed again"
+    space_driver_nets $spaced_drivers
+    puts "ECO round $round: [dict size $changed] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
 
-    # Saved before the extraction, which drops the router's patches
-    save_stage eco
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    # Saved before the extraction, which drops the router's patches. A round
+    # is kept only if it leaves less to repair than the one before.
+    write_db $build_dir/eco_round.odb
+    write_def $build_dir/eco_round.def
     extract_parasitics
-    write_spef $build_dir/eco.spef
-    read_spef $build_dir/eco.spef
-    set ::bound_spef $build_dir/eco.spef
-    lassign [bound_slack] setup hold
-    puts [format "crosstalk bound after the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
-} else {
-    puts "crosstalk bound met: no ECO"
+    write_spef $build_dir/eco_round.spef
+    lassign [windowed_slack $build_dir/eco_round.spef] round_setup round_hold
+    puts [format "crosstalk by windows after ECO round %d: setup %.1f ps, hold %.1f ps" $round $round_setup $round_hold]
+    if {[shortfall $round_setup $round_hold] >= [shortfall $setup $hold]} {
+        puts "ECO round $round taken back"
+        file delete $build_dir/eco_round.odb $build_dir/eco_round.def $build_dir/eco_round.spef
+        break
+    }
+    foreach extension {odb def spef} {
+        file rename -force $build_dir/eco_round.$extension $build_dir/eco.$extension
+    }
+    set gain [expr {$round_setup - $setup}]
+    set setup $round_setup
+    set hold $round_hold
+
+    # A round that gains little setup ends the ECO
+    if {$setup < $eco_setup_margin && $gain < $eco_least_gain} break
 }
+crosstalk_plain
+if {!$round} { puts "crosstalk by windows met: no ECO" }

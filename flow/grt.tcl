@@ -11,6 +11,8 @@ foreach {layers nets} $held_nets {
     hold_net_layers $layers $nets
 }
 space_port_nets $spaced_ports
+space_driver_nets $spaced_drivers
+hold_port_layers {*}$port_layers
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_figures grt_unrepaired
@@ -18,10 +20,14 @@ write_figures grt_unrepaired
 global_route -start_incremental
 repair_both_corners
 space_port_nets $spaced_ports
+space_driver_nets $spaced_drivers
 global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
+crosstalk_windows
+write_figures grt_windowed
+crosstalk_plain
 report_stage grt
 
 write_guides $build_dir/grt.guide

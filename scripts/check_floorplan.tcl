@@ -111,8 +111,9 @@ if {$level eq "rpu_lane"} {
         }
     }
 
-    # Streams west, pixels east, ring and clocks north
-    set sides {depth_* west texel_* west scan_* west pixel_* east ring_* north core_clk north}
+    # Streams west, pixels east, ring and clocks north. Scan chains 8 to 15
+    # and 24 to 31 belong to the lanes of the east half and leave east.
+    set sides {depth_* west texel_* west scan_en west pixel_* east ring_* north core_clk north}
     foreach term [$block getBTerms] {
         if {[$term getSigType] in {POWER GROUND}} continue
         set name [$term getName]
@@ -122,6 +123,9 @@ if {$level eq "rpu_lane"} {
                 set side $wanted
                 break
             }
+        }
+        if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain]} {
+            set side [expr {($chain >= 8 && $chain <= 15) || ($chain >= 24 && $chain <= 31) ? "east" : "west"}]
         }
         if {$side eq ""} continue
         foreach pin [$term getBPins] {

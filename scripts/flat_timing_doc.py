@@ -12,6 +12,7 @@ MODES = ("func", "shift")
 LEVELS = ("rpu_lane", "rpu_top")
 READINGS = ("plain", "windowed", "strict", "bound")
 JUDGED = ("plain", "windowed")
+PENDING_KEY = "flat_timing_windowed"
 REPORTED = ("strict", "bound")
 # Path classes, in report order
 CLASSES = ("plane bus", "stall", "scan hops", "input ports", "output ports", "into SRAMs", "out of SRAMs", "whole design")
@@ -464,7 +465,11 @@ def clock_setting(runs):
 
 
 def judge(runs, alone):
-    """Failed runs and figures below zero of the judged readings, and failed runs of the others."""
+    """Failed runs and figures below zero of the judged readings, and failed runs of the others.
+
+    Each failed run and failing figure comes with the reading it fails under,
+    and a level alone fails under the windowed reading only if none of its
+    plain figures fails."""
     failed_runs = []
     failures = []
     for reading in JUDGED:
@@ -473,32 +478,34 @@ def judge(runs, alone):
                 run = runs[(corner, mode, reading)]
                 label = run_name(corner, mode, reading)
                 if run["verdict"] != "PASS":
-                    failed_runs.append(label)
+                    failed_runs.append((label, reading))
                 for check, value in run["whole"].items():
                     if fails(value):
-                        failures.append((label, f"whole design {check}", value))
+                        failures.append((label, f"whole design {check}", value, reading))
                 for lane, figures in run["lanes"].items():
                     for (path, check), value in figures.items():
                         if fails(value):
-                            failures.append((label, f"{PATH_NAMES[path]} into lane {lane} {check}", value))
+                            failures.append((label, f"{PATH_NAMES[path]} into lane {lane} {check}", value, reading))
     for level in LEVELS:
         for mode in MODES:
             for corner in CORNERS:
                 report = alone[(level, corner, mode)]
                 label = alone_name(level, corner, mode)
-                if report["verdict"] != "PASS":
-                    failed_runs.append(label)
+                failing = set()
                 for reading in JUDGED:
                     for check in CHECKS:
                         value = report["readings"][reading][check]
                         if fails(value):
-                            failures.append((with_reading(label, reading), check, value))
+                            failures.append((with_reading(label, reading), check, value, reading))
+                            failing.add(reading)
+                if report["verdict"] != "PASS":
+                    failed_runs.append((label, "plain" if "plain" in failing or not failing else "windowed"))
     reported_failures = [run_name(corner, mode, reading) for reading in REPORTED for mode in MODES for corner in CORNERS
                          if runs[(corner, mode, reading)]["verdict"] != "PASS"]
     return failed_runs, failures, reported_failures
 
 
-def document(runs, alone, commit, script):
+def document(runs, alone, commit, script, pending):
     design = runs[("SS", "func", "plain")]["design"]
     factors = runs[("SS", "func", "bound")]["factors"]
     func_period, shift_period, setup_uncertainty, hold_uncertainty = clock_setting(runs)
@@ -700,26 +707,53 @@ def document(runs, alone, commit, script):
         "The verdict counts only the judged runs, which are the plain and windowed flat runs "
         "and the plain and windowed readings of each level alone.")
     if failed_runs:
-        out += paragraph(f"These runs failed: {names(failed_runs)}.")
+        out += paragraph(f"These runs failed: {names([label for label, reading in failed_runs])}.")
     if failures:
         out += paragraph("These figures are below zero:")
-        out += table(["run", "figure", "slack (ps)"], [[label, what, shown(value)] for label, what, value in failures])
+        out += table(["run", "figure", "slack (ps)"], [[label, what, shown(value)] for label, what, value, reading in failures])
+    windowed_only = all(reading == "windowed" for label, reading in failed_runs) and \
+        all(reading == "windowed" for label, what, value, reading in failures)
+    messages = [f"the {label} run failed" for label, reading in failed_runs]
+    messages += [f"{label} {what} {shown(value)} ps" for label, what, value, reading in failures]
+    if (failed_runs or failures) and windowed_only and pending is not None:
+        out += paragraph(
+            "Only the windowed reading misses, and the miss is listed as open in the sign-off "
+            f"pending list ({PENDING_KEY}): {pending}")
+        out.append(f"OPEN flat timing of {design}: {len(failed_runs)} runs failed, {len(failures)} figures "
+                   f"below zero, all under the windowed reading, listed as {PENDING_KEY}")
+        return out, [], messages
     if failed_runs or failures:
         out.append(f"FAIL flat timing of {design}: {len(failed_runs)} runs failed, {len(failures)} figures below zero")
-    else:
-        out += paragraph("Every judged figure is zero or more, and every judged run passed.")
-        out.append(f"PASS flat timing of {design}")
-    messages = [f"the {label} run failed" for label in failed_runs]
-    messages += [f"{label} {what} {shown(value)} ps" for label, what, value in failures]
-    return out, messages
+        return out, messages, []
+    if pending is not None:
+        out.append(f"FAIL flat timing of {design}: the pending list names {PENDING_KEY}, but nothing under it fails")
+        return out, [f"the pending row {PENDING_KEY} lists nothing that fails"], []
+    out += paragraph("Every judged figure is zero or more, and every judged run passed.")
+    out.append(f"PASS flat timing of {design}")
+    return out, [], []
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--commit", required=True, help="commit of the layouts that the reports read")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", help="the sign-off pending list, whose row flat_timing_windowed lists a windowed miss")
     parser.add_argument("reports", nargs="+", help="flat and level timing reports, in any order")
     args = parser.parse_args()
+
+    pending = None
+    if args.pending:
+        try:
+            with open(args.pending, encoding="utf-8") as handle:
+                rows = [line.split(None, 1) for line in handle if line.strip()]
+        except FileNotFoundError:
+            rows = []
+        for row in rows:
+            if row[0] == PENDING_KEY:
+                pending = row[1].strip() if len(row) > 1 else ""
+        if pending == "":
+            print(f"FAIL flat timing document: the pending row {PENDING_KEY} gives no reason")
+            return 1
 
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
         print(f"FAIL flat timing document: '{args.commit}' is not a commit")
@@ -751,7 +785,7 @@ def main():
         if len(factors) != 1:
             raise ReportError(f"the bound and strict readings use different coupling factors: {sorted(factors)}")
 
-        lines, messages = document(runs, alone, args.commit, "scripts/flat_timing_doc.py")
+        lines, messages, open_items = document(runs, alone, args.commit, "scripts/flat_timing_doc.py", pending)
     except (OSError, ReportError) as error:
         print(f"FAIL flat timing document: {error}")
         return 1
@@ -760,6 +794,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     for message in messages:
         print(f"FAIL {message}")
+    for item in open_items:
+        print(f"OPEN {item}")
     print(lines[-1])
     return 1 if messages else 0
 

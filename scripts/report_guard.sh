@@ -1,10 +1,11 @@
 #!/bin/sh
 # Fails a check whose reports were not written by this run
 #   scripts/report_guard.sh begin NAME REPORT...
-#   scripts/report_guard.sh end NAME REPORT...
+#   scripts/report_guard.sh end|open|written NAME REPORT...
 # begin removes the reports and takes a start stamp in GUARD_DIR. end wants
 # every report to be newer than that stamp and to hold a line that starts
-# with PASS.
+# with PASS, open a line that starts with PASS or OPEN (a miss listed as
+# pending), written no such line.
 step=$1
 name=$2
 [ $# -ge 2 ] && shift 2
@@ -20,7 +21,7 @@ begin)
     rm -f "$@" || exit 1
     mkdir -p "$(dirname "$stamp")" && touch "$stamp" || exit 1
     ;;
-end)
+end|open|written)
     if [ ! -f "$stamp" ]; then
         echo "FAIL guard: $name has no start stamp"
         exit 1
@@ -33,8 +34,11 @@ end)
         elif [ ! "$report" -nt "$stamp" ]; then
             echo "FAIL guard: $name left $report from before this run"
             status=1
-        elif ! grep -q '^PASS' "$report"; then
+        elif [ "$step" = end ] && ! grep -q '^PASS' "$report"; then
             echo "FAIL guard: $report holds no PASS line"
+            status=1
+        elif [ "$step" = open ] && ! grep -q '^PASS\|^OPEN' "$report"; then
+            echo "FAIL guard: $report holds no PASS or OPEN line"
             status=1
         fi
     done

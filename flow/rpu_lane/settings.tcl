@@ -50,13 +50,18 @@ set setup_margin 40
 # lane alone, so hold is repaired to 5 ps.
 set hold_margin 5
 
-# The ECO after routing aims a little past the crosstalk bound's zero
+# The ECO after routing aims a little past zero under crosstalk by windows
 set eco_setup_margin 5
 set eco_hold_margin 3
+# Rounds of the ECO, and the least setup gain that earns another
+set eco_rounds 3
+set eco_least_gain 5
 
 # Routing
-# Ports whose nets get twice the spacing (space_port_nets)
+# Ports and drivers whose nets get twice the spacing
 set spaced_ports {}
+set spaced_drivers {}
+set port_layers {{} {}}
 # The global router keeps a quarter of each layer's tracks for the detailed
 # router, as the platform does.
 set routing_adjustment 0.25

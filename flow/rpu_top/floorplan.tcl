@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 lassign $plane_copy_box box_width box_height
 set sram_bottom [expr {$sram_y - 1.0 - $box_height}]
 set sram_top [expr {$sram_y + 42.0 + 1.0}]
-foreach pattern $plane_copy_cells half {0 1} {
+foreach patterns $plane_copy_cells half {0 1} {
     set x [expr {$west_end + $array_width * (2 * $half + 1) / 4.0 - $box_width / 2}]
     set region [odb::dbRegion_create $block plane_copy_$half]
     $region setRegionType EXCLUSIVE
@@ -75,15 +75,17 @@ foreach pattern $plane_copy_cells half {0 1} {
             [expr {round(($x + $box_width) * $dbu)}] [expr {round(($y + $box_height) * $dbu)}]
     }
     set group [odb::dbGroup_create $region plane_copy_$half]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-            $group addInst $inst
-            incr count
+    foreach pattern $patterns {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                $group addInst $inst
+                incr count
+            }
         }
+        if {$count == 0} { error "no cells match $pattern" }
+        puts [format "half %d: %d cells of %s fenced at x = %.3f um" $half $count $pattern [expr {$x + $box_width / 2}]]
     }
-    if {$count == 0} { error "no cells match $pattern" }
-    puts [format "P1 copy %d: %d cells fenced at x = %.3f um" $half $count [expr {$x + $box_width / 2}]]
 }
 
 # The core, where the rows are, is the spine alone, clear of the lanes' edges
@@ -150,8 +152,21 @@ proc ports {args} {
     return $names
 }
 
-set west [ports depth_valid depth_ready depth_data* texel_valid texel_ready texel_data* scan_en scan_in* scan_out*]
-set east [ports pixel_valid pixel_ready pixel_data*]
+# The scan ports of the lanes in the east half of the array leave on the
+# east edge. From the west edge, their chains' ends crossed the die and
+# missed their budgets by up to 56 ps under crosstalk by windows.
+set east_chains {}
+for {set lane 0} {$lane < 2 * $lane_columns} {incr lane} {
+    if {$lane % $lane_columns >= $lane_columns / 2} { lappend east_chains [expr {2 * $lane}] [expr {2 * $lane + 1}] }
+}
+set west_scan {}
+set east_scan {}
+foreach port [ports scan_out* scan_in*] {
+    regexp {\[(\d+)\]$} $port -> chain
+    if {$chain in $east_chains} { lappend east_scan $port } else { lappend west_scan $port }
+}
+set west [concat [ports depth_valid depth_ready depth_data* texel_valid texel_ready texel_data* scan_en] $west_scan]
+set east [concat [ports pixel_valid pixel_ready pixel_data*] $east_scan]
 set north [ports core_clk core_rst_n ring_clk ring_rst_n ring_in_* ring_out_*]
 set all_ports [lmap port [get_ports *] { get_full_name $port }]
 foreach port $all_ports {

@@ -54,8 +54,13 @@ set texel_sram_start 209.088
 set sram_gap 6.48
 
 # Each P1 copy of the plane register is held near the centre of its half of
-# the lane array; left free, the placer put both next to P0.
-set plane_copy_cells {{u_plane_fanout.g_half\[0\].*} {u_plane_fanout.g_half\[1\].*}}
+# the lane array; left free, the placer put both next to P0. The stall
+# register of each half goes with it: from the sequencer in the middle, the
+# stall into the outer lanes missed by 85 ps under crosstalk by windows.
+set plane_copy_cells {
+    {{u_plane_fanout.g_half\[0\].*} u_sequencer.stall_w*}
+    {{u_plane_fanout.g_half\[1\].*} u_sequencer.stall_e*}
+}
 set plane_copy_box {20.0 12.0}
 
 # Pins
@@ -101,15 +106,26 @@ set sram_buffer_offset 3.0
 set setup_margin 30
 set hold_margin 5
 
-# The ECO after routing aims past the crosstalk bound's zero. Its setup
-# aims 15 ps further, because the lanes' timing views leave out the bound
-# inside a lane: with 5 ps, the readout into lane 0 missed by 0.2 ps flat.
+# The ECO after routing repairs under crosstalk by timing windows. Its setup
+# aims 15 ps past zero, because the lanes' timing views leave out the
+# crosstalk inside a lane.
 set eco_setup_margin 15
 set eco_hold_margin 3
+# Rounds of the ECO, and the least setup gain that earns another
+set eco_rounds 4
+set eco_least_gain 5
 
 # Routing
-# Ports whose nets get twice the spacing (space_port_nets)
+# Ports and drivers whose nets get twice the spacing (space_port_nets,
+# space_driver_nets). The stall's wires run along the spine to every lane,
+# and their neighbours added over 100 ps to them under crosstalk by windows.
 set spaced_ports {scan_in* scan_out*}
+set spaced_drivers {u_sequencer.stall*}
+# The scan ports' nets cross the die from the east lanes to the west edge.
+# Already cut into the best repeater chain, they still missed their budget
+# by 81 ps under crosstalk by windows, so they run on M6 and M7, which have
+# about half the resistance of M4 and M5.
+set port_layers {M6-M7 {scan_in* scan_out*}}
 set routing_adjustment 0.25
 set reserved_layers {}
 set route_top_layer M7
