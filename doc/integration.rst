@@ -73,20 +73,25 @@ fill the middle, and the spine runs on 33.7 um to the west edge and 33.3 um
 to the east edge, so the four corners beside the outer lanes hold no cells.
 The texel and depth streams enter on the west edge, the pixel stream leaves
 on the east edge to the abutting display composer, and the ring, both
-clocks and both resets enter in the centre channel of the north edge.
-Signal pins are 0.3 um deep.
+clocks and both resets enter in the centre channel of the north edge. The
+scan chains of the lanes in the east half of the array (chains 8 to 15 and
+24 to 31) have their ports on the east edge, above the pixel stream, and
+all other chains and ``scan_en`` on the west edge. Signal pins are 0.3 um
+deep.
 
 =======  ==============================================  ==========  =======
 edge     ports                                           position    layers
 =======  ==============================================  ==========  =======
 north    ``core_clk``, ``core_rst_n``, ``ring_clk``,     x 223.0 to  M5, M7
          ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``   226.7 um
-west     ``scan_out``, ``scan_in``, ``scan_en``          y 120.3 to  M4, M6
-                                                         128.0 um
+west     ``scan_out``, ``scan_in`` of chains 0 to 7,     y 123.4 to  M4, M6
+         16 to 23 and 32 to 39, then ``scan_en``         128.0 um
 west     ``texel_*``, then ``depth_*``                   y 128.1 to  M4, M6
                                                          146.8 um
-east     ``pixel_valid``, ``pixel_ready``,               y 110.7 to  M4, M6
-         ``pixel_data``                                  113.9 um
+east     ``pixel_valid``, ``pixel_ready``,               y 109.2 to  M4, M6
+         ``pixel_data``                                  112.3 um
+east     ``scan_out``, ``scan_in`` of chains 8 to 15     y 112.4 to  M4, M6
+         and 24 to 31                                    115.4 um
 =======  ==============================================  ==========  =======
 
 Signals use M2 to M7 inside the macro, and the abstract blocks M1 to M8

@@ -100,8 +100,9 @@ $block setCoreArea [odb::Rect x 0 [expr {round($core_bottom * $dbu)}] \
 
 # Pins
 # Streams enter on the west edge in the spine's height, depth above texel,
-# with scan below them; pixels leave on the east edge; the ring, both clocks
-# and both resets come in at the north end of the centre channel.
+# with scan below them; pixels leave on the east edge, with the east half's
+# scan above them; the ring, both clocks and both resets come in at the
+# north end of the centre channel.
 proc track_at {layer_name axis value} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [[ord::get_db_block] findTrackGrid $layer]
