@@ -32,7 +32,10 @@ Liberty, SS and FF       a timing model of each level, written in one
                          constraints are read without driving cells,
                          because the model would count the driving cell
                          into every arc, and with ``scan_en`` timed as an
-                         input, so that it has arcs too.
+                         input, so that it has arcs too. The arcs carry the
+                         crosstalk by timing windows inside the level, so
+                         that a path into or out of it is timed with what
+                         its neighbours add to it inside.
 netlist                  the scan-inserted, routed netlist of each level.
                          The top instantiates ``rpu_lane`` sixteen times.
 SPEF                     the extraction of each routed database. The kit's

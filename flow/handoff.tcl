@@ -26,10 +26,12 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 # Timing view at one corner
 # The constraints are read without driving cells, which the model would fold
 # into every arc, and with scan_en timed as an input, so that it gets arcs.
+# The arcs carry the crosstalk by timing windows inside the level.
 set corner $::env(HANDOFF_CORNER)
 set ::env(TIMING_VIEW) 1
 load_stage final
 read_spef $build_dir/final.spef
+crosstalk_windows
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 puts "handoff: $out/${level}_$corner.lib"
 

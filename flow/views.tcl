@@ -11,6 +11,10 @@ set ::env(TIMING_VIEW) 1
 load_stage final
 read_spef $build_dir/final.spef
 
+# The arcs carry the crosstalk by timing windows inside the lane, so that
+# the top repairs and signs off its paths into and out of the lanes with it
+crosstalk_windows
+
 write_timing_model -library_name rpu_lane_$corner $build_dir/views/rpu_lane_$corner.lib
 
 source flow/abstract.tcl

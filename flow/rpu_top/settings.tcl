@@ -107,10 +107,11 @@ set setup_margin 30
 set hold_margin 5
 
 # The ECO after routing repairs under crosstalk by timing windows. Its setup
-# aims 15 ps past zero, because the lanes' timing views leave out the
-# crosstalk inside a lane.
+# aims 15 ps past zero. Its hold aims 8 ps past zero, because with both
+# corners loaded it read the ring chain's input 5 ps better than a session
+# of the fast corner alone does.
 set eco_setup_margin 15
-set eco_hold_margin 3
+set eco_hold_margin 8
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 4
 set eco_least_gain 5
