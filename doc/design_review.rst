@@ -330,3 +330,72 @@ outline ran.
      - minor
      - The specification says so; both meet their budgets.
      - Sign-off's port timing at SS and FF
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 20ae886) was read again against the requirements and its
+own records. Its crosstalk treatment was a bound in which a path's data and
+both of its clocks see one coupling factor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - An integrator will not take timing sign-off on a one-factor bound.
+       On the release 1.0 layouts the strict reading (data and launch
+       clock with coupling counted twice, the capture clock with none,
+       and the reverse for hold) misses by 22.7 ps of setup and 19.0 ps of
+       hold at SS, and the timing tool's crosstalk analysis by timing
+       windows by 112.5 ps of setup at SS and 10.8 ps of hold, on the
+       plane bus, the stall, the scan chain ends, the SRAM inputs and the
+       setup unit.
+     - high
+     - The windowed analysis is judged, beside the plain timing. Clock nets
+       below the trunk take twice the width and spacing, the stall nets
+       twice the spacing, and the scan port nets run on M6 and M7. The
+       scan swap keeps every flop in its fence, so the P1 copies and each
+       half's stall register sit at their half centres (X3). The east
+       half's scan ports moved to the east edge. The ECO stage repairs
+       under the windowed analysis in rounds, and the timing views of
+       both levels carry the crosstalk inside them. Release 1.1 meets the
+       windowed analysis at SS and FF in both modes, flat and at each
+       level alone. The strict reading is still missed, and is listed as
+       a weakness.
+     - ``make flat-timing`` and the level timing: sixteen flat runs and
+       eight runs of each level alone, under four readings; the crosstalk
+       record in ``runs/``
+   * - X2
+     - The run table had no row for the release 1.0 run itself, the flat
+       timing document named the trial build's commit (c5bb93c) where the
+       release record named 20ae886, the README claimed a tag that the
+       repository does not carry, and the top's placed picture still showed
+       the 1.70:1 top.
+     - minor
+     - The run table gained the release run's rows. Both generated reports
+       name the commit of the checkout that built the layouts they time,
+       each release is named by its commit, and the pictures are drawn from
+       the release build.
+     - The release 1.1 record
+   * - X3
+     - The scan swap recreates every flop and the new flop joined no group,
+       so the fences of the P1 copies held only their two clock gates. In
+       release 1.0 the P1 flops lay between 118 and 321 um, around P0,
+       instead of at 129 and 320 um. The figures of P1 above were measured
+       on that layout.
+     - medium
+     - Each new flop joins the group of the flop it replaces, and each
+       fence now also holds its half's stall register. The east fence
+       still lies over the texel SRAM row. On the release 1.1 layout its
+       plane bus meets every reading at FF and the windowed reading at SS
+       with 30 ps or more, and the router ends clean, so it stays where
+       the plan puts it.
+     - The top's layout checks after the scan swap count each fence's
+       cells against its patterns, and fail when one flop leaves
+       (``make check-flow-bad``)

@@ -38,3 +38,17 @@ rpu_lane_signoff,c5bb93c,rpu_lane,signoff,80.2,0.0,5.6,,0,1738.9,whole run with 
 rpu_top_signoff,c5bb93c,rpu_top,signoff,35.8,0.0,9.1,,0,6949.2,whole run with --record on the trial build: SIGNOFF PASS; IR 1.04% VDD and 1.02% VSS
 release_1.0,20ae886,rpu_lane,signoff,80.2,0.0,5.6,,0,1738.9,release 1.0: make signoff then make handoff from a clean clone into an empty build folder; both exited 0 in 67 minutes; SIGNOFF PASS with --release
 release_1.0,20ae886,rpu_top,signoff,35.8,0.0,9.1,,0,6949.2,release 1.0: same run; SIGNOFF PASS with --release; IR 1.04% VDD and 1.02% VSS; hand-off check passed
+crosstalk_windows,20ae886,rpu_top,flat,-112.5,-28995.2,-10.8,,,,release 1.0 layouts under the windowed crosstalk analysis (flat SS func); strict reading setup -22.7 hold -19.0; bound +4.4/+5.9
+crosstalk_windows,before 68e7570,rpu_top,grt,-146.8,,,,,,b1: repairs under the windowed analysis from the tree on; plain setup at grt fell from +27.0 to -25.3; stopped at global route
+crosstalk_windows,before 68e7570,rpu_top,flat,-85.7,-5176.8,4.1,,0,7528.4,b2: windowed ECO rounds on extracted wires; clock nets twice width and spacing; stall spaced; top alone -89.9; ECO stuck on the stall into lane 0
+crosstalk_windows,before 68e7570,rpu_top,eco,-79.2,,2.8,,,,trial on the release 1.0 route: one windowed ECO round took the ECO's own figure from -203.9 to -79.2; the tool's routed-timing repair changed no setup in three rounds
+crosstalk_windows,before 68e7570,rpu_top,flat,-81.1,-1718.8,4.2,,0,7340.0,b4: scan swap keeps flops in their fences (P1 copies held for the first time) with each half's stall register; top alone -61.7
+crosstalk_windows,before 68e7570,rpu_top,eco,-288.5,,0.9,,,,trial on b4: nets of the missing paths spaced in the ECO (4457 nets) made the round worse than -202.0
+crosstalk_windows,before 68e7570,rpu_top,flat,-56.1,-237.0,6.5,,0,7384.9,b5: scan port nets on M6 and M7; 8 endpoints left, all scan chain ends of the east lanes; top alone -43.3
+crosstalk_windows,before 68e7570,rpu_top,flat,-133.7,-1413.1,13.1,,,,b6: scan port nets also twice as wide; plain setup -28.5; dropped
+crosstalk_windows,before 68e7570,rpu_top,flat,-100.1,-4566.5,18.2,,,,b7: east half's scan ports on the east edge with missing-path spacing in the ECO (worse round kept); top alone -129.5
+crosstalk_windows,before cf42107,rpu_top,flat,-37.0,-645.7,15.3,,0,7031.2,b8: the same without the spacing; a round kept only if it leaves less to repair; top alone -36.2
+crosstalk_windows,before cf42107,rpu_top,flat,-37.5,-903.5,16.9,,0,7084.3,t9: the ECO repairs setup in the functional mode; top alone -21.8
+crosstalk_windows,cf42107,rpu_top,flat,-17.6,-112.0,,,,,release candidate from a clean clone (stopped in sign-off): readout into lanes 14 and 15 short flat; top alone met
+crosstalk_windows,before b3bc411,rpu_top,flat,8.1,0.0,-0.3,,0,,b10: lane views written under the windowed analysis; SS met flat and alone; FF hold -0.3 ps at the ring chain input
+crosstalk_windows,before b3bc411,rpu_top,flat,9.4,0.0,4.6,,0,,t11: the top's ECO aims hold 8 ps past zero; windowed met at SS and FF in both modes flat and in the top alone (+0.7 ps setup)
