@@ -412,6 +412,11 @@ check-reset-x-bad: $(SIM_CELLS)
 slvt-share: rpu_lane-final rpu_top-final
 	@$(PYTHON) scripts/slvt_share.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def
 
+# Hold buffers of each routed level, by the kind of pin that they delay
+hold-buffers: rpu_lane-final rpu_top-final
+	@$(PYTHON) scripts/hold_buffers.py --top rpu_lane $(LANE)/final.v
+	@$(PYTHON) scripts/hold_buffers.py --top rpu_top $(TOP)/final.v
+
 # Outline, utilization and SLVT share of each routed level
 FIGURE_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef
 level-figures: rpu_lane-final rpu_top-final lane-views
@@ -468,6 +473,8 @@ check-route-bad: rpu_lane-final
 	@sh scripts/expect_failure.sh "FAIL skew" \
 	  "$(call clock_env,rpu_lane) CLOCK_DAMAGE=tests/cases/clock_late_register.tcl sta -no_splash -exit scripts/clock_report.tcl"
 	@sh scripts/expect_failure.sh "FAIL bad" "$(PYTHON) scripts/slvt_share.py bad=tests/cases/slvt_heavy.def"
+	@sh scripts/expect_failure.sh "FAIL hold buffers: no hold buffer" \
+	  "$(PYTHON) scripts/hold_buffers.py --top rpu_lane tests/cases/lane_no_holds.v"
 	@sh scripts/expect_failure.sh "is not 1:2" \
 	  "$(PYTHON) scripts/level_figures.py rpu_lane=tests/cases/lane_outline_square.def -- $(CELL_LEFS)"
 	@sh scripts/expect_failure.sh "not about 2:1" \
@@ -660,4 +667,4 @@ ci: check-model
 	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
-.PHONY: slvt-share level-figures clock-report-lane clock-report-top check-route-bad
+.PHONY: slvt-share hold-buffers level-figures clock-report-lane clock-report-top check-route-bad
