@@ -452,7 +452,7 @@ check-guard-bad:
 	@sh scripts/expect_failure.sh "FAIL guard: reset-x-rtl did not write" \
 	  "$(CHECKS_MAKE) --no-print-directory reset-x-rtl sim_check= SIM=$(BUILD)/guard/bad"
 	@sh scripts/expect_failure.sh "holds no PASS or OPEN line" \
-	  "$(GUARD) begin guard-open $(BUILD)/guard/open_report.txt && echo 'FAIL flat timing of rpu_top' > $(BUILD)/guard/open_report.txt && \
+	  "$(GUARD) begin guard-open $(BUILD)/guard/open_report.txt && sleep 1 && echo 'FAIL flat timing of rpu_top' > $(BUILD)/guard/open_report.txt && \
 	   $(GUARD) open guard-open $(BUILD)/guard/open_report.txt"
 	@sh scripts/expect_failure.sh "undefined variable 'flat_evn'" \
 	  "sh scripts/make_calls.sh $(CHECKS_MAKE) -f Makefile -f tests/cases/make_misspelt_call.mk misspelt-call"

@@ -60,17 +60,22 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
     functional 0
     crosstalk_plain
 
-    # Only new and resized cells move into legal places
+    # Only new and resized cells move into legal places. Only the cells
+    # locked here are released again: the database keeps the tap cells'
+    # FIXED as LOCKED, and released, the legalizer moved 132 of them out of
+    # the P1 fences, leaving wells there with no tap.
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # Nets of every new, resized or moved cell lose their wires
     set changed {}
