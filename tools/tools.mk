@@ -25,9 +25,9 @@ pnr_run = LAYOUT_HOOK=$(LAYOUT_HOOK) TIMING_HOOK=$(TIMING_HOOK) $(PNR_TOOL) -thr
 TIMING_HOOK ?= tools/timing_hook.tcl
 timing_run = TIMING_HOOK=$(TIMING_HOOK) $(PNR_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1
 
-# A hand-off view: script $(1), log $(2), with the layout hook and on four
-# threads, so that it can go beside a layout step
-handoff_run = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PNR_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# A hand-off view: script $(1), log $(2), with the layout and timing hooks
+# and on four threads, so that it can go beside a layout step
+handoff_run = LAYOUT_HOOK=$(LAYOUT_HOOK) TIMING_HOOK=$(TIMING_HOOK) $(PNR_TOOL) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Reference of the RTL for the equivalence check: top $(1), output $(2), RTL $(3)
 equiv_ref = $(SYNTH_TOOL) ref --top $(1) --remove-port scan_out -o $(2) $(3)
