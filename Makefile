@@ -570,7 +570,8 @@ check-floorplan:
 	  status=$$?; grep 'FLOORPLAN\|floorplan check\|rror' $(TOP)/logs/check_floorplan.log; exit $$status
 
 # The check must refuse settings that miss the targets, a top of the first
-# routed outline and an SRAM outside the spine
+# routed outline, an SRAM outside the spine and an east scan port on the
+# west edge
 top_floorplan_check = LEVEL=rpu_top LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef' \
   CHECK_DEF=$(FLOORPLAN_TOP_DEF) CHECK_SETTINGS=flow/rpu_top/settings.tcl CHECK_DAMAGE=$(1) \
   openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -586,6 +587,8 @@ check-floorplan-bad:
 	  "$(call top_floorplan_check,tests/cases/top_outline_short.tcl)"
 	@sh scripts/expect_failure.sh "leaves the spine" \
 	  "$(call top_floorplan_check,tests/cases/top_sram_in_lane_row.tcl)"
+	@sh scripts/expect_failure.sh "pin scan_in.8. is off the east edge" \
+	  "$(call top_floorplan_check,tests/cases/top_scan_pin_west.tcl)"
 
 # Checks of the lane at global placement and of the top after the scan swap:
 # constraints, supplies, thresholds and macros
