@@ -213,3 +213,48 @@ and an SRAM moved into a lane row) run in CI (``make check-floorplan-bad``).
 Not checked here: capture through the scan chains, timing in the netlist
 simulations, crosstalk beyond the bound above, and the TT corner in flat
 timing.
+
+Release 1.1
+-----------
+
+The checks above ran again in release 1.1's ``make signoff`` on the
+layouts of commit 497a2b9 (``runs/release_1.1.rst`` quotes their lines).
+Flat timing and each level alone now run under four readings of crosstalk
+and judge the plain and windowed ones. Bad inputs added since release 1.0,
+each seen to fail:
+
+.. code-block:: text
+
+   caught as expected: FAIL stall into g_lane[5].u_lane setup -133.5 ps
+   caught as expected: FAIL SS func windowed stall into lane 5 setup -133.5 ps
+   caught as expected: FAIL guard: build/guard/open_report.txt holds no PASS or OPEN line
+   caught as expected: FAIL hold buffers: no hold buffer in tests/cases/lane_no_holds.v
+
+They are the stall into lane 5 delayed by 400 ps under the windowed
+reading, the document written from it, a report that holds neither PASS
+nor OPEN under the guard's mode for a miss listed as pending, and a netlist
+without hold buffers for the hold-buffer count (``make hold-buffers``).
+Two more run in CI: the top's layout check after the scan swap, on a
+database whose first P1 fence lost one flop (``make check-flow-bad``), and
+the floorplan's rule that the east half's scan chains have their ports on
+the east edge, on the release 1.1 top with ``scan_in[8]`` moved to the
+west edge (``make check-floorplan-bad``, added after the release and run
+on its scan database):
+
+.. code-block:: text
+
+   caught as expected: FAIL rpu_top scan: fence plane_copy_0 holds 387 of the 388 cells that its patterns name
+   caught as expected: FLOORPLAN MISS rpu_top: pin scan_in[8] is off the east edge
+
+The flat timing document reads a windowed miss that the pending list
+names as OPEN. With such a pending row present, a miss under the plain
+reading must still fail the document; ``make check-flat-bad`` shows it with
+the late stall and ``tests/cases/flat_pending_windowed`` (caught in the
+release run as ``FAIL SS func stall into lane 5 setup -52.1 ps``). Release 1.1 has no pending list, so the document judged every
+windowed run as PASS or FAIL.
+
+In the first release attempt (commit 97f7bba) the guard's pending-mode
+case failed for the wrong reason: it wrote its report within the same
+second as its start stamp, and the guard took the report as older than
+the run. The case now waits a second after the stamp; the guard itself is
+unchanged.

@@ -52,3 +52,10 @@ crosstalk_windows,before cf42107,rpu_top,flat,-37.5,-903.5,16.9,,0,7084.3,t9: th
 crosstalk_windows,cf42107,rpu_top,flat,-17.6,-112.0,,,,,release candidate from a clean clone (stopped in sign-off): readout into lanes 14 and 15 short flat; top alone met
 crosstalk_windows,before b3bc411,rpu_top,flat,8.1,0.0,-0.3,,0,,b10: lane views written under the windowed analysis; SS met flat and alone; FF hold -0.3 ps at the ring chain input
 crosstalk_windows,before b3bc411,rpu_top,flat,9.4,0.0,4.6,,0,,t11: the top's ECO aims hold 8 ps past zero; windowed met at SS and FF in both modes flat and in the top alone (+0.7 ps setup)
+release_1.1_first,97f7bba,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,first release 1.1 attempt from a clean clone: SIGNOFF PASS with --release
+release_1.1_first,97f7bba,rpu_top,signoff,59.5,0.0,9.7,,0,7635.2,same run: SIGNOFF FAIL on placement and lvs (132 tap cells moved out of the P1 fences by the ECO's legalizer) and record; guard bad case raced; make handoff stopped at the first view without the timing hook
+tap_fix,5bdee8a,rpu_top,flat,17.3,0.0,6.2,,0,,ECO releases only the cells it locked: windowed flat SS func setup +17.3 hold +19.4; FF hold +6.2; top alone SS +1.1
+signoff_record,5bdee8a,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,whole run with --record: SIGNOFF PASS
+signoff_record,5bdee8a,rpu_top,signoff,57.8,0.0,9.7,,0,7672.1,whole run with --record: SIGNOFF PASS; IR 1.04% VDD and 1.02% VSS
+release_1.1,497a2b9,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,release 1.1: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release
+release_1.1,497a2b9,rpu_top,signoff,57.8,0.0,9.7,,0,7672.1,release 1.1: same run; SIGNOFF PASS with --release; flat windowed SS func +17.3/+19.4 FF +160.6/+6.2

@@ -12,46 +12,48 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.0 is commit 20ae886 (`runs/release_1.0.rst`).
-The figures below are that run's. Later commits change records, and two of
-them (288b0e2, a50a895) tidy the top's layout scripts and the report code
-of flat timing; both levels rebuilt from them byte for byte the same, and
-the flat timing and worst-path reports came out the same.
+Release 1.1 is commit 497a2b9 (`runs/release_1.1.rst`), the first release
+whose timing is closed under crosstalk analysed by timing windows. The
+figures below are that run's. Later commits add records, the pictures
+drawn from the release build and a bad case of the floorplan check; they
+change no layout. Release 1.0 is commit 20ae886
+(`runs/release_1.0.rst`) and stays buildable from it. Releases are named by
+their commits: the repository carries no tag.
 
 ## Targets and results
 
-Both levels are signed off at release 1.0: `make signoff` rebuilt both
-levels from a clean checkout of the release commit and gave SIGNOFF PASS
-with `--release` at both levels, and every own check passed
-(`runs/release_1.0.rst`). The layouts are byte for byte those of the
-trial runs recorded in `runs/rpu_lane_route.rst` and
-`runs/rpu_top_route.rst`. The own checks' records are in
-`runs/rpu_checks.rst`.
+Both levels are signed off at release 1.1: `make signoff` rebuilt both
+levels from a clean checkout of the release commit into an empty build
+folder and gave SIGNOFF PASS with `--release` at both levels, and every own
+check passed; `make handoff` then passed its check (`runs/release_1.1.rst`).
 
-| target | specification | measured | source |
+| target | specification | measured at release 1.1 | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps | lane +80.2 ps, top +35.8 ps; flat +28.4 ps | sign-off `slack`; `make flat-timing` |
-| hold at FF | 8 ps uncertainty | lane +5.6 ps, top +9.1 ps; flat +6.2 ps | sign-off `slack`; `make flat-timing` |
-| crosstalk bound (coupling twice, none) | setup and hold met | flat setup +4.4 ps, hold +5.9 ps | `make flat-timing`, `doc/flat_timing.rst` |
+| core clock, setup at SS | 909 ps | lane +64.8 ps, top +57.8 ps; flat +70.0 ps | sign-off `slack`; `make flat-timing` |
+| hold at FF | 8 ps uncertainty | lane +6.7 ps, top +9.7 ps; flat +6.8 ps | sign-off `slack`; `make flat-timing` |
+| crosstalk, by timing windows | setup and hold met at SS and FF, both modes, flat and each level alone | flat: SS setup +17.3 ps, hold +19.4 ps; FF setup +160.6 ps, hold +6.2 ps. Lane alone: SS +4.9 / +3.1 ps, FF +258.1 / +6.2 ps. Top alone: SS +1.1 / +26.3 ps, FF +147.6 / +8.2 ps | `make flat-timing`, `doc/flat_timing.rst` |
+| crosstalk, strict reading (reported) | met if the fixes reach it | not met: flat hold -13.3 ps at SS and -8.8 ps at FF, top alone setup -13.1 ps at SS | `doc/flat_timing.rst`; Known weaknesses |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
 | function | bit-exact to the model | every top and lane run passes, on RTL and netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
 | coverage | 90% lines and branches | lane 100% and 100%, top 99.9% and 99.0% | sign-off `coverage` |
-| insertion delay | at most 595 ps | 337.4 to 400.9 ps at SS, 200.9 to 239.6 ps at FF | `doc/clock_report.rst` |
-| skew across both levels | at most 100 ps | 63.5 ps at SS, 38.7 ps at FF | `doc/clock_report.rst` |
-| lane outline | 1:2 at 58% | 37.584 x 75.060 um (2,821 um2), placed at 59.6% | `runs/rpu_lane_route.rst` |
+| insertion delay | at most 595 ps | 339.4 to 398.3 ps at SS, 202.0 to 237.6 ps at FF | `doc/clock_report.rst` |
+| skew across both levels | at most 100 ps | 58.9 ps at SS, 35.6 ps at FF | `doc/clock_report.rst` |
+| lane outline | 1:2 at 58% | 37.584 x 75.060 um (2,821 um2) | `make level-figures` |
 | top outline | about 2:1 (1.9:1 to 2.1:1) | 449.280 x 224.640 um (2.00:1) | `make level-figures` |
-| SLVT share | at most 35% per partition | lane 4.7%, top 19.1% of cells after routing | `make level-figures` |
-| cells | about 368,000 placed | about 240,000 (16 lanes of 11,920 and a top of 49,744) | layout reports; `runs/sizing.rst` |
-| static IR drop | 1% lane, 2% top | lane passes; top 1.04% on VDD, 1.02% on VSS | sign-off `ir` |
-| DRC, LVS | as the kit's stock blocks | pass at both levels | sign-off `drc`, `lvs` |
-| flat timing across the levels | setup and hold at SS and FF | pass in both modes; stall and plane bus into every lane | `make flat-timing` |
+| SLVT share | at most 35% per partition | lane 7.1%, top 27.2% of cells after routing | `make level-figures` |
+| cells | about 368,000 placed | about 252,000 (16 lanes of 12,162 and a top of 57,019) | layout reports; `runs/sizing.rst` |
+| static IR drop | 1% lane, 2% top | lane 0.24% on VDD and 0.21% on VSS; top 1.04% on VDD, 1.02% on VSS | sign-off `ir` |
+| DRC, LVS | as the kit's stock blocks | pass at both levels; no routing violation left | sign-off `drc`, `lvs` |
+| flat timing across the levels | setup and hold at SS and FF | pass in both modes, plain and windowed; stall and plane bus into every lane | `make flat-timing` |
 | scan | every chain shifts | 42 chains of both levels pass on the final netlists | `make scan-shift` |
 | reset | no control output unknown after reset | pass at both levels, either reset released first | `make reset-x` |
 
-The figures come from the sign-off runs and the own checks on the layouts
-of the release run, and the cell counts and utilization from the layout
-reports of `make` (`build/*/reports/`) on the same layouts.
+The figures come from the sign-off runs and the own checks of the release
+run; the cell counts from the layout reports of the same build
+(`build/*/reports/final_figures.txt`). The table of release 1.0 against
+release 1.1 under every reading, with hold buffers by kind and stage, cells,
+wire length, power and routing violations, is in `runs/release_1.1.rst`.
 
 ## Status
 
@@ -61,34 +63,55 @@ both levels at full size; both testbenches, with mutants and coverage; the
 lane count; constraints by mode; synthesis, scan, floorplan, power grid,
 placement, clock trees, routing and the ECO after routing of both levels,
 with GDS; sign-off of both levels (nothing stands in `signoff/pending`);
-the top at 2:1; the plane bus without unused bits; the crosstalk bound in
-flat timing; worst paths by class in the layout records; flat timing, scan
-shift, four-state reset, clock and outline checks, each guarded against a
-step that writes no report; the flat timing and per-lane clock reports;
-`make signoff`; `make handoff` with its check; release 1.0.
+the top at 2:1; crosstalk analysed by timing windows and met at SS and FF
+in both modes, flat and at each level alone, with the timing views of both
+levels written under it; the P1 copies held in their fences; flat timing
+under four readings of crosstalk; worst paths by class; scan shift,
+four-state reset, clock and outline checks, each guarded against a step
+that writes no report; the flat timing and per-lane clock reports, naming
+the commit of the layouts they timed; `make signoff`; `make handoff` with
+its check; releases 1.0 and 1.1.
 
-Open: nothing of the sign-off plan. Left for later work: the IR drop with
-the chip's real bump map (sign-off fed the grid at the macro's own M9 pin
-shapes), a crosstalk analysis with switching windows and glitches, and
-capture through the scan chains.
+Open: nothing of the sign-off plan. Left for later work: the strict
+reading of crosstalk (below), glitches caused by crosstalk, the IR drop
+with the chip's real bump map (sign-off fed the grid at the macro's own M9
+pin shapes), and capture through the scan chains.
 
 RTL: frozen at commit 00434ee and changed once since, in commit 377089a,
-to drop the unused bits of the plane bus (`runs/rtl_freeze.rst`). A later
-RTL change needs a reason from a report, a review or a failing test.
+to drop the unused bits of the plane bus (`runs/rtl_freeze.rst`). Release
+1.1 changed layouts only. A later RTL change needs a reason from a report,
+a review or a failing test.
 
-Known weaknesses: five mutants of the top cannot be shown at its ports
-(`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin only
-at the third clock edge, so outputs are undefined for those cycles; the
-design is about 240,000 placed cells against the 368,000 of the first
-estimate, because the lane synthesizes to about 9,100 cells against its
-estimate of 22,000, and the design is neither padded nor cut to meet it
-(`runs/sizing.rst`); the SRAMs have a typical timing view only, so their
-timing at SS and FF, their power and the IR drop are estimates; the
-crosstalk figures are a bound, and a reading of it with opposite factors
-on a path's launch and capture clocks is not met (`runs/rpu_top_crosstalk.rst`);
-the east P1 copy's fence lies over the texel SRAM row, so its bus crosses
-those SRAMs twice; the netlist simulations have no delays and test scan
-shift but not capture.
+Known weaknesses:
+- The strict reading of crosstalk (late wires with coupling counted twice,
+  early wires with none, applied to data and both clocks) is not met: flat
+  hold -13.3 ps at SS and -8.8 ps at FF, on paths launched at input ports
+  and into the SRAMs; the top alone -13.1 ps of setup at SS and -6.9 ps of
+  hold at FF; the lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`).
+  The windowed analysis, which is judged, moves no clock arrival, so
+  crosstalk on clock nets shows only in the strict reading; the router has
+  no shield, and the clock nets below the trunk have twice the width and
+  spacing instead.
+- The top alone meets the windowed analysis at SS with only +1.1 ps of
+  setup.
+- The top carries 14,012 hold buffers (4,379 before scan inputs), against
+  10,440 at release 1.0; the ECO's hold repair under the windowed analysis
+  added most of the difference.
+- The timing views of both levels carry the windowed crosstalk inside each
+  level, so an integrator's own crosstalk analysis counts it again on
+  those arcs.
+- The east P1 copy's fence lies over the texel SRAM row, so its bus
+  crosses those SRAMs twice; its figures meet every reading, so it stays.
+- Five mutants of the top cannot be shown at its ports
+  (`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin
+  only at the third clock edge, so outputs are undefined for those cycles;
+  the design is about 252,000 placed cells against the 368,000 of the
+  first estimate, because the lane synthesizes to about 9,100 cells
+  against its estimate of 22,000, and the design is neither padded nor
+  cut to meet it (`runs/sizing.rst`); the SRAMs have a typical timing view
+  only, so their timing at SS and FF, their power and the IR drop are
+  estimates; the netlist simulations have no delays and test scan shift
+  but not capture.
 
 ## Building and testing
 
@@ -107,18 +130,20 @@ on the RTL.
 `make signoff` runs outside CI. It takes both levels to GDS from the
 sources, runs `signoff run --release` on the lane and then on the top,
 and then the project's own checks with their bad inputs: the clock report,
-outline and SLVT figures, flat timing with the crosstalk bound (which
-writes `doc/flat_timing.rst`), worst paths by class, scan shift and
+outline and SLVT figures, flat timing and each level alone under four
+readings of crosstalk (which writes `doc/flat_timing.rst`), worst paths by
+class, scan shift and
 four-state reset on the final netlists, and a dry run of the checks for
 undefined make names. `make handoff` then writes the per-lane clock report
 (`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
 netlists, SPEF, SDC of each mode, the scan description and both reports
 into `build/handoff/`, checks them in a fresh session and writes a
-manifest. Release 1.0 is the run of both from an empty build folder
-(`runs/release_1.0.rst`).
+manifest. Each release is the run of both from an empty build folder
+(`runs/release_1.0.rst`, `runs/release_1.1.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
-lane-route top-route` take them to GDS, `make images` draws the pictures,
+lane-route top-route` take them to GDS, `make images routed-images`
+draw the pictures, `make hold-buffers` counts the hold buffers by kind,
 and `python3 model/gen_cases.py` rewrites the test cases.
 
 ## Tools
