@@ -392,10 +392,12 @@ both of its clocks see one coupling factor.
      - medium
      - Each new flop joins the group of the flop it replaces, and each
        fence now also holds its half's stall register. The east fence
-       still lies over the texel SRAM row. On the release 1.1 layout its
-       plane bus meets every reading at FF and the windowed reading at SS
-       with 30 ps or more, and the router ends clean, so it stays where
-       the plan puts it.
+       still lies over the texel SRAM row. On the release 1.1 layout the
+       plane bus into the lanes meets every reading with 39 ps or more,
+       the hop from P0 to the east copy keeps 18.6 ps of hold at FF under
+       the windowed reading and misses the strict reading there by
+       6.2 ps (listed with the strict reading), and the router ends
+       clean, so the fence stays where the plan puts it.
      - The top's layout checks after the scan swap count each fence's
        cells against its patterns, and fail when one flop leaves
        (``make check-flow-bad``)

@@ -85,11 +85,12 @@ a review or a failing test.
 Known weaknesses:
 - The strict reading of crosstalk (late wires with coupling counted twice,
   early wires with none, applied to data and both clocks) is not met: flat
-  hold -13.3 ps at SS and -8.8 ps at FF, on paths launched at input ports
-  and into the SRAMs; the top alone -13.1 ps of setup at SS and -6.9 ps of
-  hold at FF; the lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`).
-  The windowed analysis, which is judged, moves no clock arrival, so
-  crosstalk on clock nets shows only in the strict reading; the router has
+  hold -13.3 ps at SS and -8.8 ps at FF, on paths launched at input
+  ports, into the SRAMs and from P0 to the east P1 copy (-6.2 ps at FF);
+  the top alone -13.1 ps of setup at SS and -6.9 ps of hold at FF; the
+  lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`). The windowed
+  analysis, which is judged, moves no clock arrival, so crosstalk on clock
+  nets shows only in the strict and bound readings; the router has
   no shield, and the clock nets below the trunk have twice the width and
   spacing instead.
 - The top alone meets the windowed analysis at SS with only +1.1 ps of
@@ -101,7 +102,10 @@ Known weaknesses:
   level, so an integrator's own crosstalk analysis counts it again on
   those arcs.
 - The east P1 copy's fence lies over the texel SRAM row, so its bus
-  crosses those SRAMs twice; its figures meet every reading, so it stays.
+  crosses those SRAMs twice. The plane bus into the lanes meets every
+  reading with 39 ps or more; the hop from P0 to the east copy keeps
+  +18.6 ps of hold at FF under the windowed reading and misses the strict
+  reading there by 6.2 ps. The fence stays where the plan puts it.
 - Five mutants of the top cannot be shown at its ports
   (`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin
   only at the third clock edge, so outputs are undefined for those cycles;
