@@ -88,11 +88,15 @@ Known weaknesses:
   hold -13.3 ps at SS and -8.8 ps at FF, on paths launched at input
   ports, into the SRAMs and from P0 to the east P1 copy (-6.2 ps at FF);
   the top alone -13.1 ps of setup at SS and -6.9 ps of hold at FF; the
-  lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`). The windowed
-  analysis, which is judged, moves no clock arrival, so crosstalk on clock
-  nets shows only in the strict and bound readings; the router has
-  no shield, and the clock nets below the trunk have twice the width and
-  spacing instead.
+  lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`). The cause is
+  mostly the clock tree: on the worst path (SS, `texel_data[79]` into
+  `u_texel_in`), the input's reference clock, which reaches a lane
+  register, arrives 30.4 ps earlier and the capture clock 23.7 ps later
+  than in the plain reading, and the two branches share only the root
+  buffer; the data lost 20 ps more. The windowed analysis, which is
+  judged, moves no clock arrival, so crosstalk on clock nets shows only in
+  the strict and bound readings. The router has no shield; the clock nets
+  below the trunk have twice the width and spacing instead.
 - The top alone meets the windowed analysis at SS with only +1.1 ps of
   setup.
 - The top carries 14,012 hold buffers (4,379 before scan inputs), against
