@@ -91,7 +91,7 @@ Known weaknesses:
   lane alone -7.3 ps of hold at SS (`doc/flat_timing.rst`). The cause is
   mostly the clock tree: on the worst path (SS, `texel_data[79]` into
   `u_texel_in`), the input's reference clock, which reaches a lane
-  register, arrives 30.4 ps earlier and the capture clock 23.7 ps later
+  register, arrives 28.7 ps earlier and the capture clock 23.7 ps later
   than in the plain reading, and the two branches share only the root
   buffer; the data lost 20 ps more. The windowed analysis, which is
   judged, moves no clock arrival, so crosstalk on clock nets shows only in
