@@ -4,10 +4,10 @@
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
 
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+from scan_shift import parse_netlist
+
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -21,16 +21,10 @@ def read_netlist(path, top):
     ports = set()
     for declaration in re.finditer(r"^\s*output\s+(?:\[[^]]+\]\s*)?(\S+);", body, re.M):
         ports.add(declaration.group(1))
-    cells = {}
-    loads = defaultdict(list)
-    for master, name, pins in INSTANCE.findall(body):
-        if master in ("input", "output", "wire", "assign", "module"):
-            continue
-        connections = dict(CONNECTION.findall(pins))
-        cells[name] = (master, connections)
-        for pin, net in connections.items():
-            if pin not in OUTPUTS:
-                loads[net.strip()].append((name, pin))
+    instances, connected = parse_netlist(body)
+    cells = {name: (master, pins) for name, (master, pins, _) in instances.items()}
+    loads = {net: [(name, pin) for name, pin in pins if pin not in OUTPUTS]
+             for net, pins in connected.items()}
     return cells, loads, ports
 
 
@@ -51,7 +45,7 @@ def kind(master, pin):
 def classify(cells, loads, ports, name):
     """Kinds of the first pins past the buffers that the hold buffer drives."""
     found = set()
-    pending = [cells[name][1]["Y"].strip()]
+    pending = [cells[name][1]["Y"]]
     seen = set()
     while pending:
         net = pending.pop()
@@ -64,7 +58,7 @@ def classify(cells, loads, ports, name):
         for load, pin in loads.get(net, []):
             master, connections = cells[load]
             if master.startswith(("BUF", "HB")) and "Y" in connections:
-                pending.append(connections["Y"].strip())
+                pending.append(connections["Y"])
             else:
                 found.add(kind(master, pin))
     return found
@@ -83,14 +77,14 @@ def main():
         print(f"FAIL hold buffers: no hold buffer in {args.netlist}")
         return 1
     # A chain of hold buffers counts once, at its first buffer
-    driven = {cells[name][1]["Y"].strip() for name in holds}
+    driven = {cells[name][1]["Y"] for name in holds}
     counts = Counter()
     for name in holds:
-        if cells[name][1]["A"].strip() in driven:
+        if cells[name][1]["A"] in driven:
             continue
         for found in classify(cells, loads, ports, name):
             counts[found] += 1
-    print(f"{args.top}: {len(holds)} hold buffers, {sum(1 for name in holds if cells[name][1]['A'].strip() not in driven)} chains")
+    print(f"{args.top}: {len(holds)} hold buffers, {sum(1 for name in holds if cells[name][1]['A'] not in driven)} chains")
     for found, count in counts.most_common():
         print(f"  {found:<18} {count}")
     return 0
