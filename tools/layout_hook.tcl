@@ -15,3 +15,9 @@ proc hold_net_layers {layers nets} {
 if {$::level eq "rpu_top"} {
     set_signoff_parts -noise_cures 0
 }
+
+# Hold repair pads only the ends that miss its margin; left to itself it also
+# keeps slack in hand at ends that meet the margin narrowly
+proc repair_hold_cells {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
