@@ -16,15 +16,17 @@ STAGE := scripts/stage.sh
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF := $(PLATFORM_DIR)/lef
 
-# LVT and SLVT cells of corner $(1) (SS, TT or FF), and the RVT sequential
-# library for the clock gate that the RTL instantiates
-cell_libs = $(foreach vt,LVT SLVT,\
+# LVT and SLVT cells of corner $(1) (SS, TT or FF), the RVT sequential
+# library for the clock gate that the RTL instantiates, and the RVT buffers
+# for hold repair
+synth_libs = $(foreach vt,LVT SLVT,\
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+cell_libs = $(call synth_libs,$(1)) $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -37,6 +39,10 @@ SRAM_LIBS := $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram_256x64.lib
 # fractional drives crowd the pins, scan flops and clock gates come from the
 # scan swap and the RTL, and RVT serves the RTL's clock gate only.
 DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *_ASAP7_75t_R
+# The kit's delay buffers are taken back out of that list for the layout's
+# hold repair. Each gives two to four times the delay of a BUFx2 for about
+# its area, and they are only four sites wide and up.
+HOLD_CELLS := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
 # Design
 RTL ?= rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -51,7 +57,7 @@ FLOW_COMMON := flow/common.tcl $(LAYOUT_HOOK) $(TIMING_HOOK)
 
 # Environment of a layout step of level $(1), at corner $(2) (SS if not given)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SDC=constraints/$(1).sdc DONT_USE='$(DONT_USE)' \
+  SDC=constraints/$(1).sdc DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
   LEFS='$(CELL_LEFS) $(if $(filter rpu_top,$(1)),$(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef)' \
   LIBS='$(call cell_libs,$(or $(2),SS)) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_LIB_SS))'
 
@@ -79,7 +85,7 @@ rpu_lane-synth:
 	@mkdir -p $(LANE)/logs
 	@$(STAGE) $(LANE)/synth.stamp $(RTL) constraints/rpu_lane.sdc tools/synth.tcl -- \
 	  sh -c "SYNTH_TOP=rpu_lane SYNTH_OUT=$(LANE) SYNTH_SDC=constraints/rpu_lane.sdc \
-	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' SYNTH_MACRO_LIBS='' \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call synth_libs,SS)' SYNTH_MACRO_LIBS='' \
 	    SYNTH_BLACKBOXES='' DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_lane,$(LANE))"
 	@$(PYTHON) scripts/cell_summary.py $(LANE)/synth_cells.txt
 
@@ -90,7 +96,7 @@ rpu_top-synth:
 	@lane_lib=$$(ls $(LANE_LIB_SS) 2>/dev/null); \
 	$(STAGE) $(TOP)/synth.stamp $(RTL) constraints/rpu_top.sdc tools/synth.tcl $$lane_lib -- \
 	  sh -c "SYNTH_TOP=rpu_top SYNTH_OUT=$(TOP) SYNTH_SDC=constraints/rpu_top.sdc \
-	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call synth_libs,SS)' \
 	    SYNTH_MACRO_LIBS='$(SRAM_LIBS) $$lane_lib' \
 	    SYNTH_BLACKBOXES=rpu_lane DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_top,$(TOP))"
 	@$(PYTHON) scripts/cell_summary.py $(TOP)/synth_cells.txt
@@ -126,7 +132,7 @@ $(1)-$(2): $(1)-$(3)
 endef
 
 $(foreach level,rpu_lane rpu_top,\
-  $(eval $(call closing_step,$(level),cts,place,))\
+  $(eval $(call closing_step,$(level),cts,place,flow/restitch.tcl))\
   $(eval $(call closing_step,$(level),grt,cts,))\
   $(eval $(call closing_step,$(level),route,grt,))\
   $(eval $(call closing_step,$(level),eco,route,$(BUILD)/$(level)/route.spef))\
@@ -297,7 +303,7 @@ alone-timing: $(addprefix alone-run-,$(ALONE_RUNS))
 # pending list names it (row flat_timing_windowed); the document fails on a
 # row under which nothing fails.
 flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_RUNS))
-	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending signoff/pending --out doc/flat_timing.rst \
+	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending tb/pending --out doc/flat_timing.rst \
 	  $(FLAT_REPORTS) $(ALONE_REPORTS)
 	@$(GUARD) written flat-timing $(FLAT_REPORTS) $(ALONE_REPORTS)
 	@$(GUARD) open flat-timing doc/flat_timing.rst
@@ -347,13 +353,13 @@ $(SIM_CELLS): $(LANE)/final.v $(TOP)/final.v scripts/sim_cells.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@ $(LANE)/final.v $(TOP)/final.v
 
-$(SIM)/rpu_lane/scan_chains.sv: $(LANE)/logs/gplace.log scripts/scan_shift.py
+$(SIM)/rpu_lane/scan_chains.sv: $(LANE)/logs/cts.log scripts/scan_shift.py
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/gplace.log --out $@
+	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/cts.log --out $@
 
-$(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/gplace.log $(TOP)/logs/gplace.log scripts/scan_shift.py
+$(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/cts.log $(TOP)/logs/cts.log scripts/scan_shift.py
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/gplace.log --top-log $(TOP)/logs/gplace.log --lanes 16 --out $@
+	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/cts.log --top-log $(TOP)/logs/cts.log --lanes 16 --out $@
 
 .PHONY: scan-shift check-scan-bad reset-x reset-x-rtl check-reset-x-bad
 
@@ -522,7 +528,7 @@ handoff_check = $(PYTHON) scripts/check_handoff.py --dir $(HANDOFF) --cell-libs 
 SCAN_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS)
 scan_description = $(PYTHON) scripts/scan_description.py --lef $(SCAN_LEFS) \
   --lane-netlist $(HANDOFF)/rpu_lane.v --top-netlist $(HANDOFF)/rpu_top.v \
-  --lane-log $(1) --top-log $(TOP)/logs/gplace.log --out $(2)
+  --lane-log $(1) --top-log $(TOP)/logs/cts.log --out $(2)
 
 handoff: lane-route top-route clock-report-doc
 	@rm -rf $(HANDOFF)
@@ -535,7 +541,7 @@ handoff: lane-route top-route clock-report-doc
 	@$(call handoff_view,SS,ss)
 	@$(call handoff_view,FF,ff)
 	@$(foreach level,rpu_lane rpu_top,$(foreach mode,func shift,$(call handoff_sdc,$(level),$(mode)) &&)) true
-	@$(call scan_description,$(LANE)/logs/gplace.log,$(HANDOFF)/scan_chains.rst)
+	@$(call scan_description,$(LANE)/logs/cts.log,$(HANDOFF)/scan_chains.rst)
 	@cp doc/clock_report.rst $(HANDOFF)/
 	@if [ -f doc/flat_timing.rst ]; then cp doc/flat_timing.rst $(HANDOFF)/; fi
 	@$(handoff_check)

@@ -180,6 +180,13 @@ Chains 0 to 31 are the lanes' (chain k of lane N is chain 2N+k), 32 to 38
 hold the top's own core flops, and chain 39 the ring domain's flops on
 ``ring_clk``. The scan chain file in the hand-off gives each chain's length.
 
+The order of the flops in each chain changed at release 1.2. The chains are
+now ordered once the clock tree is built, taking the flops latest clock
+first, so that a flop rarely shifts into one that clocks later and shift
+hold needs few delay cells. Each chain kept its flops, ports and length, but
+patterns written for release 1.1 or earlier do not fit the new netlists.
+Take the order from the scan chain file of the same release.
+
 ``scan_en`` is active high: 1 selects the scan input of every flop. Shift
 with both clocks at 5 ns and ``scan_en`` held high for the whole shift. The
 clock gates take ``scan_en`` on their test enable, so every gated clock

@@ -25,6 +25,12 @@ proc load_kit {} {
 # sign-off does, with scan_en held. A query in them that matches nothing stops
 # the step, because the timer would only warn and drop the constraint.
 proc read_constraints {{scan_free 1}} {
+    read_sdc_strict $scan_free
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc read_sdc_strict {scan_free} {
     if {$scan_free} {
         set ::env(SCAN_EN_FREE) 1
     } else {
@@ -47,9 +53,16 @@ proc read_constraints {{scan_free 1}} {
         rename ::_strict_$query ::$query
     }
     if {$failed} { error $message }
+}
 
-    source $::platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+# Port budgets count from the register whose clock arrives nearest the mean.
+# Sign-off picks that register on the extracted wires, so the constraints are
+# read again once wires are known. Picked before them, the core clock's
+# register arrived 5.7 ps before the mean at FF, and hold at the ports read
+# that much off.
+proc wire_budgets {} {
+    read_sdc_strict [info exists ::env(SCAN_EN_FREE)]
+    set_propagated_clock [all_clocks]
 }
 
 # Stages from the clock tree on time propagated clocks, and their port
@@ -98,8 +111,21 @@ proc save_stage {stage} {
 proc repair_both_corners {} {
     repair_design
     repair_timing -setup -setup_margin $::setup_margin
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_hold $::hold_margin
     detailed_placement
+}
+
+# Hold repair aimed at a margin, with the delay cells (HOLD_CELLS) free for
+# it alone; left free, other repairs used them as port buffers
+proc repair_hold {margin} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_hold_cells $margin
+    set_dont_use $::env(HOLD_CELLS)
+}
+
+# The layout tool's hook may narrow this to the ends that miss
+proc repair_hold_cells {margin} {
+    repair_timing -hold -hold_margin $margin
 }
 
 # Every net of the clock trees below the nets given: through buffers,
@@ -237,6 +263,29 @@ proc hold_port_layers {layers patterns} {
     set names [lmap net [buffered_nets [port_nets $patterns]] { $net getName }]
     hold_net_layers $layers $names
     puts "port nets held to $layers: [llength $names]"
+}
+
+# Removes a net that nothing reads, with the cells that only drove it
+proc remove_unread {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
+            } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs { remove_unread $input }
+    }
+    odb::dbNet_destroy $net
 }
 
 # Worst paths at both corners, and the stage's figures

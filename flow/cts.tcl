@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/restitch.tcl
+estimate_parasitics -placement
+wire_budgets
 report_clock_latency -digits 1 > $build_dir/reports/cts_tree.txt
 report_clock_skew -digits 1 >> $build_dir/reports/cts_tree.txt
 

@@ -24,6 +24,7 @@ proc functional {on} {
 proc windowed_slack {spef} {
     estimate_parasitics -placement
     read_spef $spef
+    wire_budgets
     crosstalk_windows
     functional 1
     set setup [worst_slack -max]
@@ -53,7 +54,7 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
     functional 1
     repair_timing -setup -setup_margin $eco_setup_margin
     functional 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
     # Hold buffers can take back the setup that the first pass won
     functional 1
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -15,6 +15,7 @@ space_driver_nets $spaced_drivers
 hold_port_layers {*}$port_layers
 global_route -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+wire_budgets
 write_figures grt_unrepaired
 
 global_route -start_incremental

@@ -16,29 +16,6 @@ proc flop_order {flops} {
     return [lmap entry [concat $up $down] { lindex $entry 0 }]
 }
 
-# Removes a net that nothing reads, with the cells that only drove it
-proc remove_unread {net} {
-    if {[llength [$net getBTerms]]} return
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} return
-        lappend drivers [$iterm getInst]
-    }
-    foreach inst $drivers {
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
-            } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        foreach input $inputs { remove_unread $input }
-    }
-    odb::dbNet_destroy $net
-}
-
 proc stitch_chain {flops scan_in scan_out} {
     set block [ord::get_db_block]
     # The chain must not end on a synchronizer's first stage

@@ -737,7 +737,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--commit", required=True, help="commit of the layouts that the reports read")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--pending", help="the sign-off pending list, whose row flat_timing_windowed lists a windowed miss")
+    parser.add_argument("--pending", help="the project's pending list, whose row flat_timing_windowed lists a windowed miss")
     parser.add_argument("reports", nargs="+", help="flat and level timing reports, in any order")
     args = parser.parse_args()
 

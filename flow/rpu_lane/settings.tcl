@@ -31,6 +31,9 @@ set scan_chains {
     {scan_in[1] scan_out[1] core_clk 1 2}
 }
 set sync_first_stage *stage1*
+# Once the tree stands, the chains are reordered latest clock first; groups
+# of flops whose mean arrivals lie within this many ps go nearest first
+set scan_group_tie 2
 
 # Asynchronous inputs and the clock of their synchronizers: none, the lane
 # registers its reset at the pin
@@ -46,13 +49,16 @@ set clock_max_skew 20
 # (+49 ps); at 5 ps, the lane of the 384-bit plane bus came out at +25.9 ps on
 # its edge step adders, whose clocks are 30 ps apart.
 set setup_margin 40
-# Flat timing of the top reads hold inside a lane a few ps worse than the
-# lane alone, so hold is repaired to 5 ps.
-set hold_margin 5
+# Hold is repaired only at the ends that miss zero. On the placement's wires
+# the scan hops read about 10 ps less hold than once routed, and a margin of
+# 5 ps here padded some 900 hops that met hold after routing.
+set hold_margin 0
 
-# The ECO after routing aims a little past zero under crosstalk by windows
+# The ECO after routing aims a little past zero under crosstalk by windows.
+# Hold aims at zero: flat timing read the lane's worst hold at FF exactly as
+# the lane alone did (+6.2 ps under windows at release 1.1).
 set eco_setup_margin 5
-set eco_hold_margin 3
+set eco_hold_margin 0
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 3
 set eco_least_gain 5

@@ -89,6 +89,9 @@ set scan_chains {
     {scan_in[39] scan_out[39] ring_clk 0 1}
 }
 set sync_first_stage *stage1*
+# Once the tree stands, the chains are reordered latest clock first; groups
+# of flops whose mean arrivals lie within this many ps go nearest first
+set scan_group_tie 2
 
 # Asynchronous inputs and the clock of their synchronizers
 set async_inputs {core_rst_n core_clk ring_rst_n ring_clk}
@@ -104,14 +107,16 @@ set sram_buffer_offset 3.0
 # sign-off (+34 ps); at 5 ps the 2:1 top came out at +11.5 ps in setup's
 # multipliers, whose clocks are 41 ps apart.
 set setup_margin 30
-set hold_margin 5
+# Hold is repaired only at the ends that miss zero: the placement's wires
+# read the scan hops' hold short of the routed wires'
+set hold_margin 0
 
 # The ECO after routing repairs under crosstalk by timing windows. Its setup
-# aims 15 ps past zero. Its hold aims 8 ps past zero, because with both
-# corners loaded it read the ring chain's input 5 ps better than a session
-# of the fast corner alone does.
+# aims 15 ps past zero. Its hold aims at zero: the port budgets' register is
+# picked on the extracted wires (wire_budgets), and then differs from the
+# fast corner's own pick by under 0.5 ps of arrival.
 set eco_setup_margin 15
-set eco_hold_margin 8
+set eco_hold_margin 0
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 4
 set eco_least_gain 5

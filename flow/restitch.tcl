@@ -1,0 +1,195 @@
+# Scan chains reordered by clock arrival once the tree stands
+# A chain keeps its flops, ports, length and end flops. Its flops are grouped by the
+# clock net that reaches them, the groups are taken latest clock first, and
+# within a group the chain steps to the nearest flop. A hop's capture flop
+# then clocks no later than its launch flop, except between groups that
+# arrive within a few ps of each other, and shift hold needs few buffers.
+
+# Midpoint of the early and late arrival of a rising clock at a pin
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The scan inputs and the output port that a net reaches through buffers
+# and pairs of inverters (repairs rebuild some hops that way)
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "OUTPUT" && !$inverted} { lappend found [list port $term $net] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                if {!$inverted} { lappend found [list flop $inst $net] }
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Flops of a chain in order, the net that feeds the first one, and the pin
+# or port that takes the last one's output towards scan_out
+proc chain_walk {scan_in scan_out} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_in] getNet]
+    set flops {}
+    set head ""
+    while {1} {
+        set found [scan_loads $net]
+        if {[llength $found] != 1} {
+            error "$scan_in: [llength $found] scan loads after [llength $flops] flops"
+        }
+        lassign [lindex $found 0] kind object reached
+        if {$kind eq "port"} {
+            if {[$object getName] ne $scan_out} { error "$scan_in ends on [$object getName]" }
+            break
+        }
+        if {$head eq ""} { set head $reached }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+    # The output side: the port itself, or the input of the buffer that drives it
+    set port [$block findBTerm $scan_out]
+    set tail [list port $port]
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set tail [list buffer [[$iterm getInst] findITerm A]]
+        }
+    }
+    list $flops $head $tail
+}
+
+proc flop_middle {flop} {
+    set box [$flop getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Groups by clock net, latest first; groups whose mean arrivals lie within
+# group_tie of the latest one left are taken nearest first
+proc arrival_order {flops scene group_tie} {
+    set groups {}
+    foreach flop $flops {
+        set clock_net [[[$flop findITerm CLK] getNet] getName]
+        dict lappend groups $clock_net $flop
+    }
+    set means {}
+    set arrivals {}
+    dict for {clock_net members} $groups {
+        set sum 0.0
+        foreach flop $members {
+            set time [clock_arrival [get_pins [$flop getName]/CLK] $scene]
+            dict set arrivals $flop $time
+            set sum [expr {$sum + $time}]
+        }
+        dict set means $clock_net [expr {$sum / [llength $members]}]
+    }
+
+    set order {}
+    set here [flop_middle [lindex $flops 0]]
+    set left [dict keys $groups]
+    while {[llength $left]} {
+        set latest [tcl::mathfunc::max {*}[lmap clock_net $left { dict get $means $clock_net }]]
+        set best ""
+        foreach clock_net $left {
+            if {[dict get $means $clock_net] < $latest - $group_tie} continue
+            set distance [nearest_distance [dict get $groups $clock_net] $here]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $clock_net
+                set best_distance $distance
+            }
+        }
+        set left [lsearch -all -inline -not -exact $left $best]
+
+        # Nearest flop next within the group
+        set members [dict get $groups $best]
+        while {[llength $members]} {
+            set next ""
+            foreach flop $members {
+                lassign [flop_middle $flop] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$next eq "" || $distance < $next_distance} {
+                    set next $flop
+                    set next_distance $distance
+                }
+            }
+            lappend order $next
+            set here [flop_middle $next]
+            set members [lsearch -all -inline -not -exact $members $next]
+        }
+    }
+    list $order $arrivals
+}
+
+proc nearest_distance {flops here} {
+    lassign $here hx hy
+    set best ""
+    foreach flop $flops {
+        lassign [flop_middle $flop] x y
+        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$best eq "" || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+
+# Hops whose capture flop clocks more than 1 ps after its launch flop
+proc late_hops {order arrivals} {
+    set count 0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        if {[dict get $arrivals [lindex $order $i]] > [dict get $arrivals [lindex $order $i-1]] + 1.0} { incr count }
+    }
+    return $count
+}
+
+# The first and last flops stay, because the stitch put them next to the
+# ports: a chain that ended on its earliest flop, anywhere in the lane, missed
+# the top's scan_out budget by 43 ps under crosstalk by windows.
+proc restitch_chain {scan_in scan_out clock} {
+    lassign [chain_walk $scan_in $scan_out] flops head tail
+    lassign [arrival_order [lrange $flops 1 end-1] fast $::scan_group_tie] middle arrivals
+    set order [concat [lindex $flops 0] $middle [lindex $flops end]]
+    foreach flop [list [lindex $flops 0] [lindex $flops end]] {
+        dict set arrivals $flop [clock_arrival [get_pins [$flop getName]/CLK] fast]
+    }
+    set before [late_hops $flops $arrivals]
+
+    set old_nets {}
+    set previous $head
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    lassign $tail kind pin
+    if {$kind eq "buffer"} { lappend old_nets [$pin getNet] }
+    $pin disconnect
+    $pin connect $previous
+    foreach net [lsort -unique $old_nets] {
+        if {[$net getName] ne [$head getName]} { remove_unread $net }
+    }
+    puts "scan chain $scan_in -> $scan_out: [llength $order] flops on $clock"
+    puts "  hops clocked later at capture: $before before, [late_hops $order $arrivals] after"
+}
+
+foreach chain $scan_chains {
+    lassign $chain scan_in scan_out clock
+    restitch_chain $scan_in $scan_out $clock
+}
