@@ -431,6 +431,42 @@ level-figures: rpu_lane-final rpu_top-final lane-views
 	  | tee $(TOP)/reports/level_figures.txt
 	@$(GUARD) end $@ $(TOP)/reports/level_figures.txt
 
+# Power of each routed level at TT in func mode, from the layout tool's
+# report with the timer's own propagation of one input activity, and the
+# top split into its own cells, its SRAMs and its lanes. The figures are
+# vectorless, so they differ from sign-off's, which simulates.
+POWER_ACTIVITY := 0.1
+POWER_INPUTS := $(LANE)/final.v $(LANE)/final.spef $(TOP)/final.v $(TOP)/final.spef $(LANE_VIEWS)/rpu_lane_tt.lib \
+  constraints/rpu_lane.sdc constraints/rpu_top.sdc scripts/power_split.tcl scripts/power_split.py scripts/check_report.tcl
+POWER_REPORTS := $(LANE)/reports/power.txt $(TOP)/reports/power.txt $(TOP)/reports/power_split.txt
+power_env = POWER_TOP=$(1) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+  POWER_LIBS='$(call cell_libs,TT) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_VIEWS)/rpu_lane_tt.lib)' \
+  POWER_NETLIST=$(BUILD)/$(1)/final.v POWER_SPEF=$(BUILD)/$(1)/final.spef \
+  POWER_SDC=constraints/$(1).sdc POWER_REPORT=$(BUILD)/$(1)/reports/power.txt
+power_split = $(PYTHON) scripts/power_split.py --lanes $(words $(LANE_INSTANCES)) --srams 10 --lane $(1) --top $(2)
+
+.PHONY: power-split check-power-bad
+power-split: $(POWER_INPUTS)
+	@mkdir -p $(LANE)/reports $(TOP)/reports $(LANE)/logs $(TOP)/logs
+	@$(GUARD) begin $@ $(POWER_REPORTS)
+	@status=0; \
+	$(foreach level,rpu_lane rpu_top,\
+	  $(call power_env,$(level)) $(call timing_run,scripts/power_split.tcl,$(BUILD)/$(level)/logs/power.log) || status=1; \
+	  grep '^PASS\|^FAIL\|rror' $(BUILD)/$(level)/logs/power.log;) \
+	exit $$status
+	@$(call power_split,$(LANE)/reports/power.txt,$(TOP)/reports/power.txt) --out $(TOP)/reports/power_split.txt
+	@$(GUARD) end $@ $(POWER_REPORTS)
+
+# The split must fail on a top report without its clock row, and on one
+# that lists a lane less
+check-power-bad: $(LANE)/reports/power.txt $(TOP)/reports/power.txt tests/cases/power_top_clock_missing.txt tests/cases/power_lane_dropped.sed
+	@mkdir -p $(BUILD)/power_bad
+	@sh scripts/expect_failure.sh "has no Clock row" \
+	  "$(call power_split,$(LANE)/reports/power.txt,tests/cases/power_top_clock_missing.txt)"
+	@sed -f tests/cases/power_lane_dropped.sed $(TOP)/reports/power.txt > $(BUILD)/power_bad/power_top.txt
+	@sh scripts/expect_failure.sh "lists 15 lanes, not 16" \
+	  "$(call power_split,$(LANE)/reports/power.txt,$(BUILD)/power_bad/power_top.txt)"
+
 # Worst setup and hold endpoint of each class of path, for the run records.
 # Each level is timed alone on its own netlist, wires and constraints, the
 # top with the lanes as their Liberty views, one corner a session.

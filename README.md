@@ -152,7 +152,10 @@ manifest. Each release is the run of both from an empty build folder
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images routed-images`
 draw the pictures, `make hold-buffers` counts the hold buffers by kind,
-and `python3 model/gen_cases.py` rewrites the test cases.
+`make power-split` splits the layout tool's power report of each routed
+level at TT (vectorless, with input activity 0.1) into the top's own
+cells, SRAMs and lanes, and `python3 model/gen_cases.py` rewrites the test
+cases.
 
 ## Tools
 
