@@ -53,12 +53,6 @@ if {[catch {
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-if {[catch { read_sdc $::env(ALONE_SDC) } message]} {
-    fault "constraints not read: $message"
-    finish $summary
-}
-set_propagated_clock [all_clocks]
-
 # Each reading reads the wires anew, so that none inherits another's factors
 proc wires {args} {
     if {[catch { read_spef {*}$args $::env(ALONE_SPEF) } message]} {
@@ -77,6 +71,16 @@ proc slacks {} {
     }
     list $setup $hold
 }
+
+# Sign-off reads the wires before the constraints, so the port budgets'
+# register, picked by its clock arrival, counts them. Picked before them, it
+# moved the top's input hold at FF by about 3 ps.
+wires
+if {[catch { read_sdc $::env(ALONE_SDC) } message]} {
+    fault "constraints not read: $message"
+    finish $summary
+}
+set_propagated_clock [all_clocks]
 
 say "Timing of $top alone at $corner in $mode mode, in ps"
 say [format "  %-9s %9s %9s  %s" reading setup hold judged]

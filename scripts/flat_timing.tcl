@@ -151,12 +151,6 @@ if {[catch {
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-if {[catch { read_sdc $::env(FLAT_SDC) } message]} {
-    fault "constraints not read: $message"
-    finish $summary
-}
-set_propagated_clock [all_clocks]
-
 # For the bound each file is read once into each scene, with every coupling
 # capacitance of that scene's wires multiplied by its factor, so that a
 # path's data and both its clocks see the same factor. Setup and hold are
@@ -181,20 +175,58 @@ proc read_wires {args} {
 }
 
 # Parasitics, the top's own and each lane's under its instance
-set spef_paths {}
-if {[catch {
-    foreach {path spef} $::env(FLAT_SPEF) {
-        if {$path eq ""} {
-            read_wires $spef
-        } else {
-            read_wires -path $path $spef
-            lappend spef_paths $path
+proc read_all_wires {} {
+    set ::spef_paths {}
+    if {[catch {
+        foreach {path spef} $::env(FLAT_SPEF) {
+            if {$path eq ""} {
+                read_wires $spef
+            } else {
+                read_wires -path $path $spef
+                lappend ::spef_paths $path
+            }
         }
+    } message]} {
+        fault "parasitics not read: $message"
+        finish $::summary
     }
-} message]} {
-    fault "parasitics not read: $message"
+}
+
+# As in sign-off, the wires are read before the constraints, so that the
+# port budgets' register is picked by arrivals on them, and again after,
+# since the constraints' loads do not reach wires read before them
+read_all_wires
+
+# The port budgets count from the register nearest the mean clock arrival
+# of the top's own registers, as in the top's sign-off and hand-off. Among
+# the lanes' registers as well, the pick read the top's input hold up to
+# 5.1 ps worse than the top alone did.
+set block_prefixes [lmap cell [get_cells -quiet -filter "ref_name == $::env(FLAT_BLOCK)"] { string cat [get_full_name $cell] / }]
+rename all_registers ::_flat_all_registers
+proc all_registers {args} {
+    set found {}
+    foreach pin [::_flat_all_registers {*}$args] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach prefix $::block_prefixes {
+            if {[string first $prefix $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} { lappend found $pin }
+    }
+    return $found
+}
+set failed [catch { read_sdc $::env(FLAT_SDC) } message]
+rename all_registers {}
+rename ::_flat_all_registers all_registers
+if {$failed} {
+    fault "constraints not read: $message"
     finish $summary
 }
+set_propagated_clock [all_clocks]
+read_all_wires
 if {$reading eq "windowed"} { time_crosstalk_windows }
 if {[info exists ::env(FLAT_DAMAGE)]} { source $::env(FLAT_DAMAGE) }
 

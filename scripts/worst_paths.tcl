@@ -37,6 +37,7 @@ unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 if {[catch {
+    read_spef $::env(WORST_SPEF)
     read_sdc $::env(WORST_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(WORST_SPEF)

@@ -55,10 +55,14 @@ set setup_margin 40
 set hold_margin 0
 
 # The ECO after routing aims a little past zero under crosstalk by windows.
-# Hold aims at zero: flat timing read the lane's worst hold at FF exactly as
-# the lane alone did (+6.2 ps under windows at release 1.1).
+# Its hold repair times the cells that it adds on estimated wires, and their
+# nets are routed after it: at the top an end repaired to +0.05 ps read
+# -0.1 ps once routed. Hold therefore aims 1 ps past zero, at the ends below
+# that alone. The lane's routed database and its netlist with wires read
+# every end's windowed hold alike.
 set eco_setup_margin 5
-set eco_hold_margin 0
+set eco_hold_margin 1
+set eco_clock_hold_margins {}
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 3
 set eco_least_gain 5

@@ -112,11 +112,17 @@ set setup_margin 30
 set hold_margin 0
 
 # The ECO after routing repairs under crosstalk by timing windows. Its setup
-# aims 15 ps past zero. Its hold aims at zero: the port budgets' register is
-# picked on the extracted wires (wire_budgets), and then differs from the
-# fast corner's own pick by under 0.5 ps of arrival.
+# aims 15 ps past zero. It times the routed database, while flat timing and
+# the top alone time the netlist with its wires, and the two read the
+# windowed hold of some ends apart, the netlist worse: the core clock's by
+# up to 2.0 ps, the ring clock's by up to 10.5 ps (the ring chain's input).
+# Hold aims 2.5 ps past zero, at the ends below that alone, and the ring
+# clock's ends 8 ps further through their hold uncertainty, which the SDC
+# sets to 8 ps.
 set eco_setup_margin 15
-set eco_hold_margin 0
+set eco_hold_margin 2.5
+set eco_clock_hold_margins {ring_clk 8}
+set hold_uncertainty 8
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 4
 set eco_least_gain 5
