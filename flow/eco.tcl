@@ -125,3 +125,10 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
 }
 crosstalk_plain
 if {!$round} { puts "crosstalk by windows met: no ECO" }
+
+# The recovery after the ECO reads eco.spef, which only a kept round
+# writes. Without one the routed wires stand, and an eco.spef older than
+# this run's database is left from an earlier run.
+if {![file exists $build_dir/eco.spef] || [file mtime $build_dir/eco.spef] < [file mtime $build_dir/eco.odb]} {
+    file copy -force $build_dir/route.spef $build_dir/eco.spef
+}
