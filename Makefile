@@ -136,7 +136,8 @@ $(foreach level,rpu_lane rpu_top,\
   $(eval $(call closing_step,$(level),grt,cts,))\
   $(eval $(call closing_step,$(level),route,grt,))\
   $(eval $(call closing_step,$(level),eco,route,$(BUILD)/$(level)/route.spef))\
-  $(eval $(call closing_step,$(level),final,eco,)))
+  $(eval $(call closing_step,$(level),recover,eco,$(BUILD)/$(level)/eco.spef))\
+  $(eval $(call closing_step,$(level),final,recover,)))
 
 # Lane views for the top, one session a corner: $(1) SS, TT or FF, $(2) its
 # name in lower case

@@ -70,7 +70,7 @@ proc wire_budgets {} {
 proc load_stage {stage} {
     load_kit
     read_db $::build_dir/$stage.odb
-    set ::clock_tree_built [expr {$stage in {cts grt route eco final}}]
+    set ::clock_tree_built [expr {$stage in {cts grt route eco recover final}}]
     read_constraints
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_routing_layers -signal $::routing_layers -clock $::clock_layers
@@ -155,22 +155,26 @@ proc clock_tree_nets {nets} {
     dict values $found
 }
 
+# Nets of the clock ports
+proc clock_roots {} {
+    set roots {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getSigType] eq "CLOCK" || [$term getName] in {core_clk ring_clk}} {
+            if {[$term getNet] ne "NULL"} { lappend roots [$term getNet] }
+        }
+    }
+    return $roots
+}
+
 # Clock nets below the trunk get twice the width and spacing, so that
 # coupling moves launch and capture clocks little. With the clock nets at
 # the default rule, the strict reading of crosstalk (launch and capture
 # clocks with opposite factors) failed by 40 ps on scan hops and ports.
 # Nets that already carry a rule keep it.
 proc space_clock_nets {} {
-    set block [ord::get_db_block]
-    set roots {}
-    foreach term [$block getBTerms] {
-        if {[$term getSigType] eq "CLOCK" || [$term getName] in {core_clk ring_clk}} {
-            if {[$term getNet] ne "NULL"} { lappend roots [$term getNet] }
-        }
-    }
     create_ndr -name clock_space -width *2 -spacing *2
     set count 0
-    foreach net [clock_tree_nets $roots] {
+    foreach net [clock_tree_nets [clock_roots]] {
         if {[$net getNonDefaultRule] ne "NULL"} continue
         assign_ndr -ndr clock_space -net [$net getName]
         incr count

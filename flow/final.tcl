@@ -1,7 +1,7 @@
 # Fillers, the final database, its netlist, and timing on extracted wires
 
 source flow/common.tcl
-load_stage eco
+load_stage recover
 
 filler_placement $fill_cells
 global_connect

@@ -127,6 +127,26 @@ set hold_uncertainty 8
 set eco_rounds 4
 set eco_least_gain 5
 
+# Threshold recovery after the ECO
+# The ECO's session reads the top far below the top alone, and by different
+# amounts: -31.5 ps at scan_out[38] (+22.1 ps alone), -2.4 ps at the texel
+# inputs (+1.1 ps alone). A floor on the worst slack would let the texel
+# inputs fall by 29 ps, so every endpoint has a floor of its own, at the
+# ECO's margins.
+set recover_setup_margin $eco_setup_margin
+set recover_hold_margin $eco_hold_margin
+# Slack in ps that an endpoint may lose past its floor. The texel inputs
+# are the top's worst alone, at +1.1 ps.
+set recover_tolerance 0.5
+# Cells a batch, the least batch that is split further when it misses, and
+# the timings allowed. A batch moves the crosstalk windows of its cells'
+# neighbours, and a miss that no path explains takes a split to find. With
+# the least batch at 16 the top took 458 s; at 128 it took 171 s and
+# swapped 10% fewer cells.
+set recover_batch 1000
+set recover_least_batch 128
+set recover_timings 150
+
 # Routing
 # Ports and drivers whose nets get twice the spacing (space_port_nets,
 # space_driver_nets). The stall's wires run along the spine to every lane,
