@@ -59,5 +59,5 @@ signoff_record,5bdee8a,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,whole run with --
 signoff_record,5bdee8a,rpu_top,signoff,57.8,0.0,9.7,,0,7672.1,whole run with --record: SIGNOFF PASS; IR 1.04% VDD and 1.02% VSS
 release_1.1,497a2b9,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,release 1.1: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release
 release_1.1,497a2b9,rpu_top,signoff,57.8,0.0,9.7,,0,7672.1,release 1.1: same run; SIGNOFF PASS with --release; flat windowed SS func +17.3/+19.4 FF +160.6/+6.2
-threshold_recovery,d48b38e,rpu_lane,final,37.6,0.0,6.8,,,1753.0,recovery on the release 1.1 build; SLVT 7.1% to 3.0% (498 cells to LVT); alone windowed SS +5.0/+3.1 FF +257.0/+6.2
-threshold_recovery,d48b38e,rpu_top,final,63.7,0.0,10.3,,,7672.1,same run; SLVT 27.2% to 19.8% (4264 cells to LVT); alone windowed SS +1.1/+26.3 FF +147.6/+8.2; flat windowed SS func +8.2/+19.4
+threshold_recovery,89605af,rpu_lane,final,37.6,0.0,6.8,,,1753.0,recovery on the release 1.1 build; SLVT 7.1% to 3.0% (498 cells to LVT); alone windowed SS +5.0/+3.1 FF +257.0/+6.2
+threshold_recovery,89605af,rpu_top,final,63.7,0.0,10.3,,,7672.1,same run; SLVT 27.2% to 19.8% (4264 cells to LVT); alone windowed SS +1.1/+26.3 FF +147.6/+8.2; flat windowed SS func +8.2/+19.4

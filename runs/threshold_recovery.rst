@@ -3,7 +3,7 @@ Threshold recovery after the ECO
 
 Repair puts SLVT cells on whatever path misses, and by the end of the ECO
 many of them sit on paths that have slack to spare. The recovery stage
-(``flow/recover.tcl``) runs between the ECO and the final database. It
+(``flow/recover.tcl``, commit 89605af) runs between the ECO and the final database. It
 loads ``eco.odb`` at both corners with the ECO's wires, times crosstalk by
 timing windows as the ECO does, and swaps SLVT cells back to the LVT
 master of the same footprint in batches, from the most slack down. Cells on
