@@ -16,17 +16,15 @@ STAGE := scripts/stage.sh
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF := $(PLATFORM_DIR)/lef
 
-# LVT and SLVT cells of corner $(1) (SS, TT or FF), the RVT sequential
-# library for the clock gate that the RTL instantiates, and the RVT buffers
-# for hold repair
-synth_libs = $(foreach vt,LVT SLVT,\
+# LVT and SLVT cells of corner $(1) (SS, TT or FF), and the RVT sequential
+# library for the clock gate that the RTL instantiates
+cell_libs = $(foreach vt,LVT SLVT,\
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
-cell_libs = $(call synth_libs,$(1)) $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -39,10 +37,12 @@ SRAM_LIBS := $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram_256x64.lib
 # fractional drives crowd the pins, scan flops and clock gates come from the
 # scan swap and the RTL, and RVT serves the RTL's clock gate only.
 DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *_ASAP7_75t_R
-# The kit's delay buffers are taken back out of that list for the layout's
-# hold repair. Each gives two to four times the delay of a BUFx2 for about
-# its area, and they are only four sites wide and up.
-HOLD_CELLS := $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
+# The kit's LVT delay buffers are taken back out of that list for the
+# layout's hold repair alone: HB4xp67 gives about twice the delay of a BUFx2
+# in 1.4 times its area, and they routed clean. Their RVT twins stay out,
+# because they cost 7% more setup at SS for each ps of hold at FF, and the
+# top's scan_in[38] path then missed its windowed setup by 0.6 ps.
+HOLD_CELLS := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_L)
 
 # Design
 RTL ?= rtl/rpu_pkg.sv $(filter-out rtl/rpu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -85,7 +85,7 @@ rpu_lane-synth:
 	@mkdir -p $(LANE)/logs
 	@$(STAGE) $(LANE)/synth.stamp $(RTL) constraints/rpu_lane.sdc tools/synth.tcl -- \
 	  sh -c "SYNTH_TOP=rpu_lane SYNTH_OUT=$(LANE) SYNTH_SDC=constraints/rpu_lane.sdc \
-	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call synth_libs,SS)' SYNTH_MACRO_LIBS='' \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' SYNTH_MACRO_LIBS='' \
 	    SYNTH_BLACKBOXES='' DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_lane,$(LANE))"
 	@$(PYTHON) scripts/cell_summary.py $(LANE)/synth_cells.txt
 
@@ -96,7 +96,7 @@ rpu_top-synth:
 	@lane_lib=$$(ls $(LANE_LIB_SS) 2>/dev/null); \
 	$(STAGE) $(TOP)/synth.stamp $(RTL) constraints/rpu_top.sdc tools/synth.tcl $$lane_lib -- \
 	  sh -c "SYNTH_TOP=rpu_top SYNTH_OUT=$(TOP) SYNTH_SDC=constraints/rpu_top.sdc \
-	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call synth_libs,SS)' \
+	    SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(call cell_libs,SS)' \
 	    SYNTH_MACRO_LIBS='$(SRAM_LIBS) $$lane_lib' \
 	    SYNTH_BLACKBOXES=rpu_lane DONT_USE='$(DONT_USE)' THREADS=$(THREADS) $(call synth_run,rpu_top,$(TOP))"
 	@$(PYTHON) scripts/cell_summary.py $(TOP)/synth_cells.txt
@@ -695,8 +695,8 @@ signoff-function-top:
 # Sign-off of every level from the sources: both layouts to GDS, the
 # sign-off command on the lane and then on the top, and the project's own
 # checks. Every part runs, and any failure fails the target.
-SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths scan-shift reset-x reset-x-rtl \
-  check-make-calls check-route-bad check-flat-bad check-scan-bad check-reset-x-bad check-guard-bad
+SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift reset-x reset-x-rtl \
+  check-make-calls check-route-bad check-flat-bad check-scan-bad check-reset-x-bad check-guard-bad check-power-bad
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.
 CHECKS_MAKE := $(MAKE)

@@ -65,6 +65,14 @@ proc wire_budgets {} {
     set_propagated_clock [all_clocks]
 }
 
+# Hold margins by clock after routing (eco_clock_hold_margins), added to the
+# SDC's hold uncertainty
+proc clock_hold_margins {} {
+    foreach {clock margin} $::eco_clock_hold_margins {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [get_clocks $clock]
+    }
+}
+
 # Stages from the clock tree on time propagated clocks, and their port
 # budgets follow the tree
 proc load_stage {stage} {

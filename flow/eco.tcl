@@ -25,9 +25,7 @@ proc windowed_slack {spef} {
     estimate_parasitics -placement
     read_spef $spef
     wire_budgets
-    foreach {clock margin} $::eco_clock_hold_margins {
-        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [get_clocks $clock]
-    }
+    clock_hold_margins
     crosstalk_windows
     functional 1
     set setup [worst_slack -max]

@@ -5,6 +5,8 @@ set started [clock seconds]
 load_stage eco
 set block [ord::get_db_block]
 read_spef $build_dir/eco.spef
+wire_budgets
+clock_hold_margins
 
 # Setup is judged with scan_en held at 0, hold with it free, as in the ECO
 proc functional {on} {
@@ -66,15 +68,17 @@ set setup_before [worst_slack -max]
 set setup_slacks [lmap pin $endpoints { get_property $pin slack_max }]
 puts [format "windowed slack before recovery: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Floors of each endpoint: setup may fall to the margin, an endpoint between
-# zero and the margin to zero, and one below zero keeps its slack, each less
-# the tolerance. The worst setup slack never falls below the margin or what
+# Floors of each endpoint: setup may fall to the margin, and an endpoint
+# below the margin keeps its slack, each less the tolerance. The netlist
+# with its wires, which the checks time, read up to 12 ps less after the
+# swaps than this session, so an endpoint between zero and the margin that
+# fell to zero here missed there (lane -1.6 ps, top -1.3 ps alone). The worst setup slack never falls below the margin or what
 # the ECO left, whichever is lower. Hold may fall to its margin in the same
 # way, and its worst slack never below what the ECO left. The floors take
 # the endpoints' own readings, which are rounded to 1e-6 ps.
 set setup_least [expr {min($recover_setup_margin, [tcl::mathfunc::min {*}$setup_slacks])}]
 set setup_floors [lmap slack $setup_slacks {
-    set aim [expr {$slack >= $recover_setup_margin ? $recover_setup_margin : min($slack, 0.0)}]
+    set aim [expr {min($slack, $recover_setup_margin)}]
     expr {max($aim - $recover_tolerance, $setup_least)}
 }]
 set hold_least [tcl::mathfunc::min {*}$hold_slacks]
@@ -87,9 +91,48 @@ set hold_floors [lmap slack $hold_slacks {
 # flop's clock pin loads its net more than the LVT one's (0.476 against
 # 0.462 fF for SDFHx1 at SS), so a swap would move the arrival at every
 # sink of that net.
-set clocked {}
+set kept {}
 foreach net [clock_tree_nets [clock_roots]] {
-    foreach iterm [$net getITerms] { dict set clocked [[$iterm getInst] getName] 1 }
+    foreach iterm [$net getITerms] { dict set kept [[$iterm getInst] getName] 1 }
+}
+
+# Port paths
+# A lane's timing views carry the arcs from its ports to its registers, and
+# the top closed its paths into the lanes on them. Swaps on the lane's input
+# paths grew the arcs at read_col by up to 37 ps, and the top's ECO then
+# missed setup into the lanes by 72 ps, so where the level asks for it the
+# cells between its ports and its registers keep their threshold.
+proc port_cone {nets forward} {
+    set found {}
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward == [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+            dict set found [$inst getName] 1
+            foreach other [$inst getITerms] {
+                if {$forward != [$other isOutputSignal]} continue
+                set next [$other getNet]
+                if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND CLOCK}} { lappend nets $next }
+            }
+        }
+    }
+    dict keys $found
+}
+if {$recover_keep_port_paths} {
+    set inputs {}
+    set outputs {}
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$term getIoType] eq "OUTPUT"} { lappend outputs $net } else { lappend inputs $net }
+    }
+    foreach name [concat [port_cone $inputs 1] [port_cone $outputs 0]] { dict set kept $name 1 }
 }
 
 # Candidates: SLVT cells with an LVT master of the same footprint, ordered
@@ -97,13 +140,13 @@ foreach net [clock_tree_nets [clock_roots]] {
 # take slack from an endpoint that has none to give.
 functional 1
 set candidates {}
-set clock_cells 0
+set kept_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {![string match *_ASAP7_75t_SL $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
-    if {[dict exists $clocked [$inst getName]]} {
-        incr clock_cells
+    if {[dict exists $kept [$inst getName]]} {
+        incr kept_cells
         continue
     }
     set lvt [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
@@ -115,7 +158,7 @@ foreach inst [$block getInsts] {
     lappend candidates [list $slack $cell [$lvt getName] $name]
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
-puts "SLVT cells: $slvt_before, on clock nets $clock_cells, candidates [llength $candidates]"
+puts "SLVT cells: $slvt_before, kept on clock nets and port paths $kept_cells, candidates [llength $candidates]"
 
 proc swap {batch column} {
     foreach candidate $batch { replace_cell [lindex $candidate 1] [lindex $candidate $column] }

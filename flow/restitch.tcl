@@ -33,10 +33,10 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 if {!$inverted} { lappend found [list flop $inst $net] }
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} {
-                    lappend pending $next [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                    lappend pending $next [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
                 }
             }
         }

@@ -68,15 +68,17 @@ set eco_rounds 3
 set eco_least_gain 5
 
 # Threshold recovery after the ECO
-# The recovery times the database, where the ECO left +6.3 ps of setup,
-# and the lane alone is judged on its netlist, which read +4.9 ps. At the
-# ECO's 5 ps margin the netlist read -2.5 ps after the swaps (frag_z, 7.7 ps
-# below the database), so endpoints keep 10 ps, and those below it the
-# +6.3 ps that the ECO left.
-set recover_setup_margin 10
+# The recovery times the database, and the lane alone is judged on its
+# netlist. After the swaps the netlist read frag_z up to 12 ps below the
+# database (+10.3 against -1.6 ps), so endpoints keep 15 ps, and those
+# below it what the ECO left.
+set recover_setup_margin 15
 # Hold keeps the ECO's margin, and its worst slack the +3.1 ps that the ECO
 # left (at SS)
 set recover_hold_margin $eco_hold_margin
+# The top closes its paths into the lane on the lane's timing views, so the
+# cells between the lane's ports and its registers keep their threshold
+set recover_keep_port_paths 1
 # Slack in ps that an endpoint may lose past its floor
 set recover_tolerance 0.5
 # Cells a batch, the least batch that is split further when it misses, and

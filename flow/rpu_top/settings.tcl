@@ -135,6 +135,9 @@ set eco_least_gain 5
 # ECO's margins.
 set recover_setup_margin $eco_setup_margin
 set recover_hold_margin $eco_hold_margin
+# The top's port paths keep their threshold too: after the swaps the top
+# alone read scan_in[38] into its chain 0.6 ps short under windows
+set recover_keep_port_paths 1
 # Slack in ps that an endpoint may lose past its floor. The texel inputs
 # are the top's worst alone, at +1.1 ps.
 set recover_tolerance 0.5
