@@ -401,3 +401,70 @@ both of its clocks see one coupling factor.
      - The top's layout checks after the scan swap count each fence's
        cells against its patterns, and fail when one flop leaves
        (``make check-flow-bad``)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 497a2b9) was read again against its own records, with
+an eye on what its hold closure cost in cells and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The top carried 14,012 hold buffers, a quarter of its 57,019 cells,
+       and each lane 1,312. The chains were stitched by position before
+       the clock tree existed, and 4,379 of the top's buffer chains and
+       1,146 of the lane's stood before scan inputs. Every repair padded
+       ends that met hold narrowly, the ECO aimed 8 ps past zero on a
+       reason that was misread, and the dont-use list kept out the kit's
+       delay cells, so hold repair could only stack BUFx2 and BUFx4.
+     - high
+     - The chains are reordered once the tree stands, latest clock first.
+       Hold repair pads only the ends that miss, with the kit's delay
+       cells. Repair before routing aims at zero, and each margin of the
+       ECO is named by the two readings that it covers (the routed
+       database against the netlists, and a cell's wire before and after
+       routing). The project's timing checks read the wires before the
+       constraints, as sign-off does. At release 1.2 the top has 990 hold buffers and
+       the lane 29.
+     - ``make hold-buffers``; the release 1.2 record, with the hold
+       buffers by level, kind and stage
+   * - Y2
+     - The SLVT share rose from 19.1% to 27.2% at the top and from 4.7% to
+       7.1% in the lane, and no step gave threshold back where the
+       windowed slack allowed.
+     - medium
+     - A stage after the ECO swaps SLVT cells to the LVT master of the
+       same footprint, in batches from the most slack down, under the
+       windowed analysis at SS. Every end keeps a floor of its own, and the
+       clock nets and each level's port paths keep their threshold. At
+       release 1.2 the SLVT share is 5.9% at the top (27.5% after the ECO)
+       and 5.6% in the lane.
+     - ``make level-figures``; the release 1.2 record
+   * - Y3
+     - The windowed analysis moves no clock arrival, so coupling onto the
+       clock nets shows only in the strict and bound readings, which are
+       not judged. The strict reading was missed by 13.3 ps of hold flat.
+     - medium
+     - The clock nets below the trunk keep twice the width and spacing.
+       Without it the top's clock network read 0.03 mW less (4.00 against
+       4.03 mW), but the top alone missed the windowed setup at SS by
+       4.6 ps and its strict setup fell from +37.9 to +8.8 ps. The strict
+       reading stays listed as a weakness with its release 1.2 figures.
+     - ``make flat-timing`` (strict and bound readings reported); the
+       clock rule run in ``runs/``
+   * - Y4
+     - The integration notes still said that crosstalk was bounded, not
+       analysed, after release 1.1 had moved to the windowed analysis.
+     - minor
+     - The notes state the windowed analysis, the clock nets outside it,
+       and the strict reading's figures at release 1.2, and say that the
+       scan chain order changed.
+     - The integration notes of release 1.2

@@ -217,11 +217,19 @@ What rests on estimates
 * The SRAMs have a typical timing view only. Their timing at SS and FF is
   that view with a 10% derate instead of the 5% of the cells, and their
   power is the fixed figure above.
-* Crosstalk is bounded, not analysed. The top's router ran with its
-  crosstalk repair off. Flat timing times every path once with each
-  coupling capacitance counted twice and once with none, and the layout
-  meets both, with the margins given in the flat timing report. A reading
-  that gives a path's launch and capture clocks opposite factors has not
-  been met.
+* Crosstalk is analysed by timing windows: a neighbour delays or speeds an
+  edge only where its timing window meets the victim's, with the coupling
+  capacitance counted twice. Both levels meet this analysis at SS and FF in
+  both modes, flat and each alone, and the timing views of both levels
+  carry it inside each level, so an integrator's own crosstalk analysis
+  counts it again on those arcs. The analysis moves no clock arrival, so
+  coupling onto the clock nets is outside it. The clock nets below the
+  trunk are routed at twice the width and spacing to keep that coupling
+  small.
+* The strict reading, in which late wires carry twice their coupling and
+  early wires none, on the data and on both clocks, is reported but not
+  met. At release 1.2 it misses by 5.8 ps of hold flat at SS
+  and 22.7 ps at FF (the flat timing report gives every path
+  class).
 * The IR drop takes the macro's own M9 supply pins as ideal sources, not
   the chip's bump map.
