@@ -1,7 +1,7 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 rpu_lane_place,before faa604a,rpu_lane,place,23.2,0.0,19.0,,,1609.2,3% repair allowance; utilization 61.0% misses 58 +- 2
 rpu_lane_place,before faa604a,rpu_lane,place,27.0,0.0,19.7,,,1603.1,7% repair allowance; utilization 57.8%; ideal clocks; worst path from lane_row
-rpu_lane_place,faa604a,rpu_lane,place,37.0,0.0,18.8,,,1587.3,final flow: higher effort, second setup repair, SLVT swaps; utilization 57.3%
+rpu_lane_place,faa604a,rpu_lane,place,37.0,0.0,18.8,,,1587.3,"final flow: higher effort, second setup repair, SLVT swaps; utilization 57.3%"
 rpu_top_place,fe88a8e,rpu_top,place,-55.1,-2891.5,-8.2,,,7662.5,spine units wired in a scratch copy of the top (same netlist); one setup repair; RTL at fe88a8e
 rpu_top_place,fe88a8e,rpu_top,place,-9.2,-23.3,-8.3,,,7717.6,second setup repair after detailed placement; higher effort
 rpu_top_place,fe88a8e,rpu_top,place,-3.7,-7.1,-8.3,,,7127.9,scan_en taken to arrive with the clock in the flow
@@ -14,7 +14,7 @@ rpu_top_route,09c71dc,rpu_top,grt,-1.6,-1.6,,1080,,,spine 70.2 um; before repair
 rpu_top_route,09c71dc,rpu_top,cts,9.7,0.0,6.0,,,6579.0,own trunk and taps; no crosstalk buffers; 5947 hold buffers
 rpu_top_route,09c71dc,rpu_top,grt,17.9,0.0,8.7,1213,,6987.2,repaired on global routes; 4283 hold buffers
 rpu_top_route,09c71dc,rpu_top,final,18.6,0.0,8.6,,0,6987.2,extracted; flat clock 287 to 347 ps with 59.7 ps skew
-rpu_top_signoff,3725fd5,rpu_top,signoff,24.7,0.0,8.2,,0,6987.2,whole run 2: 26 checks passed; structure, crossings and ir (2.32%) failed
+rpu_top_signoff,3725fd5,rpu_top,signoff,24.7,0.0,8.2,,0,6987.2,"whole run 2: 26 checks passed; structure, crossings and ir (2.32%) failed"
 rpu_lane_signoff,09c71dc,rpu_lane,signoff,49.1,0.0,6.1,,0,1733.8,whole run: SIGNOFF PASS
 rpu_top_route,ee66ed0,rpu_top,grt,-82.4,-288.4,-12.5,1822,,6651.1,final supply grid (M5 0.216 um; M8 and M9 at 10.8 um); before repair
 rpu_top_route,ee66ed0,rpu_top,grt,24.6,0.0,7.7,2146,,7096.5,final supply grid; repaired on global routes
@@ -44,7 +44,7 @@ crosstalk_windows,before 68e7570,rpu_top,flat,-85.7,-5176.8,4.1,,0,7528.4,b2: wi
 crosstalk_windows,before 68e7570,rpu_top,eco,-79.2,,2.8,,,,trial on the release 1.0 route: one windowed ECO round took the ECO's own figure from -203.9 to -79.2; the tool's routed-timing repair changed no setup in three rounds
 crosstalk_windows,before 68e7570,rpu_top,flat,-81.1,-1718.8,4.2,,0,7340.0,b4: scan swap keeps flops in their fences (P1 copies held for the first time) with each half's stall register; top alone -61.7
 crosstalk_windows,before 68e7570,rpu_top,eco,-288.5,,0.9,,,,trial on b4: nets of the missing paths spaced in the ECO (4457 nets) made the round worse than -202.0
-crosstalk_windows,before 68e7570,rpu_top,flat,-56.1,-237.0,6.5,,0,7384.9,b5: scan port nets on M6 and M7; 8 endpoints left, all scan chain ends of the east lanes; top alone -43.3
+crosstalk_windows,before 68e7570,rpu_top,flat,-56.1,-237.0,6.5,,0,7384.9,"b5: scan port nets on M6 and M7; 8 endpoints left, all scan chain ends of the east lanes; top alone -43.3"
 crosstalk_windows,before 68e7570,rpu_top,flat,-133.7,-1413.1,13.1,,,,b6: scan port nets also twice as wide; plain setup -28.5; dropped
 crosstalk_windows,before 68e7570,rpu_top,flat,-100.1,-4566.5,18.2,,,,b7: east half's scan ports on the east edge with missing-path spacing in the ECO (worse round kept); top alone -129.5
 crosstalk_windows,before cf42107,rpu_top,flat,-37.0,-645.7,15.3,,0,7031.2,b8: the same without the spacing; a round kept only if it leaves less to repair; top alone -36.2
@@ -61,3 +61,20 @@ release_1.1,497a2b9,rpu_lane,signoff,64.8,0.0,6.7,,0,1753.0,release 1.1: make si
 release_1.1,497a2b9,rpu_top,signoff,57.8,0.0,9.7,,0,7672.1,release 1.1: same run; SIGNOFF PASS with --release; flat windowed SS func +17.3/+19.4 FF +160.6/+6.2
 threshold_recovery,89605af,rpu_lane,final,37.6,0.0,6.8,,,1753.0,recovery on the release 1.1 build; SLVT 7.1% to 3.0% (498 cells to LVT); alone windowed SS +5.0/+3.1 FF +257.0/+6.2
 threshold_recovery,89605af,rpu_top,final,63.7,0.0,10.3,,,7672.1,same run; SLVT 27.2% to 19.8% (4264 cells to LVT); alone windowed SS +1.1/+26.3 FF +147.6/+8.2; flat windowed SS func +8.2/+19.4
+hold_run_a,before ac8138f,rpu_top,final,12.7,0.0,2.4,,0,6494.9,chains reordered by clock arrival with their ends too; margins at zero; delay cells for hold; 992 hold buffers; ECO windowed setup -42.6 at scan_out[25] (lane chain end far from its pin)
+hold_run_a,before ac8138f,rpu_lane,final,58.4,0.0,2.6,,0,1643.6,same run; 6 hold buffers (1312 at release 1.1); SLVT 5.6%
+hold_run_b,ac8138f,rpu_top,final,78.9,0.0,2.2,,0,6499.4,chain end flops kept; 1540 hold buffers; SLVT 24.9%; top alone FF windowed hold -0.3; flat -0.1
+hold_run_b,ac8138f,rpu_lane,final,72.0,0.0,1.9,,0,1643.0,same run; 8 hold buffers; SLVT 6.2%
+hold_run_c,before 74edb03,rpu_top,final,84.5,0.0,3.4,,0,6383.2,ECO hold margin 1 ps; 1184 hold buffers; top alone FF windowed hold -2.1 (ring chain input: database +8.7 netlist -1.7); flat -2.4 at pixel_ready
+hold_run_d,74edb03,rpu_top,final,74.1,0.0,4.2,,0,6388.0,checks read wires before the SDC; flat budgets from the top's registers; ECO hold 2.5 ps and ring clock 8 ps further; 1275 hold buffers; every judged reading passes; SLVT 28.1%
+hold_run_d,74edb03,rpu_lane,final,72.0,0.0,3.4,,0,1641.9,same run; 11 hold buffers; SLVT 6.2%; lane alone windowed SS +11.5/+1.6
+clock_rule_off,74edb03,rpu_top,final,81.1,0.0,4.7,,0,6451.2,top clock nets below the trunk without double width and spacing: clock network 4.001 mW against 4.030; top alone windowed SS setup -4.6 (FAIL); strict setup +8.8 against +37.9; rule kept
+hold_run_e,before 9da91ca,rpu_top,final,71.2,0.0,4.2,,0,6503.9,threshold recovery (ends to zero): SLVT 36.1% after the ECO to 17.0%; 1221 hold buffers; top alone windowed SS setup -1.3
+hold_run_e,before 9da91ca,rpu_lane,final,40.4,0.0,3.4,,0,1641.9,same run; SLVT 6.2% to 2.1%; lane alone windowed SS setup -1.6
+hold_run_f,before 9da91ca,rpu_top,eco,,,,,,,ends below the recovery margin keep their slack; lane margin 15 ps; lane swaps on its port paths: top ECO windowed setup -72.2 at g_lane[8] read_col[1]
+hold_run_g,before 9da91ca,rpu_top,final,65.3,0.0,4.7,,0,6427.0,lane port paths keep their threshold; 1283 hold buffers; SLVT 20.7%; top alone windowed SS setup -0.6 at scan_in[38] (RVT delay cell on the path)
+hold_run_h,before 9da91ca,rpu_top,final,76.6,0.0,4.7,,0,6427.0,top port paths kept too; SLVT 22.9%; the same -0.6
+hold_run_i,9da91ca,rpu_top,final,87.4,0.0,4.0,,0,6656.5,LVT delay cells only; 990 hold buffers; SLVT 27.5% after the ECO to 5.9%; every judged reading passes
+hold_run_i,9da91ca,rpu_lane,final,47.1,0.0,2.5,,0,1642.4,same run; 29 hold buffers; SLVT 7.8% to 5.6%
+signoff_record,9da91ca,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --record: SIGNOFF PASS; power 2.400 mW (2.575 at release 1.1)
+signoff_record,9da91ca,rpu_top,signoff,87.5,0.0,3.3,,0,6656.5,whole run with --record: SIGNOFF PASS; power 134.34 mW (140.55 at release 1.1); own cells 20.91 mW and leakage 0.118 mW (24.30 and 0.253)
