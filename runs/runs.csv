@@ -78,3 +78,5 @@ hold_run_i,9da91ca,rpu_top,final,87.4,0.0,4.0,,0,6656.5,LVT delay cells only; 99
 hold_run_i,9da91ca,rpu_lane,final,47.1,0.0,2.5,,0,1642.4,same run; 29 hold buffers; SLVT 7.8% to 5.6%
 signoff_record,9da91ca,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --record: SIGNOFF PASS; power 2.400 mW (2.575 at release 1.1)
 signoff_record,9da91ca,rpu_top,signoff,87.5,0.0,3.3,,0,6656.5,whole run with --record: SIGNOFF PASS; power 134.34 mW (140.55 at release 1.1); own cells 20.91 mW and leakage 0.118 mW (24.30 and 0.253)
+release_1.2,589dea2,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.2: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; 29 hold buffers; SLVT 5.6%; power 2.400 mW
+release_1.2,589dea2,rpu_top,signoff,87.5,0.0,3.3,,0,6656.5,release 1.2: same run; SIGNOFF PASS with --release; 990 hold buffers; SLVT 5.9%; power 134.34 mW; flat windowed SS func +15.0/+8.4 FF +184.8/+1.1
