@@ -26,3 +26,31 @@ proc finish_report {check variable summary failure} {
     puts $verdict
     exit [expr {[llength $::faults] ? 1 : 0}]
 }
+
+# Links level $top from its libraries and netlist, and reads its wires and
+# its constraints in func mode as sign-off does: wires first, so that the
+# port budgets count from a register picked on them, and again after the
+# constraints, whose loads do not reach wires read before them
+proc load_level {libs netlist top sdc spef summary} {
+    if {[catch {
+        foreach lib $libs { read_liberty $lib }
+        read_verilog $netlist
+        link_design $top
+    } message]} {
+        fault "design not linked: $message"
+        finish $summary
+    }
+    unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    if {[catch {
+        read_spef $spef
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+        read_spef $spef
+    } message]} {
+        fault "constraints or parasitics not read: $message"
+        finish $summary
+    }
+}
+

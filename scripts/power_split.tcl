@@ -37,25 +37,7 @@ if {$top eq "rpu_top" && ![llength [lsearch -all $::env(POWER_LIBS) */rpu_lane_t
 if {[llength $faults]} { finish $summary }
 
 # Design, constraints and wires
-if {[catch {
-    foreach lib $::env(POWER_LIBS) { read_liberty $lib }
-    read_verilog $::env(POWER_NETLIST)
-    link_design $top
-} message]} {
-    fault "design not linked: $message"
-    finish $summary
-}
-unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-if {[catch {
-    read_sdc $::env(POWER_SDC)
-    set_propagated_clock [all_clocks]
-    read_spef $::env(POWER_SPEF)
-} message]} {
-    fault "constraints or parasitics not read: $message"
-    finish $summary
-}
+load_level $::env(POWER_LIBS) $::env(POWER_NETLIST) $top $::env(POWER_SDC) $::env(POWER_SPEF) $summary
 
 # Wires of every driver with a load
 # The adders' spare sum and carry outputs drive no load and have no

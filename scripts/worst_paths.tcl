@@ -25,26 +25,7 @@ foreach file [concat $::env(WORST_LIBS) $::env(WORST_NETLIST) $::env(WORST_SPEF)
 if {[llength $faults]} { finish $summary }
 
 # Design, constraints and wires
-if {[catch {
-    foreach lib $::env(WORST_LIBS) { read_liberty $lib }
-    read_verilog $::env(WORST_NETLIST)
-    link_design $level
-} message]} {
-    fault "design not linked: $message"
-    finish $summary
-}
-unset -nocomplain ::env(SCAN_EN_FREE) ::env(TIMING_VIEW)
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-if {[catch {
-    read_spef $::env(WORST_SPEF)
-    read_sdc $::env(WORST_SDC)
-    set_propagated_clock [all_clocks]
-    read_spef $::env(WORST_SPEF)
-} message]} {
-    fault "constraints or parasitics not read: $message"
-    finish $summary
-}
+load_level $::env(WORST_LIBS) $::env(WORST_NETLIST) $level $::env(WORST_SDC) $::env(WORST_SPEF) $summary
 
 say "Worst paths of $level at $corner in func mode"
 say "Netlist $::env(WORST_NETLIST) with its parasitics, constraints $::env(WORST_SDC)"
