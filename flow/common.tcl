@@ -123,6 +123,18 @@ proc repair_both_corners {} {
     detailed_placement
 }
 
+# Setup is repaired and judged with scan_en held at 0, as sign-off reads the
+# functional mode; with scan_en free, the scan hops timed at the functional
+# period held the ECO 34 ps below what sign-off's modes see. Hold keeps
+# scan_en free, so that the shift paths are repaired too.
+proc functional {on} {
+    if {$on} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
 # Hold repair aimed at a margin, with the delay cells (HOLD_CELLS) free for
 # it alone; left free, other repairs used them as port buffers
 proc repair_hold {margin} {
@@ -309,10 +321,25 @@ proc report_stage {stage} {
     write_figures $stage
 }
 
-# Slack of each corner, the clock's spread and the cells, for the run records
-proc write_figures {stage} {
+# Standard cells, the SLVT cells among them and their area in um2
+proc cell_counts {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    list $cells $slvt $area
+}
+
+# Slack of each corner, the clock's spread and the cells, for the run records
+proc write_figures {stage} {
     set figures {}
     foreach scene [sta::scenes] {
         set corner [$scene name]
@@ -325,16 +352,7 @@ proc write_figures {stage} {
             lappend figures latency_${corner}_ps "$early $late" skew_${corner}_ps $skew
         }
     }
-    set cells 0
-    set slvt 0
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-        incr cells
-        if {[string match *_SL [$master getName]]} { incr slvt }
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    }
+    lassign [cell_counts] cells slvt area
     lappend figures cells $cells cell_area_um2 [format %.1f $area] slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]
     set file [open $::build_dir/reports/${stage}_figures.txt w]
     foreach {key value} $figures { puts $file "$key $value" }

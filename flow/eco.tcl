@@ -4,20 +4,9 @@
 source flow/common.tcl
 load_stage route
 save_stage eco
+file delete $build_dir/eco.spef
 set block [ord::get_db_block]
 set_extraction_rules_file $platform/rcx_patterns.rules
-
-# Setup is repaired and judged with scan_en held at 0, as sign-off reads the
-# functional mode; with scan_en free, the scan hops timed at the functional
-# period held the ECO 34 ps below what sign-off's modes see. Hold keeps
-# scan_en free, so that the shift paths are repaired too.
-proc functional {on} {
-    if {$on} {
-        set_case_analysis 0 [get_ports scan_en]
-    } else {
-        unset_case_analysis [get_ports scan_en]
-    }
-}
 
 # Windowed slack of both corners on the wires of file $spef. Nets that a
 # repair adds take estimates.
@@ -125,8 +114,7 @@ crosstalk_plain
 if {!$round} { puts "crosstalk by windows met: no ECO" }
 
 # The recovery after the ECO reads eco.spef, which only a kept round
-# writes. Without one the routed wires stand, and an eco.spef older than
-# this run's database is left from an earlier run.
-if {![file exists $build_dir/eco.spef] || [file mtime $build_dir/eco.spef] < [file mtime $build_dir/eco.odb]} {
-    file copy -force $build_dir/route.spef $build_dir/eco.spef
+# writes. Without one the routed wires stand.
+if {![file exists $build_dir/eco.spef]} {
+    file copy $build_dir/route.spef $build_dir/eco.spef
 }

@@ -8,28 +8,6 @@ read_spef $build_dir/eco.spef
 wire_budgets
 clock_hold_margins
 
-# Setup is judged with scan_en held at 0, hold with it free, as in the ECO
-proc functional {on} {
-    if {$on} {
-        set_case_analysis 0 [get_ports scan_en]
-    } else {
-        unset_case_analysis [get_ports scan_en]
-    }
-}
-
-# Standard cells and SLVT cells, as the stage figures count them
-proc threshold_counts {} {
-    set cells 0
-    set slvt 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-        incr cells
-        if {[string match *_SL [$master getName]]} { incr slvt }
-    }
-    list $cells $slvt
-}
-
 # Leakage of the standard cells at corner $scene in uW, from the power report
 proc leakage {scene} {
     with_output_to_variable text { report_power -scene $scene -digits 4 }
@@ -53,7 +31,7 @@ proc cell_slack {cell} {
 }
 
 # Readings before any swap, plain and then by timing windows
-lassign [threshold_counts] cells slvt_before
+lassign [cell_counts] cells slvt_before
 set leakage_before [list [leakage slow] [leakage fast]]
 functional 1
 set plain_before [list [worst_slack -max]]
@@ -280,7 +258,7 @@ functional 1
 set plain_setup [worst_slack -max]
 functional 0
 set plain_hold [worst_slack -min]
-lassign [threshold_counts] cells slvt_after
+lassign [cell_counts] cells slvt_after
 set leakage_after [list [leakage slow] [leakage fast]]
 
 puts [format "plain slack: setup %.1f to %.1f ps, hold %.1f to %.1f ps" [lindex $plain_before 0] $plain_setup [lindex $plain_before 1] $plain_hold]
