@@ -313,9 +313,14 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_
 # the plain and in the windowed reading, and on a lane left without its
 # parasitics. The document must fail on that late stall in either reading,
 # in the plain one even where the pending list names a windowed miss, and
-# stop on a report whose plane bus table lacks lane 7.
+# stop on a report whose plane bus table lacks lane 7. With the SDC read
+# again after all_registers is restored, the port budgets count from a
+# lane's register, and the check and the document must fail on it; the
+# document must also stop on a report that names no such register, and
+# when git can't give the state of the working tree.
 FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
-check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed
+check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed \
+  tests/cases/flat_budget_lane_register.tcl tests/cases/flat_report_budget_missing.sed
 	@mkdir -p $(FLAT)/bad
 	@$(foreach reading,plain windowed,sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
 	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func_$(reading).txt,,$(reading)) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
@@ -333,6 +338,19 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_
 	@sh scripts/expect_failure.sh "lanes \[7\] missing" \
 	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
 	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
+	@sh scripts/expect_failure.sh "FAIL port budgets: core_clk counts from g_lane.[0-9]*..u_lane/" \
+	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_budget_lane_register.txt) FLAT_DAMAGE=tests/cases/flat_budget_lane_register.tcl \
+	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_budget_lane_register.log); status=\$$?; cat $(FLAT)/flat_budget_lane_register.log; exit \$$status"
+	@sh scripts/expect_failure.sh "FAIL the port budgets of the SS func run count from a register inside a lane" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT)/bad/flat_budget_lane_register.txt $(call FLAT_OTHERS,plain)"
+	@sed -f tests/cases/flat_report_budget_missing.sed $(TOP)/reports/flat_timing_ss_func_plain.txt > $(FLAT)/bad/flat_budget_missing.txt
+	@sh scripts/expect_failure.sh "no port budget register of core_clk" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT)/bad/flat_budget_missing.txt $(call FLAT_OTHERS,plain)"
+	@sh scripts/expect_failure.sh "FAIL flat timing document: git status: fatal" \
+	  "GIT_DIR=$(FLAT)/bad/no_repository $(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) \
+	   --out $(FLAT)/bad/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)"
 
 # Gate-level simulation of the routed levels: scan shift through every
 # chain, and control outputs known after reset. The kit ships RVT cell models
@@ -533,8 +551,7 @@ clock_doc_run = rm -f $(TOP)/reports/clock_report_$(2).txt; \
   $(call clock_env,rpu_top) CLOCK_LIBS='$(call cell_libs,$(1)) $(SRAM_LIBS)' \
   CLOCK_REPORT=$(TOP)/reports/clock_report_$(2).txt $(3) \
   sta -no_splash -exit scripts/clock_report.tcl > $(TOP)/logs/clock_report_$(2).log 2>&1
-tree_state = $$(git status --porcelain | grep -q . && echo modified || echo clean)
-clock_doc = $(PYTHON) scripts/clock_report_rst.py --commit $(LAYOUT_COMMIT) --tree $(tree_state) \
+clock_doc = $(PYTHON) scripts/clock_report_rst.py --commit $(LAYOUT_COMMIT) \
   --lanes $(words $(LANE_INSTANCES)) --out $(1) $(2)
 CLOCK_DOC_REPORTS := $(TOP)/reports/clock_report_ss.txt $(TOP)/reports/clock_report_ff.txt
 
@@ -544,11 +561,17 @@ clock-report-doc: rpu_top-final rpu_lane-final
 	@$(call clock_doc_run,FF,ff); grep '^PASS\|^FAIL\|rror' $(TOP)/logs/clock_report_ff.log
 	@$(call clock_doc,doc/clock_report.rst,$(CLOCK_DOC_REPORTS))
 
-# The report must fail on a register clocked 450 ps late at the top
-check-clock-report-bad: clock-report-doc tests/cases/clock_late_register.tcl
+# The report must fail on a register clocked 450 ps late at the top, and on
+# a texel SRAM clocked 30 ps late
+check-clock-report-bad: clock-report-doc tests/cases/clock_late_register.tcl tests/cases/clock_sram_late.tcl
 	@sh scripts/expect_failure.sh "FAIL ss: skew across both levels" \
 	  "$(call clock_doc_run,SS,damaged,CLOCK_DAMAGE=tests/cases/clock_late_register.tcl); \
 	   $(call clock_doc,$(TOP)/reports/clock_report_damaged.rst,$(TOP)/reports/clock_report_damaged.txt $(TOP)/reports/clock_report_ff.txt)"
+	@sh scripts/expect_failure.sh "FAIL SRAM u_texel_store.g_window.0..g_bank.1..u_sram.u_macro clock at" \
+	  "$(call clock_doc_run,SS,sram_late,CLOCK_DAMAGE=tests/cases/clock_sram_late.tcl); \
+	   status=\$$?; cat $(TOP)/logs/clock_report_sram_late.log; exit \$$status"
+	@sh scripts/expect_failure.sh "FAIL ss: SRAM u_texel_store.g_window.0..g_bank.1..u_sram.u_macro clock at" \
+	  "$(call clock_doc,$(TOP)/reports/clock_report_sram_late.rst,$(TOP)/reports/clock_report_sram_late.txt $(TOP)/reports/clock_report_ff.txt)"
 
 # Hand-off to SoC integration, built whole into its own folder: layouts,
 # abstracts, timing views at SS and FF, netlists, wires, the SDC of each
@@ -583,7 +606,7 @@ handoff: lane-route top-route clock-report-doc
 	@if [ -f doc/flat_timing.rst ]; then cp doc/flat_timing.rst $(HANDOFF)/; fi
 	@$(handoff_check)
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --layouts-commit $$(git rev-parse HEAD)
+	  --layouts-commit $(LAYOUT_COMMIT)
 
 # The hand-off check, on the folder that make handoff built
 check-handoff:

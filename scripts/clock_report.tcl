@@ -6,6 +6,8 @@
 set insertion_limit 595.0
 set block_pin_limit 390.0
 set skew_limit 100.0
+# Our own design rule for SRAM clocking: at most 10 ps after the earliest launch register
+set sram_clock_limit 10.0
 set clock_name core_clk
 
 set faults {}
@@ -50,11 +52,13 @@ say "clock $clock_name of $::env(CLOCK_TOP) at corner $corner"
 say [format "limit insertion %.1f ps" $insertion_limit]
 say [format "limit block pin %.1f ps" $block_pin_limit]
 say [format "limit skew %.1f ps" $skew_limit]
+say [format "limit sram clock %.1f ps" $sram_clock_limit]
 
 # Clock pins by group
 # Each block instance makes a group of its own, and the top's own registers
 # and its SRAMs one each. Clock gates are no sinks of the tree.
 set groups {}
+set arrivals {}
 foreach pin [all_registers -clock_pins -clock $clock_name] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -74,6 +78,7 @@ foreach pin [all_registers -clock_pins -clock $clock_name] {
         set group top
     }
     dict lappend groups $group [list $arrival $name]
+    dict set arrivals $name $arrival
 }
 if {![dict size $groups]} { lappend faults "no register is clocked by $clock_name" }
 
@@ -128,6 +133,73 @@ foreach cell [lsort -dictionary [lmap cell $blocks { get_full_name $cell }]] {
     if {$arrival > $block_pin_limit} {
         lappend faults [format "%s at %.1f ps, over %.0f ps" [get_full_name $pin] $arrival $block_pin_limit]
     }
+}
+
+# SRAM clock pins against their launch registers
+# get_fanin stops at the clock pins of the registers behind the SRAM's inputs,
+# but it also returns input ports and, for an input held by a tie cell, the
+# SRAM's own pin. Only the core_clk register clock pins read above count as
+# launch registers. The others are listed apart.
+set srams [lsort -dictionary [lmap cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] { get_full_name $cell }]]
+foreach sram $srams {
+    set cell [get_cells $sram]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock"]
+    set clock_arrival ""
+    if {[llength $clock_pins] == 1 && [dict exists $arrivals [get_full_name $clock_pins]]} {
+        set clock_arrival [dict get $arrivals [get_full_name $clock_pins]]
+    } else {
+        lappend faults "SRAM $sram has no clock arrival"
+    }
+
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} { lappend inputs $pin }
+    }
+    set launches {}
+    set others {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+        set name [get_full_name $start]
+        if {[dict exists $arrivals $name]} {
+            lappend launches [list [dict get $arrivals $name] $name]
+        } elseif {[get_property $start is_port]} {
+            lappend others "port $name"
+        } else {
+            set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $start] -filter "direction == output"]
+            set masters [lmap driver $drivers { get_property [get_cells -of_objects $driver] ref_name }]
+            if {[llength $masters] == 1 && [string match TIE* [lindex $masters 0]]} {
+                lappend others "tied $name"
+            } else {
+                lappend others "other $name"
+            }
+        }
+    }
+
+    set count [llength $launches]
+    lassign {} earliest first mean latest lag
+    if {$count} {
+        set launches [lsort -real -index 0 $launches]
+        lassign [lindex $launches 0] earliest first
+        set latest [lindex $launches end 0]
+        set total 0.0
+        foreach launch $launches { set total [expr {$total + [lindex $launch 0]}] }
+        set mean [expr {$total / $count}]
+    } else {
+        lappend faults "SRAM $sram has no launch register"
+    }
+    if {$count && $clock_arrival ne ""} {
+        set lag [expr {$clock_arrival - $earliest}]
+        if {$lag > $sram_clock_limit} {
+            lappend faults [format "SRAM %s clock at %.1f ps, %.1f ps after its earliest launch register %s, over %.0f ps" \
+                $sram $clock_arrival $lag $first $sram_clock_limit]
+        }
+    }
+
+    set figures [lmap value [list $clock_arrival $earliest $mean $latest $lag] {
+        expr {$value eq "" ? "none" : [format %.1f $value]}
+    }]
+    say [format "sram %s clock %s launch %d earliest %s mean %s latest %s late %s" \
+        $sram [lindex $figures 0] $count {*}[lrange $figures 1 end]]
+    foreach other [lsort -dictionary $others] { say "sram $sram $other" }
 }
 
 foreach fault $faults { say "FAIL $fault" }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the clock insertion and skew report from the clock report sessions.
 
-    python3 scripts/clock_report_rst.py --commit SHA --tree clean|modified
+    python3 scripts/clock_report_rst.py --commit SHA
         --lanes 16 --out doc/clock_report.rst SESSION_OUTPUT...
 
 Each session output comes from scripts/clock_report.tcl at one corner. The
@@ -10,24 +10,50 @@ verdict is worked out here from the figures, against the limits below.
 import argparse
 import re
 import sys
+import textwrap
+
+from working_tree import TreeError, changed_files, describe
 
 INSERTION_LIMIT = 595.0
 BLOCK_PIN_LIMIT = 390.0
 SKEW_LIMIT = 100.0
+SRAM_CLOCK_LIMIT = 10.0
+SRAMS = 10
 CORNERS = ("ss", "ff")
 ROUNDING = 0.15
 
 NUMBER = r"(-?\d+\.\d)"
 HEADER = re.compile(r"^clock core_clk of (\w+) at corner (ss|tt|ff)$")
-LIMIT = re.compile(rf"^limit (insertion|block pin|skew) {NUMBER} ps$")
+LIMIT = re.compile(rf"^limit (insertion|block pin|skew|sram clock) {NUMBER} ps$")
 SPREAD = re.compile(rf"^(group (\S+)|overall) pins (\d+) earliest {NUMBER} at (\S+) latest {NUMBER} at (\S+) skew {NUMBER}$")
 BLOCK_PIN = re.compile(rf"^block pin (\S+)/core_clk arrival {NUMBER}$")
+FIGURE = r"(-?\d+\.\d|none)"
+SRAM = re.compile(rf"^sram (\S+) clock {FIGURE} launch (\d+) earliest {FIGURE} mean {FIGURE} latest {FIGURE} late {FIGURE}$")
+SRAM_START = re.compile(r"^sram (\S+) (port|tied|other) (\S+)$")
 FAULT = re.compile(r"^FAIL (.+)$")
 END = "end of report"
 
 
 class ParseError(Exception):
     pass
+
+
+def read_sram(match, where):
+    sram = {key: None if text == "none" else float(text)
+            for key, text in zip(("clock", "earliest", "mean", "latest", "late"), match.group(2, 4, 5, 6, 7))}
+    sram["launch"] = int(match[3])
+    spread = [sram["earliest"], sram["mean"], sram["latest"]]
+    if not sram["launch"]:
+        if spread != [None, None, None]:
+            raise ParseError(f"{where}: launch figures without a launch register: {match[0]}")
+    elif None in spread or not spread[0] - ROUNDING <= spread[1] <= spread[2] + ROUNDING:
+        raise ParseError(f"{where}: launch figures missing or out of order: {match[0]}")
+    if sram["clock"] is None or not sram["launch"]:
+        if sram["late"] is not None:
+            raise ParseError(f"{where}: a late figure without a clock arrival or a launch register: {match[0]}")
+    elif sram["late"] is None or abs(sram["clock"] - sram["earliest"] - sram["late"]) > ROUNDING:
+        raise ParseError(f"{where}: late is not the clock arrival less the earliest launch: {match[0]}")
+    return sram
 
 
 def read_session(path):
@@ -37,7 +63,8 @@ def read_session(path):
         raise ParseError(f"{path}: {error.strerror}")
     if not lines:
         raise ParseError(f"{path}: empty")
-    session = {"path": path, "limits": {}, "groups": {}, "overall": None, "block_pins": {}, "faults": []}
+    session = {"path": path, "limits": {}, "groups": {}, "overall": None, "block_pins": {}, "faults": [],
+               "srams": {}, "sram_starts": {}}
     match = HEADER.match(lines[0])
     if not match:
         raise ParseError(f"{path} line 1: no header: {lines[0]}")
@@ -65,6 +92,14 @@ def read_session(path):
                 session["groups"][match[2]] = spread
         elif match := BLOCK_PIN.match(line):
             session["block_pins"][match[1]] = float(match[2])
+        elif match := SRAM.match(line):
+            if match[1] in session["srams"]:
+                raise ParseError(f"{path} line {number}: SRAM {match[1]} twice")
+            session["srams"][match[1]] = read_sram(match, f"{path} line {number}")
+        elif match := SRAM_START.match(line):
+            if match[1] not in session["srams"]:
+                raise ParseError(f"{path} line {number}: a startpoint of SRAM {match[1]} before its figures")
+            session["sram_starts"].setdefault(match[1], []).append((match[2], match[3]))
         elif match := FAULT.match(line):
             session["faults"].append(match[1])
         else:
@@ -76,7 +111,8 @@ def read_session(path):
 
 def check_sections(session, lanes):
     path = session["path"]
-    expected = {"insertion": INSERTION_LIMIT, "block pin": BLOCK_PIN_LIMIT, "skew": SKEW_LIMIT}
+    expected = {"insertion": INSERTION_LIMIT, "block pin": BLOCK_PIN_LIMIT, "skew": SKEW_LIMIT,
+                "sram clock": SRAM_CLOCK_LIMIT}
     if session["limits"] != expected:
         raise ParseError(f"{path}: limits {session['limits']} differ from {expected}")
     if session["level"] != "rpu_top":
@@ -98,6 +134,14 @@ def check_sections(session, lanes):
     if abs(min(group["earliest"] for group in groups) - overall["earliest"]) > ROUNDING or \
             abs(max(group["latest"] for group in groups) - overall["latest"]) > ROUNDING:
         raise ParseError(f"{path}: the overall line disagrees with the groups")
+    srams = session["srams"]
+    if len(srams) != SRAMS:
+        raise ParseError(f"{path}: {len(srams)} SRAM lines, not {SRAMS}")
+    clocks = [sram["clock"] for sram in srams.values() if sram["clock"] is not None]
+    group = session["groups"]["sram"]
+    if len(clocks) != group["pins"] or abs(min(clocks) - group["earliest"]) > ROUNDING or \
+            abs(max(clocks) - group["latest"]) > ROUNDING:
+        raise ParseError(f"{path}: the SRAM lines disagree with the SRAM group")
     session["names"] = names
 
 
@@ -117,6 +161,14 @@ def verdict(session):
     for pin, arrival in session["block_pins"].items():
         if arrival > BLOCK_PIN_LIMIT:
             faults.append(f"{corner}: {pin}/core_clk at {arrival:.1f} ps, over {BLOCK_PIN_LIMIT:.0f} ps")
+    for name, sram in session["srams"].items():
+        if sram["clock"] is None:
+            faults.append(f"{corner}: SRAM {name} has no clock arrival")
+        if not sram["launch"]:
+            faults.append(f"{corner}: SRAM {name} has no launch register")
+        elif sram["late"] is not None and sram["late"] > SRAM_CLOCK_LIMIT:
+            faults.append(f"{corner}: SRAM {name} clock at {sram['clock']:.1f} ps, {sram['late']:.1f} ps "
+                          f"after its earliest launch register, over {SRAM_CLOCK_LIMIT:.0f} ps")
     return faults, earliest["earliest"], latest["latest"], skew
 
 
@@ -129,7 +181,6 @@ def table(header, rows):
 
 
 def write(args, sessions, results):
-    state = "clean" if args.tree == "clean" else "not clean"
     corners = " and ".join(corner.upper() for corner in sessions)
     out = [
         "Clock insertion and skew",
@@ -139,7 +190,9 @@ def write(args, sessions, results):
         "output of ``scripts/clock_report.tcl``, which timed the routed layouts of",
         f"commit {args.commit} flat in sta at {corners}, one corner a session. Every",
         "lane was read with its own netlist and extracted wires, and no derates",
-        f"were applied. The working tree was {state} when the report was generated.",
+        "were applied.",
+        *textwrap.wrap(f"When the report was generated, the working tree was {describe(args.tree, literal=True)}.",
+                       74, break_long_words=False, break_on_hyphens=False),
         "",
         "Arrivals are counted from the ``core_clk`` pin of ``rpu_top`` to the clock",
         "pin of every register and SRAM. Clock gates are left out because they are",
@@ -147,6 +200,15 @@ def write(args, sessions, results):
         "top's registers and its ten SRAMs have a row each. The limits are",
         f"{INSERTION_LIMIT:.0f} ps of insertion to any clock pin, {SKEW_LIMIT:.0f} ps of skew between any",
         f"two clock pins of both levels, and {BLOCK_PIN_LIMIT:.0f} ps to a lane's clock pin.",
+        "",
+        "An SRAM clocked later than the registers that feed it loses hold margin at",
+        "its inputs. Our own design rule for SRAM clocking is that an SRAM's clock",
+        f"pin must arrive no more than {SRAM_CLOCK_LIMIT:.0f} ps after the earliest register that",
+        "launches into it. The launch registers of an SRAM are the registers whose",
+        "outputs reach its address, write data or enables through combinational",
+        "logic only, as found in the timing graph, and a lane register counts if it",
+        "is one of them. Input ports and inputs held by a tie cell are not counted",
+        "but listed apart.",
         "",
     ]
     for corner, session in sessions.items():
@@ -167,6 +229,28 @@ def write(args, sessions, results):
             label = {"top": "top registers", "sram": "top SRAMs"}.get(name, f"``{name}``")
             rows.append([label, f"``{group['earliest_pin']}``", f"``{group['latest_pin']}``"])
         out += table(["group", "earliest pin", "latest pin"], rows)
+        out += ["", "Each SRAM's clock arrival is set against the clock arrivals of its launch",
+                "registers.", ""]
+        rows = []
+        for name, sram in session["srams"].items():
+            figures = ["none" if sram[key] is None else f"{sram[key]:.1f}"
+                       for key in ("clock", "earliest", "mean", "latest", "late")]
+            rows.append([f"``{name}``", figures[0], sram["launch"], *figures[1:]])
+        out += table(["SRAM", "clock (ps)", "launch registers", "earliest (ps)", "mean (ps)", "latest (ps)",
+                      "SRAM - earliest (ps)"], rows)
+        out += [""]
+        rows = []
+        for name, starts in session["sram_starts"].items():
+            for kind in ("port", "tied", "other"):
+                pins = [pin.removeprefix(f"{name}/") for found, pin in starts if found == kind]
+                if pins:
+                    label = {"port": "input port", "tied": "tie cell", "other": "other"}[kind]
+                    rows.append([f"``{name}``", label, ", ".join(f"``{pin}``" for pin in pins)])
+        if rows:
+            out += ["These startpoints behind the SRAM inputs are not registers.", ""]
+            out += table(["SRAM", "kind", "startpoints"], rows)
+        else:
+            out += ["Every startpoint behind the SRAM inputs is a register."]
         out += [""]
     rows = []
     for name in next(iter(sessions.values()))["names"]:
@@ -193,13 +277,16 @@ def write(args, sessions, results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--tree", required=True, choices=["clean", "modified"])
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("sessions", nargs="+")
     args = parser.parse_args()
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
         sys.exit(f"FAIL clock report: '{args.commit}' is not a commit")
+    try:
+        args.tree = changed_files()
+    except TreeError as error:
+        sys.exit(f"FAIL clock report: {error}")
 
     try:
         sessions = {}

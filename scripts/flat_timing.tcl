@@ -200,7 +200,9 @@ read_all_wires
 # The port budgets count from the register nearest the mean clock arrival
 # of the top's own registers, as in the top's sign-off and hand-off. Among
 # the lanes' registers as well, the pick read the top's input hold up to
-# 5.1 ps worse than the top alone did.
+# 5.1 ps worse than the top alone did. The override works only while the
+# SDC's helper finds its registers through all_registers, so the register
+# is read back from the applied constraints under the port budgets below.
 set block_prefixes [lmap cell [get_cells -quiet -filter "ref_name == $::env(FLAT_BLOCK)"] { string cat [get_full_name $cell] / }]
 rename all_registers ::_flat_all_registers
 proc all_registers {args} {
@@ -403,9 +405,8 @@ foreach level {lanes top} {
 say
 
 # Port budgets
-# The SDC measures its port budgets from the register nearest the mean
-# clock arrival. Flat, the lanes' registers take part in that mean, so every
-# core_clk port budget moves with it.
+# Mean core_clk arrival over the top's own registers, among which the SDC
+# picks the budgets' register, and over every register
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock core_clk] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -421,9 +422,49 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 if {[dict exists $arrivals top] && [dict exists $arrivals lanes]} {
     say [format "Mean core_clk arrival at the registers: %.1f ps over the top's own %d, %.1f ps over all %d." \
         [mean [dict get $arrivals top]] [llength [dict get $arrivals top]] [mean [dict get $arrivals all]] [llength [dict get $arrivals all]]]
-    say "The SDC's core_clk port budgets count from the register nearest that mean."
 } else {
     fault "no clock arrival at the registers of the top or the lanes"
+}
+
+# Register of each clock's port budgets
+# The timer gives a port delay's reference pin back only through write_sdc.
+set budgets {}
+set channel [file tempfile applied_sdc .sdc]
+close $channel
+if {[catch { write_sdc $applied_sdc } message]} {
+    fault "port budgets: constraints not written back: $message"
+} else {
+    set channel [open $applied_sdc]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {^set_(?:input|output)_delay \S+ -clock \[get_clocks \{([^{}]+)\}\] (.*)\[get_ports \{([^{}]+)\}\]$} $line -> clock options port]} {
+            fault "port budgets: unparsed line '$line'"
+            continue
+        }
+        set register ""
+        regexp -- {-reference_pin \[get_pins \{([^{}]+)\}\]} $options -> register
+        dict set budgets $clock $register $port 1
+    }
+    close $channel
+}
+file delete $applied_sdc
+foreach clock {core_clk ring_clk} {
+    if {![dict exists $budgets $clock]} {
+        fault "port budgets: no port delay of $clock"
+        continue
+    }
+    dict for {register ports} [dict get $budgets $clock] {
+        if {$register eq ""} {
+            fault "port budgets: [dict size $ports] ports of $clock have no reference register, first [lindex [dict keys $ports] 0]"
+            continue
+        }
+        set level [level_of $register]
+        say "Port budgets of $clock count from $register, a register of [expr {$level eq "top" ? "the top" : $level}], for [dict size $ports] ports"
+        if {$level ne "top"} { fault "port budgets: $clock counts from $register, a register of lane $level" }
+    }
+    if {[dict size [dict get $budgets $clock]] > 1} {
+        fault "port budgets: $clock counts from [dict size [dict get $budgets $clock]] registers"
+    }
 }
 say
 

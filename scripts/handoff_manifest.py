@@ -12,6 +12,9 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
+
+from working_tree import TreeError, changed_files, describe
 
 FILES = {
     "rpu_lane.gds": "lane layout",
@@ -94,8 +97,10 @@ def main():
         sys.exit(f"FAIL handoff manifest: '{args.layouts_commit}' is not a commit")
 
     commit = git("rev-parse", "HEAD").strip()
-    changes = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    tree = "clean" if not changes else f"not clean ({len(changes)} files modified or untracked)"
+    try:
+        changes = changed_files()
+    except TreeError as error:
+        sys.exit(f"FAIL handoff manifest: {error}")
 
     present = sorted(name for name in os.listdir(args.dir) if name != MANIFEST)
     missing = [name for name in FILES if name not in present]
@@ -115,8 +120,9 @@ def main():
     line = lambda cells: "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
 
     out = ["IRRAWADDY-RPU hand-off", "======================", "",
-           f"Layouts and views of commit {args.layouts_commit}. The repository was at",
-           f"commit {commit} with its working tree {tree} when this folder was written.", "",
+           *textwrap.wrap(f"Layouts and views of commit {args.layouts_commit}. The repository was at commit {commit} "
+                          f"when this folder was written, and its working tree was {describe(changes, literal=True)}.",
+                          76, break_long_words=False, break_on_hyphens=False), "",
            rule, line(("file", "bytes", "SHA-256", "contents")), rule]
     out += [line(row) for row in rows] + [rule, ""]
     count = len(models)
@@ -142,7 +148,7 @@ def main():
     if missing or unknown:
         sys.exit(1)
     print(f"PASS handoff manifest: {len(present)} files, layouts of {args.layouts_commit[:12]}, "
-          f"HEAD {commit[:12]}, working tree {tree}")
+          f"HEAD {commit[:12]}, working tree {describe(changes)}")
 
 
 if __name__ == "__main__":
