@@ -85,6 +85,15 @@ proc load_stage {stage} {
     run_hook
 }
 
+# Midpoint of the early and late arrival of a rising clock at a pin
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
 # Holds named nets to a range of layers through global and detailed routing.
 # OpenROAD has no such command, so the layout tool's hook must supply one.
 proc hold_net_layers {layers nets} {

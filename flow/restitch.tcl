@@ -5,15 +5,6 @@
 # then clocks no later than its launch flop, except between groups that
 # arrive within a few ps of each other, and shift hold needs few buffers.
 
-# Midpoint of the early and late arrival of a rising clock at a pin
-proc clock_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
 # The scan inputs and the output port that a net reaches through buffers
 # and pairs of inverters (repairs rebuild some hops that way)
 proc scan_loads {net} {
@@ -44,36 +35,23 @@ proc scan_loads {net} {
     return $found
 }
 
-# Flops of a chain in order, the net that feeds the first one, and the pin
-# or port that takes the last one's output towards scan_out
+# Flops of a chain in order
 proc chain_walk {scan_in scan_out} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $scan_in] getNet]
+    set net [[[ord::get_db_block] findBTerm $scan_in] getNet]
     set flops {}
-    set head ""
     while {1} {
         set found [scan_loads $net]
         if {[llength $found] != 1} {
             error "$scan_in: [llength $found] scan loads after [llength $flops] flops"
         }
-        lassign [lindex $found 0] kind object reached
+        lassign [lindex $found 0] kind object
         if {$kind eq "port"} {
             if {[$object getName] ne $scan_out} { error "$scan_in ends on [$object getName]" }
-            break
+            return $flops
         }
-        if {$head eq ""} { set head $reached }
         lappend flops $object
         set net [[$object findITerm QN] getNet]
     }
-    # The output side: the port itself, or the input of the buffer that drives it
-    set port [$block findBTerm $scan_out]
-    set tail [list port $port]
-    foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            set tail [list buffer [[$iterm getInst] findITerm A]]
-        }
-    }
-    list $flops $head $tail
 }
 
 proc flop_middle {flop} {
@@ -159,9 +137,10 @@ proc late_hops {order arrivals} {
 
 # The first and last flops stay, because the stitch put them next to the
 # ports: a chain that ended on its earliest flop, anywhere in the lane, missed
-# the top's scan_out budget by 43 ps under crosstalk by windows.
+# the top's scan_out budget by 43 ps under crosstalk by windows. Their own
+# connections to the ports are left as they are.
 proc restitch_chain {scan_in scan_out clock} {
-    lassign [chain_walk $scan_in $scan_out] flops head tail
+    set flops [chain_walk $scan_in $scan_out]
     lassign [arrival_order [lrange $flops 1 end-1] fast $::scan_group_tie] middle arrivals
     set order [concat [lindex $flops 0] $middle [lindex $flops end]]
     foreach flop [list [lindex $flops 0] [lindex $flops end]] {
@@ -170,21 +149,13 @@ proc restitch_chain {scan_in scan_out clock} {
     set before [late_hops $flops $arrivals]
 
     set old_nets {}
-    set previous $head
-    foreach flop $order {
-        set si [$flop findITerm SI]
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set si [[lindex $order $i] findITerm SI]
         lappend old_nets [$si getNet]
         $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
+        $si connect [[[lindex $order $i-1] findITerm QN] getNet]
     }
-    lassign $tail kind pin
-    if {$kind eq "buffer"} { lappend old_nets [$pin getNet] }
-    $pin disconnect
-    $pin connect $previous
-    foreach net [lsort -unique $old_nets] {
-        if {[$net getName] ne [$head getName]} { remove_unread $net }
-    }
+    foreach net [lsort -unique $old_nets] { remove_unread $net }
     puts "scan chain $scan_in -> $scan_out: [llength $order] flops on $clock"
     puts "  hops clocked later at capture: $before before, [late_hops $order $arrivals] after"
 }
