@@ -100,9 +100,22 @@ set async_inputs {core_rst_n core_clk ring_rst_n ring_clk}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
-# An SRAM's clock pin loads 25 fF, so its own buffer is a strong one
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# An SRAM's own clock buffer stands this far (um) west of its clock pin.
+# The pin loads 25 fF, so the buffer is one of the stronger sizes, and its
+# size trims the pin's arrival between the levels of the tree.
+set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_offset 3.0
+# Each SRAM's clock aims this many ps (SS, FF) before the earliest register
+# that launches into it, on a tree net within reach (um). The texel SRAMs
+# part from the registers that write them at the root, and under the strict
+# reading, which doubles the capture clock's coupling and takes the launch
+# clock's away, a texel SRAM clocked 56 ps after its launch register at FF
+# where the midpoint arrivals put them level. Once routed, the pins came
+# out up to 12 ps earlier against those registers than the placement's
+# estimate had put them.
+set sram_clock_lead {slow 12 fast 20}
+set sram_clock_reach 80
+set sram_clock_rounds 4
 # Repair aims at 30 ps of setup, about the top's margin at its first
 # sign-off (+34 ps); at 5 ps the 2:1 top came out at +11.5 ps in setup's
 # multipliers, whose clocks are 41 ps apart.
