@@ -65,12 +65,121 @@ proc wire_budgets {} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold margins by clock after routing (eco_clock_hold_margins), added to the
-# SDC's hold uncertainty
+# Hold margins after routing, added to the SDC's hold uncertainty: by clock
+# (eco_clock_hold_margins), and at the capture clock pins of some kinds of
+# ends (eco_end_hold_margins), whose strict reading lies further below the
+# windowed one than the clock margins cover. A pin of two kinds takes the
+# larger margin.
 proc clock_hold_margins {} {
     foreach {clock margin} $::eco_clock_hold_margins {
         set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [get_clocks $clock]
     }
+    set largest {}
+    foreach {kind margin} $::eco_end_hold_margins {
+        set pins [end_clock_pins $kind]
+        if {![llength $pins]} { error "no capture clock pins of kind $kind" }
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $largest $name] || [lindex [dict get $largest $name] 0] < $margin} {
+                dict set largest $name [list $margin $pin]
+            }
+        }
+    }
+    dict for {name entry} $largest {
+        lassign $entry margin pin
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] $pin
+    }
+}
+
+# Capture clock pins of a kind of end: the SRAMs' inputs (sram), the core
+# clock's registers that input ports reach through logic (input), or the
+# core clock's scan hops whose two flops hang on different taps of the tree
+# (scan_cross, taps named by tap_buffers)
+proc end_clock_pins {kind} {
+    set block [ord::get_db_block]
+    set pins {}
+    switch $kind {
+        sram {
+            foreach inst [$block getInsts] {
+                if {[string match fakeram* [[$inst getMaster] getName]]} { lappend pins [get_pins [$inst getName]/clk] }
+            }
+        }
+        input {
+            set pending {}
+            foreach term [$block getBTerms] {
+                if {[$term getIoType] ne "INPUT" || [$term getName] in [concat $::async_inputs scan_en] || [$term getNet] eq "NULL"} continue
+                lappend pending [$term getNet]
+            }
+            set seen {}
+            set registers {}
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                if {[dict exists $seen $net]} continue
+                dict set seen $net 1
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        dict set registers [$inst getName] 1
+                        continue
+                    }
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                    }
+                }
+            }
+            foreach name [dict keys $registers] {
+                set pin [get_pins $name/CLK]
+                if {"core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend pins $pin }
+            }
+        }
+        scan_cross {
+            foreach inst [$block getInsts] {
+                set si [$inst findITerm SI]
+                if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+                set launch [scan_launch [$si getNet]]
+                if {$launch eq ""} continue
+                set tap [clock_tap $inst]
+                if {$tap eq "" || [clock_tap $launch] in [list "" $tap]} continue
+                set pin [get_pins [$inst getName]/CLK]
+                if {"core_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }]} { lappend pins $pin }
+            }
+        }
+        default { error "unknown kind of end $kind" }
+    }
+    return $pins
+}
+
+# The flop that drives a scan input through buffers and inverters, if any
+proc scan_launch {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master]} { return $inst }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+
+# The tap buffer above a register's clock pin, through clock buffers and gates
+proc clock_tap {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        if {[string match $::tap_buffers [$cell getName]]} { return [$cell getName] }
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set iterm [$cell findITerm $input]
+        if {$iterm eq "NULL"} { return "" }
+        set net [$iterm getNet]
+    }
+    return ""
 }
 
 # Stages from the clock tree on time propagated clocks, and their port

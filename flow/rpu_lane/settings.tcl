@@ -63,6 +63,7 @@ set hold_margin 0
 set eco_setup_margin 5
 set eco_hold_margin 1
 set eco_clock_hold_margins {}
+set eco_end_hold_margins {}
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 3
 set eco_least_gain 5

@@ -136,6 +136,20 @@ set eco_setup_margin 15
 set eco_hold_margin 2.5
 set eco_clock_hold_margins {ring_clk 8}
 set hold_uncertainty 8
+# The strict reading, which doubles the coupling of late wires and removes
+# that of early ones on both clocks, reads hold below the windowed analysis
+# where the two clocks part high in the tree. Those ends get margins of
+# their own on top of the core clock's:
+# - into the texel SRAMs, whose writers hang on the other trunk: with 12 ps
+#   the strict reading still missed by 4.1 ps at FF;
+# - from the input ports, whose launch is a reference register with no
+#   clock pessimism removed: 15.8 ps below the windowed reading at FF on
+#   texel_data[4], and 40 ps at SS, which is left because padding it would
+#   take the inputs' setup;
+# - scan hops between flops on different taps, which missed the strict
+#   reading by 7.7 ps at FF with no margin.
+set eco_end_hold_margins {sram 20 input 16 scan_cross 10}
+set tap_buffers clkbuf_tap_*
 # Rounds of the ECO, and the least setup gain that earns another
 set eco_rounds 4
 set eco_least_gain 5
