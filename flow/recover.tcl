@@ -50,11 +50,12 @@ puts [format "windowed slack before recovery: setup %.1f ps, hold %.1f ps" $setu
 # below the margin keeps its slack, each less the tolerance. The netlist
 # with its wires, which the checks time, read up to 12 ps less after the
 # swaps than this session, so an endpoint between zero and the margin that
-# fell to zero here missed there (lane -1.6 ps, top -1.3 ps alone). The worst setup slack never falls below the margin or what
-# the ECO left, whichever is lower. Hold may fall to its margin in the same
-# way, and its worst slack never below what the ECO left. The floors take
+# fell to zero here missed there (lane -1.6 ps, top -1.3 ps alone). The
+# worst setup slack never falls more than the worst tolerance below the
+# margin or what the ECO left, whichever is lower. Hold may fall to its
+# margin in the same way, and its worst slack never below what the ECO left. The floors take
 # the endpoints' own readings, which are rounded to 1e-6 ps.
-set setup_least [expr {min($recover_setup_margin, [tcl::mathfunc::min {*}$setup_slacks])}]
+set setup_least [expr {min($recover_setup_margin, [tcl::mathfunc::min {*}$setup_slacks]) - $recover_worst_tolerance}]
 set setup_floors [lmap slack $setup_slacks {
     set aim [expr {min($slack, $recover_setup_margin)}]
     expr {max($aim - $recover_tolerance, $setup_least)}
@@ -241,12 +242,19 @@ proc recover_pass {candidates} {
     return $next
 }
 
-# The cells given back get one more try if timings are left, because the
-# half given back on a late path can be more than the path needed
+# The cells given back get more tries while timings are left, up to the
+# passes that the level allows, because the half given back on a late path
+# can be more than the path needed
 set swapped 0
 set checks 0
-set tried [recover_pass $candidates]
-if {$tried == [llength $candidates]} { recover_pass $refused }
+set pending $candidates
+for {set pass 1} {$pass <= $recover_passes && [llength $pending]} {incr pass} {
+    set before $swapped
+    set reached [recover_pass $pending]
+    if {$pass == 1} { set tried $reached }
+    if {$reached < [llength $pending] || $swapped == $before} break
+    set pending $refused
+}
 
 # Readings after the swaps, the plain ones too for the record
 lassign [misses] late early setup_after hold_after

@@ -82,11 +82,13 @@ set recover_hold_margin $eco_hold_margin
 set recover_keep_port_paths 1
 # Slack in ps that an endpoint may lose past its floor
 set recover_tolerance 0.5
+set recover_worst_tolerance 0
 # Cells a batch, the least batch that is split further when it misses, and
 # the timings allowed
 set recover_batch 100
 set recover_least_batch 1
 set recover_timings 400
+set recover_passes 2
 
 # Routing
 # Ports and drivers whose nets get twice the spacing

@@ -165,17 +165,27 @@ set recover_hold_margin $eco_hold_margin
 # The top's port paths keep their threshold too: after the swaps the top
 # alone read scan_in[38] into its chain 0.6 ps short under windows
 set recover_keep_port_paths 1
-# Slack in ps that an endpoint may lose past its floor. The texel inputs
-# are the top's worst alone, at +1.1 ps.
-set recover_tolerance 0.5
+# Slack in ps that an endpoint may lose past its floor, and that the worst
+# endpoint may lose below what the ECO left. Under crosstalk by windows a
+# batch of swaps far from a path moved some of its nets by 0.7 ps each, and
+# with 0.5 ps allowed, none at the worst endpoint (+2.3 ps, a lane's
+# read_col), three batches in four were given back.
+set recover_tolerance 3
+set recover_worst_tolerance 1.5
 # Cells a batch, the least batch that is split further when it misses, and
 # the timings allowed. A batch moves the crosstalk windows of its cells'
 # neighbours, and a miss that no path explains takes a split to find. With
 # the least batch at 16 the top took 458 s; at 128 it took 171 s and
-# swapped 10% fewer cells.
+# swapped 10% fewer cells. With the SRAMs clocked early the ECO left 35%
+# of the cells SLVT, against 27.5% at release 1.2, and the given-back
+# cells take more passes. SLVT came to about 26% with the settings of release
+# 1.2, to 14.6% with 1.5 ps allowed at every endpoint, to 11.6% with a least
+# batch of 32 as well, and to 9.0% with 3 ps (1.5 at the worst endpoint)
+# and four passes.
 set recover_batch 1000
-set recover_least_batch 128
-set recover_timings 150
+set recover_least_batch 32
+set recover_timings 1000
+set recover_passes 4
 
 # Routing
 # Ports and drivers whose nets get twice the spacing (space_port_nets,
