@@ -316,11 +316,12 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_
 # stop on a report whose plane bus table lacks lane 7. With the SDC read
 # again after all_registers is restored, the port budgets count from a
 # lane's register, and the check and the document must fail on it; the
-# document must also stop on a report that names no such register, and
-# when git can't give the state of the working tree.
+# document must also stop on a report that names no such register, on a
+# report of the top alone without its paths into the SRAMs, and when git
+# can't give the state of the working tree.
 FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
 check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed \
-  tests/cases/flat_budget_lane_register.tcl tests/cases/flat_report_budget_missing.sed
+  tests/cases/flat_budget_lane_register.tcl tests/cases/flat_report_budget_missing.sed tests/cases/alone_report_srams_missing.sed
 	@mkdir -p $(FLAT)/bad
 	@$(foreach reading,plain windowed,sh scripts/expect_failure.sh "FAIL stall into g_lane.5..u_lane setup" \
 	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_timing_ss_func_$(reading).txt,,$(reading)) FLAT_DAMAGE=tests/cases/flat_stall_late.tcl \
@@ -348,6 +349,10 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_
 	@sh scripts/expect_failure.sh "no port budget register of core_clk" \
 	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
 	   $(FLAT)/bad/flat_budget_missing.txt $(call FLAT_OTHERS,plain)"
+	@sed -f tests/cases/alone_report_srams_missing.sed $(BUILD)/alone/alone_timing_top_ss_func.txt > $(FLAT)/bad/alone_timing_top_ss_func.txt
+	@sh scripts/expect_failure.sh "the line of paths into the SRAMs is missing" \
+	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
+	   $(FLAT_REPORTS) $(filter-out %/alone_timing_top_ss_func.txt,$(ALONE_REPORTS)) $(FLAT)/bad/alone_timing_top_ss_func.txt"
 	@sh scripts/expect_failure.sh "FAIL flat timing document: git status: fatal" \
 	  "GIT_DIR=$(FLAT)/bad/no_repository $(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) \
 	   --out $(FLAT)/bad/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)"

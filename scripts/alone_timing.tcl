@@ -82,22 +82,55 @@ if {[catch { read_sdc $::env(ALONE_SDC) } message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Data inputs of the SRAMs, where the level has any
+set sram_inputs {}
+foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} { lappend sram_inputs $pin }
+    }
+}
+proc sram_slacks {} {
+    set setup 1e30
+    set hold 1e30
+    foreach pin $::sram_inputs {
+        foreach {check property} {setup slack_max hold slack_min} {
+            set slack [get_property $pin $property]
+            if {[string is double -strict $slack] && $slack < [set $check]} { set $check $slack }
+        }
+    }
+    if {$setup > 1e20 || $hold > 1e20} {
+        fault "no constrained SRAM input"
+        finish $::summary
+    }
+    list $setup $hold
+}
+
 say "Timing of $top alone at $corner in $mode mode, in ps"
 say [format "  %-9s %9s %9s  %s" reading setup hold judged]
 set results {}
+set srams {}
+proc read_slacks {name} {
+    dict set ::results $name [slacks]
+    if {[llength $::sram_inputs]} { dict set ::srams $name [sram_slacks] }
+}
 wires
-dict set results plain [slacks]
+read_slacks plain
 time_crosstalk_windows
-dict set results windowed [slacks]
+read_slacks windowed
 time_crosstalk_off
 wires -max -coupling_reduction_factor $high
 wires -min -coupling_reduction_factor $low
-dict set results strict [slacks]
+read_slacks strict
 wires -coupling_reduction_factor $high
-lassign [slacks] setup_high hold_high
+read_slacks high
 wires -coupling_reduction_factor $low
-lassign [slacks] setup_low hold_low
-dict set results bound [list [expr {min($setup_high, $setup_low)}] [expr {min($hold_high, $hold_low)}]]
+read_slacks low
+foreach table {results srams} {
+    if {![dict size [set $table]]} continue
+    lassign [dict get [set $table] high] setup_high hold_high
+    lassign [dict get [set $table] low] setup_low hold_low
+    dict set $table bound [list [expr {min($setup_high, $setup_low)}] [expr {min($hold_high, $hold_low)}]]
+}
 foreach reading {plain windowed strict bound} {
     lassign [dict get $results $reading] setup hold
     set judged [expr {$reading in {plain windowed} ? "yes" : "no"}]
@@ -108,4 +141,9 @@ foreach reading {plain windowed strict bound} {
     }
 }
 say [format "Strict reading with coupling times %s on late wires and %s on early ones; bound with one factor a scene, %s and %s" $high $low $high $low]
+if {[dict size $srams]} {
+    say "Into the SRAMs, setup / hold: [join [lmap reading {plain windowed strict bound} {
+        format "%s %+.1f / %+.1f" $reading {*}[dict get $srams $reading]
+    }] {, }]"
+}
 finish $summary

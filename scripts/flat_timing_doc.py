@@ -99,6 +99,8 @@ ALONE_TITLE = re.compile(r"^Timing of (rpu_lane|rpu_top) alone at (SS|FF) in (fu
 ALONE_HEADER = re.compile(r"^\s+reading\s+setup\s+hold\s+judged$")
 ALONE_ROW = re.compile(rf"^\s+(plain|windowed|strict|bound)\s+({NUMBER})\s+({NUMBER})\s+(yes|no)$")
 ALONE_FACTORS = re.compile(rf"^Strict reading with coupling times {FACTOR} on late wires and {FACTOR} on early ones; bound with one factor a scene, {FACTOR} and {FACTOR}$")
+ALONE_SRAM_PART = rf"(plain|windowed|strict|bound) ({NUMBER}) / ({NUMBER})"
+ALONE_SRAMS = re.compile(rf"^Into the SRAMs, setup / hold: {ALONE_SRAM_PART}, {ALONE_SRAM_PART}, {ALONE_SRAM_PART}, {ALONE_SRAM_PART}$")
 ALONE_TAIL = re.compile(r"^(Run time \d+ s|FAIL .+|)$")
 ALONE_VERDICT = re.compile(r"^(PASS|FAIL) level timing (rpu_lane|rpu_top) (SS|FF) (func|shift)(?:: .+)?$")
 
@@ -354,15 +356,31 @@ def parse_alone(name, lines):
         raise ReportError(f"{name}: the strict reading and the bound use different factors")
     report["factors"] = match.group(1, 2)
 
+    # Paths into the SRAMs, which only the top has
+    rest = 7
+    report["srams"] = None
+    match = ALONE_SRAMS.match(lines[7]) if len(lines) > 7 else None
+    if match:
+        groups = match.groups()
+        parts = [groups[index:index + 3] for index in range(0, len(groups), 3)]
+        if [part[0] for part in parts] != list(READINGS):
+            raise ReportError(f"{name}: the SRAM line gives the readings {[part[0] for part in parts]}")
+        report["srams"] = {reading: {"setup": figure(name, setup), "hold": figure(name, hold)}
+                           for reading, setup, hold in parts}
+        rest = 8
+    if (report["srams"] is not None) != (report["level"] == "rpu_top"):
+        raise ReportError(f"{name}: the line of paths into the SRAMs is "
+                          f"{'missing' if report['srams'] is None else 'there, but the lane has no SRAMs'}")
+
     # Verdict, after run time and failure lines
-    verdict = last_line(lines[7:])
+    verdict = last_line(lines[rest:])
     match = ALONE_VERDICT.match(verdict)
     if not match:
         raise ReportError(f"{name}: the last line is no verdict")
     if match.group(2, 3, 4) != (report["level"], report["corner"], report["mode"]):
         raise ReportError(f"{name}: the verdict names another run than the title")
     report["verdict"] = match.group(1)
-    for line in lines[7:]:
+    for line in lines[rest:]:
         if line != verdict and not ALONE_TAIL.match(line):
             raise ReportError(f"{name}: unparsed line '{line}'")
     return report
@@ -633,6 +651,18 @@ def document(runs, alone, commit, script, pending, tree):
                     row += setup_hold(report["readings"][reading])
                 rows.append(row + [report["verdict"]])
     out += table(["level", "corner", "mode"] + reading_columns() + ["run"], rows)
+    out += paragraph(
+        "The paths into the SRAMs' data, address and enable pins are timed in the same "
+        "sessions of the top alone. This table gives their worst slacks. The strict and bound "
+        "readings are reported here, not judged.")
+    rows = []
+    for corner in CORNERS:
+        for mode in MODES:
+            row = [corner, mode]
+            for reading in READINGS:
+                row += setup_hold(alone[("rpu_top", corner, mode)]["srams"][reading])
+            rows.append(row)
+    out += table(["corner", "mode"] + reading_columns(), rows)
 
     # Lanes
     out += heading("Lanes")
