@@ -468,3 +468,73 @@ an eye on what its hold closure cost in cells and power.
        and the strict reading's figures at release 1.2, and say that the
        scan chain order changed.
      - The integration notes of release 1.2
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (commit 589dea2) was read again against its own records, with
+an eye on the readings of crosstalk that it reports but does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The ten SRAM clock pins were the latest sinks of the design, 25 to
+       46 ps after the earliest register that launches into them at SS
+       and 13 to 22 ps at FF. Each hung on the net above its nearest leaf
+       buffer through a buffer of its own. The 8 ps hold margin of
+       release 1.1 had hidden it, and at release 1.2 the bound reading
+       missed flat hold at FF by 7.6 ps and the strict reading by 22.7 ps,
+       both into the texel SRAMs' write data.
+     - high
+     - The top's clock tree script picks, for each SRAM, the tree net and
+       the size of its buffer whose measured arrival lands nearest an aim
+       of 12 ps (SS) and 20 ps (FF) before that register. The clock report
+       lists every SRAM against its launch registers and fails above
+       10 ps late. The ECO adds hold margins at the ends whose two clocks
+       part near the root (SRAM inputs, input ports, scan hops across
+       taps), where the strict reading lies furthest below the windowed
+       one.
+     - ``make clock-report-doc`` (the SRAM table) and its bad case in
+       ``make check-clock-report-bad``; ``make flat-timing`` (bound and
+       strict readings by class, and the top alone into the SRAMs); the
+       run record of the SRAM clocks
+   * - J2
+     - The flat timing report, the clock report and the hand-off manifest
+       said only that the working tree was not clean. In a release run the
+       first generated document made every later one say so, with no file
+       named.
+     - minor
+     - One shared function gives the state of the working tree, and the
+       three name the files that differ, or say that only the generated
+       documents do.
+     - The release 1.3 documents; the case in ``make check-flat-bad`` in
+       which git can't give the state
+   * - J3
+     - Once each chain kept its end flops, the restitch still disconnected
+       and connected the scan-in net at the head and the output side at
+       the tail, and walked the output side to find it.
+     - minor
+     - Only the middle flops' scan inputs are connected again. On the
+       release 1.2 build the lane came out byte for byte the same and the
+       top's GDS too.
+     - Scan shift through every chain in ``make signoff``; the chain rule
+       of ``make check-floorplan`` in CI
+   * - J4
+     - Flat timing counted the port budgets from the top's own registers
+       only because it overrode ``all_registers`` while the SDC was read,
+       which holds only while the SDC's helper calls that command. Nothing
+       showed which register the budgets came from.
+     - medium
+     - The report reads the reference register of each clock's port
+       budgets back from the applied constraints, names it, and fails
+       when it lies inside a lane or can't be found. The document shows it
+       for every run.
+     - The case in ``make check-flat-bad`` that reads the SDC again with
+       the lanes' registers in the pick

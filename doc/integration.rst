@@ -146,6 +146,14 @@ The per-lane clock report in the hand-off gives the insertion from the
 levels. The Liberty views carry the macro's clock tree delay, so a chip
 timing run with them checks the match directly.
 
+Each SRAM's clock pin is driven by a buffer of its own placed beside it.
+The buffer hangs on the net of the top's clock tree, and has the size,
+whose arrival puts the pin just before the earliest register that writes
+or addresses the SRAM, so that hold into the SRAM does not rest on buffers
+in its data. The clock report lists every SRAM's arrival against those
+registers at SS and FF, and fails when an SRAM clocks more than 10 ps after
+the earliest of them.
+
 Both resets are asynchronous at the pins. Each goes to a two-flop
 synchronizer only, and the SDC bounds the wire from the pin to one core
 period (909 ps, ignoring clock latency) and drops hold. The ring and core

@@ -80,3 +80,12 @@ signoff_record,9da91ca,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --
 signoff_record,9da91ca,rpu_top,signoff,87.5,0.0,3.3,,0,6656.5,whole run with --record: SIGNOFF PASS; power 134.34 mW (140.55 at release 1.1); own cells 20.91 mW and leakage 0.118 mW (24.30 and 0.253)
 release_1.2,589dea2,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.2: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; 29 hold buffers; SLVT 5.6%; power 2.400 mW
 release_1.2,589dea2,rpu_top,signoff,87.5,0.0,3.3,,0,6656.5,release 1.2: same run; SIGNOFF PASS with --release; 990 hold buffers; SLVT 5.9%; power 134.34 mW; flat windowed SS func +15.0/+8.4 FF +184.8/+1.1
+sram_run_a,scratch after 763cd5b,rpu_top,final,91.5,0.0,14.3,,,6468.0,SRAM clock nets by measured arrival (aims 3 and 7 ps early); SRAMs piled on one net; top alone windowed setup -4.7 at scan_out[38]; strict FF hold -15.9; SLVT 26.2%
+sram_run_b,scratch after 763cd5b,rpu_top,final,,,,,,,one SRAM a net and buffer beside the tree cell (aims 12 and 20 ps); strict FF into SRAMs -3.4 and inputs -6.4; SLVT 25.6%; final figures not kept
+sram_run_c,scratch after 763cd5b,rpu_top,final,,,,,,,buffer beside the pin with four sizes; one SRAM 10.9 ps late at SS; strict FF into SRAMs -6.6 and inputs -12.3; SLVT 17.7%; final figures not kept
+sram_run_d,scratch after 763cd5b,rpu_top,recover,,,,,,,reach 80 um and the restitch change; recovery gave back three batches in four (SLVT 26.7%); recovery alone then run with each change (14.6% 11.6% 10.0%)
+sram_run_e,scratch after 763cd5b,rpu_top,final,,,,,,6497.8,recovery tolerances 3 and 1.5 ps with least batch 32 and four passes; SLVT 9.0%; every SRAM within the 10 ps rule; strict FF -8.4 (inputs) and into SRAMs -3.7; 758 hold buffers
+sram_run_f,scratch after 763cd5b,rpu_top,final,,,,,,6490.2,ECO end margins SRAMs 12 and inputs 16 ps; strict FF into SRAMs -4.1 and scan hops -7.7; SLVT 9.9%; 1221 hold buffers
+sram_run_g,scratch after 763cd5b,rpu_top,final,,,,,,6511.3,SRAM margin 20 and scan hops across taps 10 ps; strict FF into SRAMs +2.5 and worst -1.1; SLVT 9.0%; 1323 hold buffers
+sram_run_h,e4fee96,rpu_top,final,72.9,0.0,14.6,,,6511.1,release candidate; bound met flat and alone; strict SS -1.8 FF -1.2 (into SRAMs +38.8 and +3.2); SRAMs 1.1 to 27.9 ps early at SS; SLVT 8.7%; 1325 hold buffers
+sram_run_h,e4fee96,rpu_lane,final,47.1,0.0,1.9,,,1642.4,same run; lane byte for byte that of release 1.2
