@@ -148,8 +148,9 @@ margin pads their paths, and the stall's setup at SS from +235.8 to
 Not done
 --------
 
-The placement's estimate put some SRAM pins up to 16 ps from where routing
-left them, so the aims are met only within that. The SRAM clock buffers
+The placement's estimate put the SRAM pins 1.5 to 10.7 ps later against
+their registers than routing left them (run H), so the aims are met only
+within that. The SRAM clock buffers
 are not trimmed again on the routed database. The run table above comes
 from scratch builds of the flow between commits 763cd5b and e4fee96; only
 run H matches a commit.
