@@ -234,10 +234,12 @@ What rests on estimates
   coupling onto the clock nets is outside it. The clock nets below the
   trunk are routed at twice the width and spacing to keep that coupling
   small.
-* The strict reading, in which late wires carry twice their coupling and
-  early wires none, on the data and on both clocks, is reported but not
-  met. At release 1.2 it misses by 5.8 ps of hold flat at SS
-  and 22.7 ps at FF (the flat timing report gives every path
-  class).
+* The bound reading, in which every wire carries twice its coupling in one
+  scene and none in the other, is reported and met flat and at each level
+  alone. The strict reading, in which late wires carry twice their
+  coupling and early wires none, on the data and on both clocks, is
+  reported and met into the SRAMs, but not as a whole: at release 1.3 it
+  misses by 1.8 ps of hold flat at SS and 1.2 ps at FF (the flat timing
+  report gives every path class).
 * The IR drop takes the macro's own M9 supply pins as ideal sources, not
   the chip's bump map.

@@ -89,3 +89,7 @@ sram_run_f,scratch after 763cd5b,rpu_top,final,,,,,,6490.2,ECO end margins SRAMs
 sram_run_g,scratch after 763cd5b,rpu_top,final,,,,,,6511.3,SRAM margin 20 and scan hops across taps 10 ps; strict FF into SRAMs +2.5 and worst -1.1; SLVT 9.0%; 1323 hold buffers
 sram_run_h,e4fee96,rpu_top,final,72.9,0.0,14.6,,,6511.1,release candidate; bound met flat and alone; strict SS -1.8 FF -1.2 (into SRAMs +38.8 and +3.2); SRAMs 1.1 to 27.9 ps early at SS; SLVT 8.7%; 1325 hold buffers
 sram_run_h,e4fee96,rpu_lane,final,47.1,0.0,1.9,,,1642.4,same run; lane byte for byte that of release 1.2
+signoff_record,f70e799,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --record: SIGNOFF PASS; figures those of release 1.2
+signoff_record,f70e799,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,whole run with --record: SIGNOFF PASS; power 134.10 mW (134.34 at release 1.2)
+release_1.3,f70e799,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.3: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; lane byte for byte that of release 1.2
+release_1.3,f70e799,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,release 1.3: same run; SIGNOFF PASS with --release; 1325 hold buffers; SLVT 8.7%; power 134.10 mW; SRAMs 1.1 to 27.9 ps early at SS; bound met; strict flat -1.8 / -1.2 ps

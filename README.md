@@ -12,45 +12,47 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.2 is commit 589dea2 (`runs/release_1.2.rst`), the block's first
-power and area recovery. It keeps the RTL and the targets of release 1.1
-and changes the layouts: the scan chains are ordered by clock arrival once
-the clock tree stands, hold repair pads only the ends that miss, with the
-kit's delay cells, every margin is named by the two readings that it
-covers, and a stage after the ECO swaps SLVT cells back to LVT where the
-windowed slack allows (`runs/hold_recovery.rst`). The figures below are
-the release run's. Releases 1.0 (commit 20ae886) and 1.1 (commit 497a2b9)
-stay buildable from their commits: the files that they share with the
-locked limits and testbench are unchanged, and both commits pass
-`signoff lock`; neither was rebuilt for this release. Releases are named
-by their commits: the repository carries no tag.
+Release 1.3 is commit f70e799 (`runs/release_1.3.rst`). It keeps the RTL
+and the targets of release 1.2 and changes the top's layout: each SRAM's
+clock pin is hung on the net of the clock tree, with the buffer size, whose
+arrival puts it just before the registers that write it, the ECO adds hold
+margins at the ends whose two clocks part near the root, and the threshold
+recovery takes more passes (`runs/sram_clock.rst`). The lane came out byte
+for byte that of release 1.2. The figures below are the release run's.
+Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9) and 1.2 (commit
+589dea2) stay buildable from their commits: the files that they share with
+the locked limits and testbench are unchanged, and none was rebuilt for
+this release. Releases are named by their commits: the repository carries
+no tag.
 
 ## Targets and results
 
-Both levels are signed off at release 1.2: `make signoff` rebuilt both
+Both levels are signed off at release 1.3: `make signoff` rebuilt both
 levels from a clean checkout of the release commit into an empty build
 folder and gave SIGNOFF PASS with `--release` at both levels, and every own
-check passed; `make handoff` then passed its check (`runs/release_1.2.rst`).
+check passed; `make handoff` then passed its check (`runs/release_1.3.rst`).
 
-| target | specification | measured at release 1.2 | source |
+| target | specification or release aim | measured at release 1.3 | source |
 |---|---|---|---|
-| core clock, setup at SS | 909 ps | lane +51.3 ps, top +87.5 ps; flat +47.1 ps | sign-off `slack`; `make flat-timing` |
+| core clock, setup at SS | 909 ps | lane +51.3 ps, top +90.5 ps; flat +47.1 ps | sign-off `slack`; `make flat-timing` |
 | hold at FF | 8 ps uncertainty | lane +1.4 ps, top +3.3 ps; flat +2.5 ps | sign-off `slack`; `make flat-timing` |
-| crosstalk, by timing windows | setup and hold met at SS and FF, both modes, flat and each level alone | flat: SS setup +15.0 ps, hold +8.4 ps; FF setup +184.8 ps, hold +1.1 ps. Lane alone: SS +3.6 / +0.9 ps, FF +264.7 / +1.1 ps. Top alone: SS +28.9 / +6.6 ps, FF +171.0 / +2.4 ps | `make flat-timing`, `doc/flat_timing.rst` |
-| crosstalk, strict reading (reported) | met if the fixes reach it | not met: flat hold -5.8 ps at SS and -22.7 ps at FF; top alone setup +55.3 ps at SS | `doc/flat_timing.rst`; Known weaknesses |
-| hold buffers | at most half of release 1.1's (7,006 top, 656 lane) | top 990, lane 29 (14,012 and 1,312 at release 1.1) | `make hold-buffers` |
-| power at sign-off (TT, workload) | lower than release 1.1's (140.55 mW top, 2.575 mW lane) | top 134.34 mW, lane 2.400 mW; the top's own cells 20.91 mW and 0.118 mW of leakage (24.30 and 0.253), the lane 0.021 mW of leakage (0.025) | sign-off `power`; split in `runs/release_1.2.rst` |
+| crosstalk, by timing windows | setup and hold met at SS and FF, both modes, flat and each level alone | flat: SS setup +14.8 ps, hold +7.2 ps; FF setup +201.0 ps, hold +1.1 ps. Lane alone: SS +3.6 / +0.9 ps, FF +264.7 / +1.1 ps. Top alone: SS +35.2 / +5.1 ps, FF +190.5 / +2.6 ps | `make flat-timing`, `doc/flat_timing.rst` |
+| crosstalk, bound reading (reported) | met flat and at each level alone | met: flat hold +12.3 ps at SS and +2.2 ps at FF; lane alone +0.6 / +2.2 ps, top alone +12.3 / +2.6 ps | `doc/flat_timing.rst` |
+| crosstalk, strict reading (reported) | met into the SRAMs, flat and top alone; no class worse than release 1.2 | into the SRAMs: flat and top alone +38.8 ps at SS, +3.2 ps at FF. Not met as a whole: flat hold -1.8 ps at SS and -1.2 ps at FF (-5.8 and -22.7 ps at release 1.2), no class worse | `doc/flat_timing.rst`; Known weaknesses |
+| SRAM clock against its earliest launch register | at most 10 ps late, each SRAM, SS and FF | 1.1 to 27.9 ps early at SS, 1.0 to 20.4 ps early at FF (25.2 to 45.8 and 13.0 to 22.0 ps late at release 1.2) | `doc/clock_report.rst` |
+| hold buffers | at most 1,485 top, 44 lane | top 1,325, lane 29 (990 and 29 at release 1.2) | `make hold-buffers` |
+| power at sign-off (TT, workload) | at most 1% over release 1.2 (134.34 mW top, 2.400 mW lane) | top 134.10 mW, lane 2.400 mW; the top's own cells 20.66 mW (20.91) | sign-off `power`; `runs/release_1.3.rst` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
 | function | bit-exact to the model | every top and lane run passes, on RTL and netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
 | coverage | 90% lines and branches | lane 100% and 100%, top 99.9% and 99.0% | sign-off `coverage` |
-| insertion delay | at most 595 ps | 330.8 to 383.5 ps at SS, 197.3 to 228.8 ps at FF | `doc/clock_report.rst` |
-| skew across both levels | at most 100 ps | 52.7 ps at SS, 31.5 ps at FF | `doc/clock_report.rst` |
+| insertion delay | at most 595 ps | 311.2 to 388.7 ps at SS, 186.9 to 233.6 ps at FF | `doc/clock_report.rst` |
+| skew across both levels | at most 100 ps | 77.5 ps at SS, 46.7 ps at FF | `doc/clock_report.rst` |
 | lane outline | 1:2 at 58% | 37.584 x 75.060 um (2,821 um2) | `make level-figures` |
 | top outline | about 2:1 (1.9:1 to 2.1:1) | 449.280 x 224.640 um (2.00:1) | `make level-figures` |
-| SLVT share | at most 35% per partition, and no higher than release 1.1's | lane 5.6%, top 5.9% of cells after routing (7.1% and 27.2% at release 1.1) | `make level-figures` |
-| cells | about 368,000 placed | about 217,000 (16 lanes of 10,821 and a top of 43,904) | layout reports; `runs/sizing.rst` |
-| cell area | lower than release 1.1's | lane 1,642.4 um2, top 6,656.5 um2 (1,753.0 and 7,672.1) | sign-off figures |
+| SLVT share | at most 35% per partition; this release aims at 10% | lane 5.6%, top 8.7% of cells after routing (5.6% and 5.9% at release 1.2) | `make level-figures` |
+| cells | about 368,000 placed | about 216,000 (16 lanes of 10,821 and a top of 42,823) | layout reports; `runs/sizing.rst` |
+| cell area | at most 1% over release 1.2 (1,642.4 and 6,656.5 um2) | lane 1,642.4 um2, top 6,511.1 um2 | sign-off figures |
 | static IR drop | 1% lane, 2% top | lane 0.21% on VDD and 0.20% on VSS; top 1.03% on VDD, 1.01% on VSS | sign-off `ir` |
 | DRC, LVS | as the kit's stock blocks | pass at both levels; no routing violation left | sign-off `drc`, `lvs` |
 | flat timing across the levels | setup and hold at SS and FF | pass in both modes, plain and windowed; stall and plane bus into every lane | `make flat-timing` |
@@ -59,10 +61,10 @@ check passed; `make handoff` then passed its check (`runs/release_1.2.rst`).
 
 The figures come from the sign-off runs and the own checks of the release
 run; the cell counts from the layout reports of the same build
-(`build/*/reports/final_figures.txt`). The table of release 1.1 against
-release 1.2 under every reading, with hold buffers by kind and stage,
-power by part, cells, cell area, wire length, SLVT share and routing
-violations, is in `runs/release_1.2.rst`.
+(`build/*/reports/final_figures.txt`). The table of release 1.2 against
+release 1.3 under every reading, with the strict reading by class, the
+SRAM clocks, hold buffers by kind and stage, power, cells, cell area and
+SLVT share, is in `runs/release_1.3.rst`.
 
 ## Status
 
@@ -74,42 +76,59 @@ placement, clock trees, routing, the ECO after routing and threshold
 recovery of both levels, with GDS; sign-off of both levels (nothing is
 pending, so there is no `tb/pending`); the top at 2:1; crosstalk analysed by timing windows and
 met at SS and FF in both modes, flat and at each level alone, with the
-timing views of both levels written under it; the P1 copies held in their
-fences; flat timing under four readings of crosstalk; worst paths by
-class; scan shift, four-state reset, clock, outline and power checks, each
-guarded against a step that writes no report; the flat timing and
-per-lane clock reports, naming the commit of the layouts they timed;
-`make signoff`; `make handoff` with its check; releases 1.0, 1.1 and 1.2,
-and the power and area recovery of release 1.2 with every target of its
-job met.
+timing views of both levels written under it; the bound reading of
+crosstalk met flat and at each level alone; the SRAM clocks brought to the
+arrival of the registers that write them, with the strict reading met into
+the SRAMs; the P1 copies held in their fences; flat timing under four
+readings of crosstalk, naming the register that the port budgets count
+from; worst paths by class; scan shift, four-state reset, clock (with each
+SRAM against its launch registers), outline and power checks, each guarded
+against a step that writes no report; the flat timing and per-lane clock
+reports and the hand-off manifest, naming the commit of the layouts they
+timed and any file that differed from it; `make signoff`; `make handoff`
+with its check; releases 1.0, 1.1, 1.2 and 1.3, with every target of the
+release 1.3 job met.
 
 Open: nothing of the sign-off plan. Left for later work: the strict
-reading of crosstalk (below), glitches caused by crosstalk, the IR drop
-with the chip's real bump map (sign-off fed the grid at the macro's own M9
-pin shapes), and capture through the scan chains.
+reading of crosstalk as a whole (below), glitches caused by crosstalk, the
+IR drop with the chip's real bump map (sign-off fed the grid at the
+macro's own M9 pin shapes), and capture through the scan chains.
 
 RTL: frozen at commit 00434ee and changed once since, in commit 377089a,
 to drop the unused bits of the plane bus (`runs/rtl_freeze.rst`). Releases
-1.1 and 1.2 changed layouts only. A later RTL change needs a reason from a
+1.1, 1.2 and 1.3 changed layouts only. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 Known weaknesses:
 - The strict reading of crosstalk (late wires with coupling counted twice,
-  early wires with none, applied to data and both clocks) is not met:
-  flat hold -5.8 ps at SS and -22.7 ps at FF, the lane alone -13.2 ps of
-  hold at SS (`doc/flat_timing.rst`). At FF it is worse than release 1.1's
-  -8.8 ps. The worst path runs from a texel store entry into a texel
-  SRAM's write data, whose clock pin arrives 54.5 ps after the launch
-  flop's. The windowed analysis, which is judged, moves no clock arrival,
-  so crosstalk on clock nets shows only in the strict and bound readings,
-  and the ECO now pads hold only to what the judged readings need: release
-  1.1 kept 8 ps of margin on every end, which the strict reading used.
-  The router has no shield; the clock nets below the trunk have twice the
-  width and spacing instead. The top alone now meets the strict reading's
-  setup at SS (+55.3 ps, -13.1 ps at release 1.1). The bound reading,
-  also reported only, misses hold at FF by 7.6 ps on the same SRAM write
-  data at the top.
-- Windowed hold is thin at FF: +1.1 ps flat and in the lane alone, +2.4 ps
+  early wires with none, applied to data and both clocks) is met into the
+  SRAMs but not as a whole: flat hold -1.8 ps at SS, on a path inside the
+  top (`u_blend.blend_pixel[10]` to `u_pixel_out.g_entry[3].entry[10]`),
+  and -1.2 ps at FF on a scan hop (`u_texel_store.full[1]` to
+  `u_texel_store.write_window`), and the lane alone -13.2 ps of hold at
+  SS, as at release 1.2 (`doc/flat_timing.rst`). The windowed analysis,
+  which is judged, moves no clock arrival, so crosstalk on clock nets shows
+  only in the strict and bound readings. The ECO pads three kinds of ends
+  for it, where the two clocks part near the root (`runs/sram_clock.rst`);
+  other ends keep only what the judged readings need. The router has no
+  shield; the clock nets below the trunk have twice the width and spacing
+  instead.
+- The strict reading has no common clock pessimism removal on the input
+  ports, whose launch is the reference register of the port budgets: the
+  trunk shared by both clocks reads 37 ps apart at SS. The ECO's margin at
+  those ends covers the FF reading only, because padding the SS gap would
+  take the inputs' setup.
+- The SRAM clocks are picked on the placement's wires, which put the pins
+  1.5 to 10.7 ps later against their registers than routing did, so they
+  come out 1.0 to 27.9 ps early rather than at one aim; the least early is
+  the grid SRAM `u_even`, 1.1 ps before its earliest register at SS. Skew
+  across both levels rose to 77.5 ps at SS (52.7 at release 1.2), of the
+  100 ps allowed.
+- The top's SLVT share is 8.7% against the 10% aimed at. The recovery after
+  the ECO needed 3 ps of tolerance (1.5 at its worst endpoint) and four
+  passes, because under crosstalk by windows a batch of swaps far from a
+  path moved its nets by 0.7 ps.
+- Windowed hold is thin at FF: +1.1 ps flat and in the lane alone, +2.6 ps
   at the top alone, and the lane's sign-off hold is +1.4 ps. Each
   margin of the ECO covers a named difference between two readings and no
   more (`runs/hold_recovery.rst`). The lane alone keeps +3.6 ps of
@@ -132,7 +151,7 @@ Known weaknesses:
 - Five mutants of the top cannot be shown at its ports
   (`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin
   only at the third clock edge, so outputs are undefined for those cycles;
-  the design is about 217,000 placed cells against the 368,000 of the
+  the design is about 216,000 placed cells against the 368,000 of the
   first estimate, because the lane synthesizes to about 9,100 cells
   against its estimate of 22,000, and the design is neither padded nor
   cut to meet it (`runs/sizing.rst`); the SRAMs have a typical timing view
@@ -156,7 +175,8 @@ on the RTL.
 
 `make signoff` runs outside CI. It takes both levels to GDS from the
 sources, runs `signoff run --release` on the lane and then on the top,
-and then the project's own checks with their bad inputs: the clock report,
+and then the project's own checks with their bad inputs: the clock report
+(each SRAM against the registers that launch into it among them),
 outline and SLVT figures, flat timing and each level alone under four
 readings of crosstalk (which writes `doc/flat_timing.rst`), worst paths by
 class, the power split, scan shift and four-state reset on the final
