@@ -320,6 +320,9 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_
 # report of the top alone without its paths into the SRAMs, and when git
 # can't give the state of the working tree.
 FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
+# The document must fail with message $(1) on reports $(2), with options $(3)
+flat_doc_bad = sh scripts/expect_failure.sh "$(1)" \
+  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) $(3) --out $(FLAT)/bad/flat_timing.rst $(2)"
 check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed \
   tests/cases/flat_budget_lane_register.tcl tests/cases/flat_report_budget_missing.sed tests/cases/alone_report_srams_missing.sed
 	@mkdir -p $(FLAT)/bad
@@ -329,30 +332,18 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_
 	@sh scripts/expect_failure.sh "FAIL parasitics: g_lane.7..u_lane has no parasitics file" \
 	  "$(call flat_env,SS,func,$(FLAT)/flat_lane_unwired.txt,g_lane[7].u_lane) \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_lane_unwired.log); status=\$$?; cat $(FLAT)/flat_lane_unwired.log; exit \$$status"
-	@sh scripts/expect_failure.sh "FAIL SS func stall into lane 5 setup" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending tests/cases/flat_pending_windowed --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
-	@sh scripts/expect_failure.sh "FAIL SS func windowed stall into lane 5 setup" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_timing_ss_func_windowed.txt $(call FLAT_OTHERS,windowed)"
+	@$(call flat_doc_bad,FAIL SS func stall into lane 5 setup,$(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain),--pending tests/cases/flat_pending_windowed)
+	@$(call flat_doc_bad,FAIL SS func windowed stall into lane 5 setup,$(FLAT)/bad/flat_timing_ss_func_windowed.txt $(call FLAT_OTHERS,windowed))
 	@sed -f tests/cases/flat_report_lane_missing.sed $(TOP)/reports/flat_timing_ss_func_plain.txt > $(FLAT)/bad/flat_timing_ss_func_plain.txt
-	@sh scripts/expect_failure.sh "lanes \[7\] missing" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain)"
+	@$(call flat_doc_bad,lanes \[7\] missing,$(FLAT)/bad/flat_timing_ss_func_plain.txt $(call FLAT_OTHERS,plain))
 	@sh scripts/expect_failure.sh "FAIL port budgets: core_clk counts from g_lane.[0-9]*..u_lane/" \
 	  "$(call flat_env,SS,func,$(FLAT)/bad/flat_budget_lane_register.txt) FLAT_DAMAGE=tests/cases/flat_budget_lane_register.tcl \
 	   $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_budget_lane_register.log); status=\$$?; cat $(FLAT)/flat_budget_lane_register.log; exit \$$status"
-	@sh scripts/expect_failure.sh "FAIL the port budgets of the SS func run count from a register inside a lane" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_budget_lane_register.txt $(call FLAT_OTHERS,plain)"
+	@$(call flat_doc_bad,FAIL the port budgets of the SS func run count from a register inside a lane,$(FLAT)/bad/flat_budget_lane_register.txt $(call FLAT_OTHERS,plain))
 	@sed -f tests/cases/flat_report_budget_missing.sed $(TOP)/reports/flat_timing_ss_func_plain.txt > $(FLAT)/bad/flat_budget_missing.txt
-	@sh scripts/expect_failure.sh "no port budget register of core_clk" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT)/bad/flat_budget_missing.txt $(call FLAT_OTHERS,plain)"
+	@$(call flat_doc_bad,no port budget register of core_clk,$(FLAT)/bad/flat_budget_missing.txt $(call FLAT_OTHERS,plain))
 	@sed -f tests/cases/alone_report_srams_missing.sed $(BUILD)/alone/alone_timing_top_ss_func.txt > $(FLAT)/bad/alone_timing_top_ss_func.txt
-	@sh scripts/expect_failure.sh "the line of paths into the SRAMs is missing" \
-	  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --out $(FLAT)/bad/flat_timing.rst \
-	   $(FLAT_REPORTS) $(filter-out %/alone_timing_top_ss_func.txt,$(ALONE_REPORTS)) $(FLAT)/bad/alone_timing_top_ss_func.txt"
+	@$(call flat_doc_bad,the line of paths into the SRAMs is missing,$(FLAT_REPORTS) $(filter-out %/alone_timing_top_ss_func.txt,$(ALONE_REPORTS)) $(FLAT)/bad/alone_timing_top_ss_func.txt)
 	@sh scripts/expect_failure.sh "FAIL flat timing document: git status: fatal" \
 	  "GIT_DIR=$(FLAT)/bad/no_repository $(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) \
 	   --out $(FLAT)/bad/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)"
