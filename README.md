@@ -185,7 +185,7 @@ netlists, and a dry run of the checks for undefined make names. `make handoff` t
 netlists, SPEF, SDC of each mode, the scan description and both reports
 into `build/handoff/`, checks them in a fresh session and writes a
 manifest. Each release is the run of both from an empty build folder
-(`runs/release_1.0.rst`, `runs/release_1.1.rst`, `runs/release_1.2.rst`).
+(`runs/release_1.0.rst` to `runs/release_1.3.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images routed-images`
