@@ -53,8 +53,8 @@ puts [format "windowed slack before recovery: setup %.1f ps, hold %.1f ps" $setu
 # fell to zero here missed there (lane -1.6 ps, top -1.3 ps alone). The
 # worst setup slack never falls more than the worst tolerance below the
 # margin or what the ECO left, whichever is lower. Hold may fall to its
-# margin in the same way, and its worst slack never below what the ECO left. The floors take
-# the endpoints' own readings, which are rounded to 1e-6 ps.
+# margin in the same way, and its worst slack never below what the ECO left.
+# The floors take the endpoints' own readings, which are rounded to 1e-6 ps.
 set setup_least [expr {min($recover_setup_margin, [tcl::mathfunc::min {*}$setup_slacks]) - $recover_worst_tolerance}]
 set setup_floors [lmap slack $setup_slacks {
     set aim [expr {min($slack, $recover_setup_margin)}]
@@ -247,6 +247,7 @@ proc recover_pass {candidates} {
 # can be more than the path needed
 set swapped 0
 set checks 0
+set tried 0
 set pending $candidates
 for {set pass 1} {$pass <= $recover_passes && [llength $pending]} {incr pass} {
     set before $swapped
