@@ -376,6 +376,14 @@ $(SIM)/rpu_top/scan_chains.sv: $(LANE)/logs/cts.log $(TOP)/logs/cts.log scripts/
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/scan_shift.py lengths --lane-log $(LANE)/logs/cts.log --top-log $(TOP)/logs/cts.log --lanes 16 --out $@
 
+# Scan cells of both levels, as the hand-off gives them
+SCAN_CELLS := $(SIM)/scan_cells
+SCAN_CELL_FILES := $(SCAN_CELLS)/rpu_lane_scan_cells.txt $(SCAN_CELLS)/rpu_top_scan_cells.txt
+$(SCAN_CELL_FILES) &: $(LANE)/final.v $(TOP)/final.v $(LANE)/logs/cts.log $(TOP)/logs/cts.log scripts/scan_description.py
+	@mkdir -p $(SCAN_CELLS)
+	@$(PYTHON) scripts/scan_description.py --lef $(SCAN_LEFS) --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v \
+	  --lane-log $(LANE)/logs/cts.log --top-log $(TOP)/logs/cts.log --out $(SCAN_CELLS)/scan_chains.rst --cells $(SCAN_CELLS)
+
 .PHONY: scan-shift check-scan-bad reset-x reset-x-rtl check-reset-x-bad
 
 # Every chain of the lane, then of the top with its 16 lanes

@@ -2,12 +2,16 @@
 """Describes the scan chains of the routed netlists for the hand-off.
 
     python3 scripts/scan_description.py --lef LEF... --lane-netlist V --top-netlist V
-        --lane-log LOG --top-log LOG --out FILE
+        --lane-log LOG --top-log LOG --out FILE [--cells DIR]
+    python3 scripts/scan_description.py --lef LEF... --lane-netlist V --lane-log LOG --cells DIR
 
 Every chain is traced from its scan_in port to its scan_out port through
 buffers, inverters and, at the top, through the lanes. Lengths must equal
 the stitch logs, every scan flop must lie on exactly one chain, and every
-scan enable and clock gate test enable must reach scan_en.
+scan enable and clock gate test enable must reach scan_en. --cells also
+writes rpu_lane_scan_cells.txt and rpu_top_scan_cells.txt into DIR, with a
+line for each scan cell. Without the top, only the lane's cells are
+written.
 """
 import argparse
 import os
@@ -236,9 +240,28 @@ class Level:
                 return f"{cell} {instance}/{pin}", inversions
 
 
+    def clock(self, net, modules):
+        """Clock port that reaches a net through buffers and clock gates"""
+        while True:
+            if net not in self.drivers:
+                raise NetlistError(f"{self.module.name}: clock net {net} has no driver")
+            instance, pin = self.drivers[net]
+            if instance == "port":
+                return pin
+            cell = self.cell(instance)
+            if BUFFER.match(cell):
+                net = self.pin_net(instance, "A", modules)
+            elif cell.startswith("ICG") and pin == "GCLK":
+                net = self.pin_net(instance, "CLK", modules)
+            else:
+                raise NetlistError(f"{self.module.name}: clock net {net} comes from {cell} {instance}/{pin}")
+
+
 def trace(level, scan_in, scan_out, modules, lane_chains):
-    """Flops and inversions from a scan_in port to its scan_out port"""
+    """Flops and inversions from a scan_in port to its scan_out port, with
+    the inversions ahead of each flop"""
     flops = []
+    before = []
     inversions = 0
     net = scan_in
     visited = set()
@@ -270,18 +293,20 @@ def trace(level, scan_in, scan_out, modules, lane_chains):
         kind, stage, inverted = found[0]
         inversions += inverted
         if kind == "end":
-            return flops, inversions
+            return flops, before, inversions
         if stage in visited:
             raise NetlistError(f"{level.module.name} chain {scan_in}: loops at {stage}")
         visited.add(stage)
         if kind == "flop":
             flops.append(stage)
+            before.append(inversions)
             inversions += 1
             net = level.pin_net(stage, "QN", modules)
         else:
             instance, pin = stage
             chain = lane_chains[level.cell(instance)][pin]
             flops += [f"{instance}/{flop}" for flop in chain["flops"]]
+            before += [inversions + count for count in chain["before"]]
             inversions += chain["inversions"]
             net = level.pin_net(instance, pin.replace("scan_in", "scan_out"), modules)
 
@@ -308,8 +333,18 @@ def describe_level(name, modules, directions, stitched, lane_chains):
         scan_out = bit.replace("scan_in", "scan_out")
         if scan_out not in ports:
             raise NetlistError(f"{name}: {bit} has no {scan_out}")
-        flops, inversions = trace(level, bit, scan_out, modules, lane_chains)
-        chains[bit] = {"scan_out": scan_out, "flops": flops, "inversions": inversions}
+        flops, before, inversions = trace(level, bit, scan_out, modules, lane_chains)
+        clocks = []
+        for flop in flops:
+            if "/" in flop:
+                instance, inner = flop.split("/", 1)
+                lane_clock = next(chain["cell clocks"][inner] for chain in lane_chains[level.cell(instance)].values()
+                                  if inner in chain["cell clocks"])
+                clocks.append(level.clock(level.pin_net(instance, lane_clock, modules), modules))
+            else:
+                clocks.append(level.clock(level.pin_net(flop, "CLK", modules), modules))
+        chains[bit] = {"scan_out": scan_out, "flops": flops, "before": before, "inversions": inversions,
+                       "cell clocks": dict(zip(flops, clocks))}
 
     problems = []
     on_chains = [flop for chain in chains.values() for flop in chain["flops"]]
@@ -328,6 +363,9 @@ def describe_level(name, modules, directions, stitched, lane_chains):
             chain["clock"] = clock
             if length != own_length:
                 problems.append(f"{name} {bit}: {own_length} flops in the netlist, {length} in the stitch log")
+            others = sorted({cell_clock for cell_clock in chain["cell clocks"].values() if cell_clock != clock})
+            if others:
+                problems.append(f"{name} {bit}: the stitch log gives {clock}, but flops on it clock from {', '.join(others)}")
         elif own_length:
             problems.append(f"{name} {bit}: not in the stitch log")
         else:
@@ -354,21 +392,51 @@ def describe_level(name, modules, directions, stitched, lane_chains):
     return chains, enables, problems
 
 
+def write_cells(path, name, chains):
+    # One line a scan cell, in the order of the chains, from scan_in to scan_out
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    lines = [f"# Scan cells of {name}, traced from the routed netlists by scripts/scan_description.py",
+             "# chain k runs from scan_in[k] to scan_out[k], and position 0 is the cell next to scan_in.",
+             "# A cell's value is what its D or SI pin held at the last clock edge (its Q, where the cell",
+             "# has only QN). in_inversion is 1 where the cell takes the complement of the bit at scan_in,",
+             "# out_inversion is 1 where scan_out shows the complement of the cell's value.",
+             "# Hierarchy levels of an instance are separated by '/'.",
+             "# chain position instance clock in_inversion out_inversion"]
+    for bit, chain in chains.items():
+        index = int(bit[8:-1])
+        for position, (flop, before) in enumerate(zip(chain["flops"], chain["before"])):
+            clock = chain["cell clocks"][flop]
+            lines.append(f"{index} {position} {flop} {clock} {before % 2} {(chain['inversions'] - before) % 2}")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print(f"{path}: {len(lines) - 7} scan cells")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-netlist")
     parser.add_argument("--lane-log", required=True)
-    parser.add_argument("--top-log", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--top-log")
+    parser.add_argument("--out")
+    parser.add_argument("--cells")
     args = parser.parse_args()
+    if not (args.top_netlist and args.top_log and args.out) and not (args.cells and not args.top_netlist):
+        parser.error("give --top-netlist, --top-log and --out, or the lane alone with --cells")
 
     try:
         directions = read_lef_directions(args.lef)
         lane_modules = read_netlist(args.lane_netlist)
         lane_chains, lane_enables, problems = describe_level(
             "rpu_lane", lane_modules, directions, read_stitch_log(args.lane_log), {})
+        if not args.top_netlist:
+            if problems:
+                for problem in problems:
+                    print(f"FAIL {problem}")
+                sys.exit("FAIL scan description")
+            write_cells(os.path.join(args.cells, "rpu_lane_scan_cells.txt"), "rpu_lane", lane_chains)
+            return
         top_modules = read_netlist(args.top_netlist)
         top_modules["rpu_lane"] = lane_modules["rpu_lane"]
         top_chains, top_enables, top_problems = describe_level(
@@ -460,6 +528,9 @@ def main():
     out += table(header, rows(top_chains, 7))
     with open(args.out, "w") as file:
         file.write("\n".join(out) + "\n")
+    if args.cells:
+        for name, chains in (("rpu_lane", lane_chains), ("rpu_top", top_chains)):
+            write_cells(os.path.join(args.cells, f"{name}_scan_cells.txt"), name, chains)
     total = sum(len(chain["flops"]) for chain in top_chains.values())
     print(f"PASS scan description: {len(lane_chains)} lane chains, {len(top_chains)} top chains, "
           f"{total} flops at the top ({args.out})")
