@@ -12,11 +12,10 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan enable
-# Sign-off holds scan_en in each mode. The layout flow sets SCAN_EN_FREE and
-# times it as an input instead (see the port budgets).
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {![info exists ::env(SCAN_EN_FREE)]} {
+# The functional mode holds scan_en low. Shift times it as an input at the
+# shift clock, and the layout flow (SCAN_EN_FREE) at the functional clock
+# (see the port budgets).
+if {$mode ne "shift" && ![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -48,11 +47,17 @@ set launch [at_mean_arrival core_clk]
 set timed_inputs [get_ports {core_rst_n lane_row[*] stall plane_load plane_data[*] read_col[*] scan_in[*]}]
 set_input_delay {*}$launch -max 300 $timed_inputs
 set_input_delay {*}$launch -min 30 $timed_inputs
-if {[info exists ::env(SCAN_EN_FREE)]} {
+
+# In shift mode scan_en gets the top's budget of 2 ns and 500 ps for the
+# top's tree, so it arrives 30 ps to 2.5 ns after the clock.
+if {$mode eq "shift"} {
+    set_input_delay {*}$launch -max 2500 [get_ports scan_en]
+    set_input_delay {*}$launch -min 30 [get_ports scan_en]
+} elseif {[info exists ::env(SCAN_EN_FREE)]} {
     # The layout flow times scan_en at the functional clock only to give it a
-    # buffer tree and hold repair. Its real limit is the shift clock's. The
-    # top brings it from its west edge to lanes up to 380 um away, so the lane
-    # takes it 450 ps after the clock and keeps its own tree short.
+    # buffer tree and hold repair. The top brings it from its west edge to
+    # lanes up to 380 um away, so the lane takes it 450 ps after the clock
+    # and keeps its own tree short.
     set_input_delay {*}$launch 450 [get_ports scan_en]
 }
 

@@ -19,11 +19,10 @@ set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
 # Scan enable
-# Sign-off holds scan_en in each mode. The layout flow sets SCAN_EN_FREE and
-# times it as an input instead (see the port budgets).
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {![info exists ::env(SCAN_EN_FREE)]} {
+# The functional mode holds scan_en low. Shift times it as an input at the
+# shift clock, and the layout flow (SCAN_EN_FREE) at the functional clock
+# (see the port budgets).
+if {$mode ne "shift" && ![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -90,10 +89,17 @@ set_input_delay {*}$ring_launch -max 300 $ring_scan_in
 set_input_delay {*}$ring_launch -min 0 $ring_scan_in
 set_output_delay {*}$ring_launch -max 400 $ring_scan_out
 set_output_delay {*}$ring_launch -min 0 $ring_scan_out
-if {[info exists ::env(SCAN_EN_FREE)]} {
+
+# scan_en changes only while the clocks are still, and at least one shift
+# period before the next edge. Shift times it from 0 to 2 ns after the core
+# clock, which leaves the chip 2 ns to bring it here and the tree 3 ns to
+# every scan flop and clock gate, in both domains.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_launch -max 2000 [get_ports scan_en]
+    set_input_delay {*}$core_launch -min 0 [get_ports scan_en]
+} elseif {[info exists ::env(SCAN_EN_FREE)]} {
     # The layout flow times scan_en at the functional clock only to give it a
-    # buffer tree and hold repair. Its real limit is the shift clock's, so it
-    # is taken to arrive with the clock there.
+    # buffer tree and hold repair. It is taken to arrive with the clock.
     set_input_delay {*}$core_launch 0 [get_ports scan_en]
 }
 
@@ -112,8 +118,17 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # synchronizers, and their bundles stay still from request to acknowledge.
 # Bound every crossing to one core period, shorter than the two synchronizer
 # stages that the receiver waits, and drop hold, which does not apply between
-# asynchronous clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $crossing_bound
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $crossing_bound
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# asynchronous clocks. In shift mode the bounds start at the registers, so
+# that scan_en, an input on the core clock, keeps the shift period and its
+# hold check into the ring domain.
+if {$mode eq "shift"} {
+    set core_source [all_registers -clock core_clk]
+    set ring_source [all_registers -clock ring_clk]
+} else {
+    set core_source [get_clocks core_clk]
+    set ring_source [get_clocks ring_clk]
+}
+set_max_delay -ignore_clock_latency -from $ring_source -to [get_clocks core_clk] $crossing_bound
+set_false_path -hold -from $ring_source -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency -from $core_source -to [get_clocks ring_clk] $crossing_bound
+set_false_path -hold -from $core_source -to [get_clocks ring_clk]

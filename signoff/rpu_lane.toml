@@ -16,6 +16,12 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_en in shift mode: the top's 2 ns and 500 ps for its tree
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.03, 2.5]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpu_lane.sdc"]

@@ -15,6 +15,13 @@ output_ns = [0.0, 0.364]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_en in shift mode: it changes while the clocks are still, and is timed
+# up to 2 ns after the core clock (constraints, port budgets)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpu_top.sdc"]
@@ -72,9 +79,3 @@ what = "unread_input"
 names = ["texel_data[30]", "texel_data[31]", "texel_data[62]", "texel_data[63]",
          "texel_data[94]", "texel_data[95]", "texel_data[126]", "texel_data[127]"]
 reason = "bits 31:30 of each texel of a quad are ignored by the texel stream's format, and SRAM words are written with zeros there"
-
-[[allow]]
-what = "unread_input"
-names = ["texel_data[30]", "texel_data[31]", "texel_data[62]", "texel_data[63]",
-         "texel_data[94]", "texel_data[95]", "texel_data[126]", "texel_data[127]"]
-reason = "the two bits above each 30-bit texel of a quad carry nothing, and the interface description says they are ignored"
