@@ -106,13 +106,9 @@ set clock_max_skew 30
 set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_offset 3.0
 # Each SRAM's clock aims this many ps (SS, FF) before the earliest register
-# that launches into it, on a tree net within reach (um). The texel SRAMs
-# part from the registers that write them at the root, and under the strict
-# reading, which doubles the capture clock's coupling and takes the launch
-# clock's away, a texel SRAM clocked 56 ps after its launch register at FF
-# where the midpoint arrivals put them level. Once routed, the pins came
-# out up to 12 ps earlier against those registers than the placement's
-# estimate had put them.
+# that launches into it, on a tree net within reach (um). The lead covers
+# the strict reading of crosstalk where the two clocks part at the root,
+# and the error of the placement's estimate against the routed wires.
 set sram_clock_lead {slow 12 fast 20}
 set sram_clock_reach 80
 set sram_clock_rounds 4
@@ -166,22 +162,14 @@ set recover_hold_margin $eco_hold_margin
 # alone read scan_in[38] into its chain 0.6 ps short under windows
 set recover_keep_port_paths 1
 # Slack in ps that an endpoint may lose past its floor, and that the worst
-# endpoint may lose below what the ECO left. Under crosstalk by windows a
-# batch of swaps far from a path moved some of its nets by 0.7 ps each, and
-# with 0.5 ps allowed, none at the worst endpoint (+2.3 ps, a lane's
-# read_col), three batches in four were given back.
+# endpoint may lose below what the ECO left. A batch of swaps moves the
+# crosstalk windows of nets far from it by up to about 0.7 ps, so a tighter
+# tolerance gives most batches back.
 set recover_tolerance 3
 set recover_worst_tolerance 1.5
-# Cells a batch, the least batch that is split further when it misses, and
-# the timings allowed. A batch moves the crosstalk windows of its cells'
-# neighbours, and a miss that no path explains takes a split to find. With
-# the least batch at 16 the top took 458 s; at 128 it took 171 s and
-# swapped 10% fewer cells. With the SRAMs clocked early the ECO left 35%
-# of the cells SLVT, against 27.5% at release 1.2, and the given-back
-# cells take more passes. SLVT came to about 26% with the settings of release
-# 1.2, to 14.6% with 1.5 ps allowed at every endpoint, to 11.6% with a least
-# batch of 32 as well, and to 9.0% with 3 ps (1.5 at the worst endpoint)
-# and four passes.
+# Cells a batch, the least batch that is split further when it misses, the
+# timings allowed and the passes. A miss that no path explains takes a
+# split to find, and cells given back in one pass can be taken in the next.
 set recover_batch 1000
 set recover_least_batch 32
 set recover_timings 1000
