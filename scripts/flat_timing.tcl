@@ -603,11 +603,11 @@ say
 # data's delay from there, clock to output included, and the capture
 # clock's arrival at the end. Comparing these between the
 # readings shows whether crosstalk moves a class through its clock nets or
-# its data nets. A class without a path in a mode (scan hops in func mode,
-# where scan_en holds them off) shows none.
+# its data nets. A class without a path in a mode (scan hops and scan_en in
+# func mode, where scan_en is held low) shows none.
 set data_inputs {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk ring_clk}} { lappend data_inputs $port }
+    if {[get_full_name $port] ni {core_clk ring_clk scan_en}} { lappend data_inputs $port }
 }
 set sram_cells [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
 set sram_inputs [get_pins -quiet -of_objects $sram_cells -filter "direction == input"]
@@ -616,6 +616,7 @@ set classes [list \
     "plane bus" [list -through $all_plane] \
     "stall" [list -through $all_stall -to $all_enable] \
     "scan hops" [list -to $scan_inputs] \
+    "scan enable" [list -from [get_ports scan_en]] \
     "input ports" [list -from $data_inputs] \
     "output ports" [list -to [all_outputs]] \
     "into SRAMs" [list -to $sram_inputs] \

@@ -17,7 +17,7 @@ JUDGED = ("plain", "windowed")
 PENDING_KEY = "flat_timing_windowed"
 REPORTED = ("strict", "bound")
 # Path classes, in report order
-CLASSES = ("plane bus", "stall", "scan hops", "input ports", "output ports", "into SRAMs", "out of SRAMs", "whole design")
+CLASSES = ("plane bus", "stall", "scan hops", "scan enable", "input ports", "output ports", "into SRAMs", "out of SRAMs", "whole design")
 CHECKS = ("setup", "hold")
 NUMBER = r"[+-]?\d+\.\d"
 FACTOR = r"(\d+(?:\.\d+)?)"
@@ -702,8 +702,9 @@ def document(runs, alone, commit, script, pending, tree):
     out += heading("Classes")
     out += paragraph(
         "The paths fall into these classes: the plane bus through the lanes' plane pins, the "
-        "stall into the lanes' clock gates, scan hops into scan inputs, paths from the input "
-        "ports and to the output ports, paths into and out of the SRAMs, and the whole "
+        "stall into the lanes' clock gates, scan hops into scan inputs, scan_en into the scan "
+        "flops and clock gates, paths from the other input ports and to the output ports, "
+        "paths into and out of the SRAMs, and the whole "
         "design. Each figure is the slack of the worst path of a class under one reading, "
         "and a class without any path shows none.")
     for corner in CORNERS:
