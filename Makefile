@@ -579,9 +579,10 @@ check-clock-report-bad: clock-report-doc tests/cases/clock_late_register.tcl tes
 
 # Hand-off to SoC integration, built whole into its own folder: layouts,
 # abstracts, timing views at SS and FF, netlists, wires, the SDC of each
-# mode, the scan chains, the reports and a manifest. Each timing view and
-# each SDC is written in a session of its own. The target fails if a file
-# is missing, doc/flat_timing.rst among them.
+# mode, the scan chains and cells, the reports and a manifest. Each timing
+# view and each SDC is written in a session of its own. The target fails if
+# a file is missing, doc/flat_timing.rst among them, and then runs the
+# check's bad inputs.
 HANDOFF := $(BUILD)/handoff
 handoff_top_libs = $(call cell_libs,$(1)) $(SRAM_LIBS) $(LANE_VIEWS)/rpu_lane_$(2).lib
 handoff_view = sh -c "$(call layout_env,rpu_top) LIBS='$(call handoff_top_libs,$(1),$(2))' \
@@ -594,7 +595,8 @@ scan_description = $(PYTHON) scripts/scan_description.py --lef $(SCAN_LEFS) \
   --lane-netlist $(HANDOFF)/rpu_lane.v --top-netlist $(HANDOFF)/rpu_top.v \
   --lane-log $(1) --top-log $(TOP)/logs/cts.log --out $(2)
 
-handoff: lane-route top-route clock-report-doc
+# The scan cell files must be those that the capture check reads
+handoff: lane-route top-route clock-report-doc $(SCAN_CELL_FILES)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@cp $(LANE)/final.gds $(HANDOFF)/rpu_lane.gds
@@ -605,23 +607,29 @@ handoff: lane-route top-route clock-report-doc
 	@$(call handoff_view,SS,ss)
 	@$(call handoff_view,FF,ff)
 	@$(foreach level,rpu_lane rpu_top,$(foreach mode,func shift,$(call handoff_sdc,$(level),$(mode)) &&)) true
-	@$(call scan_description,$(LANE)/logs/cts.log,$(HANDOFF)/scan_chains.rst)
+	@$(call scan_description,$(LANE)/logs/cts.log,$(HANDOFF)/scan_chains.rst) --cells $(HANDOFF)
+	@$(foreach file,$(SCAN_CELL_FILES),cmp $(file) $(HANDOFF)/$(notdir $(file)) &&) true
 	@cp doc/clock_report.rst $(HANDOFF)/
 	@if [ -f doc/flat_timing.rst ]; then cp doc/flat_timing.rst $(HANDOFF)/; fi
 	@$(handoff_check)
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --rules $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --layouts-commit $(LAYOUT_COMMIT)
+	@$(CHECKS_MAKE) --no-print-directory check-handoff-bad
 
 # The hand-off check, on the folder that make handoff built
 check-handoff:
 	@$(handoff_check)
 
-# The check must refuse a top SDC that names a port the netlist lacks, and
-# the scan description a stitch log that gives a lane chain one flop too many
-check-handoff-bad: tests/cases/handoff_sdc_unknown_port.sdc tests/cases/lane_stitch_long.log
+# The check must refuse a top SDC that names a port the netlist lacks and a
+# lane scan cell file that leaves a flop out, and the scan description a
+# stitch log that gives a lane chain one flop too many
+check-handoff-bad: tests/cases/handoff_sdc_unknown_port.sdc tests/cases/lane_stitch_long.log tests/cases/scan_cells_cell_dropped.sed
 	@sh scripts/expect_failure.sh "port 'texel_dat.0.' not found" \
 	  "$(handoff_check) --sdc rpu_top=tests/cases/handoff_sdc_unknown_port.sdc"
 	@mkdir -p $(BUILD)/handoff_check
+	@sed -f tests/cases/scan_cells_cell_dropped.sed $(HANDOFF)/rpu_lane_scan_cells.txt > $(BUILD)/handoff_check/rpu_lane_scan_cells_bad.txt
+	@sh scripts/expect_failure.sh "1 scan flops of the netlist are missing" \
+	  "$(handoff_check) --scan-cells rpu_lane=$(BUILD)/handoff_check/rpu_lane_scan_cells_bad.txt"
 	@sh scripts/expect_failure.sh "flops in the netlist, [0-9]* in the stitch log" \
 	  "$(call scan_description,tests/cases/lane_stitch_long.log,$(BUILD)/handoff_check/scan_chains_bad.rst)"
 

@@ -7,7 +7,10 @@
 The top's netlist, LEF and Liberty views must hold the same ports with the
 same directions, every Liberty data pin must have its timing arcs, and every
 SDC must read onto its level's netlist in a fresh sta session without a
-single warning. --sdc reads one file in place of both SDCs of a level.
+single warning. --sdc reads one file in place of both SDCs of a level. The
+scan cell file of each level must name every scan flop of its netlists
+once, on a chain of its scan ports, at positions counted from 0;
+--scan-cells reads one file in place of a level's.
 """
 import argparse
 import os
@@ -219,6 +222,61 @@ def compare(reference, label, other, other_label):
     return faults
 
 
+def scan_flops(path):
+    """Scan flop instances of each module of a netlist, and the width of its scan_in"""
+    text = open(path).read()
+    flops, widths = {}, {}
+    for module, body in re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule", text, re.S):
+        flops[module] = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", body, re.M)
+        width = re.search(r"^\s*input\s*\[(\d+):(\d+)\]\s*scan_in\s*;", body, re.M)
+        widths[module] = abs(int(width[1]) - int(width[2])) + 1 if width else 0
+        lanes = re.findall(r"^\s*rpu_lane\s+\\?(\S+)\s*\(", body, re.M)
+        flops[module] = [(None, flop) for flop in flops[module]] + [(lane, None) for lane in lanes]
+    return flops, widths
+
+
+def check_scan_cells(path, level, netlists):
+    """Faults of a level's scan cell file against its netlists"""
+    modules, widths = {}, {}
+    for netlist in netlists:
+        found, found_widths = scan_flops(netlist)
+        modules.update(found)
+        widths.update(found_widths)
+    expected = set()
+    for lane, flop in modules.get(level, []):
+        if flop:
+            expected.add(flop)
+        else:
+            expected.update(f"{lane}/{inner}" for _, inner in modules.get("rpu_lane", []) if inner)
+    faults = []
+    seen = set()
+    positions = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6 or not (fields[0].isdigit() and fields[1].isdigit()) \
+                or fields[3] not in CLOCKS or fields[4] not in "01" or fields[5] not in "01":
+            faults.append(f"{path}:{number}: unparsed scan cell line: {line.strip()}")
+            continue
+        chain, position, instance = int(fields[0]), int(fields[1]), fields[2]
+        if instance in seen:
+            faults.append(f"{path}:{number}: {instance} is named twice")
+        seen.add(instance)
+        positions.setdefault(chain, []).append(position)
+    for chain, found in sorted(positions.items()):
+        if found != list(range(len(found))):
+            faults.append(f"{path}: chain {chain} positions do not run from 0 in order")
+    if sorted(positions) != list(range(widths.get(level, 0))):
+        faults.append(f"{path}: chains {sorted(positions)[:3]}... do not match the {widths.get(level, 0)} scan ports of {level}")
+    missing, unknown = expected - seen, seen - expected
+    if missing:
+        faults.append(f"{path}: {len(missing)} scan flops of the netlist are missing, for example {sorted(missing)[0]}")
+    if unknown:
+        faults.append(f"{path}: {len(unknown)} cells are not scan flops of the netlist, for example {sorted(unknown)[0]}")
+    return faults, len(seen)
+
+
 def read_sdc(level, sdc, netlist, libs, log):
     environment = dict(os.environ, SDC_LIBS=" ".join(libs), SDC_NETLIST=netlist, SDC_TOP=level, SDC_FILE=sdc)
     try:
@@ -251,6 +309,7 @@ def main():
     parser.add_argument("--cell-libs", nargs="+", required=True)
     parser.add_argument("--sram-libs", nargs="+", required=True)
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--scan-cells", action="append", default=[], metavar="LEVEL=FILE")
     args = parser.parse_args()
 
     def path(name):
@@ -280,6 +339,18 @@ def main():
                 print(f"note: {corner.upper()} Liberty has no arc for {entry}")
     except (CheckError, OSError) as error:
         faults.append(str(error))
+
+    cell_files = dict(entry.partition("=")[::2] for entry in args.scan_cells)
+    for level in ("rpu_lane", "rpu_top"):
+        netlists = [path("rpu_lane.v")] + ([path("rpu_top.v")] if level == "rpu_top" else [])
+        cells = cell_files.get(level, path(f"{level}_scan_cells.txt"))
+        try:
+            found, count = check_scan_cells(cells, level, netlists)
+        except OSError as error:
+            found, count = [str(error)], 0
+        faults += found
+        if not found:
+            checked.append(f"{count} scan cells of {level}")
 
     replacements = {}
     for entry in args.sdc:

@@ -34,6 +34,8 @@ FILES = {
     "rpu_top_func.sdc": "top constraints, functional mode",
     "rpu_top_shift.sdc": "top constraints, scan shift mode",
     "scan_chains.rst": "scan chains, scan enable and clock gate test enables",
+    "rpu_lane_scan_cells.txt": "lane scan cells: chain, position, instance, clock, inversions",
+    "rpu_top_scan_cells.txt": "top scan cells, the lanes' included",
     "clock_report.rst": "clock insertion and skew report",
     "flat_timing.rst": "flat timing report",
 }
