@@ -406,6 +406,35 @@ check-scan-bad: $(SIM_CELLS) $(SIM)/rpu_lane/scan_chains.sv
 	@sh scripts/expect_failure.sh "FAIL scan shift rpu_lane: 1 of 2 chains wrong" \
 	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_shift_tb,$(LANE_SIM_NETLIST) $(SIM)/bad/scan_chains.sv tb/rpu_scan_shift_tb.sv)"
 
+# Scan capture of each level: every chain is loaded at random, one edge of
+# one clock captures, and the response is compared with the level's netlist
+# from before the scan swap, whose registers and SRAMs take the same load by
+# name
+CAPTURE := $(SIM)/capture
+CAPTURE_BENCH := models/capture_reference_flop.sv tb/rpu_scan_capture_tb.sv
+CAPTURE_REPORTS := $(LANE)/reports/scan_capture.log $(TOP)/reports/scan_capture.log
+TOP_CAPTURE := --top-final $(TOP)/final.v --top-synth $(TOP)/synth.v --sram-models $(SRAM_MODELS)
+
+# Reference netlist and access module in folder $(1), from description $(2),
+# lane netlist $(3) and, at the top, $(TOP_CAPTURE) as $(4)
+capture_reference = mkdir -p $(1) && $(PYTHON) scripts/scan_capture.py reference --cells $(2) --lane-final $(3) \
+  --lane-synth $(LANE)/synth.v $(4) --reference $(1)/reference.v --access $(1)/cells.sv --memories $(1)/sram_models.sv
+# Capture run: reference as above ($(1) to $(4)), cell models $(5), defines
+# $(6), plusargs $(7)
+capture_run = $(call capture_reference,$(1),$(2),$(3),$(4)) && timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_capture_tb,\
+  $(5) $(3) $(if $(4),$(TOP)/final.v $(1)/sram_models.sv) $(1)/reference.v $(1)/cells.sv $(CAPTURE_BENCH),$(6),$(7))
+# The same, with log $(8) that must end in a PASS line
+capture_check = { $(call capture_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); } > $(8) 2>&1; $(call sim_verdict,$(8))
+
+.PHONY: scan-capture
+
+scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
+	@mkdir -p $(LANE)/reports $(TOP)/reports
+	@$(GUARD) begin $@ $(CAPTURE_REPORTS)
+	@$(call capture_check,$(CAPTURE)/rpu_lane,$(SCAN_CELLS)/rpu_lane_scan_cells.txt,$(LANE)/final.v,,$(SIM_CELLS),,,$(LANE)/reports/scan_capture.log)
+	@$(call capture_check,$(CAPTURE)/rpu_top,$(SCAN_CELLS)/rpu_top_scan_cells.txt,$(LANE)/final.v,$(TOP_CAPTURE),$(SIM_CELLS),SCAN_TOP,,$(TOP)/reports/scan_capture.log)
+	@$(GUARD) end $@ $(CAPTURE_REPORTS)
+
 # Control outputs of the lane, then of the top, from an all-X start. The top
 # runs twice: core reset released first, then the ring's first.
 RING_FIRST := +core_reset_cycles=200 +ring_reset_cycles=3
