@@ -426,7 +426,7 @@ capture_run = $(call capture_reference,$(1),$(2),$(3),$(4)) && timeout $(SIM_TIM
 # The same, with log $(8) that must end in a PASS line
 capture_check = { $(call capture_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); } > $(8) 2>&1; $(call sim_verdict,$(8))
 
-.PHONY: scan-capture
+.PHONY: scan-capture check-capture-bad
 
 scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@mkdir -p $(LANE)/reports $(TOP)/reports
@@ -434,6 +434,34 @@ scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@$(call capture_check,$(CAPTURE)/rpu_lane,$(SCAN_CELLS)/rpu_lane_scan_cells.txt,$(LANE)/final.v,,$(SIM_CELLS),,,$(LANE)/reports/scan_capture.log)
 	@$(call capture_check,$(CAPTURE)/rpu_top,$(SCAN_CELLS)/rpu_top_scan_cells.txt,$(LANE)/final.v,$(TOP_CAPTURE),$(SIM_CELLS),SCAN_TOP,,$(TOP)/reports/scan_capture.log)
 	@$(GUARD) end $@ $(CAPTURE_REPORTS)
+
+# The capture check must see a lane description with two cells of a chain
+# swapped, one that names a flop the netlists lack, a lane flop whose D is
+# moved to another net, a lane clock gate whose enable is tied low, and a
+# top ring cell described on core_clk. A good run with the same seed first
+# lists the cells that capture changes, and the damage goes there.
+CAPTURE_BAD := $(CAPTURE)/bad
+LANE_CELLS := $(SCAN_CELLS)/rpu_lane_scan_cells.txt
+TOP_CELLS := $(SCAN_CELLS)/rpu_top_scan_cells.txt
+BAD_TOP_PATTERNS := +patterns=8
+capture_damage = $(PYTHON) scripts/scan_capture.py damage $(1) --cells $(2) --lane-final $(LANE)/final.v \
+  --lane-synth $(LANE)/synth.v --lef $(SCAN_LEFS) --changes $(3) --out $(CAPTURE_BAD)/$(4) --expect $(CAPTURE_BAD)/$(basename $(4)).expect
+capture_bad = sh scripts/expect_failure.sh "$$(cat $(CAPTURE_BAD)/$(1).expect)" "$(call capture_run,$(CAPTURE_BAD)/$(1),$(2),$(3),$(4),$(SIM_CELLS),$(5),$(6))"
+check-capture-bad: $(SIM_CELLS) $(SCAN_CELL_FILES)
+	@mkdir -p $(CAPTURE_BAD)
+	@$(call capture_check,$(CAPTURE_BAD)/rpu_lane,$(LANE_CELLS),$(LANE)/final.v,,$(SIM_CELLS),,+changes=$(CAPTURE_BAD)/rpu_lane_changes.txt,$(CAPTURE_BAD)/rpu_lane.log)
+	@$(call capture_damage,swap,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_swap.txt)
+	@$(call capture_bad,lane_swap,$(CAPTURE_BAD)/lane_swap.txt,$(LANE)/final.v)
+	@$(call capture_damage,rename,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_rename.txt)
+	@$(call capture_bad,lane_rename,$(CAPTURE_BAD)/lane_rename.txt,$(LANE)/final.v)
+	@$(call capture_damage,move-data,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_move_data.v)
+	@$(call capture_bad,lane_move_data,$(LANE_CELLS),$(CAPTURE_BAD)/lane_move_data.v)
+	@$(call capture_damage,gate-low,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_gate_low.v)
+	@$(call capture_bad,lane_gate_low,$(LANE_CELLS),$(CAPTURE_BAD)/lane_gate_low.v)
+	@$(call capture_check,$(CAPTURE_BAD)/rpu_top,$(TOP_CELLS),$(LANE)/final.v,$(TOP_CAPTURE),$(SIM_CELLS),SCAN_TOP,$(BAD_TOP_PATTERNS) +changes=$(CAPTURE_BAD)/rpu_top_changes.txt,$(CAPTURE_BAD)/rpu_top.log)
+	@$(call capture_damage,ring-clock,$(TOP_CELLS),$(CAPTURE_BAD)/rpu_top_changes.txt,top_ring_clock.txt) \
+	  --top-final $(TOP)/final.v --top-synth $(TOP)/synth.v
+	@$(call capture_bad,top_ring_clock,$(CAPTURE_BAD)/top_ring_clock.txt,$(LANE)/final.v,$(TOP_CAPTURE),SCAN_TOP,$(BAD_TOP_PATTERNS))
 
 # Control outputs of the lane, then of the top, from an all-X start. The top
 # runs twice: core reset released first, then the ring's first.

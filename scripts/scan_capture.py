@@ -3,17 +3,23 @@
 
     python3 scripts/scan_capture.py reference --cells FILE --lane-final V --lane-synth V
         [--top-final V --top-synth V --sram-models SV... --memories SV] --reference V --access SV
+    python3 scripts/scan_capture.py damage KIND --cells FILE --lane-final V --lane-synth V
+        [--top-final V --top-synth V] [--lef LEF...] [--changes FILE] --out FILE --expect FILE
 
 reference maps every cell of the chain description and every scan flop of
 the final netlist, by name, to a register of the netlist synthesized before
 the scan swap. It writes a copy of that netlist with renamed modules and the
 reference flop in place of each register, and the bench's package and access
-module.
+module. damage writes one of the faulty inputs that the check must catch,
+and the words that its failure must print, from the cells that a good run
+saw change (the bench's +changes file).
 """
 import argparse
 import os
 import re
 import sys
+
+import scan_description
 
 CLOCKS = {"rpu_lane": ["core_clk"], "rpu_top": ["core_clk", "ring_clk"]}
 PREFIX = "capture_reference_"
@@ -262,24 +268,195 @@ def reference(args):
           f"and a register of the synthesized one, {len(memories)} SRAMs")
 
 
+# Faulty inputs
+
+def pattern_text(text):
+    # The words as grep takes them
+    return re.sub(r"([.\[\]*^$\\])", r"\\\1", text)
+
+
+def read_changes(path):
+    changes = {}
+    for line in read_text(path).splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5 or not words[4].isdigit():
+            raise CaptureError(f"{path}: unparsed line: {line}")
+        changes[(words[2], words[3])] = int(words[4])
+    if not changes:
+        raise CaptureError(f"{path}: no cell changed at capture")
+    return changes
+
+
+def most_changed(cells, changes, clock):
+    # Cells that the reference changed on this clock, most often first
+    found = [cell for cell in cells if changes.get((cell[2], clock))]
+    return sorted(found, key=lambda cell: (-changes[(cell[2], clock)], cell[0], cell[1]))
+
+
+class Structure:
+    """Nets and clock gates of the lane's final netlist"""
+
+    def __init__(self, path, lefs):
+        self.modules = scan_description.read_netlist(path)
+        directions = scan_description.read_lef_directions(lefs)
+        self.level = scan_description.Level(self.modules["rpu_lane"], self.modules, directions)
+
+    def net(self, instance, pin):
+        return self.level.pin_net(instance, pin, self.modules)
+
+    def gate(self, flop):
+        # The clock gate ahead of a flop, through the clock tree's buffers
+        net = self.net(flop, "CLK")
+        while net in self.level.drivers:
+            instance, _ = self.level.drivers[net]
+            if instance == "port":
+                return None
+            cell = self.level.cell(instance)
+            if cell.startswith("ICG"):
+                return instance
+            if not (scan_description.BUFFER.match(cell) or scan_description.INVERTER.match(cell)):
+                return None
+            net = self.net(instance, "A")
+        return None
+
+
+def write_description(path, source, cells):
+    header = [line for line in read_text(source).splitlines() if line.startswith("#")]
+    with open(path, "w") as file:
+        file.write("\n".join(header + [" ".join(map(str, cell)) for cell in cells]) + "\n")
+
+
+# Each faulty input damages cells that the reference changed at capture in a
+# good run with the same seed and patterns. The bad run then draws the same
+# loads and inputs, so the reference moves those cells again and the damage
+# shows: a held or misdescribed cell differs in exactly those patterns, and a
+# swapped or rewired one in about half of them.
+
+def damage(args):
+    level = "rpu_top" if args.top_final else "rpu_lane"
+    cells = read_description(args.cells, level)
+    index_of = {cell[2]: index for index, cell in enumerate(cells)}
+    changes = read_changes(args.changes) if args.changes else {}
+    if args.kind != "rename" and not changes:
+        raise CaptureError(f"{args.kind} needs --changes")
+    if args.kind in ("move-data", "gate-low") and not args.lef:
+        raise CaptureError(f"{args.kind} needs --lef")
+
+    if args.kind == "swap":
+        # The two cells of chain 0 changed most often trade places
+        ranked = most_changed([cell for cell in cells if cell[0] == 0], changes, "core_clk")
+        if len(ranked) < 2:
+            raise CaptureError("fewer than two cells of chain 0 change at capture")
+        first, second = index_of[ranked[0][2]], index_of[ranked[1][2]]
+        names = cells[first][2], cells[second][2]
+        cells[first] = cells[first][:2] + (names[1],) + cells[first][3:]
+        cells[second] = cells[second][:2] + (names[0],) + cells[second][3:]
+        write_description(args.out, args.cells, cells)
+        expect = f"differs at chain 0 position \\({cells[first][1]}\\|{cells[second][1]}\\): "
+        report = (f"chain 0 positions {cells[first][1]} and {cells[second][1]} swapped "
+                  f"({names[0]}, {changes[(names[0], 'core_clk')]} patterns changed, and {names[1]}, "
+                  f"{changes[(names[1], 'core_clk')]})")
+
+    elif args.kind == "rename":
+        # A description line whose flop the netlists lack
+        index = len(cells) // 2
+        name = cells[index][2] + "_renamed"
+        cells[index] = cells[index][:2] + (name,) + cells[index][3:]
+        write_description(args.out, args.cells, cells)
+        expect = f"1 description cell maps to no reference register, for example {pattern_text(name)}"
+        report = f"chain {cells[index][0]} position {cells[index][1]} names {name}"
+
+    elif args.kind == "ring-clock":
+        # The ring cell changed most often is described on core_clk
+        ranked = most_changed([cell for cell in cells if cell[3] == "ring_clk"], changes, "ring_clk")
+        if not ranked:
+            raise CaptureError("no ring cell changes at a ring capture")
+        index = index_of[ranked[0][2]]
+        cells[index] = cells[index][:3] + ("core_clk",) + cells[index][4:]
+        write_description(args.out, args.cells, cells)
+        expect = f"{pattern_text(cells[index][2])} described on core_clk, changed by a ring_clk capture"
+        report = (f"ring cell {cells[index][2]} at chain {cells[index][0]} position {cells[index][1]} described "
+                  f"on core_clk ({changes[(cells[index][2], 'ring_clk')]} ring patterns changed it)")
+
+    elif args.kind == "move-data":
+        # The cell of the last chain changed most often takes its D from the
+        # output of the next cell in its chain, an unrelated random bit at
+        # each capture
+        final = Structure(args.lane_final, args.lef)
+        chain = [cell for cell in cells if cell[0] == cells[-1][0]]
+        flop = most_changed(chain, changes, "core_clk")[0]
+        other = chain[flop[1] + 1 if flop[1] + 1 < len(chain) else flop[1] - 1][2]
+        old, new = final.net(flop[2], "D"), final.net(other, "QN")
+        write_text(args.out, move_pin(read_text(args.lane_final), flop[2], "D", new))
+        expect = f"differs at chain {flop[0]} position {flop[1]}: {pattern_text(flop[2])}"
+        report = (f"D of {flop[2]} (chain {flop[0]} position {flop[1]}, {changes[(flop[2], 'core_clk')]} "
+                  f"patterns changed) moved from {old} to {new}, the output of {other}")
+
+    else:
+        # The clock gate whose flops changed most often has its enable tied
+        # low. Only its flops can differ, so the first of them that changed
+        # is the first cell listed.
+        final = Structure(args.lane_final, args.lef)
+        behind = {}
+        for cell in most_changed(cells, changes, "core_clk"):
+            gate = final.gate(cell[2])
+            if gate:
+                behind.setdefault(gate, []).append(cell)
+        if not behind:
+            raise CaptureError("no flop behind a clock gate changes at capture")
+        gate = max(sorted(behind), key=lambda name: sum(changes[(cell[2], "core_clk")] for cell in behind[name]))
+        flop = min(behind[gate])
+        write_text(args.out, move_pin(read_text(args.lane_final), gate, "ENA", "1'b0"))
+        expect = f"differs at chain {flop[0]} position {flop[1]}: {pattern_text(flop[2])}"
+        report = f"ENA of {gate} tied low; {len(behind[gate])} flops behind it changed at capture, first {flop[2]}"
+
+    with open(args.expect, "w") as file:
+        file.write(expect + "\n")
+    print(f"{args.out}: {report}")
+
+
+def move_pin(text, instance, pin, net):
+    statement = re.compile(rf"^(\s*\w+\s+\\?{re.escape(instance)}\s*\()(.*?)\);", re.M | re.S)
+    match = statement.search(text)
+    if not match:
+        raise CaptureError(f"no instance {instance}")
+    body, count = re.subn(rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({net} )", match[2])
+    if count != 1:
+        raise CaptureError(f"{instance}: {count} {pin} pins")
+    return text[:match.start(2)] + body + text[match.end(2):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("reference")
-    command.add_argument("--reference", required=True)
-    command.add_argument("--access", required=True)
-    command.add_argument("--sram-models", nargs="+")
-    command.add_argument("--memories")
-    command.add_argument("--cells", required=True)
-    command.add_argument("--lane-final", required=True)
-    command.add_argument("--lane-synth", required=True)
-    command.add_argument("--top-final")
-    command.add_argument("--top-synth")
+    for name in ("reference", "damage"):
+        command = commands.add_parser(name)
+        if name == "damage":
+            command.add_argument("kind", choices=["swap", "rename", "move-data", "gate-low", "ring-clock"])
+            command.add_argument("--lef", nargs="+")
+            command.add_argument("--changes")
+            command.add_argument("--out", required=True)
+            command.add_argument("--expect", required=True)
+        else:
+            command.add_argument("--reference", required=True)
+            command.add_argument("--access", required=True)
+            command.add_argument("--sram-models", nargs="+")
+            command.add_argument("--memories")
+        command.add_argument("--cells", required=True)
+        command.add_argument("--lane-final", required=True)
+        command.add_argument("--lane-synth", required=True)
+        command.add_argument("--top-final")
+        command.add_argument("--top-synth")
     args = parser.parse_args()
     level = "rpu_top" if args.top_final else "rpu_lane"
     try:
-        reference(args)
-    except CaptureError as error:
+        if args.command == "reference":
+            reference(args)
+        else:
+            damage(args)
+    except (CaptureError, scan_description.NetlistError) as error:
         print(f"FAIL scan capture {level}: {error}")
         sys.exit(1)
 

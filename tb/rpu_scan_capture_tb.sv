@@ -149,6 +149,7 @@ module rpu_scan_capture_tb;
   longint masked_cells [GROUPS][2];
   longint masked_outputs [OUTPUT_PORTS][2];
   int     differing_patterns [CELLS];
+  int     changed_patterns [CELLS][CLOCKS];
   int     clock_errors;
   string  mismatch_lines [$];
   string  clock_lines [$];
@@ -282,6 +283,7 @@ module rpu_scan_capture_tb;
         masked_cells[GROUP[index]][captured[index] === 1'bz]++;
       end else if (captured[index] != load[index]) begin
         cells_changed[clock]++;
+        changed_patterns[index][clock]++;
       end
       if (CLOCK[index] != clock && captured[index] !== load[index]) begin
         clock_errors++;
@@ -375,9 +377,27 @@ module rpu_scan_capture_tb;
     end
   endfunction
 
+  // Cells that the reference changed, for the choice of faulty inputs
+  function automatic bit write_changes(string path);
+    int file = $fopen(path, "w");
+    if (file == 0) return 1'b0;
+    $fdisplay(file, "# %s cells whose reference value changed at capture, seed %0d, %0d patterns per clock", LEVEL,
+              seed, patterns);
+    $fdisplay(file, "# chain position instance clock patterns");
+    foreach (changed_patterns[index, clock]) begin
+      if (changed_patterns[index][clock] > 0) begin
+        $fdisplay(file, "%0d %0d %s %s %0d", chain_of(index), index - FIRST[chain_of(index)], NAMES[index],
+                  CLOCK_NAMES[clock], changed_patterns[index][clock]);
+      end
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
   initial begin
     bit passed;
     string verdict;
+    string changes;
 
     if (!$value$plusargs("patterns=%d", patterns)) patterns = 32;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -408,6 +428,10 @@ module rpu_scan_capture_tb;
     end
 
     report(passed, verdict);
+    if ($value$plusargs("changes=%s", changes) && !write_changes(changes)) begin
+      passed = 1'b0;
+      verdict = $sformatf("FAIL scan capture %s: can't write %s", LEVEL, changes);
+    end
     if (!passed) $error("scan capture");
     $display("%s", verdict);
     $finish;
