@@ -426,7 +426,7 @@ capture_run = $(call capture_reference,$(1),$(2),$(3),$(4)) && timeout $(SIM_TIM
 # The same, with log $(8) that must end in a PASS line
 capture_check = { $(call capture_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7)); } > $(8) 2>&1; $(call sim_verdict,$(8))
 
-.PHONY: scan-capture check-capture-bad
+.PHONY: scan-capture check-capture-bad scan-capture-lane-ci
 
 scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@mkdir -p $(LANE)/reports $(TOP)/reports
@@ -462,6 +462,21 @@ check-capture-bad: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@$(call capture_damage,ring-clock,$(TOP_CELLS),$(CAPTURE_BAD)/rpu_top_changes.txt,top_ring_clock.txt) \
 	  --top-final $(TOP)/final.v --top-synth $(TOP)/synth.v
 	@$(call capture_bad,top_ring_clock,$(CAPTURE_BAD)/top_ring_clock.txt,$(LANE)/final.v,$(TOP_CAPTURE),SCAN_TOP,$(BAD_TOP_PATTERNS))
+
+# The lane alone with a few patterns, for CI, which builds no top: its own
+# cell models and chain description
+LANE_CI := $(CAPTURE)/lane_ci
+LANE_SIM_CELLS := $(LANE_CI)/asap7_cells.v
+$(LANE_SIM_CELLS): $(LANE)/final.v $(LANE)/synth.v scripts/sim_cells.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/sim_cells.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $@ $(LANE)/final.v $(LANE)/synth.v
+
+scan-capture-lane-ci: $(LANE_SIM_CELLS)
+	@$(GUARD) begin $@ $(LANE_CI)/scan_capture.log
+	@$(PYTHON) scripts/scan_description.py --lef $(SCAN_LEFS) --lane-netlist $(LANE)/final.v \
+	  --lane-log $(LANE)/logs/cts.log --cells $(LANE_CI)
+	@$(call capture_check,$(LANE_CI),$(LANE_CI)/rpu_lane_scan_cells.txt,$(LANE)/final.v,,$(LANE_SIM_CELLS),,+patterns=4,$(LANE_CI)/scan_capture.log)
+	@$(GUARD) end $@ $(LANE_CI)/scan_capture.log
 
 # Control outputs of the lane, then of the top, from an all-X start. The top
 # runs twice: core reset released first, then the ring's first.
@@ -787,8 +802,8 @@ signoff-function-top:
 # Sign-off of every level from the sources: both layouts to GDS, the
 # sign-off command on the lane and then on the top, and the project's own
 # checks. Every part runs, and any failure fails the target.
-SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift reset-x reset-x-rtl \
-  check-make-calls check-route-bad check-flat-bad check-scan-bad check-reset-x-bad check-guard-bad check-power-bad
+SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift scan-capture reset-x reset-x-rtl \
+  check-make-calls check-route-bad check-flat-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.
 CHECKS_MAKE := $(MAKE)
@@ -802,7 +817,7 @@ signoff: lane-route top-route
 # The test command of every landing
 ci: check-model
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
 .PHONY: slvt-share hold-buffers level-figures clock-report-lane clock-report-top check-route-bad
