@@ -151,6 +151,7 @@ module rpu_scan_capture_tb;
   int     differing_patterns [CELLS];
   int     changed_patterns [CELLS][CLOCKS];
   int     clock_errors;
+  bit     clock_wrong [CELLS];
   string  mismatch_lines [$];
   string  clock_lines [$];
 
@@ -208,7 +209,7 @@ module rpu_scan_capture_tb;
       cell_mismatches[response_clock]++;
       differing_patterns[index]++;
       if (mismatch_lines.size() < SHOWN_MISMATCHES) begin
-        mismatch_lines.push_back($sformatf("%7d  %s  %5d  %8d  %8b  %3b  %s", pattern, padded(CLOCK_NAMES[response_clock], 8),
+        mismatch_lines.push_back($sformatf("%7d  %s  %5d  %8d  %8d  %3d  %s", pattern, padded(CLOCK_NAMES[response_clock], 8),
                                            chain_of(index), index - FIRST[chain_of(index)], expected, got, NAMES[index]));
       end
     end
@@ -258,7 +259,7 @@ module rpu_scan_capture_tb;
       if (dut_outputs[index] !== reference_outputs[index]) begin
         output_mismatches[clock]++;
         if (mismatch_lines.size() < SHOWN_MISMATCHES) begin
-          mismatch_lines.push_back($sformatf("%7d  %s  %5s  %8s  %8b  %3b  output %s", pattern, padded(CLOCK_NAMES[clock], 8),
+          mismatch_lines.push_back($sformatf("%7d  %s  %5s  %8s  %8d  %3d  output %s", pattern, padded(CLOCK_NAMES[clock], 8),
                                              "-", "-", reference_outputs[index], dut_outputs[index], output_bit(index)));
         end
       end
@@ -287,6 +288,7 @@ module rpu_scan_capture_tb;
       end
       if (CLOCK[index] != clock && captured[index] !== load[index]) begin
         clock_errors++;
+        clock_wrong[index] = 1'b1;
         if (clock_lines.size() < SHOWN_MISMATCHES) begin
           clock_lines.push_back($sformatf("  %s described on %s, changed by a %s capture (pattern %0d)",
                                           NAMES[index], CLOCK_NAMES[CLOCK[index]], CLOCK_NAMES[clock], pattern));
@@ -307,6 +309,7 @@ module rpu_scan_capture_tb;
     longint output_differ;
     longint masked_total;
     int listed;
+    int wrong_clocks;
 
     $display("%s scan capture: %0d chains, %0d cells, %0d output bits, %0d patterns per clock, seed %0d",
              LEVEL, CHAINS, CELLS, OUTPUT_BITS, patterns, seed);
@@ -365,6 +368,7 @@ module rpu_scan_capture_tb;
       foreach (clock_lines[line]) $display("%s", clock_lines[line]);
     end
 
+    foreach (clock_wrong[index]) wrong_clocks += clock_wrong[index];
     passed = (mismatches == 0 && output_differ == 0 && clock_errors == 0 && compared > 0);
     if (passed) begin
       verdict = $sformatf("PASS scan capture %s: %0d patterns, %0d cell bits and %0d output bits compared, none differ, %0d masked",
@@ -372,8 +376,9 @@ module rpu_scan_capture_tb;
     end else if (compared == 0) begin
       verdict = $sformatf("FAIL scan capture %s: no cell bit compared", LEVEL);
     end else begin
-      verdict = $sformatf("FAIL scan capture %s: %0d of %0d cell bits and %0d of %0d output bits differ, %0d cells changed on a clock not described",
-                          LEVEL, mismatches, compared, output_differ, output_total, clock_errors);
+      verdict = $sformatf({"FAIL scan capture %s: %0d of %0d cell bits and %0d of %0d output bits differ, ",
+                           "%0d cells changed by a clock that the description does not give them (%0d captures)"},
+                          LEVEL, mismatches, compared, output_differ, output_total, wrong_clocks, clock_errors);
     end
   endfunction
 
