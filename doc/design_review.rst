@@ -538,3 +538,79 @@ an eye on the readings of crosstalk that it reports but does not judge.
        for every run.
      - The case in ``make check-flat-bad`` that reads the SDC again with
        the lanes' registers in the pick
+
+Review of release 1.3
+---------------------
+
+Release 1.3 (commit f70e799) was read again against the requirements and
+its own records, with one clock path timed on its build to find the cause
+of K2. K1 and K2 are left for the next change of the top's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The SRAM clock picks are made on the placement's wires and never
+       trimmed after routing. The grid SRAM ``u_even`` was predicted 16 ps
+       after its aim at the last round, and came out 1.1 ps before its
+       earliest launch register. The others landed 1.0 to 27.9 ps early,
+       not at one aim, so the 10 ps rule is met by the estimate's error as
+       much as by the pick.
+     - minor
+     - Open. Measure each SRAM again on the routed wires and trim its
+       buffer's size in the ECO, or pick at global routing.
+     - The SRAM table of the clock report, spread around the aim
+   * - K2
+     - The SRAM in window 1, bank 0 hangs its BUFx12f on the net of
+       ``clkbuf_4_1_0_clk_tap_4``, a BUFx4 in the middle of tap 4's tree.
+       That net carries 10.0 fF at 39.8 ps of slew, and the registers
+       below it became the latest sinks of the top (388.7 ps at SS, where
+       374.3 ps was the latest at release 1.2). The top's own registers
+       span 56.7 ps (43.5 ps), skew across both levels rose from 52.7 to
+       77.5 ps, and setup into the texel SRAMs pays for their latest
+       launch registers, 57 to 77 ps after the SRAM. The pick judges each
+       SRAM's own arrival, not what its buffer does to the net's other
+       sinks.
+     - medium
+     - Open. Hang SRAM buffers only on nets whose driver keeps its slew,
+       or size that driver up, and count the other sinks' arrivals in the
+       pick.
+     - The clock report's register spread and skew against release 1.2's
+   * - K3
+     - Only shift was simulated. A chain description with two flops
+       swapped, a flop whose functional input is on the wrong net, a clock
+       gate that doesn't open in capture and a ring flop captured on the
+       wrong clock all passed ``make scan-shift``. Sign-off held
+       ``scan_en`` by case analysis in both modes, so its tree was timed
+       only by the layout flow, at the functional clock.
+     - medium
+     - A capture simulation on the final netlists of both levels loads
+       every chain, captures one edge of one clock and unloads, against
+       the netlist synthesized before the scan swap, loaded by name from a
+       scan cell file that the hand-off also gives. The shift mode's SDC
+       times ``scan_en`` as an input with a budget of its own.
+     - ``make scan-capture`` and its four bad inputs in ``make
+       check-capture-bad``; sign-off's timing in shift mode; the scan cell
+       files in the hand-off check
+   * - K4
+     - The top's settings explained the recovery's tolerance and batch
+       with five sentences of trial results, and the SRAM clock lead with
+       a history of the strict reading.
+     - minor
+     - Each comment now gives the action and its reason. The trials stay
+       in the run records.
+     - Reading of the settings; the layouts came out byte for byte the
+       same
+   * - K5
+     - The top's sign-off configuration listed one unread-input allowance
+       twice, for the same eight ``texel_data`` bits, with two wordings of
+       one reason.
+     - minor
+     - One entry is kept.
+     - Sign-off's design check on the top, unchanged

@@ -48,6 +48,10 @@ SDC, func and shift      the constraints of each level as sign-off reads
                          sourced.
 scan chains              each chain's ports, length, clock and inversion,
                          traced from the netlists.
+scan cells               a line for each scan cell of each level: chain,
+                         position, instance, clock and inversions, from
+                         the same trace. The capture simulation reads
+                         these files (see Test).
 reports                  the clock insertion and skew report and the flat
                          timing report, both generated from the same
                          layouts.
@@ -57,7 +61,9 @@ The hand-off check reads the folder in a fresh timing session. The top's
 netlist, LEF and both Liberty views must hold the same ports with the same
 directions, every input must have setup and hold arcs to ``core_clk`` or
 ``ring_clk`` and every output a clock-to-output arc, and every SDC must
-read onto its netlist without a warning.
+read onto its netlist without a warning. Each scan cell file must name
+every scan flop of its level once, at positions counted from 0 on a chain
+of the level's scan ports.
 
 Two gaps in the arcs are expected. The eight inputs ``texel_data[31:30]``,
 ``[63:62]``, ``[95:94]`` and ``[127:126]`` are unread, since each texel is
@@ -121,8 +127,8 @@ Clocks and timing
 
 ``core_clk`` runs at 909 ps and ``ring_clk`` at 10 ns, with no phase
 relation. In scan shift both run at 5 ns with ``scan_en`` held high. The
-SDC of each mode holds ``scan_en`` by case analysis (0 in ``func``, 1 in
-``shift``).
+functional SDC holds ``scan_en`` at 0, and the shift SDC times it as an
+input (see Test).
 
 =================  =========  ===================================
 ports              clock      budget each way (``func``)
@@ -180,36 +186,91 @@ and a window's first quad, the composer discards the partial frame, and the
 core reloads the last committed configuration by itself. A ring reset
 alone leaves the core running with its configuration.
 
-Scan
+Test
 ----
 
-The macro has 40 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 31 are the lanes' (chain k of lane N is chain 2N+k), 32 to 38
-hold the top's own core flops, and chain 39 the ring domain's flops on
-``ring_clk``. The scan chain file in the hand-off gives each chain's length.
+The macro is full scan. Every flop is a mux-D scan flop on one of 40
+chains, each from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 31 are
+the lanes' (chain k of lane N is chain 2N+k), 32 to 38 hold the top's own
+core flops, and chain 39 the ring domain's 134 flops on ``ring_clk``. No
+chain mixes the two clocks, so the chains need no lockup latches. The
+block contains no memory test: the ten SRAMs have no built-in self-test
+and no test access beyond the functional ports.
 
-The order of the flops in each chain changed at release 1.2. The chains are
-now ordered once the clock tree is built, taking the flops latest clock
-first, so that a flop rarely shifts into one that clocks later and shift
-hold needs few delay cells. Each chain kept its flops, ports and length, but
-patterns written for release 1.1 or earlier do not fit the new netlists.
-Take the order from the scan chain file of the same release.
+Two files of the hand-off describe the chains. ``scan_chains.rst`` gives
+each chain's length and whether it inverts as a whole. The scan cell files
+(``rpu_top_scan_cells.txt``, with the lanes' cells, and
+``rpu_lane_scan_cells.txt`` for a lane alone) have one line for each cell:
+its chain, its position (0 is the cell next to ``scan_in``), its instance,
+its clock, and two flags. ``in_inversion`` is 1 where the cell takes the
+complement of the bit at ``scan_in``, and ``out_inversion`` is 1 where
+``scan_out`` shows the complement of the cell. Every scan flop has only an
+inverted output, and repair added inverters on some chain paths, so the
+flags differ from cell to cell. Take the chain order from the files of the
+same release: it changed at release 1.2, when the chains were reordered
+after the clock tree was built.
 
-``scan_en`` is active high: 1 selects the scan input of every flop. Shift
-with both clocks at 5 ns and ``scan_en`` held high for the whole shift. The
-clock gates take ``scan_en`` on their test enable, so every gated clock
-runs during shift. Neither mode's SDC times ``scan_en``, because each holds
-it constant. The layout gave it a buffer tree that reaches every flop
-within one core period of the pin, so change it at least 909 ps before the
-next clock edge.
+Shift
+~~~~~
 
-Every scan flop has only an inverted output, so every flop inverts the data
-shifted through it, and so do the inverters that repair added on some
-chain paths. Whether a chain as a whole inverts depends on the count of
-inverting stages, which the scan chain file gives for each chain.
+Shift with both clocks at 5 ns (200 MHz) and ``scan_en`` high for the
+whole shift. ``scan_en`` is active high: 1 selects the scan input of every
+flop and opens every clock gate through its test enable, so every gated
+clock runs during shift. Hold ``core_rst_n`` and ``ring_rst_n`` high in
+shift and capture. The reset synchronizers are on the chains, so a load
+sets the reset state that the logic sees.
 
-Shift has been simulated through every chain on the routed netlists.
-Capture through the chains has not, and no test patterns exist yet.
+``scan_en`` may change only while both clocks are still, and at least one
+shift period before the next clock edge. The shift mode's SDC times it
+as an input against ``core_clk``, arriving 0 to 2 ns after the clock's
+mean arrival at the registers, and sign-off times its tree to every scan
+flop and every clock gate of both domains at SS and FF. The lane's SDC
+takes it 30 ps to 2.5 ns after the clock at the lane's pin, which leaves
+500 ps for the top's tree. The functional SDC holds ``scan_en`` at 0.
+
+Capture
+~~~~~~~
+
+Capture one clock in a pattern. Lower ``scan_en`` with the clocks still,
+apply the inputs, give one edge of ``core_clk`` or of ``ring_clk`` while
+the other clock stays low, sample the outputs before that edge, and raise
+``scan_en`` with the clocks still before the unload. The clock gates
+follow their functional enables while ``scan_en`` is low. A ``core_clk``
+pattern captures into chains 0 to 38 and a ``ring_clk`` pattern into chain
+39, and the other chains keep their loads. The two domains are
+asynchronous in function and their crossings are timed only against a
+bound, so a pattern must never pulse both clocks together. Where both
+domains are to be captured, give the ``core_clk`` pattern and the
+``ring_clk`` pattern each a load and unload of their own, in either order.
+
+Unknown sources
+~~~~~~~~~~~~~~~
+
+The SRAMs are not scanned, and nothing loads their contents or their
+output registers in test. Their read data (``rd_out``) must be taken as
+unknown in every capture, so a pattern generator should mark these ten
+buses as X sources:
+
+* ``u_grid_store.u_even.u_macro`` and ``u_grid_store.u_odd.u_macro``
+  (256 x 64)
+* ``u_texel_store.g_window[W].g_bank[B].u_sram.u_macro`` for W 0 and 1
+  and B 0 to 3 (256 x 32)
+
+All other state is on the chains, the clock gates' latches are open while
+their clock is low, and the primary inputs are the tester's, so there is
+no other unknown source. The SRAMs are clocked during shift and capture,
+and they write whatever the chains put on their inputs.
+
+What has been simulated
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Shift has been simulated through every chain of the final netlists, and
+capture on both clocks: each pattern loads every chain, captures one edge
+and unloads, and the result is compared bit by bit with the netlist
+synthesized before the scan swap, loaded by name from the scan cell file.
+The simulation loads both sides' SRAMs with the same contents, so it
+masks nothing. The README gives the pattern counts. No pattern generator
+was run, so there are no test patterns and no fault coverage figure.
 
 Power
 -----

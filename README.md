@@ -57,6 +57,8 @@ check passed; `make handoff` then passed its check (`runs/release_1.3.rst`).
 | DRC, LVS | as the kit's stock blocks | pass at both levels; no routing violation left | sign-off `drc`, `lvs` |
 | flat timing across the levels | setup and hold at SS and FF | pass in both modes, plain and windowed; stall and plane bus into every lane | `make flat-timing` |
 | scan | every chain shifts | 42 chains of both levels pass on the final netlists | `make scan-shift` |
+| scan capture | 0 mismatches over at least 32 patterns per clock at each level, on the final netlists; every flop mapped, every masked bit counted | lane 32 core patterns, top 32 core and 32 ring: 2,687,520 cell bits and 4,160 output bits compared, none differ, none masked; each of the four faulty inputs caught | `make scan-capture`, `make check-capture-bad`; `runs/scan_capture.rst` |
+| `scan_en` in shift mode | met at SS and FF under its budget (0 to 2 ns after the clock at the top, 30 ps to 2.5 ns at the lane) | sign-off's shift mode passes at both levels; flat, windowed: setup +2,086.0 ps at SS, hold +21.6 ps at FF | sign-off `slack`; `make flat-timing` |
 | reset | no control output unknown after reset | pass at both levels, either reset released first | `make reset-x` |
 
 The figures come from the sign-off runs and the own checks of the release
@@ -81,9 +83,12 @@ crosstalk met flat and at each level alone; the SRAM clocks brought to the
 arrival of the registers that write them, with the strict reading met into
 the SRAMs; the P1 copies held in their fences; flat timing under four
 readings of crosstalk, naming the register that the port budgets count
-from; worst paths by class; scan shift, four-state reset, clock (with each
-SRAM against its launch registers), outline and power checks, each guarded
-against a step that writes no report; the flat timing and per-lane clock
+from; worst paths by class; scan shift, scan capture on both clocks
+against the netlists synthesized before the scan swap, four-state reset,
+clock (with each SRAM against its launch registers), outline and power
+checks, each guarded against a step that writes no report; `scan_en`
+timed in the shift mode at sign-off; a scan cell file of each level in
+the hand-off, which the capture check reads; the flat timing and per-lane clock
 reports and the hand-off manifest, naming the commit of the layouts they
 timed and any file that differed from it; `make signoff`; `make handoff`
 with its check; releases 1.0, 1.1, 1.2 and 1.3, with every target of the
@@ -92,7 +97,10 @@ release 1.3 job met.
 Open: nothing of the sign-off plan. Left for later work: the strict
 reading of crosstalk as a whole (below), glitches caused by crosstalk, the
 IR drop with the chip's real bump map (sign-off fed the grid at the
-macro's own M9 pin shapes), and capture through the scan chains.
+macro's own M9 pin shapes), the SRAM clock picks on the routed wires and
+their load on the tree (below), and test patterns: no pattern generator is
+installed, so there are no patterns for a tester and no fault coverage
+figure is claimed.
 
 RTL: frozen at commit 00434ee and changed once since, in commit 377089a,
 to drop the unused bits of the plane bus (`runs/rtl_freeze.rst`). Releases
@@ -118,12 +126,17 @@ Known weaknesses:
   trunk shared by both clocks reads 37 ps apart at SS. The ECO's margin at
   those ends covers the FF reading only, because padding the SS gap would
   take the inputs' setup.
-- The SRAM clocks are picked on the placement's wires, which put the pins
-  1.5 to 10.7 ps later against their registers than routing did, so they
-  come out 1.0 to 27.9 ps early rather than at one aim; the least early is
-  the grid SRAM `u_even`, 1.1 ps before its earliest register at SS. Skew
-  across both levels rose to 77.5 ps at SS (52.7 at release 1.2), of the
-  100 ps allowed.
+- The SRAM clocks are picked on the placement's wires and never trimmed
+  after routing, which put the pins 1.5 to 10.7 ps later against their
+  registers than the estimate, so they come out 1.0 to 27.9 ps early
+  rather than at one aim; the least early is the grid SRAM `u_even`, 1.1
+  ps before its earliest register at SS.
+- Skew across both levels rose to 77.5 ps at SS (52.7 at release 1.2), of
+  the 100 ps allowed. The SRAM in window 1, bank 0 hangs its BUFx12f on a
+  net in the middle of tap 4's tree, driven by a BUFx4, whose slew rises
+  to 39.8 ps, so the registers below it became the top's latest sinks
+  (388.7 ps). The pick judges each SRAM's own arrival and not what its
+  buffer does to the net's other sinks.
 - The top's SLVT share is 8.7% against the 10% aimed at. The recovery after
   the ECO needed 3 ps of tolerance (1.5 at its worst endpoint) and four
   passes, because under crosstalk by windows a batch of swaps far from a
@@ -156,8 +169,11 @@ Known weaknesses:
   against its estimate of 22,000, and the design is neither padded nor
   cut to meet it (`runs/sizing.rst`); the SRAMs have a typical timing view
   only, so their timing at SS and FF, their power and the IR drop are
-  estimates; the netlist simulations have no delays and test scan shift
-  but not capture.
+  estimates; the netlist simulations of scan shift and capture have no
+  delays, capture one edge at the shift period with the resets held high,
+  and take the netlist synthesized before the scan swap as their
+  reference, which shares the kit's cell models with the netlist under
+  test.
 
 ## Building and testing
 
@@ -171,7 +187,8 @@ through global placement with its checks and the equivalence proof of its
 netlist; the top through the scan swap (on the routed lane's views); the
 checks of the floorplan and of the flow on bad inputs; the lane-count
 script; the early sign-off of both levels; and the four-state reset check
-on the RTL.
+on the RTL, and the lane's scan capture with 4 patterns on its final
+netlist.
 
 `make signoff` runs outside CI. It takes both levels to GDS from the
 sources, runs `signoff run --release` on the lane and then on the top,
@@ -179,12 +196,12 @@ and then the project's own checks with their bad inputs: the clock report
 (each SRAM against the registers that launch into it among them),
 outline and SLVT figures, flat timing and each level alone under four
 readings of crosstalk (which writes `doc/flat_timing.rst`), worst paths by
-class, the power split, scan shift and four-state reset on the final
-netlists, and a dry run of the checks for undefined make names. `make handoff` then writes the per-lane clock report
+class, the power split, scan shift, scan capture and four-state reset on
+the final netlists, and a dry run of the checks for undefined make names. `make handoff` then writes the per-lane clock report
 (`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
-netlists, SPEF, SDC of each mode, the scan description and both reports
-into `build/handoff/`, checks them in a fresh session and writes a
-manifest. Each release is the run of both from an empty build folder
+netlists, SPEF, SDC of each mode, the scan description, the scan cell
+files and both reports into `build/handoff/`, checks them in a fresh
+session, writes a manifest, and runs the check's bad inputs. Each release is the run of both from an empty build folder
 (`runs/release_1.0.rst` to `runs/release_1.3.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
