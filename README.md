@@ -57,8 +57,8 @@ check passed; `make handoff` then passed its check (`runs/release_1.3.rst`).
 | DRC, LVS | as the kit's stock blocks | pass at both levels; no routing violation left | sign-off `drc`, `lvs` |
 | flat timing across the levels | setup and hold at SS and FF | pass in both modes, plain and windowed; stall and plane bus into every lane | `make flat-timing` |
 | scan | every chain shifts | 42 chains of both levels pass on the final netlists | `make scan-shift` |
-| scan capture | 0 mismatches over at least 32 patterns per clock at each level, on the final netlists; every flop mapped, every masked bit counted | lane 32 core patterns, top 32 core and 32 ring: 2,687,520 cell bits and 4,160 output bits compared, none differ, none masked; each of the four faulty inputs caught | `make scan-capture`, `make check-capture-bad`; `runs/scan_capture.rst` |
-| `scan_en` in shift mode | met at SS and FF under its budget (0 to 2 ns after the clock at the top, 30 ps to 2.5 ns at the lane) | sign-off's shift mode passes at both levels; flat, windowed: setup +2,086.0 ps at SS, hold +21.6 ps at FF | sign-off `slack`; `make flat-timing` |
+| scan capture | 0 mismatches over at least 32 patterns per clock at each level, on the final netlists; every flop mapped, every masked bit counted | lane 32 core patterns, top 32 core and 32 ring: 2,687,520 cell bits and 4,160 output bits compared, none differ, none masked; each of the four faulty inputs caught (run at commit 4451841 on the release 1.3 layouts) | `make scan-capture`, `make check-capture-bad`; `runs/scan_capture.rst` |
+| `scan_en` in shift mode | met at SS and FF under its budget (0 to 2 ns after the clock at the top, 30 ps to 2.5 ns at the lane) | sign-off's shift mode passes at both levels; flat, windowed: setup +2,086.0 ps at SS, hold +21.6 ps at FF (run at commit a51c119 on the release 1.3 layouts) | sign-off `slack`; `make flat-timing` |
 | reset | no control output unknown after reset | pass at both levels, either reset released first | `make reset-x` |
 
 The figures come from the sign-off runs and the own checks of the release
