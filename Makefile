@@ -700,7 +700,7 @@ check-handoff-bad: tests/cases/handoff_sdc_unknown_port.sdc tests/cases/lane_sti
 	  "$(handoff_check) --sdc rpu_top=tests/cases/handoff_sdc_unknown_port.sdc"
 	@mkdir -p $(BUILD)/handoff_check
 	@sed -f tests/cases/scan_cells_cell_dropped.sed $(HANDOFF)/rpu_lane_scan_cells.txt > $(BUILD)/handoff_check/rpu_lane_scan_cells_bad.txt
-	@sh scripts/expect_failure.sh "1 scan flops of the netlist are missing" \
+	@sh scripts/expect_failure.sh "scan flops of the netlist missing: 1," \
 	  "$(handoff_check) --scan-cells rpu_lane=$(BUILD)/handoff_check/rpu_lane_scan_cells_bad.txt"
 	@sh scripts/expect_failure.sh "flops in the netlist, [0-9]* in the stitch log" \
 	  "$(call scan_description,tests/cases/lane_stitch_long.log,$(BUILD)/handoff_check/scan_chains_bad.rst)"

@@ -271,9 +271,9 @@ def check_scan_cells(path, level, netlists):
         faults.append(f"{path}: chains {sorted(positions)[:3]}... do not match the {widths.get(level, 0)} scan ports of {level}")
     missing, unknown = expected - seen, seen - expected
     if missing:
-        faults.append(f"{path}: {len(missing)} scan flops of the netlist are missing, for example {sorted(missing)[0]}")
+        faults.append(f"{path}: scan flops of the netlist missing: {len(missing)}, for example {sorted(missing)[0]}")
     if unknown:
-        faults.append(f"{path}: {len(unknown)} cells are not scan flops of the netlist, for example {sorted(unknown)[0]}")
+        faults.append(f"{path}: cells that are no scan flop of the netlist: {len(unknown)}, for example {sorted(unknown)[0]}")
     return faults, len(seen)
 
 
