@@ -93,3 +93,11 @@ signoff_record,f70e799,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --
 signoff_record,f70e799,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,whole run with --record: SIGNOFF PASS; power 134.10 mW (134.34 at release 1.2)
 release_1.3,f70e799,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.3: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; lane byte for byte that of release 1.2
 release_1.3,f70e799,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,release 1.3: same run; SIGNOFF PASS with --release; 1325 hold buffers; SLVT 8.7%; power 134.10 mW; SRAMs 1.1 to 27.9 ps early at SS; bound met; strict flat -1.8 / -1.2 ps
+scan_en_shift,6eec02b,rpu_lane,final,,,,,,1642.4,shift mode times scan_en as an input; every stage ran again and the layout came out byte for byte that of release 1.3
+scan_en_shift,6eec02b,rpu_top,final,,,,,,6511.1,same run; byte for byte that of release 1.3
+signoff_record,cf63e79,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,whole run with --record on the scan_en budget: SIGNOFF PASS; 10782 endpoints; 1 exception
+signoff_record,cf63e79,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,whole run with --record on the scan_en budget: SIGNOFF PASS; 47577 endpoints; 9 exceptions
+scan_capture,4451841,rpu_lane,scan capture,,,,,,,32 core patterns on the release 1.3 netlists: 68384 cell bits and 768 output bits; none differ; none masked
+scan_capture,4451841,rpu_top,scan capture,,,,,,,32 core and 32 ring patterns: 2619136 cell bits and 3392 output bits; none differ; none masked
+release_1.4,3d2641d,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.4: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layouts byte for byte those of release 1.3; scan capture passes
+release_1.4,3d2641d,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,release 1.4: same run; SIGNOFF PASS with --release; GDS SHA-256 that of release 1.3; scan capture 64 patterns none differ; scan_en timed in shift

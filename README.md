@@ -12,36 +12,37 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.3 is commit f70e799 (`runs/release_1.3.rst`). It keeps the RTL
-and the targets of release 1.2 and changes the top's layout: each SRAM's
-clock pin is hung on the net of the clock tree, with the buffer size, whose
-arrival puts it just before the registers that write it, the ECO adds hold
-margins at the ends whose two clocks part near the root, and the threshold
-recovery takes more passes (`runs/sram_clock.rst`). The lane came out byte
-for byte that of release 1.2. The figures below are the release run's.
-Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9) and 1.2 (commit
-589dea2) stay buildable from their commits: the files that they share with
-the locked limits and testbench are unchanged, and none was rebuilt for
-this release. Releases are named by their commits: the repository carries
+Release 1.4 is commit 3d2641d (`runs/release_1.4.rst`). It keeps the RTL
+and the layouts of release 1.3, byte for byte, and adds the test side: a
+capture simulation through the scan chains of the final netlists of both
+levels, a scan cell file of each level in the hand-off, and `scan_en`
+timed by sign-off in the shift mode (`runs/scan_capture.rst`). Release 1.3
+(commit f70e799) hung each SRAM's clock pin on the net of the clock tree,
+with the buffer size, whose arrival puts it just before the registers that
+write it (`runs/sram_clock.rst`). The figures below are the release 1.4
+run's. Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9), 1.2 (commit
+589dea2) and 1.3 stay buildable from their commits: the files that they
+share with the locked limits and testbench are unchanged, and none was
+rebuilt for this release. Releases are named by their commits: the repository carries
 no tag.
 
 ## Targets and results
 
-Both levels are signed off at release 1.3: `make signoff` rebuilt both
+Both levels are signed off at release 1.4: `make signoff` rebuilt both
 levels from a clean checkout of the release commit into an empty build
 folder and gave SIGNOFF PASS with `--release` at both levels, and every own
-check passed; `make handoff` then passed its check (`runs/release_1.3.rst`).
+check passed; `make handoff` then passed its check (`runs/release_1.4.rst`).
 
-| target | specification or release aim | measured at release 1.3 | source |
+| target | specification or release aim | measured at release 1.4 | source |
 |---|---|---|---|
 | core clock, setup at SS | 909 ps | lane +51.3 ps, top +90.5 ps; flat +47.1 ps | sign-off `slack`; `make flat-timing` |
 | hold at FF | 8 ps uncertainty | lane +1.4 ps, top +3.3 ps; flat +2.5 ps | sign-off `slack`; `make flat-timing` |
 | crosstalk, by timing windows | setup and hold met at SS and FF, both modes, flat and each level alone | flat: SS setup +14.8 ps, hold +7.2 ps; FF setup +201.0 ps, hold +1.1 ps. Lane alone: SS +3.6 / +0.9 ps, FF +264.7 / +1.1 ps. Top alone: SS +35.2 / +5.1 ps, FF +190.5 / +2.6 ps | `make flat-timing`, `doc/flat_timing.rst` |
 | crosstalk, bound reading (reported) | met flat and at each level alone | met: flat hold +12.3 ps at SS and +2.2 ps at FF; lane alone +0.6 / +2.2 ps, top alone +12.3 / +2.6 ps | `doc/flat_timing.rst` |
-| crosstalk, strict reading (reported) | met into the SRAMs, flat and top alone; no class worse than release 1.2 | into the SRAMs: flat and top alone +38.8 ps at SS, +3.2 ps at FF. Not met as a whole: flat hold -1.8 ps at SS and -1.2 ps at FF (-5.8 and -22.7 ps at release 1.2), no class worse | `doc/flat_timing.rst`; Known weaknesses |
+| crosstalk, strict reading (reported) | met into the SRAMs, flat and top alone; no class worse than release 1.3 | into the SRAMs: flat and top alone +38.8 ps at SS, +3.2 ps at FF. Not met as a whole: flat hold -1.8 ps at SS and -1.2 ps at FF, as at release 1.3 (-5.8 and -22.7 ps at release 1.2) | `doc/flat_timing.rst`; Known weaknesses |
 | SRAM clock against its earliest launch register | at most 10 ps late, each SRAM, SS and FF | 1.1 to 27.9 ps early at SS, 1.0 to 20.4 ps early at FF (25.2 to 45.8 and 13.0 to 22.0 ps late at release 1.2) | `doc/clock_report.rst` |
 | hold buffers | at most 1,485 top, 44 lane | top 1,325, lane 29 (990 and 29 at release 1.2) | `make hold-buffers` |
-| power at sign-off (TT, workload) | at most 1% over release 1.2 (134.34 mW top, 2.400 mW lane) | top 134.10 mW, lane 2.400 mW; the top's own cells 20.66 mW (20.91) | sign-off `power`; `runs/release_1.3.rst` |
+| power at sign-off (TT, workload) | at most 1% over release 1.3 (134.10 mW top, 2.400 mW lane) | top 134.10 mW, lane 2.400 mW; the top's own cells 20.66 mW | sign-off `power`; `runs/release_1.3.rst` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles | bench `+test=workload` |
 | function | bit-exact to the model | every top and lane run passes, on RTL and netlists | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 27/30 and 18/20 | `runs/rpu_top_mutants.rst` |
@@ -52,21 +53,22 @@ check passed; `make handoff` then passed its check (`runs/release_1.3.rst`).
 | top outline | about 2:1 (1.9:1 to 2.1:1) | 449.280 x 224.640 um (2.00:1) | `make level-figures` |
 | SLVT share | at most 35% per partition; this release aims at 10% | lane 5.6%, top 8.7% of cells after routing (5.6% and 5.9% at release 1.2) | `make level-figures` |
 | cells | about 368,000 placed | about 216,000 (16 lanes of 10,821 and a top of 42,823) | layout reports; `runs/sizing.rst` |
-| cell area | at most 1% over release 1.2 (1,642.4 and 6,656.5 um2) | lane 1,642.4 um2, top 6,511.1 um2 | sign-off figures |
+| cell area | at most 1% over release 1.3 (1,642.4 and 6,511.1 um2) | lane 1,642.4 um2, top 6,511.1 um2 | sign-off figures |
 | static IR drop | 1% lane, 2% top | lane 0.21% on VDD and 0.20% on VSS; top 1.03% on VDD, 1.01% on VSS | sign-off `ir` |
 | DRC, LVS | as the kit's stock blocks | pass at both levels; no routing violation left | sign-off `drc`, `lvs` |
 | flat timing across the levels | setup and hold at SS and FF | pass in both modes, plain and windowed; stall and plane bus into every lane | `make flat-timing` |
 | scan | every chain shifts | 42 chains of both levels pass on the final netlists | `make scan-shift` |
-| scan capture | 0 mismatches over at least 32 patterns per clock at each level, on the final netlists; every flop mapped, every masked bit counted | lane 32 core patterns, top 32 core and 32 ring: 2,687,520 cell bits and 4,160 output bits compared, none differ, none masked; each of the four faulty inputs caught (run at commit 4451841 on the release 1.3 layouts) | `make scan-capture`, `make check-capture-bad`; `runs/scan_capture.rst` |
-| `scan_en` in shift mode | met at SS and FF under its budget (0 to 2 ns after the clock at the top, 30 ps to 2.5 ns at the lane) | sign-off's shift mode passes at both levels; flat, windowed: setup +2,086.0 ps at SS, hold +21.6 ps at FF (run at commit a51c119 on the release 1.3 layouts) | sign-off `slack`; `make flat-timing` |
+| scan capture | 0 mismatches over at least 32 patterns per clock at each level, on the final netlists; every flop mapped, every masked bit counted | lane 32 core patterns, top 32 core and 32 ring: 2,687,520 cell bits and 4,160 output bits compared, none differ, none masked; each of the four faulty inputs caught | `make scan-capture`, `make check-capture-bad`; `runs/scan_capture.rst` |
+| `scan_en` in shift mode | met at SS and FF under its budget (0 to 2 ns after the clock at the top, 30 ps to 2.5 ns at the lane) | sign-off's shift mode passes at both levels; flat, windowed: setup +2,086.0 ps at SS, hold +21.6 ps at FF | sign-off `slack`; `make flat-timing` |
 | reset | no control output unknown after reset | pass at both levels, either reset released first | `make reset-x` |
 
 The figures come from the sign-off runs and the own checks of the release
 run; the cell counts from the layout reports of the same build
-(`build/*/reports/final_figures.txt`). The table of release 1.2 against
-release 1.3 under every reading, with the strict reading by class, the
-SRAM clocks, hold buffers by kind and stage, power, cells, cell area and
-SLVT share, is in `runs/release_1.3.rst`.
+(`build/*/reports/final_figures.txt`). The layouts are byte for byte those
+of release 1.3, so its table against release 1.2 under every reading, with
+the strict reading by class, the SRAM clocks, hold buffers by kind and
+stage, power, cells, cell area and SLVT share, still holds
+(`runs/release_1.3.rst`); `runs/release_1.4.rst` gives what changed.
 
 ## Status
 
@@ -91,8 +93,8 @@ timed in the shift mode at sign-off; a scan cell file of each level in
 the hand-off, which the capture check reads; the flat timing and per-lane clock
 reports and the hand-off manifest, naming the commit of the layouts they
 timed and any file that differed from it; `make signoff`; `make handoff`
-with its check; releases 1.0, 1.1, 1.2 and 1.3, with every target of the
-release 1.3 job met.
+with its check; releases 1.0 to 1.4, with every target of the release 1.4
+job met.
 
 Open: nothing of the sign-off plan. Left for later work: the strict
 reading of crosstalk as a whole (below), glitches caused by crosstalk, the
@@ -104,7 +106,7 @@ figure is claimed.
 
 RTL: frozen at commit 00434ee and changed once since, in commit 377089a,
 to drop the unused bits of the plane bus (`runs/rtl_freeze.rst`). Releases
-1.1, 1.2 and 1.3 changed layouts only. A later RTL change needs a reason from a
+1.1, 1.2 and 1.3 changed layouts only, and release 1.4 changed neither. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 Known weaknesses:
@@ -202,7 +204,7 @@ the final netlists, and a dry run of the checks for undefined make names. `make 
 netlists, SPEF, SDC of each mode, the scan description, the scan cell
 files and both reports into `build/handoff/`, checks them in a fresh
 session, writes a manifest, and runs the check's bad inputs. Each release is the run of both from an empty build folder
-(`runs/release_1.0.rst` to `runs/release_1.3.rst`).
+(`runs/release_1.0.rst` to `runs/release_1.4.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images routed-images`
