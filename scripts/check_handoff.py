@@ -18,6 +18,8 @@ import re
 import subprocess
 import sys
 
+from scan_capture import SCAN_FLOP, CaptureError, level_names
+
 CLOCKS = ("core_clk", "ring_clk")
 MODES = ("func", "shift")
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
@@ -222,32 +224,16 @@ def compare(reference, label, other, other_label):
     return faults
 
 
-def scan_flops(path):
-    """Scan flop instances of each module of a netlist, and the width of its scan_in"""
-    text = open(path).read()
-    flops, widths = {}, {}
-    for module, body in re.findall(r"\bmodule\s+(\w+)\b(.*?)\bendmodule", text, re.S):
-        flops[module] = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", body, re.M)
-        width = re.search(r"^\s*input\s*\[(\d+):(\d+)\]\s*scan_in\s*;", body, re.M)
-        widths[module] = abs(int(width[1]) - int(width[2])) + 1 if width else 0
-        lanes = re.findall(r"^\s*rpu_lane\s+\\?(\S+)\s*\(", body, re.M)
-        flops[module] = [(None, flop) for flop in flops[module]] + [(lane, None) for lane in lanes]
-    return flops, widths
-
-
-def check_scan_cells(path, level, netlists):
+def check_scan_cells(path, level, lane_netlist, top_netlist=None):
     """Faults of a level's scan cell file against its netlists"""
-    modules, widths = {}, {}
-    for netlist in netlists:
-        found, found_widths = scan_flops(netlist)
-        modules.update(found)
-        widths.update(found_widths)
-    expected = set()
-    for lane, flop in modules.get(level, []):
-        if flop:
-            expected.add(flop)
-        else:
-            expected.update(f"{lane}/{inner}" for _, inner in modules.get("rpu_lane", []) if inner)
+    lane_text = open(lane_netlist).read()
+    top_text = open(top_netlist).read() if top_netlist else None
+    try:
+        expected = set(level_names(SCAN_FLOP, top_text, lane_text, top_netlist))
+    except CaptureError as error:
+        return [str(error)], 0
+    width = re.search(r"^\s*input\s*\[(\d+):(\d+)\]\s*scan_in\s*;", top_text or lane_text, re.M)
+    ports = abs(int(width[1]) - int(width[2])) + 1 if width else 0
     faults = []
     seen = set()
     positions = {}
@@ -256,7 +242,7 @@ def check_scan_cells(path, level, netlists):
             continue
         fields = line.split()
         if len(fields) != 6 or not (fields[0].isdigit() and fields[1].isdigit()) \
-                or fields[3] not in CLOCKS or fields[4] not in "01" or fields[5] not in "01":
+                or fields[3] not in CLOCKS or fields[4] not in ("0", "1") or fields[5] not in ("0", "1"):
             faults.append(f"{path}:{number}: unparsed scan cell line: {line.strip()}")
             continue
         chain, position, instance = int(fields[0]), int(fields[1]), fields[2]
@@ -267,8 +253,8 @@ def check_scan_cells(path, level, netlists):
     for chain, found in sorted(positions.items()):
         if found != list(range(len(found))):
             faults.append(f"{path}: chain {chain} positions do not run from 0 in order")
-    if sorted(positions) != list(range(widths.get(level, 0))):
-        faults.append(f"{path}: chains {sorted(positions)[:3]}... do not match the {widths.get(level, 0)} scan ports of {level}")
+    if sorted(positions) != list(range(ports)):
+        faults.append(f"{path}: chains {sorted(positions)[:3]}... do not match the {ports} scan ports of {level}")
     missing, unknown = expected - seen, seen - expected
     if missing:
         faults.append(f"{path}: scan flops of the netlist missing: {len(missing)}, for example {sorted(missing)[0]}")
@@ -342,10 +328,10 @@ def main():
 
     cell_files = dict(entry.partition("=")[::2] for entry in args.scan_cells)
     for level in ("rpu_lane", "rpu_top"):
-        netlists = [path("rpu_lane.v")] + ([path("rpu_top.v")] if level == "rpu_top" else [])
+        top = path("rpu_top.v") if level == "rpu_top" else None
         cells = cell_files.get(level, path(f"{level}_scan_cells.txt"))
         try:
-            found, count = check_scan_cells(cells, level, netlists)
+            found, count = check_scan_cells(cells, level, path("rpu_lane.v"), top)
         except OSError as error:
             found, count = [str(error)], 0
         faults += found

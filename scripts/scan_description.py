@@ -221,8 +221,9 @@ class Level:
                 return net
         raise NetlistError(f"{instance}: no pin {pin}")
 
-    def source(self, net, modules):
-        """Port that drives a net through buffers and inverters, and the inversions"""
+    def source(self, net, modules, gates=False):
+        """Port that drives a net through buffers and inverters, with gates
+        through clock gates too, and the inversions"""
         inversions = 0
         while True:
             if net not in self.drivers:
@@ -236,25 +237,18 @@ class Level:
             elif INVERTER.match(cell):
                 inversions += 1
                 net = self.pin_net(instance, "A", modules)
+            elif gates and cell.startswith("ICG") and pin == "GCLK":
+                net = self.pin_net(instance, "CLK", modules)
             else:
                 return f"{cell} {instance}/{pin}", inversions
 
-
     def clock(self, net, modules):
         """Clock port that reaches a net through buffers and clock gates"""
-        while True:
-            if net not in self.drivers:
-                raise NetlistError(f"{self.module.name}: clock net {net} has no driver")
-            instance, pin = self.drivers[net]
-            if instance == "port":
-                return pin
-            cell = self.cell(instance)
-            if BUFFER.match(cell):
-                net = self.pin_net(instance, "A", modules)
-            elif cell.startswith("ICG") and pin == "GCLK":
-                net = self.pin_net(instance, "CLK", modules)
-            else:
-                raise NetlistError(f"{self.module.name}: clock net {net} comes from {cell} {instance}/{pin}")
+        found, inversions = self.source(net, modules, gates=True)
+        if inversions or self.drivers.get(found, (None,))[0] != "port":
+            raise NetlistError(f"{self.module.name}: clock net {net} comes from {found}"
+                               + (f" through {inversions} inverters" if inversions else ""))
+        return found
 
 
 def trace(level, scan_in, scan_out, modules, lane_chains):
