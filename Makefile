@@ -439,14 +439,17 @@ scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
 # swapped, one that names a flop the netlists lack, a lane flop whose D is
 # moved to another net, a lane clock gate whose enable is tied low, and a
 # top ring cell described on core_clk. A good run with the same seed first
-# lists the cells that capture changes, and the damage goes there.
+# lists the cells that capture changes, and the damage goes there. Each bad
+# run keeps its log and prints its verdict, which counts the patterns that
+# show the fault.
 CAPTURE_BAD := $(CAPTURE)/bad
 LANE_CELLS := $(SCAN_CELLS)/rpu_lane_scan_cells.txt
 TOP_CELLS := $(SCAN_CELLS)/rpu_top_scan_cells.txt
 BAD_TOP_PATTERNS := +patterns=8
 capture_damage = $(PYTHON) scripts/scan_capture.py damage $(1) --cells $(2) --lane-final $(LANE)/final.v \
   --lane-synth $(LANE)/synth.v --lef $(SCAN_LEFS) --changes $(3) --out $(CAPTURE_BAD)/$(4) --expect $(CAPTURE_BAD)/$(basename $(4)).expect
-capture_bad = sh scripts/expect_failure.sh "$$(cat $(CAPTURE_BAD)/$(1).expect)" "$(call capture_run,$(CAPTURE_BAD)/$(1),$(2),$(3),$(4),$(SIM_CELLS),$(5),$(6))"
+capture_bad = sh scripts/expect_failure.sh "$$(cat $(CAPTURE_BAD)/$(1).expect)" "$(call capture_run,$(CAPTURE_BAD)/$(1),$(2),$(3),$(4),$(SIM_CELLS),$(5),$(6))" \
+  $(CAPTURE_BAD)/$(1).log && grep '^FAIL' $(CAPTURE_BAD)/$(1).log
 check-capture-bad: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@mkdir -p $(CAPTURE_BAD)
 	@$(call capture_check,$(CAPTURE_BAD)/rpu_lane,$(LANE_CELLS),$(LANE)/final.v,,$(SIM_CELLS),,+changes=$(CAPTURE_BAD)/rpu_lane_changes.txt,$(CAPTURE_BAD)/rpu_lane.log)

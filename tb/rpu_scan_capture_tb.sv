@@ -143,12 +143,15 @@ module rpu_scan_capture_tb;
   int     patterns_run [CLOCKS];
   longint cells_compared [CLOCKS];
   longint cells_changed [CLOCKS];
+  longint own_compared [CLOCKS];
   longint cell_mismatches [CLOCKS];
   longint outputs_compared [CLOCKS];
   longint output_mismatches [CLOCKS];
   longint masked_cells [GROUPS][2];
   longint masked_outputs [OUTPUT_PORTS][2];
   int     differing_patterns [CELLS];
+  int     patterns_differing;
+  int     last_differing;
   int     changed_patterns [CELLS][CLOCKS];
   int     clock_errors;
   bit     clock_wrong [CELLS];
@@ -165,6 +168,13 @@ module rpu_scan_capture_tb;
   function automatic string padded(string text, int width);
     while (text.len() < width) text = {text, " "};
     return text;
+  endfunction
+
+  // Patterns come in order, so each is counted once
+  function automatic void mark_differing(int pattern);
+    if (pattern == last_differing) return;
+    patterns_differing++;
+    last_differing = pattern;
   endfunction
 
   // Lowest bit of an output port in the packed outputs
@@ -205,9 +215,11 @@ module rpu_scan_capture_tb;
     if (masked[index]) return;
     expected = captured[index] ^ OUT_INVERSION[index];
     cells_compared[response_clock]++;
+    if (CLOCK[index] == response_clock) own_compared[response_clock]++;
     if (got !== expected) begin
       cell_mismatches[response_clock]++;
       differing_patterns[index]++;
+      mark_differing(pattern);
       if (mismatch_lines.size() < SHOWN_MISMATCHES) begin
         mismatch_lines.push_back($sformatf("%7d  %s  %5d  %8d  %8d  %3d  %s", pattern, padded(CLOCK_NAMES[response_clock], 8),
                                            chain_of(index), index - FIRST[chain_of(index)], expected, got, NAMES[index]));
@@ -258,6 +270,7 @@ module rpu_scan_capture_tb;
       outputs_compared[clock]++;
       if (dut_outputs[index] !== reference_outputs[index]) begin
         output_mismatches[clock]++;
+        mark_differing(pattern);
         if (mismatch_lines.size() < SHOWN_MISMATCHES) begin
           mismatch_lines.push_back($sformatf("%7d  %s  %5s  %8s  %8d  %3d  output %s", pattern, padded(CLOCK_NAMES[clock], 8),
                                              "-", "-", reference_outputs[index], dut_outputs[index], output_bit(index)));
@@ -289,6 +302,7 @@ module rpu_scan_capture_tb;
       if (CLOCK[index] != clock && captured[index] !== load[index]) begin
         clock_errors++;
         clock_wrong[index] = 1'b1;
+        mark_differing(pattern);
         if (clock_lines.size() < SHOWN_MISMATCHES) begin
           clock_lines.push_back($sformatf("  %s described on %s, changed by a %s capture (pattern %0d)",
                                           NAMES[index], CLOCK_NAMES[CLOCK[index]], CLOCK_NAMES[clock], pattern));
@@ -313,11 +327,12 @@ module rpu_scan_capture_tb;
 
     $display("%s scan capture: %0d chains, %0d cells, %0d output bits, %0d patterns per clock, seed %0d",
              LEVEL, CHAINS, CELLS, OUTPUT_BITS, patterns, seed);
-    $display("clock     patterns  cell bits  changed  differ  output bits  differ");
+    $display("clock     patterns  cell bits  own bits  changed  share  differ  output bits  differ");
     for (int clock = 0; clock < CLOCKS; clock++) begin
-      $display("%s  %8d  %9d  %7d  %6d  %11d  %6d", padded(CLOCK_NAMES[clock], 8), patterns_run[clock],
-               cells_compared[clock], cells_changed[clock], cell_mismatches[clock], outputs_compared[clock],
-               output_mismatches[clock]);
+      $display("%s  %8d  %9d  %8d  %7d  %4.1f%%  %6d  %11d  %6d", padded(CLOCK_NAMES[clock], 8), patterns_run[clock],
+               cells_compared[clock], own_compared[clock], cells_changed[clock],
+               own_compared[clock] ? 100.0 * cells_changed[clock] / own_compared[clock] : 0.0, cell_mismatches[clock],
+               outputs_compared[clock], output_mismatches[clock]);
       compared += cells_compared[clock];
       mismatches += cell_mismatches[clock];
       output_total += outputs_compared[clock];
@@ -367,6 +382,7 @@ module rpu_scan_capture_tb;
       $display("cells changed by a clock that the description does not give them");
       foreach (clock_lines[line]) $display("%s", clock_lines[line]);
     end
+    $display("patterns with a difference: %0d of %0d", patterns_differing, patterns * CLOCKS);
 
     foreach (clock_wrong[index]) wrong_clocks += clock_wrong[index];
     passed = (mismatches == 0 && output_differ == 0 && clock_errors == 0 && compared > 0);
@@ -377,8 +393,10 @@ module rpu_scan_capture_tb;
       verdict = $sformatf("FAIL scan capture %s: no cell bit compared", LEVEL);
     end else begin
       verdict = $sformatf({"FAIL scan capture %s: %0d of %0d cell bits and %0d of %0d output bits differ, ",
-                           "%0d cells changed by a clock that the description does not give them (%0d captures)"},
-                          LEVEL, mismatches, compared, output_differ, output_total, wrong_clocks, clock_errors);
+                           "%0d cells changed by a clock that the description does not give them (%0d captures), ",
+                           "in %0d of %0d patterns"},
+                          LEVEL, mismatches, compared, output_differ, output_total, wrong_clocks, clock_errors,
+                          patterns_differing, patterns * CLOCKS);
     end
   endfunction
 
