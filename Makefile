@@ -416,9 +416,10 @@ CAPTURE_REPORTS := $(LANE)/reports/scan_capture.log $(TOP)/reports/scan_capture.
 TOP_CAPTURE := --top-final $(TOP)/final.v --top-synth $(TOP)/synth.v --sram-models $(SRAM_MODELS)
 
 # Reference netlist and access module in folder $(1), from description $(2),
-# lane netlist $(3) and, at the top, $(TOP_CAPTURE) as $(4)
+# lane netlist $(3) and, at the top, $(TOP_CAPTURE) as $(4); $(5) may name
+# another synthesized lane
 capture_reference = mkdir -p $(1) && $(PYTHON) scripts/scan_capture.py reference --cells $(2) --lane-final $(3) \
-  --lane-synth $(LANE)/synth.v $(4) --reference $(1)/reference.v --access $(1)/cells.sv --memories $(1)/sram_models.sv
+  --lane-synth $(or $(5),$(LANE)/synth.v) $(4) --reference $(1)/reference.v --access $(1)/cells.sv --memories $(1)/sram_models.sv
 # Capture run: reference as above ($(1) to $(4)), cell models $(5), defines
 # $(6), plusargs $(7)
 capture_run = $(call capture_reference,$(1),$(2),$(3),$(4)) && timeout $(SIM_TIMEOUT) $(call sim_run,rpu_scan_capture_tb,\
@@ -437,11 +438,12 @@ scan-capture: $(SIM_CELLS) $(SCAN_CELL_FILES)
 
 # The capture check must see a lane description with two cells of a chain
 # swapped, one that names a flop the netlists lack, a lane flop whose D is
-# moved to another net, a lane clock gate whose enable is tied low, and a
-# top ring cell described on core_clk. A good run with the same seed first
-# lists the cells that capture changes, and the damage goes there. Each bad
-# run keeps its log and prints its verdict, which counts the patterns that
-# show the fault.
+# moved to another net, a lane clock gate whose enable is tied low, a
+# synthesized lane whose reset register has a name that the weighted draws
+# don't know, and a top ring cell described on core_clk. A good run with
+# the same seed first lists the cells that capture changes, and the damage
+# goes there. Each bad run keeps its log and prints its verdict, which
+# counts the patterns that show the fault.
 CAPTURE_BAD := $(CAPTURE)/bad
 LANE_CELLS := $(SCAN_CELLS)/rpu_lane_scan_cells.txt
 TOP_CELLS := $(SCAN_CELLS)/rpu_top_scan_cells.txt
@@ -461,6 +463,10 @@ check-capture-bad: $(SIM_CELLS) $(SCAN_CELL_FILES)
 	@$(call capture_bad,lane_move_data,$(LANE_CELLS),$(CAPTURE_BAD)/lane_move_data.v)
 	@$(call capture_damage,gate-low,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_gate_low.v)
 	@$(call capture_bad,lane_gate_low,$(LANE_CELLS),$(CAPTURE_BAD)/lane_gate_low.v)
+	@$(call capture_damage,reset-missing,$(LANE_CELLS),$(CAPTURE_BAD)/rpu_lane_changes.txt,lane_reset_missing.v)
+	@sh scripts/expect_failure.sh "$$(cat $(CAPTURE_BAD)/lane_reset_missing.expect)" \
+	  "$(call capture_reference,$(CAPTURE_BAD)/lane_reset_missing,$(LANE_CELLS),$(LANE)/final.v,,$(CAPTURE_BAD)/lane_reset_missing.v)" \
+	  $(CAPTURE_BAD)/lane_reset_missing.log && grep '^FAIL' $(CAPTURE_BAD)/lane_reset_missing.log
 	@$(call capture_check,$(CAPTURE_BAD)/rpu_top,$(TOP_CELLS),$(LANE)/final.v,$(TOP_CAPTURE),$(SIM_CELLS),SCAN_TOP,$(BAD_TOP_PATTERNS) +changes=$(CAPTURE_BAD)/rpu_top_changes.txt,$(CAPTURE_BAD)/rpu_top.log)
 	@$(call capture_damage,ring-clock,$(TOP_CELLS),$(CAPTURE_BAD)/rpu_top_changes.txt,top_ring_clock.txt) \
 	  --top-final $(TOP)/final.v --top-synth $(TOP)/synth.v

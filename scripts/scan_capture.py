@@ -10,9 +10,10 @@ reference maps every cell of the chain description and every scan flop of
 the final netlist, by name, to a register of the netlist synthesized before
 the scan swap. It writes a copy of that netlist with renamed modules and the
 reference flop in place of each register, and the bench's package and access
-module. damage writes one of the faulty inputs that the check must catch,
-and the words that its failure must print, from the cells that a good run
-saw change (the bench's +changes file).
+module, with the weighted loads and inputs listed below. damage writes one
+of the faulty inputs that the check must catch, and the words that its
+failure must print, from the cells that a good run saw change (the bench's
++changes file).
 """
 import argparse
 import os
@@ -33,6 +34,35 @@ OTHER_STATE = re.compile(rf"^\s*((?:DFF|SDF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+)\s+{
 LANE_INSTANCE = re.compile(rf"^\s*rpu_lane\s+{NAME}\s*\(", re.M)
 MEMORY = re.compile(rf"^\s*(fakeram\w*_(\d+)x(\d+))\s+{NAME}\s*\(", re.M)
 DESCRIPTION_LINE = re.compile(r"^(\d+) (\d+) (\S+) (\w+) ([01]) ([01])$")
+
+# Weighted draws. A register or input that resets or holds a whole level, or
+# a large part of it, leaves little for the capture to move whenever it is
+# active, so the bench draws each of these active in 1 pattern of
+# WEIGHT_ODDS instead of every other one. Names are the RTL's, single bits,
+# each with its active value; the lane's registers apply in every lane of
+# the top. A load is the reference register's state, which synthesis keeps
+# at the RTL's polarity. The reset stages ahead of these registers stay at
+# even odds, because in one edge they only reach the next stage, and the
+# top's inputs are handshakes, none of which holds more than its own stage.
+WEIGHT_ODDS = 8
+WEIGHTED_REGISTERS = {
+    "rpu_lane": [
+        ("rst", 1, "the pin's reset stage, resets the lane"),
+    ],
+    "rpu_top": [
+        ("core_rst", 1, "resets the core units"),
+        ("ring_rst", 1, "resets the ring domain"),
+        ("u_sequencer.stall", 1, "holds the core units"),
+        ("u_sequencer.stall_w", 1, "holds the west lanes"),
+        ("u_sequencer.stall_e", 1, "holds the east lanes"),
+    ],
+}
+WEIGHTED_INPUTS = {
+    "rpu_lane": [
+        ("stall", 1, "holds every lane register"),
+    ],
+    "rpu_top": [],
+}
 
 
 class CaptureError(Exception):
@@ -108,6 +138,33 @@ def synthesized_text(path):
     return text
 
 
+def weighted_registers(level, registers, lanes):
+    # Each listed register must be one register of the synthesized level,
+    # and at the top one in every lane, or the weighting would quietly lapse
+    by_name = {}
+    for name in registers:
+        by_name.setdefault(name.split("$", 1)[0], []).append(name)
+    wanted = [(name, active, reason) for name, active, reason in WEIGHTED_REGISTERS[level]]
+    if level == "rpu_top":
+        wanted += [(f"{lane}/{name}", active, reason)
+                   for name, active, reason in WEIGHTED_REGISTERS["rpu_lane"] for lane in lanes]
+    found = {}
+    problems = []
+    for name, active, reason in wanted:
+        matches = by_name.get(name, [])
+        if len(matches) == 1:
+            found[matches[0]] = active
+            print(f"weighted register {matches[0]}: active {active} in 1 pattern of {WEIGHT_ODDS} ({reason})")
+        else:
+            problems.append(f"{len(matches)} registers named {name}")
+    if problems:
+        raise CaptureError(f"{'; '.join(problems)} in the synthesized netlist, where the weighted draws "
+                           f"want one of each")
+    for name, active, reason in WEIGHTED_INPUTS[level]:
+        print(f"weighted input {name}: active {active} in 1 pattern of {WEIGHT_ODDS} ({reason})")
+    return found
+
+
 def check_mapping(cells, flops, registers):
     described = {cell[2] for cell in cells}
     flops = set(flops)
@@ -153,7 +210,7 @@ def quoted(values):
     return [f'"{value}"' for value in values]
 
 
-def write_access(path, level, description, cells, memories):
+def write_access(path, level, description, cells, memories, weighted):
     chains = max(cell[0] for cell in cells) + 1
     lengths = [0] * chains
     for cell in cells:
@@ -163,11 +220,15 @@ def write_access(path, level, description, cells, memories):
     groups = sorted({group_of(cell[2]) for cell in cells})
     slots = max(len(memories), 1)
     depth = max((int(memory[1]) for memory in memories), default=1)
+    inputs = WEIGHTED_INPUTS[level]
+    input_names = quoted(name for name, _, _ in inputs) or ['""']
+    input_active = [str(active) for _, active, _ in inputs] or ["-1"]
     columns = {
         "IN_INVERSION": ("bit", [str(cell[4]) for cell in cells], 64),
         "OUT_INVERSION": ("bit", [str(cell[5]) for cell in cells], 64),
         "CLOCK": ("int", [str(clocks.index(cell[3])) for cell in cells], 64),
         "GROUP": ("int", [str(groups.index(group_of(cell[2]))) for cell in cells], 32),
+        "WEIGHTED_LOAD": ("int", [str(weighted.get(cell[2], -1)) for cell in cells], 32),
         "NAMES": ("string", quoted(cell[2] for cell in cells), 2),
     }
 
@@ -181,7 +242,12 @@ def write_access(path, level, description, cells, memories):
            f"  localparam int CLOCKS = {len(clocks)};",
            f"  localparam string CLOCK_NAMES [CLOCKS] = {sv_list(quoted(clocks))};",
            f"  localparam int GROUPS = {len(groups)};",
-           f"  localparam string GROUP_NAMES [GROUPS] = {sv_list(quoted(groups), 4)};"]
+           f"  localparam string GROUP_NAMES [GROUPS] = {sv_list(quoted(groups), 4)};",
+           f"  localparam int WEIGHT_ODDS = {WEIGHT_ODDS};",
+           f"  localparam int WEIGHTED_INPUTS = {len(inputs)};",
+           f"  localparam int WEIGHTED_INPUT_SLOTS = {max(len(inputs), 1)};",
+           f"  localparam string WEIGHTED_INPUT_NAMES [WEIGHTED_INPUT_SLOTS] = {sv_list(input_names)};",
+           f"  localparam int WEIGHTED_INPUT_ACTIVE [WEIGHTED_INPUT_SLOTS] = {sv_list(input_active)};"]
     for name, (kind, values, per_line) in columns.items():
         out.append(f"  localparam {kind} {name} [CELLS] = {sv_list(values, per_line)};")
     out += [f"  localparam int MEMORIES = {len(memories)};",
@@ -235,6 +301,8 @@ def reference(args):
 
     flops = level_names(SCAN_FLOP, top_final, lane_final, args.top_final)
     registers = level_names(REGISTER, top_synth, lane_synth, args.top_synth)
+    lanes = [plain(match[1]) for match in LANE_INSTANCE.finditer(top_synth or "")]
+    weighted = weighted_registers(level, registers, lanes)
     check_mapping(cells, flops, registers)
 
     # SRAMs of the top, which must be the same in both netlists
@@ -263,9 +331,9 @@ def reference(args):
     if top_synth is not None:
         text += "\n" + rename_reference(top_synth, args.top_synth, "rpu_top")
     write_text(args.reference, text)
-    write_access(args.access, level, args.cells, cells, memories)
+    write_access(args.access, level, args.cells, cells, memories, weighted)
     print(f"scan capture reference of {level}: {len(cells)} scan cells, each a scan flop of the final netlist "
-          f"and a register of the synthesized one, {len(memories)} SRAMs")
+          f"and a register of the synthesized one, {len(memories)} SRAMs, {len(weighted)} weighted registers")
 
 
 # Faulty inputs
@@ -339,7 +407,7 @@ def damage(args):
     cells = read_description(args.cells, level)
     index_of = {cell[2]: index for index, cell in enumerate(cells)}
     changes = read_changes(args.changes) if args.changes else {}
-    if args.kind != "rename" and not changes:
+    if args.kind not in ("rename", "reset-missing") and not changes:
         raise CaptureError(f"{args.kind} needs --changes")
     if args.kind in ("move-data", "gate-low") and not args.lef:
         raise CaptureError(f"{args.kind} needs --lef")
@@ -367,6 +435,18 @@ def damage(args):
         write_description(args.out, args.cells, cells)
         expect = f"1 description cell maps to no reference register, for example {pattern_text(name)}"
         report = f"chain {cells[index][0]} position {cells[index][1]} names {name}"
+
+    elif args.kind == "reset-missing":
+        # The lane's weighted register under another name in a copy of the
+        # synthesized lane, as after an RTL change that the list missed
+        name = WEIGHTED_REGISTERS["rpu_lane"][0][0]
+        text, count = re.subn(rf"^(\s*DFFHQN\w+\s+\\?){re.escape(name)}(\$)", rf"\g<1>{name}_renamed\2",
+                              read_text(args.lane_synth), flags=re.M)
+        if count != 1:
+            raise CaptureError(f"{args.lane_synth}: {count} registers named {name}")
+        write_text(args.out, text)
+        expect = f"0 registers named {pattern_text(name)} in the synthesized netlist"
+        report = f"register {name} renamed {name}_renamed"
 
     elif args.kind == "ring-clock":
         # The ring cell changed most often is described on core_clk
@@ -434,7 +514,8 @@ def main():
     for name in ("reference", "damage"):
         command = commands.add_parser(name)
         if name == "damage":
-            command.add_argument("kind", choices=["swap", "rename", "move-data", "gate-low", "ring-clock"])
+            command.add_argument("kind", choices=["swap", "rename", "move-data", "gate-low", "ring-clock",
+                                                  "reset-missing"])
             command.add_argument("--lef", nargs="+")
             command.add_argument("--changes")
             command.add_argument("--out", required=True)

@@ -13,6 +13,10 @@ module rpu_scan_capture_tb;
   localparam string BENCH_LEVEL = "rpu_top";
   localparam int PORT_CHAINS = 40;
   localparam int INPUT_BITS = 213;
+  localparam int INPUT_PORTS = 8;
+  localparam string INPUT_NAMES [INPUT_PORTS] = '{"depth_valid", "depth_data", "texel_valid", "texel_data",
+                                                  "pixel_ready", "ring_in_valid", "ring_in_data", "ring_out_ready"};
+  localparam int INPUT_WIDTHS [INPUT_PORTS] = '{1, 64, 1, 128, 1, 1, 16, 1};
   localparam int OUTPUT_BITS = 53;
   localparam int OUTPUT_PORTS = 7;
   localparam string OUTPUT_NAMES [OUTPUT_PORTS] = '{"depth_ready", "texel_ready", "pixel_valid", "pixel_data",
@@ -22,6 +26,9 @@ module rpu_scan_capture_tb;
   localparam string BENCH_LEVEL = "rpu_lane";
   localparam int PORT_CHAINS = 2;
   localparam int INPUT_BITS = 394;
+  localparam int INPUT_PORTS = 5;
+  localparam string INPUT_NAMES [INPUT_PORTS] = '{"lane_row", "stall", "plane_load", "plane_data", "read_col"};
+  localparam int INPUT_WIDTHS [INPUT_PORTS] = '{4, 1, 1, 384, 4};
   localparam int OUTPUT_BITS = 24;
   localparam int OUTPUT_PORTS = 3;
   localparam string OUTPUT_NAMES [OUTPUT_PORTS] = '{"read_u", "read_v", "read_state"};
@@ -137,6 +144,8 @@ module rpu_scan_capture_tb;
   bit   masked [CELLS];
   bit [63:0] memory_words [MEMORY_SLOTS][MEMORY_WORDS];
   bit [63:0] memory_outputs [MEMORY_SLOTS];
+  int   input_weight [INPUT_BITS];
+  int   weighted_bits [WEIGHTED_INPUT_SLOTS];
   real watchdog_ns = 0.0;
 
   // Results
@@ -154,6 +163,8 @@ module rpu_scan_capture_tb;
   int     last_differing;
   int     changed_patterns [CELLS][CLOCKS];
   int     clock_errors;
+  int     active_loads [int];
+  int     active_inputs [WEIGHTED_INPUT_SLOTS];
   bit     clock_wrong [CELLS];
   string  mismatch_lines [$];
   string  clock_lines [$];
@@ -191,6 +202,29 @@ module rpu_scan_capture_tb;
     return OUTPUT_PORTS - 1;
   endfunction
 
+  // Lowest bit of an input port in the packed inputs, or -1 for no such port
+  function automatic int input_base(string name, output int width);
+    int base = INPUT_BITS;
+    for (int port = 0; port < INPUT_PORTS; port++) begin
+      base -= INPUT_WIDTHS[port];
+      if (INPUT_NAMES[port] == name) begin
+        width = INPUT_WIDTHS[port];
+        return base;
+      end
+    end
+    width = 0;
+    return -1;
+  endfunction
+
+  // A bit at even odds, or, for a weighted one, at its active value in 1
+  // draw of WEIGHT_ODDS. Either takes one number, so the weights leave the
+  // other draws of a seed as they were.
+  function automatic bit draw(int active);
+    bit [31:0] value = next_random();
+    if (active < 0) return value[0];
+    return (value % WEIGHT_ODDS == 0) ? active[0] : !active[0];
+  endfunction
+
   function automatic string output_bit(int index);
     int port = output_port(index);
     if (OUTPUT_WIDTHS[port] == 1) return OUTPUT_NAMES[port];
@@ -207,7 +241,7 @@ module rpu_scan_capture_tb;
   endtask
 
   function automatic void new_load();
-    foreach (load[index]) load[index] = next_random() & 1;
+    foreach (load[index]) load[index] = draw(WEIGHTED_LOAD[index]);
   endfunction
 
   function automatic void check_cell(int index, logic got, int pattern);
@@ -260,7 +294,11 @@ module rpu_scan_capture_tb;
 
     // Functional mode with the clocks still
     scan_en = 1'b0;
-    for (int index = 0; index < INPUT_BITS; index++) inputs[index] = next_random() & 1;
+    for (int index = 0; index < INPUT_BITS; index++) inputs[index] = draw(input_weight[index]);
+    foreach (active_loads[index]) active_loads[index] += (CLOCK[index] == clock && load[index] == WEIGHTED_LOAD[index][0]);
+    for (int weighted = 0; weighted < WEIGHTED_INPUTS; weighted++) begin
+      active_inputs[weighted] += (inputs[weighted_bits[weighted]] == WEIGHTED_INPUT_ACTIVE[weighted][0]);
+    end
     #(HALF_PERIOD_NS * 1ns);
     for (int index = 0; index < OUTPUT_BITS; index++) begin
       if ($isunknown(reference_outputs[index])) begin
@@ -362,6 +400,17 @@ module rpu_scan_capture_tb;
     end
     if (masked_total == 0) $display("masked bits: none (no reference register or output was X or Z)");
 
+    // A load counts in the patterns of its own clock only
+    $display("weighted, active in 1 pattern of %0d  value  patterns active", WEIGHT_ODDS);
+    for (int weighted = 0; weighted < WEIGHTED_INPUTS; weighted++) begin
+      $display("  input %s  %5d  %0d of %0d", padded(WEIGHTED_INPUT_NAMES[weighted], 30),
+               WEIGHTED_INPUT_ACTIVE[weighted], active_inputs[weighted], patterns * CLOCKS);
+    end
+    foreach (active_loads[index]) begin
+      $display("  load  %s  %5d  %0d of %0d %s", padded(NAMES[index], 30), WEIGHTED_LOAD[index], active_loads[index],
+               patterns_run[CLOCK[index]], CLOCK_NAMES[CLOCK[index]]);
+    end
+
     if (mismatch_lines.size() > 0) begin
       $display("first mismatches");
       $display("pattern  clock     chain  position  expected  got  cell");
@@ -421,6 +470,7 @@ module rpu_scan_capture_tb;
     bit passed;
     string verdict;
     string changes;
+    int input_total;
 
     if (!$value$plusargs("patterns=%d", patterns)) patterns = 32;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -437,6 +487,29 @@ module rpu_scan_capture_tb;
       $error("no pattern");
       $display("FAIL scan capture %s: %0d patterns asked for", LEVEL, patterns);
       $finish;
+    end
+
+    // Weighted inputs, by name, and the weighted loads
+    foreach (INPUT_WIDTHS[port]) input_total += INPUT_WIDTHS[port];
+    if (input_total != INPUT_BITS) begin
+      $error("input ports");
+      $display("FAIL scan capture %s: the input ports add up to %0d bits, not %0d", LEVEL, input_total, INPUT_BITS);
+      $finish;
+    end
+    foreach (input_weight[index]) input_weight[index] = -1;
+    for (int weighted = 0; weighted < WEIGHTED_INPUTS; weighted++) begin
+      int width;
+      weighted_bits[weighted] = input_base(WEIGHTED_INPUT_NAMES[weighted], width);
+      if (width != 1) begin
+        $error("weighted input");
+        $display("FAIL scan capture %s: weighted input %s is no 1-bit input of the bench", LEVEL,
+                 WEIGHTED_INPUT_NAMES[weighted]);
+        $finish;
+      end
+      input_weight[weighted_bits[weighted]] = WEIGHTED_INPUT_ACTIVE[weighted];
+    end
+    foreach (WEIGHTED_LOAD[index]) begin
+      if (WEIGHTED_LOAD[index] >= 0) active_loads[index] = 0;
     end
     longest = 0;
     foreach (LENGTHS[chain]) longest = (LENGTHS[chain] > longest) ? LENGTHS[chain] : longest;
