@@ -268,8 +268,12 @@ Shift has been simulated through every chain of the final netlists, and
 capture on both clocks: each pattern loads every chain, captures one edge
 and unloads, and the result is compared bit by bit with the netlist
 synthesized before the scan swap, loaded by name from the scan cell file.
-The simulation loads both sides' SRAMs with the same contents, so it
-masks nothing. The README gives the pattern counts. No pattern generator
+The loads and inputs are random, but each register that resets or stalls
+the core, the ring domain or a lane, and the lane's ``stall`` input, is
+active in only 1 pattern of 8, so that most patterns exercise the logic
+(the record "Scan capture on the release 1.3 layouts", section "Weighted
+draws", lists them). The simulation loads both sides' SRAMs with the same contents, so
+it masks nothing. The README gives the pattern counts. No pattern generator
 was run, so there are no test patterns and no fault coverage figure.
 
 Power

@@ -101,3 +101,7 @@ scan_capture,4451841,rpu_lane,scan capture,,,,,,,32 core patterns on the release
 scan_capture,4451841,rpu_top,scan capture,,,,,,,32 core and 32 ring patterns: 2619136 cell bits and 3392 output bits; none differ; none masked
 release_1.4,3d2641d,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.4: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layouts byte for byte those of release 1.3; scan capture passes
 release_1.4,3d2641d,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,release 1.4: same run; SIGNOFF PASS with --release; GDS SHA-256 that of release 1.3; scan capture 64 patterns none differ; scan_en timed in shift
+scan_capture_even,5d68a93,rpu_lane,scan capture,,,,,,,last run at even odds: 32 core patterns none differ; 5545 of 68384 cell bits changed (8.1%); moved D shows in 3 of 32 patterns and tied gate in 7; lane GDS that of release 1.4
+scan_capture_even,5d68a93,rpu_top,scan capture,,,,,,,same run: none differ; core 113760 of 1305280 bits changed (8.7%) and ring 1255 of 4288 (29.3%); ring cell on core_clk in 6 of 16 patterns; top GDS not that of release 1.4
+scan_capture_weighted,2da7e93,rpu_lane,scan capture,,,,,,,weighted draws (reset and stall active in 1 pattern of 8): none differ; 7324 of 68384 bits changed (10.7%); moved D in 15 of 32 patterns and tied gate in 15; reset register lookup fails on a renamed register
+scan_capture_weighted,2da7e93,rpu_top,scan capture,,,,,,,same run and build as scan_capture_even: none differ; core 173620 of 1305280 bits changed (13.3%) and ring 1042 of 4288 (24.3%); ring cell on core_clk in 6 of 16 patterns

@@ -12,7 +12,8 @@ from the chain description, and its primary outputs are compared as well.
 The figures below come from the release 1.4 run (commit 3d2641d), whose
 layouts are byte for byte those of release 1.3, and the checks were first
 run at commit 4451841 on the release 1.3 build with the same results. The
-CI line comes from CI's run at commit a2d5c90.
+CI line comes from CI's run at commit a2d5c90. The weighted draws that
+came after the release have a section of their own, with their own runs.
 
 How a pattern runs
 ------------------
@@ -141,6 +142,167 @@ does not use D::
 
    PASS scan shift rpu_lane: 2 of 2 chains
 
+Weighted draws
+--------------
+
+At even odds the lane's ``stall`` input held every lane register in half
+the patterns, and a load of 1 in the lane's reset register reset the lane
+in half of the rest. The top has the same in its own registers: every lane
+has its reset register, ``stall_w`` and ``stall_e`` hold the west and east
+lanes, ``u_sequencer.stall`` holds the core units, and ``core_rst`` and
+``ring_rst`` reset the core and the ring domain. So a capture moved few
+bits (5,545 of the lane's 68,384 at release 1.4), and some faulty inputs
+showed in few patterns.
+
+The bench now draws each of these values active in 1 pattern of 8. They
+are listed in one place, ``WEIGHTED_REGISTERS`` and ``WEIGHTED_INPUTS`` in
+``scripts/scan_capture.py``, each with its RTL name, its active value and
+the reason:
+
+========  =======================  ======  ===============================
+level     register or input        active  effect when active
+========  =======================  ======  ===============================
+rpu_lane  ``rst``                  1       resets the lane
+rpu_lane  ``stall`` (input)        1       holds every lane register
+rpu_top   ``core_rst``             1       resets the core units
+rpu_top   ``ring_rst``             1       resets the ring domain
+rpu_top   ``u_sequencer.stall``    1       holds the core units
+rpu_top   ``u_sequencer.stall_w``  1       holds the west lanes
+rpu_top   ``u_sequencer.stall_e``  1       holds the east lanes
+rpu_top   each lane's ``rst``      1       resets that lane
+========  =======================  ======  ===============================
+
+A load is the state of the synthesized register, and synthesis keeps each
+register at the RTL's polarity, so 1 asserts every one of them. We checked
+this by hand in the synthesized netlists: the lane's ``rst$_DFF_P_`` takes
+its D from an inverter on ``core_rst_n``, ``core_rst`` and ``ring_rst``
+take theirs from the inverted output of their synchronizer's last stage,
+and the three stall registers share a D that is ANDed with the complement
+of ``core_rst``. The stages ahead of these registers (the synchronizers,
+``lane_rst_n_w`` and ``lane_rst_n_e``) stay at even odds, because in one
+edge they only reach the next stage. So does
+``u_config_sync.u_ring_rst_sync``, which only masks the configuration
+request. None of the top's inputs holds more than its own handshake stage,
+so the top has no weighted input.
+
+Each weighted value still takes one number from the generator, so seed 1
+draws every other bit as before. The reference step fails unless each
+listed register is one register of the synthesized netlist, and at the top
+one in every lane. The bench fails on a weighted input that is not one of
+its 1-bit inputs. The log lists how often each value was active, for
+example at the top::
+
+   weighted, active in 1 pattern of 8  value  patterns active
+     load  u_sequencer.stall_w$_DFF_P_         1  1 of 32 core_clk
+     load  u_sequencer.stall$_DFF_P_           1  5 of 32 core_clk
+     load  core_rst$_DFF_P_                    1  6 of 32 core_clk
+     load  u_sequencer.stall_e$_DFF_P_         1  4 of 32 core_clk
+     load  ring_rst$_DFF_P_                    1  9 of 32 ring_clk
+
+The lane's 16 reset registers at the top were active in 1 to 8 of the 32
+core patterns, and at the lane ``stall`` in 2 and ``rst`` in 3 of 32.
+
+Runs
+~~~~
+
+Commit 5d68a93 added the share of changed bits and the count of patterns
+that show a fault to the log, and still drew at even odds. Commit 2da7e93
+added the weights. Both ran ``make scan-capture``, ``make
+check-capture-bad`` and ``make scan-capture-lane-ci`` with THREADS=4 on the
+same build, and all three passed at both commits. That build's lane GDS
+has release 1.4's SHA-256 and its top GDS does not (``0c54793a...``
+against ``f364ce6e...``), so the lane's even-odds figures are those of
+release 1.4 but the top's are not (113,760 core bits changed here, 130,410
+at release 1.4). We did not look into why the top differs, and we compare
+the top on this build only.
+
+"share" is the changed bits over the bits of the cells on the clock that
+captured:
+
+==============  =========  ===============  ===============
+clock           bits       even odds        weighted
+==============  =========  ===============  ===============
+lane core       68,384     5,545 (8.1%)     7,324 (10.7%)
+top core        1,305,280  113,760 (8.7%)   173,620 (13.3%)
+top ring        4,288      1,255 (29.3%)    1,042 (24.3%)
+lane core, CI   8,548      1,461 (17.1%)    1,302 (15.2%)
+==============  =========  ===============  ===============
+
+The ring's share fell because a reset moves every register whose load
+differs from its reset value, and those bits count as changed although
+they test only the reset. In a scratch run with the odds set to 1 in 10^9,
+so that no weighted value was ever active, the ring moved 654 bits (15.3%),
+the top's core 172,639 (13.2%) and the lane 7,586 (11.1%). At even odds,
+then, about half of the ring's changed bits came from ``ring_rst``, and
+the core figures of the weighted run are close to what the draws can give.
+The CI run's 4 patterns are too few to compare, and in them neither
+weighted value was active.
+
+What still keeps the lane near 11% is its own enables, not the draws. Of
+its 2,137 cells, 1,280 are the pixel banks, where one edge writes at most
+one group of 4 of the 32 pixels, and of those only the pixels that pass the
+depth test. In the weighted run they moved 1.5% to
+2.0% of their z, u and v bits per pattern and 6.5% of their state bits,
+against 23% for the plane register, which loads only with ``plane_load``.
+
+Patterns that show each fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bad run's verdict now ends with the patterns that show any difference,
+for example::
+
+   FAIL scan capture rpu_lane: 15 of 68384 cell bits and 0 of 768 output bits differ, 0 cells changed by a clock that the description does not give them (0 captures), in 15 of 32 patterns
+
+``make check-capture-bad`` places each fault at the cells that a good run
+with the same seed changed most, so with the weights three of the faults
+moved to other cells. The middle column runs the faulty files of the
+even-odds run (5d68a93) once more with the weighted bench (2da7e93),
+outside make, so that the same fault is compared:
+
+==========================  =========  ==============  =========
+damage                      even odds  same fault,     weighted
+                                       weighted
+==========================  =========  ==============  =========
+two cells swapped           21 of 32   26 of 32        19 of 32
+D moved to another net      3 of 32    9 of 32         15 of 32
+clock gate enable tied low  7 of 32    15 of 32        15 of 32
+ring cell on core_clk       6 of 16    6 of 16         6 of 16
+description names no flop   no run     no run          no run
+reset register renamed      no case    no case         no run
+==========================  =========  ==============  =========
+
+At even odds the swap exchanged ``rst$_DFF_P_`` and
+``u_eval.frag_valid$_DFF_P_``, the moved D was that of
+``u_eval.row_u_base[17]$_DFF_P_`` and the ring cell was
+``u_config.u_ack_sync.stage2$_DFF_P_``. With the weights they are
+``u_read.read_u[7]$_DFF_P_`` and ``u_read.read_u[9]$_DFF_P_``, the D of
+``u_read.read_v[10]$_DFF_P_`` (moved to the output of
+``u_read.read_v[9]$_DFF_P_``) and ``u_ring_node.in_ready$_DFF_P_``. The
+gate is ``u_eval.u_plane_gate.u_icg`` in both.
+
+The release 1.4 record gave the tied gate as 3 of 32. That was the count of
+its first listed flop (``u_eval.plane[70]``), which differs in 5 of 32
+with the weights; the gate shows in 7 patterns at even odds. The ring case
+can show only in the 8 ring patterns of its 16. The lane cases run 32
+patterns and the top case 8 per clock, as before.
+
+Failure of the weighting itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-capture-bad`` has a sixth case: a copy of the synthesized lane
+in which ``rst$_DFF_P_`` is named ``rst_renamed$_DFF_P_``, as after an RTL
+change that the list missed. Without the lookup the run would pass with
+the reset at even odds. The reference step stops it::
+
+   FAIL scan capture rpu_lane: 0 registers named rst in the synthesized netlist, where the weighted draws want one of each
+
+The bench's own check was run once by hand, with the lane's generated
+package naming the input ``stalled`` instead of ``stall``::
+
+   FAIL scan capture rpu_lane: weighted input stalled is no 1-bit input of the bench
+
+That case is not in make.
+
 Run times
 ---------
 
@@ -148,6 +310,19 @@ On 4 simulator threads: ``make scan-capture`` 44.7 s for both levels,
 ``make check-capture-bad`` 40.1 s and ``make scan-capture-lane-ci`` 1.4 s
 with its own cell models and description. Together they add about 1.5
 minutes to ``make signoff``, which took 37 minutes at release 1.4.
+
+The runs of the weighted draws took these times on 4 simulator threads,
+on a machine shared with other jobs:
+
+==================================  =========  ========
+target                              even odds  weighted
+==================================  =========  ========
+``make scan-capture``               123.4 s    96.5 s
+``make check-capture-bad``          132.6 s    88.4 s
+``make scan-capture-lane-ci``       2.9 s      2.3 s
+==================================  =========  ========
+
+The weights add no simulation work, so the difference is the machine's load.
 
 scan_en at sign-off
 -------------------
@@ -189,10 +364,15 @@ What this does not cover
 ------------------------
 
 * The patterns are random, not generated for faults, so there is no fault
-  coverage figure. At the lane a capture moves about 8% of the cell bits,
-  because a random ``stall`` holds every lane register in half the
-  patterns. The ring patterns move few bits, since the ring chain holds 134
-  of the top's 40,924 cells.
+  coverage figure. With the weighted draws a lane capture moves 10.7% of
+  the cell bits, which the pixel banks' one group a cycle bounds. The ring
+  patterns move few bits, since the ring chain holds 134 of the top's
+  40,924 cells.
+* The weighted registers are listed by hand. The lookup catches a listed
+  register that is gone, but a new reset or hold register in the RTL stays
+  at even odds until it is added. The changed-bit share also counts the
+  bits that a reset moves, so it overstates how much logic a pattern
+  exercises.
 * Capture is one edge in zero delay without the cell timing, at the shift
   period. At-speed capture and launch on capture are not simulated, and
   the resets stay high, so a captured reset is not tested.
