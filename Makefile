@@ -121,7 +121,8 @@ $(foreach level,rpu_lane rpu_top,\
 # From the clock tree on, steps repair at the slow and fast corners together
 LANE_LIB_FF := $(LANE_VIEWS)/rpu_lane_ff.lib
 closing_env = $(call layout_env,$(1)) \
-  LIBS_FAST='$(call cell_libs,FF) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_LIB_FF))'
+  LIBS_FAST='$(call cell_libs,FF) $(if $(filter rpu_top,$(1)),$(SRAM_LIBS) $(LANE_LIB_FF))' \
+  $(if $(filter rpu_top,$(1)),ECO_START=trim)
 LEVEL_CLOSING_INPUTS_rpu_lane :=
 LEVEL_CLOSING_INPUTS_rpu_top := $(LANE_LIB_FF)
 
@@ -131,11 +132,15 @@ $(1)-$(2): $(1)-$(3)
 	  sh -c "$(call closing_env,$(1)) $(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)"
 endef
 
+# The top's SRAM clocks are trimmed on the routed wires before its ECO
+ECO_AFTER_rpu_lane := route
+ECO_AFTER_rpu_top := trim
+$(eval $(call closing_step,rpu_top,trim,route,$(BUILD)/rpu_top/route.spef scripts/sram_launch.tcl))
 $(foreach level,rpu_lane rpu_top,\
-  $(eval $(call closing_step,$(level),cts,place,flow/restitch.tcl))\
+  $(eval $(call closing_step,$(level),cts,place,flow/restitch.tcl $(if $(filter rpu_top,$(level)),scripts/sram_launch.tcl)))\
   $(eval $(call closing_step,$(level),grt,cts,))\
   $(eval $(call closing_step,$(level),route,grt,))\
-  $(eval $(call closing_step,$(level),eco,route,$(BUILD)/$(level)/route.spef))\
+  $(eval $(call closing_step,$(level),eco,$(ECO_AFTER_$(level)),$(BUILD)/$(level)/$(ECO_AFTER_$(level)).spef))\
   $(eval $(call closing_step,$(level),recover,eco,$(BUILD)/$(level)/eco.spef))\
   $(eval $(call closing_step,$(level),final,recover,)))
 

@@ -187,7 +187,7 @@ proc clock_tap {inst} {
 proc load_stage {stage} {
     load_kit
     read_db $::build_dir/$stage.odb
-    set ::clock_tree_built [expr {$stage in {cts grt route eco recover final}}]
+    set ::clock_tree_built [expr {$stage in {cts grt route trim eco recover final}}]
     read_constraints
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_routing_layers -signal $::routing_layers -clock $::clock_layers
@@ -476,4 +476,54 @@ proc write_figures {stage} {
     foreach {key value} $figures { puts $file "$key $value" }
     close $file
     puts "$stage figures of $::level: $figures"
+}
+
+# Cells of the database with their masters and places, to find what an
+# edit of the routed design changed
+proc placed_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Routing after an edit that began with global_route -start_incremental,
+# against the cells as routed. Only new, resized and moved cells go to legal
+# places. Only the cells locked here are released again: the database keeps
+# the tap cells' FIXED as LOCKED, and released, the legalizer moved 132 of
+# them out of the P1 fences, leaving wells there with no tap. The nets of
+# every new, resized or moved cell lose their wires.
+proc route_changes {routed drc_report} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    space_port_nets $::spaced_ports
+    space_driver_nets $::spaced_drivers
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -top_routing_layer $::route_top_layer -verbose 1
+    dict size $changed
 }

@@ -2,7 +2,8 @@
 # rounds on the extracted wires, each routing the changed nets again
 
 source flow/common.tcl
-load_stage route
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "route"}]
+load_stage $start
 save_stage eco
 file delete $build_dir/eco.spef
 set block [ord::get_db_block]
@@ -27,19 +28,14 @@ proc shortfall {setup hold} {
     expr {max(0.0, $::eco_setup_margin - $setup) + max(0.0, $::eco_hold_margin - $hold)}
 }
 
-lassign [windowed_slack $build_dir/route.spef] setup hold
+lassign [windowed_slack $build_dir/$start.spef] setup hold
 puts [format "crosstalk by windows before the ECO: setup %.1f ps, hold %.1f ps" $setup $hold]
 
 set round 0
 while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco_rounds} {
     incr round
 
-    # Cells as routed, to find what the repair changes
-    set routed {}
-    foreach inst [$block getInsts] {
-        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
+    set routed [placed_cells]
     global_route -start_incremental
     functional 1
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -50,42 +46,8 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && $round < $eco
     repair_timing -setup -setup_margin $eco_setup_margin
     functional 0
     crosstalk_plain
-
-    # Only new and resized cells move into legal places. Only the cells
-    # locked here are released again: the database keeps the tap cells'
-    # FIXED as LOCKED, and released, the legalizer moved 132 of them out of
-    # the P1 fences, leaving wells there with no tap.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # Nets of every new, resized or moved cell lose their wires
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-        }
-    }
-    foreach net [dict values $changed] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    space_port_nets $spaced_ports
-    space_driver_nets $spaced_drivers
-    puts "ECO round $round: [dict size $changed] nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -top_routing_layer $route_top_layer -verbose 1
+    set rerouted [route_changes $routed $build_dir/reports/eco_drc.rpt]
+    puts "ECO round $round: $rerouted nets routed again"
 
     # Saved before the extraction, which drops the router's patches. A round
     # is kept only if it leaves less to repair than the one before.
@@ -116,5 +78,5 @@ if {!$round} { puts "crosstalk by windows met: no ECO" }
 # The recovery after the ECO reads eco.spef, which only a kept round
 # writes. Without one the routed wires stand.
 if {![file exists $build_dir/eco.spef]} {
-    file copy $build_dir/route.spef $build_dir/eco.spef
+    file copy $build_dir/$start.spef $build_dir/eco.spef
 }

@@ -9,6 +9,7 @@ set skew_limit 100.0
 # Our own design rule for SRAM clocking: at most 10 ps after the earliest launch register
 set sram_clock_limit 10.0
 set clock_name core_clk
+source [file join [file dirname [info script]] sram_launch.tcl]
 
 set faults {}
 set lines {}
@@ -59,10 +60,8 @@ say [format "limit sram clock %.1f ps" $sram_clock_limit]
 # and its SRAMs one each. Clock gates are no sinks of the tree.
 set groups {}
 set arrivals {}
-foreach pin [all_registers -clock_pins -clock $clock_name] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} continue
+foreach pin [register_clock_pins $clock_name] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} {
         lappend faults "[get_full_name $pin] has no clock arrival"
@@ -136,10 +135,8 @@ foreach cell [lsort -dictionary [lmap cell $blocks { get_full_name $cell }]] {
 }
 
 # SRAM clock pins against their launch registers
-# get_fanin stops at the clock pins of the registers behind the SRAM's inputs,
-# but it also returns input ports and, for an input held by a tie cell, the
-# SRAM's own pin. Only the core_clk register clock pins read above count as
-# launch registers. The others are listed apart.
+# Only the core_clk register clock pins read above count as launch
+# registers. The other startpoints are listed apart.
 set srams [lsort -dictionary [lmap cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] { get_full_name $cell }]]
 foreach sram $srams {
     set cell [get_cells $sram]
@@ -151,13 +148,9 @@ foreach sram $srams {
         lappend faults "SRAM $sram has no clock arrival"
     }
 
-    set inputs {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {![get_property $pin is_register_clock]} { lappend inputs $pin }
-    }
     set launches {}
     set others {}
-    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    foreach start [sram_fanin_starts $sram] {
         set name [get_full_name $start]
         if {[dict exists $arrivals $name]} {
             lappend launches [list [dict get $arrivals $name] $name]

@@ -100,18 +100,38 @@ set async_inputs {core_rst_n core_clk ring_rst_n ring_clk}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
-# An SRAM's own clock buffer stands this far (um) west of its clock pin.
-# The pin loads 25 fF, so the buffer is one of the stronger sizes, and its
-# size trims the pin's arrival between the levels of the tree.
-set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set sram_buffer_offset 3.0
+# A clock gate farther than this (um) from the middle of its registers is
+# moved there before the tree is built
+set clock_gate_reach 10
+# A clock gate's registers may reach this far (ps) past the median of the
+# top's registers, or fall this far before it, at SS on the placement's
+# wires, before the gate is given a branch of its own
+set clock_gate_late 12
+set clock_gate_early 12
 # Each SRAM's clock aims this many ps (SS, FF) before the earliest register
-# that launches into it, on a tree net within reach (um). The lead covers
-# the strict reading of crosstalk where the two clocks part at the root,
-# and the error of the placement's estimate against the routed wires.
-set sram_clock_lead {slow 12 fast 20}
-set sram_clock_reach 80
-set sram_clock_rounds 4
+# that launches into it
+set sram_clock_lead {slow 8 fast 10}
+# Branches to clock gates and SRAMs: their buffer sizes, the first being
+# the one created, the reach (um) to a tree net, the range (ps) from that
+# net's driver input to the aim, and the slowest slew (ps, SS) at the
+# clock pin. Every net in reach is tried with the probe size, and the nets
+# nearest the aim with every size.
+set gate_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set branch_reach 80
+set branch_stage_min 15
+set branch_stage_max 160
+set branch_slew 90
+set branch_probe_size BUFx12f_ASAP7_75t_L
+set branch_nets_sized 3
+# The most (ps) that a branch's buffer may push the other sinks of its net
+# later, within the window of the clock gate groups. A gate's buffer stands
+# beside the driver and loads the net with its pin alone. An SRAM's buffer
+# stands 3 um west of the SRAM's pin, so the wire to it loads the net too,
+# and with 3 ps no net within reach took the SRAM in window 1, bank 3.
+set gate_branch_push 1.5
+set sram_branch_push 6.0
+set sram_buffer_offset 3.0
 # Repair aims at 30 ps of setup, about the top's margin at its first
 # sign-off (+34 ps); at 5 ps the 2:1 top came out at +11.5 ps in setup's
 # multipliers, whose clocks are 41 ps apart.
@@ -119,6 +139,24 @@ set setup_margin 30
 # Hold is repaired only at the ends that miss zero: the placement's wires
 # read the scan hops' hold short of the routed wires'
 set hold_margin 0
+
+# SRAM clock trim on the routed wires
+# An SRAM whose clock lies outside this band (ps, SS) against its earliest
+# launch register, or more than the limit (ps) after it at FF, gets the
+# buffer size that lands nearest the aim. The band keeps 2 ps inside the
+# rule of 0 to 15 ps before at SS and 10 ps after at FF, for the ECO and
+# recovery that follow.
+set sram_trim_band {-13 -2}
+set sram_trim_aim -7.5
+set sram_trim_fast_limit 8
+# Sizes that the trim tries, and the slowest slew (ps) at the SRAM's pin at
+# SS on the routed wires. Sign-off holds clock pins to 60 ps at TT.
+set sram_trim_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_trim_slew 70
+set sram_trim_rounds 3
+# Where no size reaches the band, the buffer may move to a tree net whose
+# driver lies as far from the SRAM as its own, within this share
+set sram_trim_reach_tolerance 0.25
 
 # The ECO after routing repairs under crosstalk by timing windows. Its setup
 # aims 15 ps past zero. It times the routed database, while flat timing and
