@@ -817,7 +817,8 @@ signoff-function-top:
 # sign-off command on the lane and then on the top, and the project's own
 # checks. Every part runs, and any failure fails the target.
 SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift scan-capture reset-x reset-x-rtl \
-  check-make-calls check-route-bad check-flat-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad
+  check-make-calls check-route-bad check-flat-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad \
+  check-clock-report-bad
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.
 CHECKS_MAKE := $(MAKE)
