@@ -586,7 +586,12 @@ def document(runs, alone, commit, script, pending, tree):
         "The strict reading uses one scene in which late wires carry their coupling "
         f"capacitance multiplied by {factors[0]} and early wires multiplied by {factors[1]}. "
         "Setup takes its data and launch clock late and its capture clock early, and hold "
-        "does the reverse. Common path pessimism is removed.")
+        "does the reverse. Common path pessimism is removed, except on paths from an input "
+        "port. Their launch is the reference register of the port budgets, which the timer "
+        "takes as an input delay and not as a clock path, so the clock path that the "
+        "reference register shares with the capture register reads early on one side and "
+        "late on the other. That is a limit of the reading, not of the design, and the "
+        "class of input ports shows it.")
     out += paragraph(
         "The bound reading times two scenes in one session, one with every coupling "
         f"capacitance multiplied by {factors[0]} and one with every coupling capacitance "
