@@ -544,7 +544,8 @@ Review of release 1.3
 
 Release 1.3 (commit f70e799) was read again against the requirements and
 its own records, with one clock path timed on its build to find the cause
-of K2. K1 and K2 are left for the next change of the top's clock tree.
+of K2. K1 and K2 were left for the next change of the top's clock tree,
+which release 1.5 made.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +564,11 @@ of K2. K1 and K2 are left for the next change of the top's clock tree.
        not at one aim, so the 10 ps rule is met by the estimate's error as
        much as by the pick.
      - minor
-     - Open. Measure each SRAM again on the routed wires and trim its
-       buffer's size in the ECO, or pick at global routing.
+     - Release 1.5 measures each SRAM on the routed wires in a stage of
+       its own before the ECO and trims its buffer's size, or the tree net
+       it hangs on. Three SRAMs stay outside 0 to 15 ps before their
+       earliest launch register at SS (+4.9, +6.2 and -18.1 ps), all
+       within the 10 ps rule, and stand in the pending list.
      - The SRAM table of the clock report, spread around the aim
    * - K2
      - The SRAM in window 1, bank 0 hangs its BUFx12f on the net of
@@ -578,9 +582,11 @@ of K2. K1 and K2 are left for the next change of the top's clock tree.
        SRAM's own arrival, not what its buffer does to the net's other
        sinks.
      - medium
-     - Open. Hang SRAM buffers only on nets whose driver keeps its slew,
-       or size that driver up, and count the other sinks' arrivals in the
-       pick.
+     - Release 1.5 measures what each SRAM buffer pushes the other sinks
+       of its net, and takes a net only within 6 ps and within the window
+       of the top's registers. It also puts clock gates by their registers
+       and gives early gate groups branches of their own. The top's
+       registers spread 28.1 ps at SS and skew is 39.6 ps.
      - The clock report's register spread and skew against release 1.2's
    * - K3
      - Only shift was simulated. A chain description with two flops
@@ -614,3 +620,56 @@ of K2. K1 and K2 are left for the next change of the top's clock tree.
      - minor
      - One entry is kept.
      - Sign-off's design check on the top, unchanged
+
+Review of release 1.4
+---------------------
+
+Release 1.4 (commit 3d2641d) was read against the requirements and its own
+records, with the capture bench's pattern loop and verdict, the shift
+mode's constraints and the test section of the integration notes. Release
+1.5 takes up L1 and L2. L3 is left for a later test job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The capture patterns drew ``stall`` and the lanes' reset register
+       with even odds, so most lane patterns held or reset the lane. A
+       capture moved 5,545 of the lane's 68,384 cell bits, and the moved
+       D input and the tied clock-gate enable each showed in a few of 32
+       patterns, so a fault one step further from a register would likely
+       be missed.
+     - minor
+     - The reset registers of both levels and the stall registers and
+       input are drawn active in one pattern of eight, from one list in
+       the capture generator with each register's active value and reason.
+       The generator fails where a listed register is not exactly one
+       register of the synthesized netlist. The seed is unchanged.
+     - The changed-bit share per clock and the patterns in which each
+       faulty input shows, in ``runs/scan_capture.rst``; a sixth faulty
+       input (a lane whose reset register has another name) in ``make
+       check-capture-bad``
+   * - L2
+     - ``make check-clock-report-bad`` ran outside ``make signoff``,
+       though the clock report carries the insertion, skew and SRAM
+       figures.
+     - minor
+     - ``make signoff`` runs it with the other checks' bad inputs.
+     - Its "caught as expected" lines in the release run's log
+   * - L3
+     - Scan shift power and its IR drop are not estimated. In shift every
+       clock gate is open, the SRAMs are clocked with whatever the chains
+       put on their enables, and a random load toggles about half of the
+       40,924 scan flops each cycle at 200 MHz. No run shows that this
+       stays below the functional power, and the IR drop check reads the
+       functional workload only.
+     - minor
+     - Open. A later test job estimates shift power and its static IR drop
+       against the 3% per rail.
+     - Listed among the README's known weaknesses

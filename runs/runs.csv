@@ -101,7 +101,18 @@ scan_capture,4451841,rpu_lane,scan capture,,,,,,,32 core patterns on the release
 scan_capture,4451841,rpu_top,scan capture,,,,,,,32 core and 32 ring patterns: 2619136 cell bits and 3392 output bits; none differ; none masked
 release_1.4,3d2641d,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.4: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layouts byte for byte those of release 1.3; scan capture passes
 release_1.4,3d2641d,rpu_top,signoff,90.5,0.0,3.3,,0,6511.1,release 1.4: same run; SIGNOFF PASS with --release; GDS SHA-256 that of release 1.3; scan capture 64 patterns none differ; scan_en timed in shift
-scan_capture_even,5d68a93,rpu_lane,scan capture,,,,,,,last run at even odds: 32 core patterns none differ; 5545 of 68384 cell bits changed (8.1%); moved D shows in 3 of 32 patterns and tied gate in 7; lane GDS that of release 1.4
-scan_capture_even,5d68a93,rpu_top,scan capture,,,,,,,same run: none differ; core 113760 of 1305280 bits changed (8.7%) and ring 1255 of 4288 (29.3%); ring cell on core_clk in 6 of 16 patterns; top GDS not that of release 1.4
-scan_capture_weighted,2da7e93,rpu_lane,scan capture,,,,,,,weighted draws (reset and stall active in 1 pattern of 8): none differ; 7324 of 68384 bits changed (10.7%); moved D in 15 of 32 patterns and tied gate in 15; reset register lookup fails on a renamed register
-scan_capture_weighted,2da7e93,rpu_top,scan capture,,,,,,,same run and build as scan_capture_even: none differ; core 173620 of 1305280 bits changed (13.3%) and ring 1042 of 4288 (24.3%); ring cell on core_clk in 6 of 16 patterns
+scan_capture_even,119b9d4,rpu_lane,scan capture,,,,,,,last run at even odds: 32 core patterns none differ; 5545 of 68384 cell bits changed (8.1%); moved D shows in 3 of 32 patterns and tied gate in 7; lane GDS that of release 1.4
+scan_capture_even,119b9d4,rpu_top,scan capture,,,,,,,same run: none differ; core 113760 of 1305280 bits changed (8.7%) and ring 1255 of 4288 (29.3%); ring cell on core_clk in 6 of 16 patterns; top GDS not that of release 1.4
+scan_capture_weighted,99ed669,rpu_lane,scan capture,,,,,,,weighted draws (reset and stall active in 1 pattern of 8): none differ; 7324 of 68384 bits changed (10.7%); moved D in 15 of 32 patterns and tied gate in 15; reset register lookup fails on a renamed register
+scan_capture_weighted,99ed669,rpu_top,scan capture,,,,,,,same run and build as scan_capture_even: none differ; core 173620 of 1305280 bits changed (13.3%) and ring 1042 of 4288 (24.3%); ring cell on core_clk in 6 of 16 patterns
+rebuild_1.4,d7eae33,rpu_top,final,48.9,0.0,14.6,,,6540.7,release 1.4 rebuilt on this machine: the recovery ran beside other layout runs and gave another layout (SLVT 9.9%); the recovery run again from the same ECO database gave the release's 6511.1 um2 8.7% and GDS SHA-256
+clock_run_a,scratch after d7eae33,rpu_top,cts,,,,,,,SRAM buffers beside the tree driver with push 1 ps and a 15 to 90 ps range: SRAM misses 10 to 35 ps at placement
+clock_run_b,scratch after d7eae33,rpu_top,grt,,,,,,,range 160 ps and eight sizes: top registers 334.4 to 396.9 at SS (74.0 ps spread for release 1.4 at the same stage); latest behind a gate 153 um from its registers
+clock_run_c,scratch after d7eae33,rpu_top,grt,,,,,,,clock gates moved to their registers: spread 55.2 ps at SS
+clock_run_d,scratch after d7eae33,rpu_top,grt,55.6,0.0,6.0,,,,gate groups beyond 12 ps of the median get branches: spread 42.9 ps at SS; SRAM pin slews to 97 ps
+clock_run_e,scratch after d7eae33,rpu_top,trim,,,,,,,SRAM sizes BUFx8 up with slew 90 ps and push 1.5 ps: spread 38.5 ps at global route; SRAMs -44.7 to +11.5 ps as routed and -21.9 to +2.6 after a size trim; a pin slew of 111 ps after a resize
+clock_run_f,scratch after d7eae33,rpu_top,cts,,,,,,,SRAM buffers beside the pin with push 3 ps: no net within reach for window 1 bank 3
+clock_run_g,6bc21e2,rpu_top,final,84.8,0.0,4.5,,,6534.6,SRAM push 6 ps within the gates' window: spread 28.1 ps and skew 39.6 ps at SS; SRAMs -18.1 to +6.2 ps at SS; 1383 hold buffers; strict flat hold -2.6 SS -4.1 FF; the same layout as the release
+clock_run_h,scratch after 6bc21e2,rpu_top,final,,,,,,,ECO SRAM hold margin 28 ps on run G's trim database: strict FF -3.5 ps; 1486 hold buffers (cap 1485); dropped
+release_1.5,b05fa9d,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.5: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layout byte for byte that of release 1.4
+release_1.5,b05fa9d,rpu_top,signoff,87.2,0.0,4.0,,0,6534.6,release 1.5: same run; SIGNOFF PASS with --release; spread 28.1 ps and skew 39.6 ps at SS; SRAMs -18.1 to +6.2 ps at SS; 1383 hold buffers; SLVT 8.6%; power 134.08 mW; strict flat -2.6 SS -4.1 FF

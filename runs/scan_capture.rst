@@ -205,8 +205,8 @@ core patterns, and at the lane ``stall`` in 2 and ``rst`` in 3 of 32.
 Runs
 ~~~~
 
-Commit 5d68a93 added the share of changed bits and the count of patterns
-that show a fault to the log, and still drew at even odds. Commit 2da7e93
+Commit 119b9d4 added the share of changed bits and the count of patterns
+that show a fault to the log, and still drew at even odds. Commit 99ed669
 added the weights. Both ran ``make scan-capture``, ``make
 check-capture-bad`` and ``make scan-capture-lane-ci`` with THREADS=4 on the
 same build, and all three passed at both commits. That build's lane GDS
@@ -256,7 +256,7 @@ for example::
 ``make check-capture-bad`` places each fault at the cells that a good run
 with the same seed changed most, so with the weights three of the faults
 moved to other cells. The middle column runs the faulty files of the
-even-odds run (5d68a93) once more with the weighted bench (2da7e93),
+even-odds run (119b9d4) once more with the weighted bench (99ed669),
 outside make, so that the same fault is compared:
 
 ==========================  =========  ==============  =========

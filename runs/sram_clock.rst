@@ -154,3 +154,18 @@ within that. The SRAM clock buffers
 are not trimmed again on the routed database. The run table above comes
 from scratch builds of the flow between commits 763cd5b and e4fee96; only
 run H matches a commit.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps each SRAM's own buffer beside its pin, but a net of the
+tree may take it only if the buffer pushes the net's other sinks later by
+6 ps at most, measured with the buffer on and off, and only as far as the
+latest register below the net stays within 12 ps of the top's median
+register at SS. At release 1.4 the buffers had pushed their nets 2.3 to
+14.8 ps, and one BUFx4 in tap 4's tree went from 14 to 45 ps of slew. The
+aims are now 8 ps (SS) and 10 ps (FF) before the earliest launch
+register, and a stage on the routed wires trims each SRAM that falls
+outside 2 to 13 ps before at SS by its buffer's size, or by the tree net
+that it hangs on. ``runs/clock_tree.rst`` gives the rule, the trim's
+rounds and the figures.
