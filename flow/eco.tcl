@@ -6,7 +6,6 @@ set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "route"}]
 load_stage $start
 save_stage eco
 file delete $build_dir/eco.spef
-set block [ord::get_db_block]
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Windowed slack of both corners on the wires of file $spef. Nets that a

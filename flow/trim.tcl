@@ -24,12 +24,7 @@ foreach pin [register_clock_pins core_clk] { dict set registers [get_full_name $
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set sram [$inst getName]
-    set pins {}
-    foreach start [sram_fanin_starts $sram] {
-        if {[dict exists $registers [get_full_name $start]]} { lappend pins $start }
-    }
-    if {![llength $pins]} { error "$sram: no register launches into it" }
-    dict set launches $sram $pins
+    dict set launches $sram [sram_launch_registers $sram $registers]
 }
 proc sram_lags {srams} {
     set lags {}

@@ -22,3 +22,14 @@ proc sram_fanin_starts {sram} {
     }
     get_fanin -to $inputs -flat -startpoints_only
 }
+
+# Clock pins of the registers that launch into an SRAM, among REGISTERS, a
+# dict of register clock pins by name
+proc sram_launch_registers {sram registers} {
+    set pins {}
+    foreach start [sram_fanin_starts $sram] {
+        if {[dict exists $registers [get_full_name $start]]} { lappend pins [dict get $registers [get_full_name $start]] }
+    }
+    if {![llength $pins]} { error "$sram: no register launches into it" }
+    return $pins
+}

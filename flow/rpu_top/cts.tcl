@@ -123,12 +123,11 @@ clock_tree_synthesis -clk_nets [concat [lmap tap $taps { $tap getName }] ring_cl
 # Branches
 # A clock gate whose registers came out well before or after the rest of the
 # top's registers, and every SRAM, get a buffer of their own, hung on a net
-# of the taps' trees that puts their clock pin nearest an aim. The buffer
-# stands beside the tree cell that drives that net, so the net takes only
-# the buffer's input pin, and the wire to the clock pin hangs below the
-# buffer. Standing beside an SRAM's pin, the buffer brought up to 13 fF of
-# wire onto the tree net: one BUFx4 in the middle of tap 3's tree went from
-# 14 to 45 ps of slew, and every register below it came 15 ps later.
+# of the taps' trees that puts their clock pin nearest an aim. What the
+# buffer pushes the net's other sinks is measured and bounded: an SRAM's
+# buffer by its pin brought up to 13 fF of wire onto its tree net, and one
+# BUFx4 in the middle of tap 3's tree went from 14 to 45 ps of slew, so
+# every register below it came 15 ps later.
 source scripts/sram_launch.tcl
 
 # Nets that may take a branch: every buffer's output in the taps' trees
@@ -400,11 +399,7 @@ foreach pin [register_clock_pins core_clk] { dict set core_clock_pins [get_full_
 set srams {}
 foreach iterm $sram_clock_pins {
     set sram [[$iterm getInst] getName]
-    set registers {}
-    foreach start [sram_fanin_starts $sram] {
-        if {[dict exists $core_clock_pins [get_full_name $start]]} { lappend registers $start }
-    }
-    if {![llength $registers]} { error "$sram: no register launches into it" }
+    set registers [sram_launch_registers $sram $core_clock_pins]
     foreach scene $scenes {
         set earliest [tcl::mathfunc::min {*}[lmap pin $registers { clock_arrival $pin $scene }]]
         dict set srams $sram aim $scene [expr {$earliest - [dict get $sram_clock_lead $scene]}]
