@@ -82,7 +82,9 @@
       "+test=window_reuse",
       "+test=frame_end",
       "+test=grid_burst",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=frame_tail_window_late",
+      "+test=ring_core_reset_hold"
     ],
     "timescale": "1ns/1ps"
   },

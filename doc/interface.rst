@@ -166,13 +166,16 @@ Where requests meet
 ======================================  ==========================================================
 case                                    outcome
 ======================================  ==========================================================
-write to RATIO, NEAR or COMMIT while    the node takes the packet, performs it when the handshake
-a commit is open                        closes and only then answers; ``ring_in_ready`` stays low
-                                        meanwhile, so the words behind it wait; nothing is lost
+write to RATIO, NEAR or COMMIT while    taken and answered at once. A COMMIT then waits with its
+a commit is open                        own copy of RATIO and NEAR and starts when the open
+                                        handshake closes. A later COMMIT replaces a waiting one,
+                                        and STATUS[0] stays high until the last has closed
 read, or packets for other nodes,       taken and forwarded as usual
 while a commit is open
 COMMIT while the core is in reset       the commit stays open until the core leaves reset and
-                                        acknowledges; writes to RATIO, NEAR and COMMIT wait
+                                        acknowledges. The ring keeps taking, answering and
+                                        forwarding packets meanwhile, and the core loads the last
+                                        committed bundle when it leaves reset
 ring reset during an open commit        the handshake ends; the core keeps its previous
                                         configuration or the whole new bundle, never a mix
 core reset during an open commit        the core captures the bundle again after its reset
@@ -181,9 +184,15 @@ word offered in the first ring cycle    not taken: ``ring_in_ready`` rises only 
 after ``ring_rst_n`` rises              synchronized reset ends
 beat offered in the first core cycle    not taken: the readies stay low until the first
 after ``core_rst_n`` rises              configuration load
-core leaves reset before the ring's     the core ignores the ring's request until
-reset has acted                         ``ring_rst_n`` rises, so it never loads an undefined
-                                        bundle
+core leaves reset before the ring's     the core takes the ring's request only while
+reset has acted                         ``ring_rst_n`` is high and the ring's reset register is
+                                        low, both seen through synchronizers. That register is
+                                        set at the third ring edge after the pin falls, so the
+                                        core never loads an undefined bundle when the pin is held
+                                        three ring cycles or more
+last tile of a frame, with the next     all its pixels leave. A read that waits for a window holds
+frame's window or second tile missing   only the stages up to the texel SRAM, and a missing second
+                                        tile starts a null period while the last tile is read out
 grid write and vertex read on one       the vertex read goes first; the write waits in the grid
 grid SRAM                               store's buffer
 window write and window read            never meet: the loader writes the other window; a freed

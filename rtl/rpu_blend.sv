@@ -1,8 +1,9 @@
 // Bilinear sampling of the texel window. The source coordinate of a pixel
 // gives the bank addresses of its 2x2 quad, the texel store returns the four
 // bank words from the registered SRAM output, and two multiply stages blend
-// them across and then down. Holes leave with zero colour, and every
-// register holds while stall is high.
+// them across and then down. Holes leave with zero colour. The address
+// stage holds while stall is high, and the stages after the SRAM hold only
+// while stall_out is high, taking an empty slot when the read waits.
 module rpu_blend
   import rpu_pkg::*;
 #(
@@ -12,6 +13,7 @@ module rpu_blend
   input  logic               rst,
   input  logic               test_enable,
   input  logic               stall,
+  input  logic               stall_out,
 
   input  logic               sample_valid,
   input  logic [COORD_W-1:0] sample_u,
@@ -36,12 +38,20 @@ module rpu_blend
   localparam logic [4:0] TY_MAX = 5'(2 * LANES - 1);
 
   logic hold_clk;
+  logic out_clk;
 
   rpu_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (~stall | rst),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
+  );
+
+  rpu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~stall_out | rst),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
   );
 
   // Quad corners
@@ -106,15 +116,15 @@ module rpu_blend
   logic [5:0] memory_fy;
   logic [3:0] memory_select;
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       memory_valid <= 1'b0;
     end else begin
-      memory_valid <= read_pixel;
+      memory_valid <= read_pixel & ~stall;
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     memory_frame_end <= read_last & address_frame_last;
     memory_hole      <= address_hole;
     memory_stretched <= address_stretched;
@@ -142,7 +152,7 @@ module rpu_blend
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
     end else begin
@@ -150,7 +160,7 @@ module rpu_blend
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     t00               <= bank[{memory_select[2], memory_select[0]}];
     t10               <= bank[{memory_select[2], memory_select[1]}];
     t01               <= bank[{memory_select[3], memory_select[0]}];
@@ -180,7 +190,7 @@ module rpu_blend
     return 16'({t0, 6'd0} + product);
   endfunction
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       across_valid <= 1'b0;
     end else begin
@@ -188,7 +198,7 @@ module rpu_blend
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     for (int c = 0; c < 3; c++) begin
       top[c]    <= lerp_across(t00[10 * c +: 10], t10[10 * c +: 10], capture_fx);
       bottom[c] <= lerp_across(t01[10 * c +: 10], t11[10 * c +: 10], capture_fx);
@@ -218,7 +228,7 @@ module rpu_blend
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       blend_valid <= 1'b0;
     end else begin
@@ -226,7 +236,7 @@ module rpu_blend
     end
   end
 
-  always_ff @(posedge hold_clk) begin
+  always_ff @(posedge out_clk) begin
     blend_pixel     <= {across_hole, across_stretched, across_hole ? 30'd0 : color};
     blend_frame_end <= across_frame_end;
   end

@@ -2,9 +2,10 @@
 // A commit copies RATIO and NEAR into the staging bundle and raises
 // cfg_request, and the bundle then holds until the acknowledge has been seen
 // high and low again. While the core's reload request is seen, an idle
-// handshake sends the staging bundle again without a copy, and a commit
-// written meanwhile waits for it to close. FRAMES takes status_frames once
-// for every status request.
+// handshake sends the staging bundle again without a copy. A commit written
+// while a handshake is busy keeps its own copy of RATIO and NEAR and starts
+// when the handshake closes, so no register write ever waits. FRAMES takes
+// status_frames once for every status request.
 module rpu_config (
   input  logic        ring_clk,
   input  logic        ring_rst,
@@ -14,7 +15,6 @@ module rpu_config (
   input  logic        reg_write,
   input  logic [15:0] reg_wdata,
   output logic [15:0] reg_rdata,
-  output logic        reg_write_hold,
 
   output logic        cfg_request,
   output logic [7:0]  staging_ratio,
@@ -43,6 +43,8 @@ module rpu_config (
   logic [15:0] frames;
   logic        commit_open;
   logic        commit_waiting;
+  logic [7:0]  commit_ratio;
+  logic [15:0] commit_near;
 
   logic        ack_synced;
   logic        reload_synced;
@@ -57,6 +59,7 @@ module rpu_config (
 
   logic        ratio_clk;
   logic        near_clk;
+  logic        commit_clk;
   logic        staging_clk;
   logic        frames_clk;
 
@@ -91,16 +94,6 @@ module rpu_config (
   assign start_commit   = handshake_idle && (commit_write || commit_waiting);
   assign start_reload   = handshake_idle && reload_synced && !commit_write && !commit_waiting;
 
-  // Writes to RATIO, NEAR and COMMIT wait for an open commit to close
-  always_comb begin
-    case (reg_addr)
-      ADDR_RATIO:  reg_write_hold = commit_open;
-      ADDR_NEAR:   reg_write_hold = commit_open;
-      ADDR_COMMIT: reg_write_hold = commit_open;
-      default:     reg_write_hold = 1'b0;
-    endcase
-  end
-
   // Read data
   always_comb begin
     case (reg_addr)
@@ -124,8 +117,7 @@ module rpu_config (
     end
   end
 
-  // A commit written during a reload is taken and waits in commit_waiting.
-  // RATIO and NEAR are held off meanwhile, so the later copy is the same.
+  // Open and waiting commits
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       commit_open    <= 1'b0;
@@ -138,6 +130,20 @@ module rpu_config (
         commit_open <= 1'b0;
       end
     end
+  end
+
+  // Copy of a waiting commit. A later commit replaces it, and writes to
+  // RATIO and NEAR after the commit do not reach it.
+  rpu_clock_gate u_commit_gate (
+    .clk         (ring_clk),
+    .enable      (commit_write && !handshake_idle),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_ratio <= ratio;
+    commit_near  <= near;
   end
 
   // Registers
@@ -185,9 +191,12 @@ module rpu_config (
     if (ring_rst) begin
       staging_ratio <= RATIO_RESET;
       staging_near  <= NEAR_RESET;
-    end else begin
+    end else if (commit_write) begin
       staging_ratio <= ratio;
       staging_near  <= near;
+    end else begin
+      staging_ratio <= commit_ratio;
+      staging_near  <= commit_near;
     end
   end
 

@@ -15,6 +15,7 @@ module rpu_config_sync (
   output logic        cfg_loaded,
 
   input  logic        ring_rst_n,
+  input  logic        ring_rst,
   input  logic        cfg_request,
   input  logic [7:0]  staging_ratio,
   input  logic [15:0] staging_near,
@@ -26,6 +27,9 @@ module rpu_config_sync (
 );
 
   logic        request_synced;
+  logic        ring_pin_synced;
+  logic [1:0]  ring_pin_delay;
+  logic        ring_reset_synced;
   logic        ring_running;
   logic        request_seen;
   logic        status_ack_synced;
@@ -56,13 +60,28 @@ module rpu_config_sync (
   );
 
   // Until the ring's own reset has acted, its request flop is undefined and
-  // could start a load of an undefined bundle. We ignore the request while
-  // the ring's reset pin is low, which it must be for three ring cycles.
+  // could start a load of an undefined bundle. We take the request only while
+  // the ring's reset pin is high and its reset register is low. The register
+  // is set at the third ring edge after the pin falls, before a pin held the
+  // minimum three cycles rises, and the pin passes two flops more than the
+  // register on its way here, so the register is always seen first.
   rpu_sync u_ring_rst_sync (
     .clk      (clk),
     .async_in (ring_rst_n),
-    .sync_out (ring_running)
+    .sync_out (ring_pin_synced)
   );
+
+  always_ff @(posedge clk) begin
+    ring_pin_delay <= {ring_pin_delay[0], ring_pin_synced};
+  end
+
+  rpu_sync u_ring_reset_sync (
+    .clk      (clk),
+    .async_in (ring_rst),
+    .sync_out (ring_reset_synced)
+  );
+
+  assign ring_running = ring_pin_delay[1] && !ring_reset_synced;
 
   assign request_seen = request_synced && ring_running;
 

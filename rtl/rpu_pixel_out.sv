@@ -1,13 +1,13 @@
 // Output FIFO and pixel port at the east edge. The FIFO takes a pixel from
-// the blend in every cycle without a stall and drains into the port register
-// whether or not the pipeline is stalled.
+// the blend in every cycle without an output stall and drains into the port
+// register whether or not the pipeline is stalled.
 module rpu_pixel_out #(
   parameter int FIFO_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
-  input  logic        stall,
+  input  logic        stall_out,
 
   input  logic        blend_valid,
   input  logic [31:0] blend_pixel,
@@ -27,7 +27,7 @@ module rpu_pixel_out #(
   logic push;
   logic pop;
 
-  assign push = blend_valid & ~stall;
+  assign push = blend_valid & ~stall_out;
 
   // FIFO
   logic [31:0]       fifo_entry [FIFO_DEPTH];

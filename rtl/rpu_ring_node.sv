@@ -18,8 +18,7 @@ module rpu_ring_node (
   output logic [7:0]  reg_addr,
   output logic        reg_write,
   output logic [15:0] reg_wdata,
-  input  logic [15:0] reg_rdata,
-  input  logic        reg_write_hold
+  input  logic [15:0] reg_rdata
 );
 
   localparam logic [5:0] NODE_ID      = 6'd5;
@@ -83,7 +82,7 @@ module rpu_ring_node (
   assign data_word    = skid_valid ? skid_word : ring_in_data;
 
   // Register access
-  assign access    = front_for_node && data_at_hand && out_free && !(front_write && reg_write_hold);
+  assign access    = front_for_node && data_at_hand && out_free;
   assign reg_addr  = front_word[7:0];
   assign reg_write = access && front_write;
   assign reg_wdata = data_word;

@@ -2,6 +2,8 @@
 // decides at each period boundary whether a real tile, a null tile or nothing comes next.
 // It also owns the stall register, set one cycle ahead from every cause, with one copy for
 // each half of the lanes, and it tells the readout when to start on the previous tile.
+// The stages after the texel read stall only while the output FIFO is full, so the
+// pixels ahead of a read that waits for its window still leave.
 module rpu_sequencer #(
   parameter int LANES = 16
 ) (
@@ -26,6 +28,7 @@ module rpu_sequencer #(
   output logic       stall,
   output logic       stall_w,
   output logic       stall_e,
+  output logic       stall_out,
 
   output logic       read_start,
   output logic       read_real,
@@ -52,9 +55,12 @@ module rpu_sequencer #(
   logic start_null;
   logic start;
 
+  // A null period also follows the first tile of a frame when the second is
+  // not ready while the last tile of the frame before is still read out.
+  // The readout then finishes that tile instead of stalling with it.
   assign decision = (phase == 2'd0) & ~active;
   assign start_real = decision & tile_ready;
-  assign start_null = decision & ~tile_ready & ~frame_open & current_real;
+  assign start_null = decision & ~tile_ready & current_real & (~frame_open | previous_last);
   assign start = start_real | start_null;
 
   assign fetch = (phase == 2'd0) & (active | start);
@@ -137,12 +143,14 @@ module rpu_sequencer #(
   logic       active_next;
   logic [5:0] slot_next;
   logic       current_real_next;
+  logic       previous_last_next;
   logic       frame_open_next;
 
   assign phase_next = stall ? phase : phase_advance;
   assign active_next = stall ? active : active_advance;
   assign slot_next = stall ? slot : slot_advance;
   assign current_real_next = stall ? current_real : current_real_advance;
+  assign previous_last_next = stall ? previous_last : previous_last_advance;
   assign frame_open_next = stall ? frame_open : frame_open_advance;
 
   // Setup underrun: no tile at a boundary inside a frame, or no vertices for a slot
@@ -150,12 +158,13 @@ module rpu_sequencer #(
   logic slot_underrun;
   logic underrun_early;
 
-  assign boundary_underrun = (phase_next == 2'd0) & ~active_next & frame_open_next & ~tile_ready;
+  assign boundary_underrun = (phase_next == 2'd0) & ~active_next & frame_open_next & ~tile_ready
+                           & ~(previous_last_next & current_real_next);
   assign slot_underrun = (phase_next == 2'd0) & active_next & current_real_next
                        & (slot_next != 6'd0) & (slot_next < 6'(USED_SLOTS)) & ~fetch_ready;
   assign underrun_early = boundary_underrun | slot_underrun;
 
-  // Stall register and its copies for the two halves
+  // Stall register, its copies for the two halves, and the output stall
   logic stall_next;
 
   assign stall_next = window_wait_early | fifo_full_early | underrun_early;
@@ -165,10 +174,12 @@ module rpu_sequencer #(
       stall <= 1'b0;
       stall_w <= 1'b0;
       stall_e <= 1'b0;
+      stall_out <= 1'b0;
     end else begin
       stall <= stall_next;
       stall_w <= stall_next;
       stall_e <= stall_next;
+      stall_out <= fifo_full_early;
     end
   end
 

@@ -11,6 +11,7 @@ module rpu_texel_store #(
   input  logic         rst,
   input  logic         test_enable,
   input  logic         stall,
+  input  logic         stall_out,
 
   input  logic         window_grant,
   input  logic         quad_valid,
@@ -99,8 +100,11 @@ module rpu_texel_store #(
   assign fifo_valid = fifo_fill != '0;
   assign quad_taken = write_now;
 
-  // Read side, with the SRAM output stage held by the stall
+  // Read side. The read window follows the address stage, which holds on
+  // stall, and the SRAM output stage holds on stall_out, taking an empty slot
+  // when the read waits.
   logic hold_clk;
+  logic out_clk;
   logic read_window;
   logic memory_pixel;
   logic memory_last;
@@ -117,14 +121,27 @@ module rpu_texel_store #(
 
   always_ff @(posedge hold_clk) begin
     if (rst) begin
-      read_window   <= 1'b0;
+      read_window <= 1'b0;
+    end else begin
+      read_window <= read_window ^ (read_pixel & read_last);
+    end
+  end
+
+  rpu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~stall_out | rst),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
       memory_pixel  <= 1'b0;
       memory_last   <= 1'b0;
       memory_window <= 1'b0;
       bank_select   <= 1'b0;
     end else begin
-      read_window   <= read_window ^ (read_pixel & read_last);
-      memory_pixel  <= read_pixel;
+      memory_pixel  <= read_pixel & ~stall;
       memory_last   <= read_last;
       memory_window <= read_window;
       bank_select   <= read_window;
@@ -133,7 +150,7 @@ module rpu_texel_store #(
 
   // A write to the freed window may start in the cycle in which the register
   // after the SRAM takes the window's last read.
-  assign window_freed = memory_pixel & memory_last & ~stall;
+  assign window_freed = memory_pixel & memory_last & ~stall_out;
 
   // Write side
   logic               write_clk;
@@ -244,7 +261,7 @@ module rpu_texel_store #(
   logic [1:0]       last_capture;
 
   for (genvar w = 0; w < 2; w++) begin : g_check
-    assign last_capture[w] = memory_pixel & memory_last & ~stall & (memory_window == 1'(w));
+    assign last_capture[w] = memory_pixel & memory_last & ~stall_out & (memory_window == 1'(w));
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -80,6 +80,7 @@ module rpu_top #(
   logic stall;
   logic stall_w;
   logic stall_e;
+  logic stall_out;
   logic window_wait_early;
   logic fifo_full_early;
   logic read_start;
@@ -106,7 +107,6 @@ module rpu_top #(
   logic        reg_write;
   logic [15:0] reg_wdata;
   logic [15:0] reg_rdata;
-  logic        reg_write_hold;
   logic        cfg_request;
   logic [7:0]  staging_ratio;
   logic [15:0] staging_near;
@@ -129,8 +129,7 @@ module rpu_top #(
     .reg_addr       (reg_addr),
     .reg_write      (reg_write),
     .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata),
-    .reg_write_hold (reg_write_hold)
+    .reg_rdata      (reg_rdata)
   );
 
   rpu_config u_config (
@@ -141,7 +140,6 @@ module rpu_top #(
     .reg_write      (reg_write),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
-    .reg_write_hold (reg_write_hold),
     .cfg_request    (cfg_request),
     .staging_ratio  (staging_ratio),
     .staging_near   (staging_near),
@@ -163,6 +161,7 @@ module rpu_top #(
     .cfg_near       (cfg_near),
     .cfg_loaded     (cfg_loaded),
     .ring_rst_n     (ring_rst_n),
+    .ring_rst       (ring_rst),
     .cfg_request    (cfg_request),
     .staging_ratio  (staging_ratio),
     .staging_near   (staging_near),
@@ -325,6 +324,7 @@ module rpu_top #(
     .stall             (stall),
     .stall_w           (stall_w),
     .stall_e           (stall_e),
+    .stall_out         (stall_out),
     .read_start        (read_start),
     .read_real         (read_real),
     .read_last         (read_last),
@@ -409,6 +409,7 @@ module rpu_top #(
     .rst               (core_rst),
     .test_enable       (scan_en),
     .stall             (stall),
+    .stall_out         (stall_out),
     .window_grant      (window_grant),
     .quad_valid        (quad_valid),
     .quad_data         (quad_data),
@@ -431,6 +432,7 @@ module rpu_top #(
     .rst               (core_rst),
     .test_enable       (scan_en),
     .stall             (stall),
+    .stall_out         (stall_out),
     .sample_valid      (sample_valid),
     .sample_u          (sample_u),
     .sample_v          (sample_v),
@@ -453,7 +455,7 @@ module rpu_top #(
     .clk             (core_clk),
     .rst             (core_rst),
     .test_enable     (scan_en),
-    .stall           (stall),
+    .stall_out       (stall_out),
     .blend_valid     (blend_valid),
     .blend_pixel     (blend_pixel),
     .blend_frame_end (blend_frame_end),
@@ -468,7 +470,9 @@ module rpu_top #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam bit WEST = (lane % HALF) < (HALF / 2);
 
-    rpu_lane u_lane (
+    rpu_lane #(
+      .LANES (LANES)
+    ) u_lane (
       .core_clk   (core_clk),
       .core_rst_n (WEST ? lane_rst_n_w : lane_rst_n_e),
       .lane_row   (4'(lane)),
