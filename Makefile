@@ -493,25 +493,31 @@ scan-capture-lane-ci: $(LANE_SIM_CELLS)
 	@$(GUARD) end $@ $(LANE_CI)/scan_capture.log
 
 # Control outputs of the lane, then of the top, from an all-X start. The top
-# runs twice: core reset released first, then the ring's first.
+# runs three times: core reset released first, then the same with the ring's
+# pin held the minimum three ring cycles, then the ring's reset first.
+CORE_FIRST := +core_reset_cycles=20 +ring_reset_cycles=3
 RING_FIRST := +core_reset_cycles=200 +ring_reset_cycles=3
-RESET_REPORTS := $(LANE)/reports/reset_x.log $(TOP)/reports/reset_x.log $(TOP)/reports/reset_x_ring_first.log
+RESET_REPORTS := $(LANE)/reports/reset_x.log $(TOP)/reports/reset_x.log $(TOP)/reports/reset_x_core_first.log \
+  $(TOP)/reports/reset_x_ring_first.log
 reset-x: $(SIM_CELLS)
 	@mkdir -p $(LANE)/reports $(TOP)/reports
 	@$(GUARD) begin $@ $(RESET_REPORTS)
 	@$(call sim_check,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,,$(LANE)/reports/reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,,$(TOP)/reports/reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(CORE_FIRST),$(TOP)/reports/reset_x_core_first.log)
 	@$(call sim_check,rpu_reset_x_tb,$(TOP_SIM_NETLIST) tb/rpu_reset_x_tb.sv,RESET_TOP,$(RING_FIRST),$(TOP)/reports/reset_x_ring_first.log)
 	@$(GUARD) end $@ $(RESET_REPORTS)
 
 # The same check on the RTL, with the project's clock gate model; CI runs it
 RTL_SIM_SOURCES := models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_reset_x_tb.sv
-RESET_RTL_REPORTS := $(SIM)/rtl/rpu_lane_reset_x.log $(SIM)/rtl/rpu_top_reset_x.log $(SIM)/rtl/rpu_top_reset_x_ring_first.log
+RESET_RTL_REPORTS := $(SIM)/rtl/rpu_lane_reset_x.log $(SIM)/rtl/rpu_top_reset_x.log $(SIM)/rtl/rpu_top_reset_x_core_first.log \
+  $(SIM)/rtl/rpu_top_reset_x_ring_first.log
 reset-x-rtl:
 	@mkdir -p $(SIM)/rtl
 	@$(GUARD) begin $@ $(RESET_RTL_REPORTS)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),,,$(SIM)/rtl/rpu_lane_reset_x.log)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,,$(SIM)/rtl/rpu_top_reset_x.log)
+	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,$(CORE_FIRST),$(SIM)/rtl/rpu_top_reset_x_core_first.log)
 	@$(call sim_check,rpu_reset_x_tb,$(RTL_SIM_SOURCES),RESET_TOP,$(RING_FIRST),$(SIM)/rtl/rpu_top_reset_x_ring_first.log)
 	@$(GUARD) end $@ $(RESET_RTL_REPORTS)
 

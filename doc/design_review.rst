@@ -181,10 +181,13 @@ neither review had.
        acted samples an undefined commit request, may load an undefined
        bundle, and raises its readies on it.
      - serious
-     - The core synchronizes ``ring_rst_n`` by two flip-flops of its own
-       and ignores the request while that pin is low.
-     - ``make reset-x`` and ``make reset-x-rtl`` (either reset released
-       first, from an all-X start)
+     - The core takes the request only while ``ring_rst_n`` is high and
+       the ring's reset register is low, both synchronized, with two more
+       flip-flops on the pin. The register is set at the third ring edge
+       after the pin falls, before a pin held three ring cycles can rise.
+     - ``make reset-x`` and ``make reset-x-rtl`` from an all-X start: the
+       core released first with the ring's pin held three ring cycles, the
+       core first with four, and the ring first
 
 Review of the signed-off design
 -------------------------------
