@@ -306,8 +306,8 @@ decided in lockstep at the SRAMs by a write counter and a read counter:
   or later;
 * writes move to a freed window at the earliest in the cycle in which the
   last read of that window is captured by the register after the SRAM. While
-  a stall holds that capture back, the writes wait too, because a write
-  changes the SRAM output that the frozen read must keep.
+  the output FIFO's stall holds that capture back, the writes wait too,
+  because a write changes the SRAM output that the frozen read must keep.
 
 Without stalls neither rule costs a cycle, because 16 L writes of the next
 window run beside the 16 L reads of the current one. For that the loader
@@ -346,10 +346,10 @@ while the readout and the blend handle tile N.
   four in the following cycle (the one-cycle depth read, compare and update).
 * A tile period holds either a tile with pixels or a null tile. When setup
   has no tile to start, the period is null if the last tile started was the
-  last of its frame (or none has started since reset); otherwise the block
-  stalls. A null tile sends only its first triangle, null, and its pixels are
-  never sent. So the last tile of a frame always leaves the block without
-  further input. When the pipeline holds no tile with pixels, a new tile
+  last of its frame (or none has started since reset), or if the tile being
+  read out is the last of its frame; otherwise the block stalls. A null tile
+  sends only its first triangle, null, and its pixels are never sent. So the
+  last tile of a frame always leaves the block without further input. When the pipeline holds no tile with pixels, a new tile
   starts its period at once instead of waiting for the period boundary.
 
 Lane timing. Let the first triangle of a tile be on the lane's plane pins in
@@ -372,10 +372,14 @@ and setup has no tile or vertex data in mid-frame. It is registered once, in
 the sequencer, and copied at most once for each half of the die from the
 same logic. A stall high in cycle c holds, at the end of cycle c, every
 register of setup, the plane registers, all lanes, the readout and the
-blend, and drops the chip enable of the window being read so that its SRAM
-output holds. The loader, the stream ports, the grid store and the vertex
-unit keep working. Because the hold lands one cycle after the cause is
-registered, each cause is raised one cycle early.
+blend's address stage, and drops the chip enable of the window being read.
+The stages after the texel SRAM (its output register, the quad capture, the
+two blend stages and the push into the output FIFO) have a stall register of
+their own, set by the output FIFO alone. For the other causes they run on
+and take an empty slot behind the held read, so the pixels ahead of a read
+that waits for its window leave the block. The loader, the stream ports,
+the grid store and the vertex unit keep working. Because the hold lands one
+cycle after the cause is registered, each cause is raised one cycle early.
 
 Configuration and status
 ------------------------

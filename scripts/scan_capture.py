@@ -55,6 +55,7 @@ WEIGHTED_REGISTERS = {
         ("u_sequencer.stall", 1, "holds the core units"),
         ("u_sequencer.stall_w", 1, "holds the west lanes"),
         ("u_sequencer.stall_e", 1, "holds the east lanes"),
+        ("u_sequencer.stall_out", 1, "holds the stages after the texel SRAM"),
     ],
 }
 WEIGHTED_INPUTS = {
