@@ -1008,6 +1008,27 @@ module rpu_tb;
     quiet_tail();
   endtask
 
+  // Words on ring_out at full rate. The node takes a word every cycle and adds two cycles
+  // of latency, and the bench's drive and sample take two more, so anything later has
+  // been held off.
+  task automatic ring_await(input int words, input string what);
+    int limit;
+    limit = words + 4;
+    for (int cycle = 0; rx_words.size() < words; cycle++) begin
+      if (cycle == limit) begin
+        fail($sformatf("%s: %0d of %0d ring words out after %0d ring cycles", what, rx_words.size(),
+                       words, limit));
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_echo(input logic [7:0] address, input logic [15:0] value);
+    logic [15:0] echo;
+    ring_response(address, echo);
+    if (echo !== value) fail($sformatf("write response of register %h carries %h, expected %h", address, echo, value));
+  endtask
+
   task automatic test_ring_hold();
     logic [15:0] value;
     load_case("cfg_a");
@@ -1033,29 +1054,31 @@ module rpu_tb;
     ring_forward(CMD_NOP, OWN_NODE, REG_RATIO, 16'h7777);
     wait_commit_closed();
 
-    // A RATIO write right behind COMMIT is answered once the handshake closes. The STATUS
-    // read behind it must wait for that, so it finds the commit closed.
+    // The core starts from B, so that the commit of A below shows in the pixels
+    commit_config(ratio_b, near_b);
+
+    // RATIO written right behind COMMIT, while the handshake is open. Every packet is
+    // answered at once, and the commit keeps the A it copied at its write. The STATUS
+    // read behind may come before or after the handshake closes, so either bit 0 passes.
     ring_out_duty = 100;
-    ring_hold_samples = 0;
     ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, ratio_a);
     ring_send(CMD_WRITE, OWN_NODE, REG_NEAR, near_a);
     ring_send(CMD_WRITE, OWN_NODE, REG_COMMIT, 16'h0001);
     ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, ratio_b);
-    ring_send(CMD_READ, OWN_NODE, REG_STATUS, 16'h0000, TAG_HOLD);
-    ring_response(REG_RATIO, value);
-    if (value !== ratio_a) fail($sformatf("RATIO write response %h, expected %h", value, ratio_a));
-    ring_response(REG_NEAR, value);
-    ring_response(REG_COMMIT, value);
-    ring_response(REG_RATIO, value);
-    if (value !== ratio_b) fail($sformatf("held RATIO write response %h, expected %h", value, ratio_b));
+    ring_send(CMD_READ, OWN_NODE, REG_STATUS, 16'h0000);
+    ring_await(10, "five packets around a COMMIT");
+    ring_echo(REG_RATIO, ratio_a);
+    ring_echo(REG_NEAR, near_a);
+    ring_echo(REG_COMMIT, 16'h0001);
+    ring_echo(REG_RATIO, ratio_b);
     ring_response(REG_STATUS, value);
-    if (value[1:0] !== 2'b10) begin
-      fail($sformatf("STATUS %h right behind the held write, expected closed and configured", value));
+    if (value[1] !== 1'b1 || $isunknown(value[0])) begin
+      fail($sformatf("STATUS %h right behind the RATIO write, expected the core configured", value));
     end
-    $display("STATUS read behind the held RATIO write waited %0d ring cycles", ring_hold_samples);
-    if (ring_hold_samples == 0) fail("STATUS read behind a RATIO write during an open commit was taken at once");
+    $display("STATUS read right behind the RATIO write found the commit %s", value[0] ? "open" : "closed");
     ring_expect(REG_RATIO, ratio_b);
     ring_expect(REG_NEAR, near_a);
+    wait_commit_closed();
 
     // Pixels follow A until the next commit, then B
     run_case(1'b0);
@@ -1063,13 +1086,44 @@ module rpu_tb;
     run_case(1'b1);
     quiet_tail();
     check_frames(2 * frame_count);
+
+    // Two commits behind an open handshake. The core is held in reset, so the handshake
+    // opened by the COMMIT of A stays open while a second COMMIT of A and then a COMMIT of
+    // B are written. The last one replaces the waiting A and keeps its own copy of B
+    // against the RATIO write behind it, so the core must end with B.
+    assert_core_reset(1'b0);
+    core_cycles(20);
+    ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, ratio_a);
+    ring_send(CMD_WRITE, OWN_NODE, REG_NEAR, near_a);
+    ring_send(CMD_WRITE, OWN_NODE, REG_COMMIT, 16'h0001);
+    ring_send(CMD_WRITE, OWN_NODE, REG_COMMIT, 16'h0002);
+    ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, ratio_b);
+    ring_send(CMD_WRITE, OWN_NODE, REG_NEAR, near_b);
+    ring_send(CMD_WRITE, OWN_NODE, REG_COMMIT, 16'h0003);
+    ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, ratio_a);
+    ring_send(CMD_READ, OWN_NODE, REG_STATUS, 16'h0000);
+    ring_await(18, "three COMMITs while the core is in reset");
+    ring_echo(REG_RATIO, ratio_a);
+    ring_echo(REG_NEAR, near_a);
+    ring_echo(REG_COMMIT, 16'h0001);
+    ring_echo(REG_COMMIT, 16'h0002);
+    ring_echo(REG_RATIO, ratio_b);
+    ring_echo(REG_NEAR, near_b);
+    ring_echo(REG_COMMIT, 16'h0003);
+    ring_echo(REG_RATIO, ratio_a);
+    ring_response(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS %h: commit not open while the core is in reset", value));
+    release_core_reset();
+    wait_commit_closed();
+    run_case(1'b1);
+    quiet_tail();
   endtask
 
   // The committed set is the one that differs from the register reset values, so that a
   // core falling back to reset values is told apart from one keeping the last commit.
   task automatic test_uncommitted_reset();
     logic [15:0] value;
-    logic [15:0] held_near;
+    logic [15:0] late_near;
     logic [15:0] header;
     logic [15:0] payload;
     bit kept;
@@ -1089,7 +1143,7 @@ module rpu_tb;
     release_core_reset();
     run_case(kept);
 
-    // COMMIT while the core is in reset stays open, and register writes wait
+    // COMMIT while the core is in reset stays open, and the ring keeps working
     assert_core_reset(1'b0);
     core_cycles(20);
     ring_write(REG_COMMIT, 16'h0001);
@@ -1097,31 +1151,26 @@ module rpu_tb;
     if (value[0] !== 1'b1) fail($sformatf("STATUS %h: commit not open while the core is in reset", value));
     ring_forward(CMD_READ, OTHER_NODE, REG_STATUS, 16'h0C0C);
 
-    // A NEAR write now is answered only after the handshake closes, and the packet behind
-    // it waits. The written value differs from the committed one, so that its effect shows.
-    held_near = kept ? near_b : near_a;
-    ring_hold_samples = 0;
-    ring_send(CMD_WRITE, OWN_NODE, REG_NEAR, held_near);
-    ring_send(CMD_READ, OTHER_NODE, REG_FRAMES, 16'h3C3C, TAG_HOLD);
-    ring_cycles(30);
-    if (tx_words.size() != 2) begin
-      fail($sformatf("%0d ring words left to send while a commit waits for the core, expected the 2 behind the NEAR write",
-                     tx_words.size()));
-    end
-    if (rx_words.size() != 0) fail("NEAR write answered, or a packet passed it, while a commit waits for the core");
-    if (ring_hold_samples < 20) begin
-      fail($sformatf("packet behind the held NEAR write waited only %0d of 30 ring cycles", ring_hold_samples));
-    end
-    release_core_reset();
-    ring_response(REG_NEAR, value);
-    if (value !== held_near) fail($sformatf("held NEAR write response %h, expected %h", value, held_near));
+    // A NEAR write now is answered at once and the packet behind it passes. The value
+    // differs from the committed one, so that a commit picking it up shows in the pixels.
+    late_near = kept ? near_b : near_a;
+    ring_send(CMD_WRITE, OWN_NODE, REG_NEAR, late_near);
+    ring_send(CMD_READ, OTHER_NODE, REG_FRAMES, 16'h3C3C);
+    ring_await(4, "NEAR write and the packet behind it while a commit waits for the core");
+    ring_echo(REG_NEAR, late_near);
     ring_take(header);
     ring_take(payload);
     if (header !== {CMD_READ, OTHER_NODE, REG_FRAMES} || payload !== 16'h3C3C) begin
-      fail($sformatf("packet behind the held write came out as %h %h", header, payload));
+      fail($sformatf("packet behind the NEAR write came out as %h %h", header, payload));
     end
+    ring_expect(REG_NEAR, late_near);
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS %h: commit closed while the core is still in reset", value));
+
+    // The core leaves reset with the committed bundle, not the later NEAR
+    release_core_reset();
     wait_commit_closed();
-    ring_expect(REG_NEAR, held_near);
+    ring_expect(REG_NEAR, late_near);
     run_case(!kept);
 
     // With the ring node in reset the core gets no configuration, so its readies stay low
