@@ -63,9 +63,10 @@ First review
        ring registers, so a ring reset or write in that time loaded reset
        values or a mix of fields.
      - serious
-     - A staging bundle held from request to acknowledge, ring writes to the
-       configuration held off meanwhile, and a pending register in the core
-       that captures the whole bundle within the synchronizer latency.
+     - A staging bundle held from request to acknowledge, a commit written
+       meanwhile kept in its own copy until the handshake closes, and a
+       pending register in the core that captures the whole bundle within
+       the synchronizer latency.
      - ``ring_reset`` (a ring reset at each ring cycle of an open commit),
        ``ring_hold``
    * - R6
@@ -142,9 +143,11 @@ Second review
        make the sender wait, and words after the first reset cycle were
        dropped silently.
      - serious
-     - ``ring_in_ready`` and ``ring_out_ready``, registered; the node holds
-       off configuration writes during a commit and takes nothing in reset.
-     - ``ring_hold``, ``ring_reset``
+     - ``ring_in_ready`` and ``ring_out_ready``, registered. The node takes
+       nothing in reset, and no configuration write waits for a commit,
+       because a commit written during a handshake keeps its own copy.
+     - ``ring_hold``, ``ring_reset``, ``uncommitted_reset``,
+       ``ring_core_reset_hold``
    * - S5
      - The automatic commit after a core reset copied the ring registers,
        which could hold software's uncommitted writes.
