@@ -171,7 +171,7 @@ Bring-up and reset
 
 1. Hold ``core_rst_n`` and ``ring_rst_n`` low for at least three cycles of
    their own clock, with the clocks running. The macro acts on a reset
-   only at the third clock edge after the pin falls, and its outputs are
+   only at the fourth clock edge after the pin falls, and its outputs are
    undefined until then. The pins can then be released in any order.
 2. Over the ring, write RATIO and NEAR to node 5 and then COMMIT. Poll
    STATUS until bit 0 is low (the commit has closed) and bit 1 is high (the

@@ -114,7 +114,10 @@ bits       field
 =========  ============================================================
 
 Throughput is one pixel per cycle while both input streams keep up and the
-composer is ready.
+composer is ready. With the composer ready, a tile's first pixel leaves at most
+16 L + 100 cycles after its last depth beat and at most 16 cycles after the
+last quad of its window. Inside a frame, the last pixels of a tile can also
+wait for the depth beats of the tiles behind it (specification, Stall).
 
 Configuration ring
 ------------------
@@ -132,10 +135,15 @@ bits       name    meaning
 
 A packet with ``node`` = 5 and cmd 1 or 2 is taken by this block and
 replaced on ``ring_out`` by a response packet (cmd 3, the same node and
-address) whose data word is the written value (write) or the register's
-value (read). Every other packet is forwarded unchanged, in order. The node
-adds two cycles of latency and holds off its input with ``ring_in_ready``
-while it cannot take a word.
+address) whose data word is the write's data word as received, all 16 bits
+(write), or the register's value (read). Every other packet is forwarded
+unchanged, in order. Each word leaves two ring cycles after it is taken
+while ``ring_out_ready`` is high, and the response header of a packet for
+this node waits for that packet's data word. The node holds off its input
+with ``ring_in_ready`` while it cannot take a word. A read takes the
+register's value when the node answers, which ``ring_out_ready`` can delay.
+A ring reset drops the words that the node holds, and the first word taken
+after it is a header.
 
 Registers (ring domain):
 
@@ -145,7 +153,7 @@ addr   name      access  reset       meaning
 0x00   ID        RO      0xA7E0      block identity
 0x01   RATIO     RW      0x0020      [7:0] stretch ratio, Q4.4 (2.0 at reset)
 0x02   NEAR      RW      0x0100      [15:0] near limit, unit of the depth samples
-0x03   COMMIT    WO      0           any write starts a commit
+0x03   COMMIT    WO      0           any write starts a commit; reads as zero
 0x04   STATUS    RO      0           [0] commit open, [1] core configured
 0x05   FRAMES    RO      0           frames completed by the core, modulo 2^16
 =====  ========  ======  ==========  ============================================
@@ -159,6 +167,11 @@ acknowledged it and the handshake is closed. STATUS[1] is high while the
 core has a configuration loaded since its last reset. FRAMES counts frames
 whose last pixel has entered the output FIFO, as last seen through the
 status handshake.
+
+A core reset restarts the frame count at zero. FRAMES keeps the last count
+seen until the core reports again after the reset. A ring reset alone sets
+FRAMES to zero until the core's next report, and STATUS[1] keeps following
+the core. The core's own reload after a reset does not raise STATUS[0].
 
 Where requests meet
 -------------------

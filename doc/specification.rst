@@ -88,12 +88,14 @@ reciprocal: a 64-entry seed table and one Newton step. For an integer
    t    = 2^24 - e
    R    = (s * t) >> 15                                          (17 bits)
 
-``R / 2^(16 + k - 1)`` approximates ``1 / n`` to about 14 bits. The seed is
-the reciprocal of the middle of its interval in Q0.8. The result is the pair
-(R, k). Note that bits of ``n`` below the top 16 are dropped before the
+``R / 2^(15 + k)`` is never above ``1 / n`` for ``n`` below ``2^16``, and at
+most ``1.6 x 10^-4`` of it below (about 12.7 bits; ``n`` = 15361 is the worst
+case). The seed is the reciprocal of the middle of its interval in Q0.8.
+The result is the pair (R, k). Note that bits of ``n`` below the top 16 are dropped before the
 table. ``R`` stays below 2^16 (65532 at most, for ``n`` a power of two),
-so the reciprocal is slightly low: an identity pose places a vertex at
-``16 sx - 1`` rather than ``16 sx``, a sixteenth of a pixel to the left.
+so the reciprocal is slightly low: an identity pose places a vertex up to
+``1 + sx / 400`` sixteenths of a pixel left of ``16 sx`` (one for small
+``sx``, ten at ``sx`` = 4088).
 
 Vertex transform
 ----------------
@@ -390,9 +392,9 @@ to acknowledge, and moves it into the core through a four-phase request and
 acknowledge, each synchronized by two flip-flops. The core captures the
 bundle into a pending register as soon as it sees the request, well inside
 one ring cycle. The active configuration takes the pending value at once
-after a core reset, and otherwise when the next frame header is accepted. A
-frame is processed with the configuration active when its header was
-accepted. Status (frames completed) returns the same way.
+after a core reset, and otherwise when the first beat of the next frame
+header is taken. A frame is processed with the configuration active when
+the first beat of its header was taken. Status (frames completed) returns the same way.
 
 On leaving reset the core asks for a commit itself. The ring node answers by
 sending the existing staging bundle again, without copying the registers, so
@@ -406,15 +408,18 @@ Resets
 clock edge. Each is synchronized by two flip-flops in its own domain and
 distributed through pipeline registers, and a lane registers its reset at
 its pin. The logic inside is reset synchronously, so the block acts on a reset
-three cycles after the pin falls, and the clock must run while the pin is
-low. Outputs are not defined in those first cycles. The internal reset
+at the fourth rising edge of its clock after the pin falls, and the clock
+must run while the pin is low. Outputs are not defined in those first cycles. The internal reset
 stays asserted for at least two cycles after the pin is released.
 
-The ring's registers are undefined until its own reset has acted, three
-ring cycles after the pin falls. A core that leaves reset earlier could
+The ring's registers are undefined until its own reset has acted, at the
+fourth ring edge after the pin falls. A core that leaves reset earlier could
 otherwise see an undefined commit request and load an undefined bundle, so
-the core also synchronizes ``ring_rst_n`` by two flip-flops and ignores the
-request while that pin is low. The two pins can then be released in any
+the core takes the request only while ``ring_rst_n`` is high and the ring's
+reset register is low, each seen through its own synchronizer. That
+register is set at the third ring edge after the pin falls, before a pin
+held three cycles can rise, and the pin passes two more flip-flops than the
+register on its way to the core. The two pins can then be released in any
 order, each after at least three cycles of its own clock.
 
 A reset of one domain alone leaves the other running.

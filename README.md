@@ -189,7 +189,7 @@ Known weaknesses:
   cells there (432 of 674 after the ECO).
 - Five mutants of the top cannot be shown at its ports
   (`runs/rpu_top_mutants.rst`); the reset synchronizers act on the pin
-  only at the third clock edge, so outputs are undefined for those cycles;
+  only at the fourth clock edge, so outputs are undefined for those cycles;
   the design is about 216,000 placed cells against the 368,000 of the
   first estimate, because the lane synthesizes to about 9,100 cells
   against its estimate of 22,000, and the design is neither padded nor
