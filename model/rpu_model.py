@@ -1,19 +1,44 @@
 """Bit-exact reference model of IRRAWADDY-RPU, from the stream beats to the pixel words."""
 
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 
-LANES = 16
 TILE_WIDTH = 16
 WINDOW_WIDTH = 32
-WINDOW_HEIGHT = 2 * LANES
-WINDOW_BEATS = WINDOW_WIDTH * WINDOW_HEIGHT // 4
 GRID_COLUMNS = 6
 CELL_COLUMNS = GRID_COLUMNS - 1
-CELL_ROWS = (2 * LANES + 6) // 8 + 1
-GRID_ROWS = CELL_ROWS + 1
-GRID_BEATS = 2 * GRID_ROWS
-SLOTS = 4 * LANES
 HEADER_BEATS = 6
+
+# The lane count L, 16 unless set_lanes says otherwise, and the sizes that follow from it
+LANE_COUNTS = (12, 14, 16)
+
+
+def set_lanes(count):
+    """Makes the model one of `count` lanes, an even count from 12 to 16."""
+    global LANES, WINDOW_HEIGHT, WINDOW_BEATS, CELL_ROWS, GRID_ROWS, GRID_BEATS, SLOTS
+    if count not in LANE_COUNTS:
+        raise ValueError(f"{count} lanes; the block has {', '.join(map(str, LANE_COUNTS))}")
+    LANES = count
+    WINDOW_HEIGHT = 2 * LANES
+    WINDOW_BEATS = WINDOW_WIDTH * WINDOW_HEIGHT // 4
+    CELL_ROWS = (2 * LANES + 6) // 8 + 1
+    GRID_ROWS = CELL_ROWS + 1
+    GRID_BEATS = 2 * GRID_ROWS
+    SLOTS = 4 * LANES
+
+
+@contextmanager
+def lanes(count):
+    """Runs the body of a with statement at `count` lanes, then goes back to the count before."""
+    previous = LANES
+    set_lanes(count)
+    try:
+        yield
+    finally:
+        set_lanes(previous)
+
+
+set_lanes(16)
 
 EMPTY = 0
 NORMAL = 1

@@ -59,17 +59,39 @@ def test_identity_pose_keeps_source_positions():
 
 def test_identity_pose_samples_under_each_pixel():
     # The early vertices move the sampled point 1/16 texel right and down (4 in 5.6).
-    tile = rpu.Tile(tile_x=32, tile_y=16, wx=21, wy=13, last=True,
-                    grid=[[30000] * rpu.GRID_COLUMNS for _ in range(rpu.GRID_ROWS)])
-    rows = rpu.raster_tile(rpu.tile_triangles(IDENTITY, tile, 0x20, 0x100))
-    for y, row in enumerate(rows):
-        for x, pixel in enumerate(row):
-            assert pixel.state == rpu.NORMAL
-            expected_u = 64 * (tile.tile_x + x - tile.wx) + 32 + 4
-            expected_v = 64 * (tile.tile_y + y - tile.wy) + 32 + 4
-            assert abs(pixel.u - expected_u) <= 1, (x, y, pixel)
-            assert abs(pixel.v - expected_v) <= 1, (x, y, pixel)
-            assert pixel.z == 30000
+    for lanes in rpu.LANE_COUNTS:
+        with rpu.lanes(lanes):
+            tile = rpu.Tile(tile_x=32, tile_y=16, wx=21, wy=13, last=True,
+                            grid=[[30000] * rpu.GRID_COLUMNS for _ in range(rpu.GRID_ROWS)])
+            rows = rpu.raster_tile(rpu.tile_triangles(IDENTITY, tile, 0x20, 0x100))
+            assert len(rows) == lanes
+            for y, row in enumerate(rows):
+                for x, pixel in enumerate(row):
+                    assert pixel.state == rpu.NORMAL
+                    expected_u = 64 * (tile.tile_x + x - tile.wx) + 32 + 4
+                    expected_v = 64 * (tile.tile_y + y - tile.wy) + 32 + 4
+                    assert abs(pixel.u - expected_u) <= 1, (lanes, x, y, pixel)
+                    assert abs(pixel.v - expected_v) <= 1, (lanes, x, y, pixel)
+                    assert pixel.z == 30000
+
+
+def test_v_clamps_at_window_bottom():
+    # Rows that sample below the window keep v = 128 L - 1, the end of its last texel row.
+    # The grid ends a few rows further down, and the rows past it are holes.
+    for lanes in rpu.LANE_COUNTS:
+        with rpu.lanes(lanes):
+            tile = rpu.Tile(tile_x=32, tile_y=48, wx=24, wy=48 + 4 - 2 * lanes, last=True,
+                            grid=[[30000] * rpu.GRID_COLUMNS for _ in range(rpu.GRID_ROWS)])
+            rows = rpu.raster_tile(rpu.tile_triangles(IDENTITY, tile, 0x20, 0x100))
+            clamped = 0
+            for y, row in enumerate(rows):
+                for pixel in row:
+                    assert pixel.state == rpu.NORMAL or y >= 8, (lanes, y, pixel)
+                    if pixel.state == rpu.NORMAL:
+                        assert (pixel.v == 128 * lanes - 1) == (y >= 4), (lanes, y, pixel)
+                        clamped += y >= 4
+            assert clamped >= 4 * rpu.TILE_WIDTH, lanes
+    assert rpu.LANES == 16
 
 
 def coverage(points_list):
@@ -305,15 +327,32 @@ def test_overlap_case_uses_every_seed():
     assert area_entries == set(range(64)), sorted(set(range(64)) - area_entries)
 
 
+def test_uncommitted_ratio_shows_in_cfg_a():
+    # The top bench writes RATIO 0x30 without a commit during a core reset, and tells the
+    # committed set of cfg_a from it by the pixels
+    folder = gen_cases.ROOT / "tests" / "cases" / "cfg_a"
+    streams = {}
+    for stem in ("depth", "texel", "pixels"):
+        lines = (folder / f"{stem}.hex").read_text().split("\n")[1:]
+        streams[stem] = [int(line, 16) for line in lines if line]
+    assert rpu.run(streams["depth"], streams["texel"], 0x30, 0x100) != streams["pixels"]
+
+
 def test_cases_are_current():
+    cases = gen_cases.ROOT / "tests" / "cases"
     with tempfile.TemporaryDirectory() as folder:
-        for make in gen_cases.CASES.values():
-            make(Path(folder))
-        for case in Path(folder).iterdir():
-            names = sorted(path.name for path in case.iterdir())
-            _, mismatch, errors = filecmp.cmpfiles(case, gen_cases.ROOT / "tests" / "cases" / case.name,
-                                                   names, shallow=False)
-            assert not mismatch and not errors, (case.name, mismatch, errors)
+        written = set()
+        for lanes, subfolder, name in gen_cases.case_jobs():
+            gen_cases.write_case(Path(folder), lanes, subfolder, name)
+        for case in Path(folder).rglob("*"):
+            names = sorted(path.name for path in case.iterdir() if path.is_file()) if case.is_dir() else []
+            if not names:
+                continue
+            relative = case.relative_to(folder)
+            _, mismatch, errors = filecmp.cmpfiles(case, cases / relative, names, shallow=False)
+            assert not mismatch and not errors, (str(relative), mismatch, errors)
+            written.add(relative)
+        assert Path("lanes12", "v_clamp") in written and Path("workload") in written
 
 
 if __name__ == "__main__":
