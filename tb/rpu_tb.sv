@@ -1,18 +1,26 @@
 // Self-checking testbench of rpu_top, one run for each +test
 `timescale 1ns / 1ps
 
+`ifndef RPU_LANES
+`define RPU_LANES 16
+`endif
+
 module rpu_tb;
 
   // The core clock delays follow +period_ns and are known only at run time
   /* verilator lint_off ZERODLY */
 
+  // Lane count of the top, 16 unless the build defines RPU_LANES
+  localparam int LANES           = `RPU_LANES;
+  localparam int CELL_ROWS       = (2 * LANES + 6) / 8 + 1;
+
   localparam int MAX_DEPTH_BEATS = 4096;
-  localparam int MAX_TEXEL_BEATS = 16384;
-  localparam int MAX_PIXELS      = 16384;
+  localparam int MAX_TEXEL_BEATS = 32768;
+  localparam int MAX_PIXELS      = 32768;
   localparam int MAX_FRAMES      = 512;
-  localparam int TILE_PIXELS     = 256;
+  localparam int TILE_PIXELS     = 16 * LANES;
   localparam int HEADER_BEATS    = 6;
-  localparam int TILE_BEATS      = 13;
+  localparam int TILE_BEATS      = 1 + 2 * (CELL_ROWS + 1);
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CYCLE_LIMIT     = 600000;
   localparam int STATUS_POLLS    = 200;
@@ -23,6 +31,22 @@ module rpu_tb;
   localparam int START_SLACK     = 8;
   localparam int WORKLOAD_TILES  = 32;
   localparam int TEXEL_DROP_REPORTS = 8;
+  localparam int GAP_REPORTS     = 200;
+
+  // The documents give no latency from a tile's last depth beat to its first pixel. We allow
+  // one tile period for the raster (specification, Pipeline) and TAIL_FRONT_CYCLES for the
+  // grid store, vertex unit, setup, readout and blend, then 16 L pixels at one a cycle
+  // (interface, Pixel stream) and TAIL_SLACK_CYCLES.
+  localparam int TAIL_FRONT_CYCLES = 100;
+  localparam int TAIL_SLACK_CYCLES = 32;
+  localparam int TAIL_BOUND = 16 * LANES + TAIL_FRONT_CYCLES + TILE_PIXELS + TAIL_SLACK_CYCLES;
+
+  // The n-th packet of a group queued at once must be answered or forwarded within n times
+  // RING_PACKET_CYCLES, in a core reset as at any other time. The node itself adds two
+  // cycles (interface, Configuration ring), and a packet is two words each way.
+  localparam int RING_PACKET_CYCLES = 16;
+  localparam int CORE_RESET_RING_CYCLES = 200;
+  localparam logic [15:0] UNCOMMITTED_RATIO = 16'h0030;
 
   localparam real RING_HALF_NS  = 5.0;
   localparam real RING_PHASE_NS = 2.345;
@@ -35,6 +59,7 @@ module rpu_tb;
   localparam logic [1:0] CMD_RESPONSE = 2'd3;
   localparam logic [5:0] OWN_NODE     = 6'd5;
   localparam logic [5:0] OTHER_NODE   = 6'd3;
+  localparam logic [5:0] NEXT_NODE    = 6'd9;
 
   localparam logic [7:0] REG_ID     = 8'h00;
   localparam logic [7:0] REG_RATIO  = 8'h01;
@@ -86,7 +111,9 @@ module rpu_tb;
   logic [39:0]  scan_in = '0;
   logic [39:0]  scan_out;
 
-  rpu_top dut (
+  rpu_top #(
+    .LANES (LANES)
+  ) dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .depth_valid    (depth_valid),
@@ -189,6 +216,15 @@ module rpu_tb;
   int texel_start_hold = 0;
   int texel_drops = 0;
   bit readies_held_low = 1'b0;
+
+  int mark_depth_beat = -1;
+  longint mark_depth_cycle = -1;
+
+  bit gap_watch = 1'b0;
+  int gap_reports = 0;
+  int gap_cycles_tile = 0;
+  int gap_cycles_frame = 0;
+  int gap_cycles_inside = 0;
 
   longint core_cycle = 0;
   int idle_cycles = 0;
@@ -342,7 +378,7 @@ module rpu_tb;
              differing, case_name);
   endtask
 
-  // Frame boundaries from the depth stream, 256 pixels and texel beats a tile
+  // Frame boundaries from the depth stream, 16 L pixels and texel beats a tile
   task automatic parse_frames();
     int beat;
     int tiles;
@@ -436,6 +472,30 @@ module rpu_tb;
     endcase
   endtask
 
+  // Empty cycles of the pixel stream, by where the pixel after them stands
+  function automatic void note_gap(input int pixel, input int cycles);
+    bit frame_start;
+    string place;
+    frame_start = 1'b0;
+    for (int frame = 1; frame < frame_count; frame++) begin
+      if (frame_pixel_start[frame] == pixel) frame_start = 1'b1;
+    end
+    if (pixel % TILE_PIXELS != 0) begin
+      place = $sformatf("inside the tile, at its pixel %0d", pixel % TILE_PIXELS);
+      gap_cycles_inside += cycles;
+    end else if (frame_start) begin
+      place = "frame boundary";
+      gap_cycles_frame += cycles;
+    end else begin
+      place = "tile boundary";
+      gap_cycles_tile += cycles;
+    end
+    if (gap_reports < GAP_REPORTS) begin
+      $display("%0d empty cycles before pixel %0d (tile %0d, %s)", cycles, pixel, pixel / TILE_PIXELS, place);
+    end
+    gap_reports++;
+  endfunction
+
   task automatic core_sample();
     logic [31:0] expected;
     int index;
@@ -450,6 +510,7 @@ module rpu_tb;
     texel_fire = texel_valid && (texel_ready === 1'b1);
     pixel_fire = core_checks_on && pixel_ready && (pixel_valid === 1'b1);
     if (depth_fire && first_depth_cycle < 0) first_depth_cycle = core_cycle;
+    if (depth_fire && depth_next == mark_depth_beat) mark_depth_cycle = core_cycle;
 
     // First cycle after a core reset
     if (check_readies_low) begin
@@ -508,6 +569,9 @@ module rpu_tb;
           fail($sformatf("pixel %0d (tile %0d, row %0d, column %0d): got %h, expected %h", pix_next,
                          index / TILE_PIXELS, (index % TILE_PIXELS) / 16, index % 16, pixel_data,
                          expected));
+        end
+        if (gap_watch && last_pixel_cycle >= 0 && core_cycle > last_pixel_cycle + 1) begin
+          note_gap(pix_next, int'(core_cycle - last_pixel_cycle - 1));
         end
         if (first_pixel_cycle < 0) first_pixel_cycle = core_cycle;
         last_pixel_cycle = core_cycle;
@@ -685,6 +749,51 @@ module rpu_tb;
       fail($sformatf("packet %h %h came out as %h %h, expected it forwarded unchanged",
                      {command, node, address}, data, header, payload));
     end
+  endtask
+
+  // The next packet out of the ring, due within `packets` times RING_PACKET_CYCLES of ring
+  // cycle `sent`
+  task automatic ring_packet_by(input longint sent, input int packets, input string what,
+                                output logic [15:0] header, output logic [15:0] data);
+    longint deadline;
+    deadline = sent + packets * RING_PACKET_CYCLES;
+    for (int word = 0; word < 2; word++) begin
+      while (rx_words.size() == 0) begin
+        if (ring_cycle >= deadline) begin
+          fail($sformatf("%s: not out within %0d ring cycles (%0d words out, ring_in_ready %b, %0d words not taken)",
+                         what, packets * RING_PACKET_CYCLES, word, ring_in_ready, tx_words.size()));
+        end
+        @(posedge ring_clk);
+      end
+      if (word == 0) header = rx_words.pop_front();
+      else data = rx_words.pop_front();
+    end
+  endtask
+
+  task automatic ring_expect_by(input longint sent, input int packets, input string what,
+                                input logic [15:0] header, input logic [15:0] data);
+    logic [15:0] got_header;
+    logic [15:0] got_data;
+    ring_packet_by(sent, packets, what, got_header, got_data);
+    if (got_header !== header || got_data !== data) begin
+      fail($sformatf("%s: came out as %h %h, expected %h %h", what, got_header, got_data, header, data));
+    end
+  endtask
+
+  task automatic ring_write_by(input logic [7:0] address, input logic [15:0] value, input string what);
+    longint sent;
+    sent = ring_cycle;
+    ring_send(CMD_WRITE, OWN_NODE, address, value);
+    ring_expect_by(sent, 1, what, {CMD_RESPONSE, OWN_NODE, address}, value);
+  endtask
+
+  task automatic ring_read_by(input logic [7:0] address, output logic [15:0] value, input string what);
+    longint sent;
+    logic [15:0] header;
+    sent = ring_cycle;
+    ring_send(CMD_READ, OWN_NODE, address, 16'h0000);
+    ring_packet_by(sent, 1, what, header, value);
+    if (header !== {CMD_RESPONSE, OWN_NODE, address}) fail($sformatf("%s: response header %h", what, header));
   endtask
 
   task automatic wait_commit_closed();
@@ -1240,6 +1349,140 @@ module rpu_tb;
     check_frames(frame_count);
   endtask
 
+  // Frame A, one tile, with frame B's header and first tile right behind it on the depth
+  // stream. A's window is offered, and B's inputs up to depth beat `depth_offered` and texel
+  // beat `texel_offered`; the rest follows once A has left.
+  task automatic frame_tail_run(input string variant, input int depth_offered, input int texel_offered);
+    if (frame_count != 2 || frame_pixel_start[1] != TILE_PIXELS) fail($sformatf("%s: A must be a frame of one tile", variant));
+    expect_pixels(0, pixel_count, 1'b0, 1'b0);
+    mark_depth_beat = frame_depth_start[1] - 1;
+    mark_depth_cycle = -1;
+    offer(0, depth_offered, 0, texel_offered);
+    while (pix_next < frame_pixel_start[1]) begin
+      @(posedge core_clk);
+      if (mark_depth_cycle >= 0 && core_cycle > mark_depth_cycle + TAIL_BOUND) begin
+        fail($sformatf("%s: %0d of frame A's %0d pixels out %0d cycles after its last depth beat",
+                       variant, pix_next, frame_pixel_start[1], TAIL_BOUND));
+      end
+    end
+    $display("%s: frame A's last pixel %0d cycles after its last depth beat (bound %0d), %0d pixels of B out",
+             variant, last_pixel_cycle - mark_depth_cycle, TAIL_BOUND, pix_next - frame_pixel_start[1]);
+    mark_depth_beat = -1;
+    depth_stop = depth_count;
+    texel_stop = texel_count;
+    wait_pixels();
+  endtask
+
+  // The edges case is a frame of one tile, A, and a frame B of two. For (a) B loses its
+  // first tile, so that its one tile has last set. The model computes a tile from its
+  // frame's pose, its grid and its window alone, so the tile kept has the same pixels.
+  task automatic test_frame_tail_window_late();
+    int first_b;
+    load_case("edges");
+    bring_up();
+    commit_config(ratio_a, near_a);
+
+    first_b = frame_depth_start[1] + HEADER_BEATS;
+    for (int beat = first_b; beat + TILE_BEATS < depth_count; beat++) depth_beats[beat] = depth_beats[beat + TILE_BEATS];
+    for (int beat = TILE_PIXELS; beat + TILE_PIXELS < pixel_count; beat++) begin
+      texel_beats[beat] = texel_beats[beat + TILE_PIXELS];
+      pixels_a[beat] = pixels_a[beat + TILE_PIXELS];
+    end
+    depth_count -= TILE_BEATS;
+    texel_count -= TILE_PIXELS;
+    pixel_count -= TILE_PIXELS;
+    parse_frames();
+    if (depth_beats[first_b][48] !== 1'b1) fail("frame B of variant a has no last tile");
+    frame_tail_run("a: B of one tile, B's window withheld", depth_count, TILE_PIXELS);
+
+    load_case("edges");
+    first_b = frame_depth_start[1] + HEADER_BEATS;
+    if (depth_beats[first_b][48] !== 1'b0) fail("frame B of variants b and c has its first tile last");
+    frame_tail_run("b: B's second tile withheld", first_b + TILE_BEATS, 2 * TILE_PIXELS);
+    frame_tail_run("c: B's second tile and window withheld", first_b + TILE_BEATS, TILE_PIXELS);
+    quiet_tail();
+    check_frames(6);
+  endtask
+
+  // The ring keeps running through a core reset. Set B is active and set A written when
+  // the core goes into reset; A is committed there, and a RATIO write that is never
+  // committed follows, so the core must come back with A. Then B is committed twice in
+  // another core reset.
+  task automatic test_ring_core_reset_hold();
+    logic [15:0] value;
+    longint held_from;
+    longint sent;
+    load_case("cfg_a");
+    load_other_case("cfg_b");
+    bring_up();
+    commit_config(ratio_b, near_b);
+    run_case(1'b1);
+    ring_write(REG_RATIO, ratio_a);
+    ring_write(REG_NEAR, near_a);
+
+    // COMMIT, RATIO and a packet for node 9 in core reset
+    assert_core_reset(1'b0);
+    held_from = ring_cycle;
+    core_cycles(5);
+    ring_write_by(REG_COMMIT, 16'h0001, "COMMIT in core reset");
+    sent = ring_cycle;
+    ring_send(CMD_WRITE, OWN_NODE, REG_RATIO, UNCOMMITTED_RATIO);
+    ring_send(CMD_WRITE, NEXT_NODE, 8'h10, 16'hBEEF);
+    ring_expect_by(sent, 1, "RATIO write behind COMMIT in core reset", {CMD_RESPONSE, OWN_NODE, REG_RATIO},
+                   UNCOMMITTED_RATIO);
+    ring_expect_by(sent, 2, "node 9 write behind it", {CMD_WRITE, NEXT_NODE, 8'h10}, 16'hBEEF);
+    ring_read_by(REG_RATIO, value, "RATIO read in core reset");
+    if (value !== UNCOMMITTED_RATIO) fail($sformatf("RATIO reads %h in core reset, expected %h", value, UNCOMMITTED_RATIO));
+    while (ring_cycle < held_from + CORE_RESET_RING_CYCLES) @(posedge ring_clk);
+    ring_read_by(REG_STATUS, value, "STATUS read in core reset");
+    if (value[1:0] !== 2'b01) fail($sformatf("STATUS %h in core reset, expected the commit open and the core not configured", value));
+
+    release_core_reset();
+    wait_commit_closed();
+    run_case(1'b0);
+    $display("core reset held %0d ring cycles: packets answered in it, the committed set loaded after it",
+             CORE_RESET_RING_CYCLES);
+
+    // Two COMMITs in core reset, the second while the first is open
+    ring_write(REG_RATIO, ratio_b);
+    ring_write(REG_NEAR, near_b);
+    assert_core_reset(1'b0);
+    held_from = ring_cycle;
+    core_cycles(5);
+    ring_write_by(REG_COMMIT, 16'h0001, "COMMIT in core reset");
+    ring_read_by(REG_STATUS, value, "STATUS read in core reset");
+    if (value[0] !== 1'b1) fail($sformatf("STATUS %h: commit not open while the core is in reset", value));
+    ring_write_by(REG_COMMIT, 16'h0002, "second COMMIT while the first is open");
+    while (ring_cycle < held_from + CORE_RESET_RING_CYCLES) @(posedge ring_clk);
+    release_core_reset();
+    wait_commit_closed();
+    run_case(1'b1);
+    quiet_tail();
+  endtask
+
+  // Both streams valid in every cycle and the composer always ready: from the first pixel
+  // to the last, every cycle must carry one
+  task automatic test_throughput();
+    longint cycles;
+    load_case($sformatf("lanes%0d/throughput", LANES));
+    bring_up();
+    commit_config(ratio_a, near_a);
+    gap_watch = 1'b1;
+    run_case(1'b0);
+    gap_watch = 1'b0;
+    cycles = last_pixel_cycle - first_pixel_cycle + 1;
+    $display("%0d lanes: %0d pixels in %0d cycles, %0d pixels per kilocycle", LANES, pixel_count, cycles,
+             (1000 * longint'(pixel_count)) / cycles);
+    $display("%0d lanes: empty cycles %0d at tile boundaries, %0d at frame boundaries, %0d inside tiles", LANES,
+             gap_cycles_tile, gap_cycles_frame, gap_cycles_inside);
+    if (gap_cycles_tile + gap_cycles_frame + gap_cycles_inside > 0) begin
+      fail($sformatf("%0d cycles without a pixel between the first pixel and the last",
+                     gap_cycles_tile + gap_cycles_frame + gap_cycles_inside));
+    end
+    quiet_tail();
+    check_frames(frame_count);
+  endtask
+
   initial begin : main
     string test_name;
     int period_ps;
@@ -1254,7 +1497,10 @@ module rpu_tb;
     core_sample_ns = (period_ps / 4) / 1000.0;
     core_random = xorshift(32'h2545_F491 ^ (seed * 32'h9E37_79B9));
     ring_random = xorshift(32'h6A09_E667 ^ (seed * 32'h85EB_CA6B));
-    $display("test %s, seed %0d, core clock %0d ps", test_name, seed, period_ps);
+    $display("test %s, seed %0d, core clock %0d ps, %0d lanes", test_name, seed, period_ps, LANES);
+    if (LANES != 16 && test_name != "v_clamp" && test_name != "throughput") begin
+      fail($sformatf("test %s has cases for 16 lanes only", test_name));
+    end
 
     fork
       forever begin
@@ -1284,6 +1530,10 @@ module rpu_tb;
       "window_reuse":      test_single_case("window_reuse");
       "frame_end":         test_frame_end();
       "grid_burst":        test_grid_burst();
+      "frame_tail_window_late": test_frame_tail_window_late();
+      "ring_core_reset_hold": test_ring_core_reset_hold();
+      "v_clamp":           test_single_case($sformatf("lanes%0d/v_clamp", LANES));
+      "throughput":        test_throughput();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d core cycles, %0d ring cycles", core_cycle, ring_cycle);
