@@ -529,6 +529,26 @@ check-reset-x-bad: $(SIM_CELLS)
 	@sh scripts/expect_failure.sh "FAIL reset check rpu_lane" \
 	  "timeout $(SIM_TIMEOUT) $(call sim_run,rpu_reset_x_tb,$(LANE_SIM_NETLIST) tb/rpu_reset_x_tb.sv,,$(file < tests/cases/reset_pin_never.args))"
 
+# The top testbench from the RTL at other lane counts: the v clamp and throughput runs at
+# 12 and 14 lanes, and at 16 beside them. Every run goes, and the target fails if any run
+# ends without its BENCH PASS line.
+BENCH_LANES := 12 14 16
+BENCH_LANE_TESTS := v_clamp throughput
+BENCH_SOURCES := models/ICGx1_ASAP7_75t_R.sv $(RTL) $(SRAM_MODELS) tb/rpu_tb.sv
+BENCH_TIMEOUT ?= 120
+bench_lane_log = $(SIM)/lanes/rpu_tb_$(1)_$(2).log
+bench_lane_run = echo "$(2) at $(1) lanes"; \
+  timeout $(BENCH_TIMEOUT) $(call sim_run,rpu_tb,$(BENCH_SOURCES),RPU_LANES=$(1),+test=$(2)) > $(call bench_lane_log,$(1),$(2)) 2>&1 \
+    && grep -q '^BENCH PASS' $(call bench_lane_log,$(1),$(2)); \
+  result=$$?; grep '^BENCH\|^[0-9]* lanes: ' $(call bench_lane_log,$(1),$(2)) || tail -5 $(call bench_lane_log,$(1),$(2)); \
+  [ $$result -eq 0 ] || status=1;
+
+bench-lanes:
+	@mkdir -p $(SIM)/lanes
+	@status=0; $(foreach lanes,$(BENCH_LANES),$(foreach test,$(BENCH_LANE_TESTS),$(call bench_lane_run,$(lanes),$(test)))) exit $$status
+
+.PHONY: bench-lanes
+
 # SLVT share of each routed level
 slvt-share: rpu_lane-final rpu_top-final
 	@$(PYTHON) scripts/slvt_share.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def
