@@ -856,7 +856,7 @@ signoff: lane-route top-route
 	exit $$status
 
 # The test command of every landing
-ci: check-model
+ci: check-model bench-lanes
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
 	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci
 
