@@ -1,7 +1,9 @@
 // Grid store: two 256x64 SRAMs, even vertex rows in one and odd rows in the other, in 32
 // slots of eight words each. Entries (frame headers and tiles) take slots in arrival order,
 // and the vertex unit reads and frees them in the same order. Its reads always go first,
-// and a write that meets a read on the same SRAM waits in a two-entry buffer.
+// and a write that meets a read on the same SRAM waits in a two-entry buffer. While the
+// vertex unit reads an entry, entry_available looks past it, so that the unit can line up
+// the next entry before it frees the current one.
 module rpu_grid_store (
   input  logic        clk,
   input  logic        rst,
@@ -62,7 +64,19 @@ module rpu_grid_store (
   end
 
   assign room_next = allocated_next < 6'd32;
-  assign entry_available = complete != 6'd0;
+
+  // Entry being read, from its first read to its release
+  logic reading;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= (reading | read) & ~read_done;
+    end
+  end
+
+  assign entry_available = reading ? (complete > 6'd1) : (complete != 6'd0);
 
   logic allocate_clk;
   logic release_clk;

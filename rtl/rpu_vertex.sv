@@ -2,7 +2,9 @@
 // pose and turns a tile's CY+1 rows of six depth samples into tile-relative positions and
 // depths. One multiplier takes the five products of a vertex on a fixed five-cycle schedule,
 // so vertices start only on a five-cycle grid, and results go into a ring of two vertex
-// rows whose slots setup frees one by one.
+// rows whose slots setup frees one by one. The next entry's header and preamble overlap the
+// last vertices of a tile, so a tile's first vertex can start 15 cycles after the last vertex
+// of the tile before.
 module rpu_vertex #(
   parameter int LANES = 16
 ) (
@@ -97,12 +99,14 @@ module rpu_vertex #(
   logic       parity_next;
   logic [2:0] column_current;
   logic [11:1] in_flight;
-  logic       drained;
+  logic       preamble_clear;
   logic       start;
   logic [3:0] target;
   logic       last_start;
 
-  assign drained = in_flight == '0;
+  // A preamble may start five cycles after the last vertex, so that its products come after
+  // that vertex's last use of the multiplier and product register
+  assign preamble_clear = in_flight[4:1] == '0;
   assign target = parity_next ? 4'(column_next) + 4'd6 : 4'(column_next);
   assign start = (mode == MODE_VERTICES) & (vertex_phase == 3'd0) & ~ring_full[target];
   assign last_start = start & (column_next == 3'd5) & (row_next == 3'(CY));
@@ -117,10 +121,12 @@ module rpu_vertex #(
     end
   end
 
+  logic header_end;
   logic preamble_end;
   logic counter_clk;
 
-  assign preamble_end = (mode == MODE_TILE) & (step == 4'd10);
+  assign header_end = (mode == MODE_HEADER) & (step == 4'd5);
+  assign preamble_end = (mode == MODE_TILE) & (step == 4'd7);
 
   rpu_clock_gate u_gate_counter (
     .clk         (clk),
@@ -159,19 +165,25 @@ module rpu_vertex #(
       case (mode)
         MODE_IDLE: begin
           step <= '0;
-          if (entry_available & drained) begin
+          if (entry_available) begin
             if (header_expected) begin
               mode <= MODE_HEADER;
-            end else if (~tile_valid) begin
+            end else if (~tile_valid & preamble_clear) begin
               mode <= MODE_TILE;
             end
           end
         end
         MODE_HEADER: begin
-          step <= step + 4'd1;
-          if (step == 4'd6) begin
-            mode <= MODE_IDLE;
+          if (header_end) begin
+            step <= '0;
             header_expected <= 1'b0;
+            if (entry_available & ~tile_valid) begin
+              mode <= MODE_TILE;
+            end else begin
+              mode <= MODE_IDLE;
+            end
+          end else begin
+            step <= step + 4'd1;
           end
         end
         MODE_TILE: begin
@@ -182,32 +194,52 @@ module rpu_vertex #(
         end
         default: begin
           if (last_start) begin
-            mode <= MODE_IDLE;
+            step <= '0;
             header_expected <= tile_last;
+            if (tile_last & entry_available) begin
+              mode <= MODE_HEADER;
+            end else begin
+              mode <= MODE_IDLE;
+            end
           end
         end
       endcase
     end
   end
 
-  assign read_done = ((mode == MODE_HEADER) & (step == 4'd6)) | last_start;
+  assign read_done = header_end | last_start;
 
   // Grid store reads
   capture_t   capture;
   capture_t   capture_q;
   logic [2:0] capture_group;
   logic [2:0] row_following;
+  logic [2:0] header_word;
 
   assign row_following = row_next + 3'd1;
+
+  // A header can start in the cycle after a tile's last vertex starts, while that vertex
+  // still needs m[0][3], m[1][3] and NEAR. The words that carry them (1, 3 and 5) are
+  // therefore read last, and each lands just after its last use.
+  always_comb begin
+    case (step)
+      4'd0: header_word = 3'd0;
+      4'd1: header_word = 3'd2;
+      4'd2: header_word = 3'd4;
+      4'd3: header_word = 3'd1;
+      4'd4: header_word = 3'd3;
+      default: header_word = 3'd5;
+    endcase
+  end
 
   always_comb begin
     read = 1'b0;
     read_odd = 1'b0;
     read_word = '0;
     capture = CAPTURE_NONE;
-    if ((mode == MODE_HEADER) & (step <= 4'd5)) begin
+    if (mode == MODE_HEADER) begin
       read = 1'b1;
-      read_word = 3'(step);
+      read_word = header_word;
       capture = CAPTURE_POSE;
     end
     if ((mode == MODE_TILE) & (step == 4'd0)) begin
@@ -244,7 +276,7 @@ module rpu_vertex #(
   end
 
   always_ff @(posedge clk) begin
-    capture_group <= 3'(step);
+    capture_group <= read_word;
   end
 
   // Active pose and frame configuration
@@ -309,6 +341,24 @@ module rpu_vertex #(
     tile_last <= read_data[48];
     tile_wx_low <= read_data[26:24];
     tile_wy_low <= read_data[38:36];
+  end
+
+  // Tile position of the vertices in flight. The next descriptor arrives while the last
+  // vertices of a tile still move to it, so they keep their own copy until the preamble ends.
+  logic        vertex_tile_clk;
+  logic [11:0] vertex_tile_x;
+  logic [11:0] vertex_tile_y;
+
+  rpu_clock_gate u_gate_vertex_tile (
+    .clk         (clk),
+    .enable      (preamble_end),
+    .test_enable (test_enable),
+    .gated_clk   (vertex_tile_clk)
+  );
+
+  always_ff @(posedge vertex_tile_clk) begin
+    vertex_tile_x <= tile_x;
+    vertex_tile_y <= tile_y;
   end
 
   always_ff @(posedge clk) begin
@@ -377,7 +427,15 @@ module rpu_vertex #(
   logic       origin_sx_qqq;
   logic       origin_sy_qqq;
 
-  assign origin_row = 2'((step - 4'd2) >> 1);
+  // Origin terms of the W row first: a vertex issues W three cycles ahead of X and four
+  // ahead of Y, so the first vertex can start right after the preamble's last issue
+  always_comb begin
+    case (step)
+      4'd2, 4'd3: origin_row = 2'd2;
+      4'd4, 4'd5: origin_row = 2'd0;
+      default: origin_row = 2'd1;
+    endcase
+  end
 
   always_comb begin
     issue = ISSUE_NONE;
@@ -697,7 +755,23 @@ module rpu_vertex #(
     screen <= shift_saturate17(product, recip_length + 6'd11);
   end
 
-  assign relative = saturate16(18'(screen) - 18'($signed({2'b00, in_flight[10] ? tile_x : tile_y, 4'd0})));
+  // The tile coordinate is picked a cycle ahead, x then y, to keep the select off the path
+  // into the ring
+  logic        tile_term_clk;
+  logic [11:0] tile_term;
+
+  rpu_clock_gate u_gate_tile_term (
+    .clk         (clk),
+    .enable      (in_flight[9] | in_flight[10]),
+    .test_enable (test_enable),
+    .gated_clk   (tile_term_clk)
+  );
+
+  always_ff @(posedge tile_term_clk) begin
+    tile_term <= in_flight[9] ? vertex_tile_x : vertex_tile_y;
+  end
+
+  assign relative = saturate16(18'(screen) - 18'($signed({2'b00, tile_term, 4'd0})));
 
   rpu_clock_gate u_gate_relative (
     .clk         (clk),
@@ -768,6 +842,20 @@ module rpu_vertex #(
   // Starts keep to the five-cycle grid that the multiplier schedule relies on
   a_start_grid: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
     !(start && (|in_flight[4:1])));
+
+  // The next entry never changes what a vertex in flight still uses: the multiplier and
+  // product register, the pose words of its offsets and NEAR, and its tile position
+  a_preamble_products: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !((mode == MODE_TILE) && (step >= 4'd2) && (start || (|in_flight[7:1]))));
+
+  a_pose_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !((capture_q == CAPTURE_POSE)
+      && (((capture_group == 3'd1) && (start || (|in_flight[4:1])))
+          || ((capture_group == 3'd3) && (start || (|in_flight[5:1])))
+          || ((capture_group == 3'd5) && (start || (|in_flight[6:1]))))));
+
+  a_tile_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+    !(preamble_end && (start || (|in_flight[9:1]))));
 
   // Assertions start after the first reset, since the state before it is arbitrary
   logic reset_seen;
