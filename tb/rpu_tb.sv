@@ -1,8 +1,10 @@
 // Self-checking testbench of rpu_top, one run for each +test
 `timescale 1ns / 1ps
 
-`ifndef RPU_LANES
-`define RPU_LANES 16
+`ifdef RPU_LANES
+`define RPU_LANE_COUNT `RPU_LANES
+`else
+`define RPU_LANE_COUNT 16
 `endif
 
 module rpu_tb;
@@ -11,7 +13,7 @@ module rpu_tb;
   /* verilator lint_off ZERODLY */
 
   // Lane count of the top, 16 unless the build defines RPU_LANES
-  localparam int LANES           = `RPU_LANES;
+  localparam int LANES           = `RPU_LANE_COUNT;
   localparam int CELL_ROWS       = (2 * LANES + 6) / 8 + 1;
 
   localparam int MAX_DEPTH_BEATS = 4096;
@@ -111,9 +113,14 @@ module rpu_tb;
   logic [39:0]  scan_in = '0;
   logic [39:0]  scan_out;
 
+  // Sign-off builds the top at its own lane count, without an override
+`ifdef RPU_LANES
   rpu_top #(
     .LANES (LANES)
   ) dut (
+`else
+  rpu_top dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .depth_valid    (depth_valid),
