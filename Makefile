@@ -266,12 +266,58 @@ FLAT_REPORTS := $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_timing_$(run).txt
 LAYOUT_SOURCES := rtl constraints flow tools/synth.tcl tools/layout_hook.tcl tools/timing_hook.tcl
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: flat-timing flat-timing-start $(addprefix flat-run-,$(FLAT_RUNS)) check-flat-bad
+# Each level extracted with the other level's wires as context: the lane's
+# upper wires, then the top with those of every instance under it (which
+# also writes the top's wires over each instance), then the lane once for
+# each instance. The last step writes the manifest of the context SPEFs.
+CONTEXT := $(BUILD)/context
+CONTEXT_INPUTS := $(LANE)/final.odb $(LANE)/final.spef $(TOP)/final.odb $(TOP)/final.spef \
+  scripts/context_wires.tcl scripts/context_lane.tcl scripts/context_top.tcl scripts/check_report.tcl
+CONTEXT_REPORTS := $(CONTEXT)/context_lane_shapes.txt $(CONTEXT)/context_top.txt $(CONTEXT)/context_lanes.txt
+CONTEXT_MANIFEST := $(CONTEXT)/manifest.txt
+context_name = $(subst .,_,$(subst ],_,$(subst [,_,$(1))))
+context_top_env = CONTEXT_DB=$(TOP)/final.odb CONTEXT_BLOCK=rpu_lane CONTEXT_SHAPES=$(CONTEXT)/rpu_lane_shapes.txt \
+  CONTEXT_DIR=$(CONTEXT) CONTEXT_SPEF=$(TOP)/final.spef CONTEXT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CONTEXT_REPORT=$(CONTEXT)/context_top.txt
+# The lane's extraction under the top's wires in context file $(1), with
+# manifest $(2) and report $(3)
+context_lanes_env = CONTEXT_STEP=extract CONTEXT_DB=$(LANE)/final.odb CONTEXT_DIR=$(dir $(2)) CONTEXT_SHAPES=$(1) \
+  CONTEXT_SPEF=$(LANE)/final.spef CONTEXT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CONTEXT_TOP_SPEF=$(CONTEXT)/rpu_top.spef CONTEXT_MANIFEST=$(2) CONTEXT_REPORT=$(3)
+# A context step: script $(1), name $(2), so that its report is printed and
+# a step without a verdict fails
+context_step = $(call timing_run,scripts/$(1),$(CONTEXT)/$(2).log); status=$$?; \
+  grep '^PASS\|^FAIL' $(CONTEXT)/$(2).txt 2>/dev/null || tail -5 $(CONTEXT)/$(2).log; exit $$status
+
+.PHONY: context-spef check-context-bad
+context-spef: $(CONTEXT_INPUTS)
+	@mkdir -p $(CONTEXT)
+	@$(GUARD) begin $@ $(CONTEXT_REPORTS)
+	@CONTEXT_STEP=shapes CONTEXT_DB=$(LANE)/final.odb CONTEXT_DIR=$(CONTEXT) CONTEXT_REPORT=$(CONTEXT)/context_lane_shapes.txt \
+	  $(call context_step,context_lane.tcl,context_lane_shapes)
+	@$(context_top_env) $(call context_step,context_top.tcl,context_top)
+	@$(call context_lanes_env,$(CONTEXT)/rpu_lane_context.txt,$(CONTEXT_MANIFEST),$(CONTEXT)/context_lanes.txt) \
+	  $(call context_step,context_lane.tcl,context_lanes)
+	@$(GUARD) end $@ $(CONTEXT_REPORTS)
+
+# Flat timing on the context SPEFs, at SS and FF in both modes under the
+# plain and windowed readings. A run checks every file it reads against
+# the manifest.
+FLAT_CONTEXT_RUNS := $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach reading,plain windowed,$(corner)_$(mode)_$(reading))))
+FLAT_CONTEXT_REPORTS := $(foreach run,$(FLAT_CONTEXT_RUNS),$(TOP)/reports/flat_timing_context_$(run).txt)
+FLAT_CONTEXT_SPEF := {} $(CONTEXT)/rpu_top.spef $(foreach lane,$(LANE_INSTANCES),$(lane) $(CONTEXT)/$(call context_name,$(lane)).spef)
+corner_of = $(if $(filter ss_%,$(1)),SS,FF)
+# A context run of corner $(1), mode $(2) and reading $(3) into report $(4),
+# log $(5), with the parasitics $(6)
+flat_context_run = $(call flat_env,$(1),$(2),$(4),,$(3)) FLAT_SPEF='$(6)' FLAT_CONTEXT=$(CONTEXT_MANIFEST) \
+  $(call timing_run,scripts/flat_timing.tcl,$(5))
+
+.PHONY: flat-timing flat-timing-start $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix flat-context-run-,$(FLAT_CONTEXT_RUNS)) check-flat-bad
 
 flat-timing-start:
 	@git diff --quiet HEAD -- $(LAYOUT_SOURCES) || [ "$(origin LAYOUT_COMMIT)" != file ] || \
 	  { echo "FAIL flat timing: the layouts' sources have local changes, so name their commit with LAYOUT_COMMIT"; exit 1; }
-	@$(GUARD) begin flat-timing $(FLAT_REPORTS)
+	@$(GUARD) begin flat-timing $(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS)
 
 # One session each, which make -j can run side by side. A session passes
 # once its report holds a verdict, and flat-timing judges them all.
@@ -281,6 +327,12 @@ $(addprefix flat-run-,$(FLAT_RUNS)): flat-run-%: flat-timing-start $(FLAT_INPUTS
 	  $(call timing_run,scripts/flat_timing.tcl,$(FLAT)/flat_timing_$*.log); \
 	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/flat_timing_$*.log; \
 	  grep -q '^PASS flat timing\|^FAIL flat timing' $(TOP)/reports/flat_timing_$*.txt
+
+$(addprefix flat-context-run-,$(FLAT_CONTEXT_RUNS)): flat-context-run-%: flat-timing-start context-spef $(FLAT_INPUTS)
+	@mkdir -p $(FLAT) $(TOP)/reports
+	@$(call flat_context_run,$(call corner_of,$*),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$(TOP)/reports/flat_timing_context_$*.txt,$(FLAT)/flat_timing_context_$*.log,$(FLAT_CONTEXT_SPEF)); \
+	  grep '^PASS flat\|^FAIL flat\|rror' $(FLAT)/flat_timing_context_$*.log; \
+	  grep -q '^PASS flat timing\|^FAIL flat timing' $(TOP)/reports/flat_timing_context_$*.txt
 
 # Each level alone at SS and FF in both modes, under the same four readings
 # in one session: the lane on its own netlist and wires, the top on its own
@@ -308,10 +360,11 @@ alone-timing: $(addprefix alone-run-,$(ALONE_RUNS))
 # A miss under the windowed reading alone is open, not failed, while the
 # pending list names it (row flat_timing_windowed); the document fails on a
 # row under which nothing fails.
-flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_RUNS))
+FLAT_DOC_CONTEXT := --context-top $(CONTEXT)/context_top.txt --context-lanes $(CONTEXT)/context_lanes.txt
+flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix flat-context-run-,$(FLAT_CONTEXT_RUNS)) $(addprefix alone-run-,$(ALONE_RUNS))
 	@$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) --pending tb/pending --out doc/flat_timing.rst \
-	  $(FLAT_REPORTS) $(ALONE_REPORTS)
-	@$(GUARD) written flat-timing $(FLAT_REPORTS) $(ALONE_REPORTS)
+	  $(FLAT_DOC_CONTEXT) $(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS) $(ALONE_REPORTS)
+	@$(GUARD) written flat-timing $(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS) $(ALONE_REPORTS)
 	@$(GUARD) open flat-timing doc/flat_timing.rst
 
 # The flat check must fail on a stall that reaches one lane 400 ps late, in
@@ -324,10 +377,11 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS)) $(addprefix alone-run-,$(ALONE_
 # document must also stop on a report that names no such register, on a
 # report of the top alone without its paths into the SRAMs, and when git
 # can't give the state of the working tree.
-FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(ALONE_REPORTS)
+FLAT_OTHERS = $(filter-out %/flat_timing_ss_func_$(1).txt,$(FLAT_REPORTS)) $(FLAT_CONTEXT_REPORTS) $(ALONE_REPORTS)
 # The document must fail with message $(1) on reports $(2), with options $(3)
+# and the context extraction reports $(4) in place of the build's
 flat_doc_bad = sh scripts/expect_failure.sh "$(1)" \
-  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) $(3) --out $(FLAT)/bad/flat_timing.rst $(2)"
+  "$(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) $(or $(4),$(FLAT_DOC_CONTEXT)) $(3) --out $(FLAT)/bad/flat_timing.rst $(2)"
 check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_report_lane_missing.sed tests/cases/flat_pending_windowed \
   tests/cases/flat_budget_lane_register.tcl tests/cases/flat_report_budget_missing.sed tests/cases/alone_report_srams_missing.sed
 	@mkdir -p $(FLAT)/bad
@@ -348,10 +402,33 @@ check-flat-bad: $(FLAT_INPUTS) tests/cases/flat_stall_late.tcl tests/cases/flat_
 	@sed -f tests/cases/flat_report_budget_missing.sed $(TOP)/reports/flat_timing_ss_func_plain.txt > $(FLAT)/bad/flat_budget_missing.txt
 	@$(call flat_doc_bad,no port budget register of core_clk,$(FLAT)/bad/flat_budget_missing.txt $(call FLAT_OTHERS,plain))
 	@sed -f tests/cases/alone_report_srams_missing.sed $(BUILD)/alone/alone_timing_top_ss_func.txt > $(FLAT)/bad/alone_timing_top_ss_func.txt
-	@$(call flat_doc_bad,the line of paths into the SRAMs is missing,$(FLAT_REPORTS) $(filter-out %/alone_timing_top_ss_func.txt,$(ALONE_REPORTS)) $(FLAT)/bad/alone_timing_top_ss_func.txt)
+	@$(call flat_doc_bad,the line of paths into the SRAMs is missing,$(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS) $(filter-out %/alone_timing_top_ss_func.txt,$(ALONE_REPORTS)) $(FLAT)/bad/alone_timing_top_ss_func.txt)
 	@sh scripts/expect_failure.sh "FAIL flat timing document: git status: fatal" \
-	  "GIT_DIR=$(FLAT)/bad/no_repository $(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) \
-	   --out $(FLAT)/bad/flat_timing.rst $(FLAT_REPORTS) $(ALONE_REPORTS)"
+	  "GIT_DIR=$(FLAT)/bad/no_repository $(PYTHON) scripts/flat_timing_doc.py --commit $(LAYOUT_COMMIT) $(FLAT_DOC_CONTEXT) \
+	   --out $(FLAT)/bad/flat_timing.rst $(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS) $(ALONE_REPORTS)"
+
+# The context steps and runs must fail on a lane instance whose context
+# lost its wires, on a flat run that reads a lane's own SPEF in place of its
+# context SPEF, and on one whose context SPEF is missing. The document must
+# stop on a lanes' report that lacks lane 7, and without the context runs.
+CONTEXT_BAD := $(CONTEXT)/bad
+context_bad_spef = $(subst $(CONTEXT)/$(call context_name,$(1)).spef,$(2),$(FLAT_CONTEXT_SPEF))
+check-context-bad: tests/cases/context_lane_dropped.sed tests/cases/context_report_lane_missing.sed
+	@mkdir -p $(CONTEXT_BAD)
+	@sed -f tests/cases/context_lane_dropped.sed $(CONTEXT)/rpu_lane_context.txt > $(CONTEXT_BAD)/rpu_lane_context.txt
+	@sh scripts/expect_failure.sh "FAIL g_lane.7..u_lane has no context wires" \
+	  "$(call context_lanes_env,$(CONTEXT_BAD)/rpu_lane_context.txt,$(CONTEXT_BAD)/manifest.txt,$(CONTEXT_BAD)/context_lanes.txt) \
+	   $(call timing_run,scripts/context_lane.tcl,$(CONTEXT_BAD)/context_lanes.log); status=\$$?; cat $(CONTEXT_BAD)/context_lanes.txt; exit \$$status"
+	@test ! -f $(CONTEXT_BAD)/manifest.txt || { echo "FAIL the failed lane step left a manifest"; exit 1; }
+	@sh scripts/expect_failure.sh "FAIL context: g_lane.7..u_lane reads $(LANE)/final.spef, not its context extraction" \
+	  "$(call flat_context_run,SS,func,windowed,$(CONTEXT_BAD)/flat_lane_own.txt,$(CONTEXT_BAD)/flat_lane_own.log,$(call context_bad_spef,g_lane[7].u_lane,$(LANE)/final.spef)); \
+	   status=\$$?; cat $(CONTEXT_BAD)/flat_lane_own.log; exit \$$status"
+	@sh scripts/expect_failure.sh "FAIL $(CONTEXT_BAD)/missing/g_lane_3__u_lane.spef is missing" \
+	  "$(call flat_context_run,SS,func,windowed,$(CONTEXT_BAD)/flat_spef_missing.txt,$(CONTEXT_BAD)/flat_spef_missing.log,$(call context_bad_spef,g_lane[3].u_lane,$(CONTEXT_BAD)/missing/g_lane_3__u_lane.spef)); \
+	   status=\$$?; cat $(CONTEXT_BAD)/flat_spef_missing.log; exit \$$status"
+	@sed -f tests/cases/context_report_lane_missing.sed $(CONTEXT)/context_lanes.txt > $(CONTEXT_BAD)/context_lanes.txt
+	@$(call flat_doc_bad,lanes \[7\] missing,$(FLAT_REPORTS) $(FLAT_CONTEXT_REPORTS) $(ALONE_REPORTS),,--context-top $(CONTEXT)/context_top.txt --context-lanes $(CONTEXT_BAD)/context_lanes.txt)
+	@$(call flat_doc_bad,no report of SS func windowed,$(FLAT_REPORTS) $(filter-out %_ss_func_windowed.txt,$(FLAT_CONTEXT_REPORTS)) $(ALONE_REPORTS))
 
 # Gate-level simulation of the routed levels: scan shift through every
 # chain, and control outputs known after reset. The kit ships RVT cell models
@@ -843,7 +920,7 @@ signoff-function-top:
 # sign-off command on the lane and then on the top, and the project's own
 # checks. Every part runs, and any failure fails the target.
 SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift scan-capture reset-x reset-x-rtl \
-  check-make-calls check-route-bad check-flat-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad \
+  check-make-calls check-route-bad check-flat-bad check-context-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad \
   check-clock-report-bad
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.

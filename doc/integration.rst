@@ -41,7 +41,9 @@ netlist                  the scan-inserted, routed netlist of each level.
 SPEF                     the extraction of each routed database. The kit's
                          extraction rules hold a single model, so there is
                          one SPEF per level. The top's SPEF stops at the
-                         lane pins.
+                         lane pins, and neither level's SPEF counts the
+                         other level's wires (see Parasitics across the
+                         levels).
 SDC, func and shift      the constraints of each level as sign-off reads
                          them, one file per mode, with every clock, delay
                          and exception written out as numbers and nothing
@@ -73,6 +75,49 @@ false path from both reset pins. The timing models also leave out path
 exceptions that have ``-to`` or ``-through``, here the bounds on the
 crossings between ``core_clk`` and ``ring_clk``, so a model may be tighter
 than the macro itself.
+
+Parasitics across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane leaves M6 to the top, and the top runs much of its east-west
+wiring on M6 straight over the lanes' M5 wires, with its M7 signals and
+its M7 to M9 supply straps above them. Each level's own SPEF is extracted
+alone, so the lane's wires see nothing over them and the top's wires see
+nothing under them. ``make context-spef`` extracts each level again with
+the other level's wires as context and writes these files to
+``build/context/``:
+
+===========================  ==============================================
+file                         what it holds
+===========================  ==============================================
+``rpu_top.spef``             the top's nets, extracted with the M4 and M5
+                             wires and the M6 supply straps of all sixteen
+                             lanes placed under it. Lane wires over the
+                             lane's signal pins are left out, because the
+                             top's wires end on those pins.
+``g_lane_N__u_lane.spef``    the lane's nets as seen in instance
+                             ``g_lane[N].u_lane``: the lane's final database
+                             with the top's M6 to M9 wires over that
+                             instance's footprint, clipped to it and moved
+                             into the lane's coordinates with the instance's
+                             orientation (R0 for lanes 0 to 7, MX for lanes
+                             8 to 15). One file per instance, because each
+                             lies under different wires.
+``manifest.txt``             the instance that each file belongs to, which
+                             flat timing checks every file it reads against.
+===========================  ==============================================
+
+Every file holds exactly the nets of the level's own SPEF, with the same
+names, and is read as that file is, a lane's under its instance with
+``read_spef -path``. The extractor counts
+capacitance to a wire on another layer as capacitance to ground, and it
+never writes the other level's wires out as nets, so whatever a wire gains
+from the other level appears as extra capacitance to ground on its own
+net. No coupling capacitance names a net of the other level, so a
+crosstalk analysis sees the other level's wires as load but not as
+aggressors. The flat timing report gives the capacitance added to each
+level and the timing on these files beside the timing on each level's own.
+The hand-off carries each level's own SPEF only.
 
 Placement in the SoC
 --------------------
@@ -306,5 +351,8 @@ What rests on estimates
   reported and met into the SRAMs, but not as a whole: at release 1.3 it
   misses by 1.8 ps of hold flat at SS and 1.2 ps at FF (the flat timing
   report gives every path class).
+* The capacitance between the top's wires and the lanes' wires under them
+  is counted only in the flat runs on the context SPEFs, and there as
+  capacitance to ground. Crosstalk between the two levels is not analysed.
 * The IR drop takes the macro's own M9 supply pins as ideal sources, not
   the chip's bump map.

@@ -1,4 +1,5 @@
-# Setup and hold of rpu_top flat, on every lane's own netlist and wires, one corner and mode a session
+# Setup and hold of rpu_top flat, on every lane's own netlist and wires, one corner and mode a session.
+# The wires may be those extracted with the other level's as context (FLAT_CONTEXT).
 
 set lane_count 16
 set report_count 20
@@ -88,6 +89,39 @@ foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
 foreach {path file} $::env(FLAT_SPEF) {
     if {![file readable $file]} { fault "$file is missing" }
 }
+
+# Wires extracted with the other level's as context: every file read must
+# be the one that the context manifest gives its instance, and every
+# instance of the manifest must be read
+set context ""
+if {[info exists ::env(FLAT_CONTEXT)] && $::env(FLAT_CONTEXT) ne ""} {
+    set context $::env(FLAT_CONTEXT)
+    append summary ", context"
+    if {![file readable $context]} {
+        fault "context: the manifest $context is missing"
+    } else {
+        set channel [open $context]
+        set listed {}
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line path file
+            dict set listed $path $file
+        }
+        close $channel
+        set read_paths {}
+        foreach {path file} $::env(FLAT_SPEF) {
+            set what [expr {$path eq "" ? "the top" : $path}]
+            dict set read_paths $path 1
+            if {![dict exists $listed $path]} {
+                fault "context: $what is not in the manifest"
+            } elseif {[file normalize $file] ne [file normalize [dict get $listed $path]]} {
+                fault "context: $what reads $file, not its context extraction [dict get $listed $path]"
+            }
+        }
+        dict for {path file} $listed {
+            if {![dict exists $read_paths $path]} { fault "context: [expr {$path eq "" ? "the top" : $path}] of the manifest is not read" }
+        }
+    }
+}
 if {[llength $faults]} { finish $summary }
 
 say "Flat timing of $::env(FLAT_TOP) at $corner in $mode mode"
@@ -106,6 +140,7 @@ switch $reading {
         say "The delays are the tables' with crosstalk added, and no other term."
     }
 }
+if {$context ne ""} { say "Context: each level extracted with the other level's wires over or under it" }
 say
 
 # Libraries of one corner

@@ -41,7 +41,8 @@ READING_LINES = {
         re.compile(r"^The delays are the tables' with crosstalk added, and no other term\.$"),
     ],
 }
-VERDICT = re.compile(r"^(PASS|FAIL) flat timing (SS|FF) (func|shift)(?:, (bound|strict|windowed))?(?:: .*)?$")
+VERDICT = re.compile(r"^(PASS|FAIL) flat timing (SS|FF) (func|shift)(?:, (bound|strict|windowed))?(, context)?(?:: .*)?$")
+CONTEXT_LINE = "Context: each level extracted with the other level's wires over or under it"
 
 # Flat report tables
 WHOLE_HEADER = re.compile(r"^\s+check\s+WNS \(ps\)\s+TNS \(ps\)\s+failing endpoints\s+launched at ports$")
@@ -55,6 +56,9 @@ CLASS_ROW = re.compile(rf"^  (\S.*?)\s+(setup|hold)\s+(?:none|({NUMBER})\s+({NUM
 AGGRESSOR_PATH = re.compile(r"^  (\S.*) (setup|hold)$")
 AGGRESSOR_NET = re.compile(r"^    (\S+) +(\d+\.\d\d)(?:  (.*))?$")
 NEIGHBOUR = re.compile(r"^(\S+) (\d+\.\d\d)$")
+LEVEL_HEADING = "By level: worst slack at each level's endpoints, flat and signed off alone (ps)"
+LEVEL_HEADER = re.compile(r"^\s+level\s+check\s+flat\s+flat, register starts\s+alone$")
+LEVEL_ROW = re.compile(rf"^\s+(lanes|top)\s+(setup|hold)\s+({NUMBER}|none)\s+(?:{NUMBER}|none)\s+{NUMBER} at (?:SS|FF)$")
 BUDGET_CLOCKS = ("core_clk", "ring_clk")
 BUDGET_LINE = re.compile(r"^Port budgets of ")
 BUDGET = re.compile(r"^Port budgets of (\S+) count from (\S+), a register of (the top|g_lane\[\d+\]\.u_lane), for (\d+) ports$")
@@ -93,6 +97,20 @@ PATH_LINES = [
 ]
 # The listing and the lane table each round to 0.1 ps, so allow one step between them
 LISTING_TOLERANCE = 0.11
+
+# Reports of the context extraction
+EXTRACTION_TITLES = {
+    "top": re.compile(r"^Context extraction of (\S+) with the wires of every (\S+) under it$"),
+    "lanes": re.compile(r"^Context extraction of (\S+) under the top: each instance with the top's wires over it$"),
+}
+TOP_LAYERS = re.compile(r"^The top's wires over each instance, on (.+), go to its lane extraction$")
+OVER_HEADER = re.compile(r"^\s+instance\s+orient\s+boxes((?:\s+M\d+)+)$")
+OVER_ROW = re.compile(r"^\s+g_lane\[(\d+)\]\.u_lane\s+(R0|MX|MY|R180)\s+(\d+)((?:\s+\d+)+)$")
+ADDED_HEADER = re.compile(r"^\s+(?:instance\s+orient|level)\s+boxes\s+nets\s+grown\s+shrunk\s+before \(fF\)\s+after \(fF\)\s+added \(fF\)\s+added \(%\)$")
+ADDED_ROW = re.compile(r"^\s+(g_lane\[(\d+)\]\.u_lane\s+(?:R0|MX|MY|R180)|rpu_top)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+\.\d)\s+(\d+\.\d)\s+([+-]\d+\.\d)\s+([+-]\d+\.\d\d)$")
+LARGEST = re.compile(r"^Largest gain: (\S+) net (\S+), (\d+\.\d+) fF without the (?:top's|lanes') wires and (\d+\.\d+) fF with them \(\+(\d+\.\d+) fF, \+(\d+\.\d)%\)$")
+CROSSINGS = re.compile(r"^\s+(?:under|over) (\d+) crossings of the (?:top's|lanes') signal wires on the next layers?(?: up)?, most of (\S+) (M\d+) \((\d+)\)$")
+EXTRACTION_VERDICT = re.compile(r"^(PASS|FAIL) context extraction (rpu_lane, extract|rpu_top)(?:,.*|: .*)?$")
 
 # Report of one level alone
 ALONE_TITLE = re.compile(r"^Timing of (rpu_lane|rpu_top) alone at (SS|FF) in (func|shift) mode, in ps$")
@@ -279,6 +297,20 @@ def parse_flat(name, lines):
     if sorted(report["whole"]) != ["hold", "setup"]:
         raise ReportError(f"{name}: whole design table lacks setup or hold")
 
+    # Worst slack at the endpoints of each level
+    by_level = section(name, lines, LEVEL_HEADING)
+    if not by_level or not LEVEL_HEADER.match(by_level[0]):
+        raise ReportError(f"{name}: the table by level has no column header")
+    report["levels"] = {}
+    for line in by_level[1:]:
+        match = LEVEL_ROW.match(line)
+        if not match:
+            raise ReportError(f"{name}: unparsed line '{line}' in the table by level")
+        report["levels"][match.group(1, 2)] = None if match.group(3) == "none" else figure(name, match.group(3))
+    missing = [f"{level} {check}" for level in ("lanes", "top") for check in CHECKS if (level, check) not in report["levels"]]
+    if missing:
+        raise ReportError(f"{name}: the table by level lacks {', '.join(missing)}")
+
     # Register of each clock's port budgets
     report["budgets"] = {}
     for line in lines:
@@ -323,10 +355,12 @@ def parse_flat(name, lines):
             raise ReportError(f"{name}: '{heading}' has slack {listing['slack'][0]}, the lane table {worst[0]}")
         report["listings"][key] = listing
 
+    report["context"] = CONTEXT_LINE in lines
     match = VERDICT.match(last_line(lines))
     if not match:
         raise ReportError(f"{name}: the last line is no verdict")
-    if (match.group(2), match.group(3), match.group(4) or "plain") != (report["corner"], report["mode"], report["reading"]):
+    if (match.group(2), match.group(3), match.group(4) or "plain", bool(match.group(5))) != \
+            (report["corner"], report["mode"], report["reading"], report["context"]):
         raise ReportError(f"{name}: the verdict names another run than the title")
     report["verdict"] = match.group(1)
     return report
@@ -383,6 +417,63 @@ def parse_alone(name, lines):
     for line in lines[rest:]:
         if line != verdict and not ALONE_TAIL.match(line):
             raise ReportError(f"{name}: unparsed line '{line}'")
+    return report
+
+
+def parse_extraction(path, kind):
+    """Capacitance that the context adds, by instance or for the top, and the net that gained most."""
+    with open(path, encoding="utf-8") as handle:
+        lines = handle.read().split("\n")
+    if not EXTRACTION_TITLES[kind].match(lines[0]):
+        raise ReportError(f"{path}: not the {kind} report of the context extraction")
+    report = {"path": path, "added": {}, "over": {}, "layers": None, "largest": None}
+    header = None
+    for line in lines[1:]:
+        match = OVER_HEADER.match(line)
+        if match:
+            header = "over"
+            report["layers"] = match.group(1).split()
+            continue
+        if ADDED_HEADER.match(line):
+            header = "added"
+            continue
+        match = OVER_ROW.match(line)
+        if match and header == "over":
+            counts = [int(value) for value in match.group(4).split()]
+            if len(counts) != len(report["layers"]):
+                raise ReportError(f"{path}: unparsed line '{line}'")
+            report["over"][int(match.group(1))] = {"orient": match.group(2), "boxes": int(match.group(3)),
+                                                   "layers": dict(zip(report["layers"], counts))}
+            continue
+        match = ADDED_ROW.match(line)
+        if match and header == "added":
+            key = "top" if match.group(1) == "rpu_top" else int(match.group(2))
+            report["added"][key] = {"boxes": int(match.group(3)), "nets": int(match.group(4)), "grown": int(match.group(5)),
+                                    "shrunk": int(match.group(6)), "before": float(match.group(7)),
+                                    "after": float(match.group(8)), "added": float(match.group(9)), "share": float(match.group(10))}
+            continue
+        match = LARGEST.match(line)
+        if match:
+            report["largest"] = {"where": match.group(1), "net": match.group(2), "before": float(match.group(3)),
+                                 "after": float(match.group(4)), "added": float(match.group(5)), "share": float(match.group(6))}
+            continue
+        match = CROSSINGS.match(line)
+        if match and report["largest"] is not None:
+            report["largest"].update({"crossings": int(match.group(1)), "other": match.group(2),
+                                      "layer": match.group(3), "other_crossings": int(match.group(4))})
+    match = EXTRACTION_VERDICT.match(last_line(lines))
+    if not match:
+        raise ReportError(f"{path}: the last line is no verdict")
+    report["verdict"] = match.group(1)
+    if report["verdict"] == "PASS":
+        if report["largest"] is None or "crossings" not in report["largest"]:
+            raise ReportError(f"{path}: no net that gained most, or no wires crossing it")
+        wanted = ["top"] if kind == "top" else list(range(LANES))
+        missing = [key for key in wanted if key not in report["added"]]
+        if kind == "top":
+            missing += [lane for lane in range(LANES) if lane not in report["over"]]
+        if missing:
+            raise ReportError(f"{path}: {'lanes' if kind == 'lanes' else 'entries'} {missing} missing")
     return report
 
 
@@ -502,30 +593,31 @@ def clock_setting(runs):
     return func_period, shift_period, setup_uncertainty.pop(), hold_uncertainty.pop()
 
 
-def judge(runs, alone):
+def judge(runs, alone, context):
     """Failed runs and figures below zero of the judged readings, and failed runs of the others.
 
     Each failed run and failing figure comes with the reading it fails under,
     and a level alone fails under the windowed reading only if none of its
     plain figures fails. A flat run whose port budgets count from a lane's
     register fails under no reading, so that it is never taken for a
-    windowed miss."""
+    windowed miss. The runs on the wires of both levels are judged as the
+    flat runs are."""
     failed_runs = []
     failures = []
-    for reading in JUDGED:
-        for mode in MODES:
-            for corner in CORNERS:
-                run = runs[(corner, mode, reading)]
-                label = run_name(corner, mode, reading)
-                if run["verdict"] != "PASS":
-                    failed_runs.append((label, reading))
-                for check, value in run["whole"].items():
-                    if fails(value):
-                        failures.append((label, f"whole design {check}", value, reading))
-                for lane, figures in run["lanes"].items():
-                    for (path, check), value in figures.items():
-                        if fails(value):
-                            failures.append((label, f"{PATH_NAMES[path]} into lane {lane} {check}", value, reading))
+    flat = [(run_name(corner, mode, reading), reading, runs[(corner, mode, reading)])
+            for reading in JUDGED for mode in MODES for corner in CORNERS]
+    flat += [(f"{run_name(corner, mode, reading)}, context", reading, context[(corner, mode, reading)])
+             for reading in JUDGED for mode in MODES for corner in CORNERS]
+    for label, reading, run in flat:
+        if run["verdict"] != "PASS":
+            failed_runs.append((label, reading))
+        for check, value in run["whole"].items():
+            if fails(value):
+                failures.append((label, f"whole design {check}", value, reading))
+        for lane, figures in run["lanes"].items():
+            for (path, check), value in figures.items():
+                if fails(value):
+                    failures.append((label, f"{PATH_NAMES[path]} into lane {lane} {check}", value, reading))
     for level in LEVELS:
         for mode in MODES:
             for corner in CORNERS:
@@ -540,27 +632,142 @@ def judge(runs, alone):
                             failing.add(reading)
                 if report["verdict"] != "PASS":
                     failed_runs.append((label, "plain" if "plain" in failing or not failing else "windowed"))
-    for (corner, mode, reading), run in runs.items():
+    reported = [(run_name(corner, mode, reading), reading, runs[(corner, mode, reading)])
+                for reading in REPORTED for mode in MODES for corner in CORNERS]
+    for label, reading, run in flat + reported:
         if any(level != "top" for register, level in run["budgets"].values()):
-            label = run_name(corner, mode, reading)
             failed_runs = [item for item in failed_runs if item[0] != label] + [(label, "budgets")]
     reported_failures = [run_name(corner, mode, reading) for reading in REPORTED for mode in MODES for corner in CORNERS
                          if runs[(corner, mode, reading)]["verdict"] != "PASS"]
     return failed_runs, failures, reported_failures
 
 
-def document(runs, alone, commit, script, pending, tree):
+def worst_into_lanes(run, check):
+    """Worst slack of the stall and the plane bus into any lane, with the lane."""
+    return min(((run["lanes"][lane][(path, check)], lane) for lane in range(LANES) for path in PATH_NAMES),
+               key=lambda item: item[0][0])
+
+
+def context_section(runs, context, extraction):
+    """Timing on the wires of both levels, against each level's own wires."""
+    top, lanes = extraction["top"], extraction["lanes"]
+    out = heading("Both levels' wires together")
+    out += paragraph(
+        "The runs above read each level's own extraction. The top's wires stop at the lane "
+        "pins, and nothing lies over a lane when it is extracted. The lane leaves M6 to the "
+        "top, though, and much of the top's east-west wiring runs on M6 straight over the "
+        "lanes' M5 wires. To count the capacitance between them, each level is also extracted "
+        "with the other level's wires as context, and the design is timed flat on those "
+        "wires at both corners and in both modes, under the plain and windowed readings. "
+        "These runs are judged like the others.")
+    out += paragraph(
+        "Each lane instance is extracted from a copy of the lane's final database that holds "
+        f"the top's wires over its footprint on {names(top['layers'])}, clipped to the "
+        "footprint and moved into the lane's coordinates with the instance's orientation. "
+        "The top is extracted with the wires of every lane on the lane's two highest signal "
+        "layers and its supply straps, placed as the instances are. Lane wires over the "
+        "lane's signal pins are left out, because the top's wires end on those pins. The "
+        "other level's signal wires go in as one special net without pins, and its supply "
+        "wires join the level's own supply net of the same kind.")
+    out += paragraph(
+        "The extractor keeps only the coupling between wires on the same layer as coupling "
+        "capacitance, and counts the capacitance to wires on other layers as capacitance to "
+        "ground, within a level as well. It writes no special net, so whatever a wire gains "
+        "from the other level's wires ends up as capacitance to ground on its own net, and "
+        "each context SPEF holds exactly the nets of the level's own SPEF, which the "
+        "extraction step checks. The other level's wires therefore add load, but they are "
+        "no aggressors in the windowed reading.")
+    rows = []
+    for lane in range(LANES):
+        over, added = top["over"][lane], lanes["added"][lane]
+        rows.append([str(lane), over["orient"]] + [str(over["layers"][layer]) for layer in top["layers"][:2]]
+                    + [f"{added['grown']:,}", f"{added['before']:.1f}", f"{added['after']:.1f}",
+                       f"{added['added']:+.1f}", f"{added['share']:+.2f}"])
+    added = top["added"]["top"]
+    rows.append(["top", "", "", "", f"{added['grown']:,}", f"{added['before']:.1f}", f"{added['after']:.1f}",
+                 f"{added['added']:+.1f}", f"{added['share']:+.2f}"])
+    out += table(["lane", "orient"] + [f"top's\nboxes\n{layer}" for layer in top["layers"][:2]]
+                 + ["nets\ngrown", "total\nown (fF)", "total\ncontext (fF)", "added\n(fF)", "added\n(%)"], rows)
+    shrunk = sum(lanes["added"][lane]["shrunk"] for lane in range(LANES)) + added["shrunk"]
+    out += paragraph(
+        f"The top row counts the top's {added['nets']:,} nets, of which {added['grown']:,} "
+        "gained capacitance. "
+        + ("No net of either level lost capacitance." if not shrunk else
+           f"{shrunk:,} nets, counted over the top and every lane instance, lost capacitance."))
+    largest = lanes["largest"]
+    out += paragraph(
+        f"The lane net that gained most is ``{largest['net']}`` in ``{largest['where']}``: "
+        f"{largest['before']:.3f} fF on the lane's own wires and {largest['after']:.3f} fF "
+        f"with the top's wires over it, {largest['added']:.3f} fF ({largest['share']:.1f}%) more. "
+        f"It lies under {largest['crossings']} crossings of the top's signal wires on the layer "
+        f"above, the most of them ({largest['other_crossings']}) of the top's net "
+        f"``{largest['other']}`` on {largest['layer']}.")
+    largest = top["largest"]
+    out += paragraph(
+        f"On the top, ``{largest['net']}`` gained most: {largest['before']:.3f} fF on the "
+        f"top's own wires and {largest['after']:.3f} fF with the lanes' wires under it, "
+        f"{largest['added']:.3f} fF ({largest['share']:.1f}%) more, over {largest['crossings']} "
+        f"crossings of lane signal wires, among them {largest['other_crossings']} of "
+        f"``{largest['other']}`` on {largest['layer']}.")
+    out += paragraph(
+        "The whole design on each level's own wires and on the wires of both levels, with the "
+        "change:")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for reading in JUDGED:
+                own, both = runs[(corner, mode, reading)], context[(corner, mode, reading)]
+                row = [mode, corner, reading]
+                for check in CHECKS:
+                    row += [shown(own["whole"][check]), shown(both["whole"][check]),
+                            change(own["whole"][check][0], both["whole"][check][0])]
+                rows.append(row + [both["verdict"]])
+    out += table(["mode", "corner", "reading"] + [f"{check}\n{wires}" for check in CHECKS for wires in ("own", "both", "change")]
+                 + ["run"], rows)
+    out += paragraph(
+        "The worst slack at the endpoints of each level, flat, on each level's own wires and "
+        "on the wires of both levels:")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for reading in JUDGED:
+                row = [mode, corner, reading]
+                for level in ("lanes", "top"):
+                    for check in CHECKS:
+                        row += [shown(run["levels"][(level, check)]) for run in (runs[(corner, mode, reading)], context[(corner, mode, reading)])]
+                rows.append(row)
+    out += table(["mode", "corner", "reading"] + [f"{level}\n{check}\n{wires}" for level in ("lanes", "top") for check in CHECKS
+                                                  for wires in ("own", "both")], rows)
+    out += paragraph(
+        "The worst stall or plane bus path into any lane, with the lane in parentheses:")
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for reading in JUDGED:
+                row = [mode, corner, reading]
+                for check in CHECKS:
+                    for run in (runs[(corner, mode, reading)], context[(corner, mode, reading)]):
+                        value, lane = worst_into_lanes(run, check)
+                        row.append(f"{shown(value)} ({lane})")
+                rows.append(row)
+    out += table(["mode", "corner", "reading"] + [f"{check}\n{wires}" for check in CHECKS for wires in ("own", "both")], rows)
+    return out
+
+
+def document(runs, alone, commit, script, pending, tree, context, extraction):
     design = runs[("SS", "func", "plain")]["design"]
     factors = runs[("SS", "func", "bound")]["factors"]
     func_period, shift_period, setup_uncertainty, hold_uncertainty = clock_setting(runs)
-    failed_runs, failures, reported_failures = judge(runs, alone)
+    failed_runs, failures, reported_failures = judge(runs, alone, context)
 
     # Introduction and readings
     title = f"Flat timing of {design}"
     out = [title, "=" * len(title), ""]
     out += paragraph(
-        f"This document is generated by ``{script}`` from the sixteen reports of "
-        "``make flat-timing`` and the eight of ``make alone-timing``, which time the routed "
+        f"This document is generated by ``{script}`` from the twenty-four flat reports of "
+        "``make flat-timing``, sixteen on each level's own wires and eight on the wires of "
+        "both levels, the eight of ``make alone-timing`` and the two of ``make "
+        "context-spef``, which time and extract the routed "
         f"lane and top of commit {commit}. Changes belong in the script, not here. When it "
         f"was generated, the working tree was {describe(tree, literal=True)}.")
     out += paragraph(
@@ -619,6 +826,8 @@ def document(runs, alone, commit, script, pending, tree):
         out += paragraph(f"Of the runs that are only reported, {names(reported_failures)} failed.")
     else:
         out += paragraph("Every run that is only reported passed as well.")
+
+    out += context_section(runs, context, extraction)
 
     # Port budgets
     out += heading("Port budgets")
@@ -787,7 +996,8 @@ def document(runs, alone, commit, script, pending, tree):
     out += heading("Verdict")
     out += paragraph(
         "The verdict counts only the judged runs, which are the plain and windowed flat runs "
-        "and the plain and windowed readings of each level alone.")
+        "on each level's own wires and on the wires of both levels, and the plain and "
+        "windowed readings of each level alone.")
     if failed_runs:
         out += paragraph(f"These runs failed: {names([label for label, reading in failed_runs])}.")
     if failures:
@@ -821,6 +1031,8 @@ def main():
     parser.add_argument("--commit", required=True, help="commit of the layouts that the reports read")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pending", help="the project's pending list, whose row flat_timing_windowed lists a windowed miss")
+    parser.add_argument("--context-top", required=True, help="report of the top's context extraction")
+    parser.add_argument("--context-lanes", required=True, help="report of the lanes' context extraction")
     parser.add_argument("reports", nargs="+", help="flat and level timing reports, in any order")
     args = parser.parse_args()
 
@@ -844,10 +1056,19 @@ def main():
 
     runs = {}
     alone = {}
+    context = {}
     try:
+        extraction = {"top": parse_extraction(args.context_top, "top"), "lanes": parse_extraction(args.context_lanes, "lanes")}
+        failed = [report["path"] for report in extraction.values() if report["verdict"] != "PASS"]
+        if failed:
+            raise ReportError(f"the context extraction failed ({', '.join(failed)})")
         for path in args.reports:
             report = parse_report(path)
-            if report["kind"] == "flat":
+            if report["kind"] == "flat" and report["context"]:
+                if report["reading"] not in JUDGED:
+                    raise ReportError(f"{path}: a {report['reading']} run on the wires of both levels, which this document does not take")
+                reports, key = context, (report["corner"], report["mode"], report["reading"])
+            elif report["kind"] == "flat":
                 reports, key = runs, (report["corner"], report["mode"], report["reading"])
             else:
                 reports, key = alone, (report["level"], report["corner"], report["mode"])
@@ -859,9 +1080,11 @@ def main():
                    if (corner, mode, reading) not in runs]
         missing += [alone_name(level, corner, mode) for level in LEVELS for corner in CORNERS for mode in MODES
                     if (level, corner, mode) not in alone]
+        missing += [f"{run_name(corner, mode, reading)}, context" for mode in MODES for corner in CORNERS for reading in JUDGED
+                    if (corner, mode, reading) not in context]
         if missing:
             raise ReportError(f"no report of {', '.join(missing)}")
-        if len({report["design"] for report in runs.values()}) != 1:
+        if len({report["design"] for report in list(runs.values()) + list(context.values())}) != 1:
             raise ReportError("the flat runs time different designs")
         factors = {report["factors"] for key, report in runs.items() if key[2] in REPORTED}
         factors |= {report["factors"] for report in alone.values()}
@@ -869,7 +1092,8 @@ def main():
             raise ReportError(f"the bound and strict readings use different coupling factors: {sorted(factors)}")
 
         tree = changed_files()
-        lines, messages, open_items = document(runs, alone, args.commit, "scripts/flat_timing_doc.py", pending, tree)
+        lines, messages, open_items = document(runs, alone, args.commit, "scripts/flat_timing_doc.py", pending, tree,
+                                               context, extraction)
     except (OSError, ReportError, TreeError) as error:
         print(f"FAIL flat timing document: {error}")
         return 1

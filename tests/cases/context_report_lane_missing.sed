@@ -1,0 +1,2 @@
+# The lanes' context report without lane 7
+/^  g_lane\[7\]\.u_lane /d
