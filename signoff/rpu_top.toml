@@ -63,6 +63,11 @@ from = ["u_config.cfg_request", "u_config.status_ack", "u_config_sync.cfg_ack", 
 reason = "request, acknowledge and the core's loaded and reload flags of the four-phase handshakes, each through two flip-flops in the receiving domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst"]
+reason = "the ring's reset register, through two flip-flops in the core, which takes the ring's request only while it is low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.staging_ratio", "u_config.staging_near"]
 to = ["u_config_sync.pending_ratio", "u_config_sync.pending_near"]
