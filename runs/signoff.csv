@@ -12,16 +12,16 @@ rpu_lane,synth_cells,9064
 rpu_lane,timed_endpoints,10782
 rpu_lane,wire_length_um,43877.6
 rpu_top,bench_pixels_per_kilocycle,1000
-rpu_top,cell_area_um2,6511.09
+rpu_top,cell_area_um2,6539.42
 rpu_top,core_area_um2,31054.2
 rpu_top,die_area_um2,100926
-rpu_top,excepted_endpoints,196
+rpu_top,excepted_endpoints,200
 rpu_top,exceptions,9
-rpu_top,hold_slack_ns,0.003315
+rpu_top,hold_slack_ns,0.004528
 rpu_top,max_delays_ns,0.909
 rpu_top,period_ns,0.909
-rpu_top,power_mw,134.095
-rpu_top,setup_slack_ns,0.090509
-rpu_top,synth_cells,33604
-rpu_top,timed_endpoints,47577
-rpu_top,wire_length_um,778260
+rpu_top,power_mw,134.176
+rpu_top,setup_slack_ns,0.088167
+rpu_top,synth_cells,33211
+rpu_top,timed_endpoints,47922
+rpu_top,wire_length_um,776862
