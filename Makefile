@@ -631,9 +631,14 @@ slvt-share: rpu_lane-final rpu_top-final
 	@$(PYTHON) scripts/slvt_share.py rpu_lane=$(LANE)/final.def rpu_top=$(TOP)/final.def
 
 # Hold buffers of each routed level, by the kind of pin that they delay
-hold-buffers: rpu_lane-final rpu_top-final
+hold-buffers: rpu_lane-final rpu_top-final check-hold-bad
 	@$(PYTHON) scripts/hold_buffers.py --top rpu_lane $(LANE)/final.v
 	@$(PYTHON) scripts/hold_buffers.py --top rpu_top $(TOP)/final.v
+
+# The count fails on a hold buffer whose loads it cannot find
+check-hold-bad:
+	@sh scripts/expect_failure.sh "FAIL hold buffers: 1 chains drive no pin" \
+	  "$(PYTHON) scripts/hold_buffers.py --top rpu_top tests/cases/hold_buffers_dangling.v"
 
 # Outline, utilization and SLVT share of each routed level
 FIGURE_LEFS := $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(SRAM_LEFS) $(LANE_VIEWS)/rpu_lane.lef
@@ -935,7 +940,7 @@ signoff: lane-route top-route
 # The test command of every landing
 ci: check-model bench-lanes
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci check-hold-bad
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
-.PHONY: slvt-share hold-buffers level-figures clock-report-lane clock-report-top check-route-bad
+.PHONY: slvt-share hold-buffers check-hold-bad level-figures clock-report-lane clock-report-top check-route-bad

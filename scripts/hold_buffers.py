@@ -23,8 +23,13 @@ def read_netlist(path, top):
         ports.add(declaration.group(1))
     instances, connected = parse_netlist(body)
     cells = {name: (master, pins) for name, (master, pins, _) in instances.items()}
-    loads = {net: [(name, pin) for name, pin in pins if pin not in OUTPUTS]
-             for net, pins in connected.items()}
+    loads = {}
+    for net, pins in connected.items():
+        # A bus pin joined to a concatenation, such as an SRAM's address,
+        # loads each net inside the braces
+        members = [part.strip() for part in net.strip("{}").split(",")] if net.startswith("{") else [net]
+        for member in members:
+            loads.setdefault(member, []).extend((name, pin) for name, pin in pins if pin not in OUTPUTS)
     return cells, loads, ports
 
 
@@ -79,14 +84,22 @@ def main():
     # A chain of hold buffers counts once, at its first buffer
     driven = {cells[name][1]["Y"] for name in holds}
     counts = Counter()
+    unclassified = []
     for name in holds:
         if cells[name][1]["A"] in driven:
             continue
-        for found in classify(cells, loads, ports, name):
-            counts[found] += 1
+        found = classify(cells, loads, ports, name)
+        if not found:
+            unclassified.append(name)
+        for each in found:
+            counts[each] += 1
     print(f"{args.top}: {len(holds)} hold buffers, {sum(1 for name in holds if cells[name][1]['A'] not in driven)} chains")
     for found, count in counts.most_common():
         print(f"  {found:<18} {count}")
+    if unclassified:
+        print(f"FAIL hold buffers: {len(unclassified)} chains drive no pin that was found, "
+              f"for example {unclassified[0]}")
+        return 1
     return 0
 
 
