@@ -48,4 +48,5 @@ mutation run catches 30 of 30 and 20 of 20.
 After the repairs at the ports (``runs/port_repairs.rst``, commit
 7b9ba81) a new draw caught 29 of 30 over all modules and 19 of 20 in
 control logic. The survivors were lane 9's reset held inactive and the
-sequencer's ``previous_last`` reset, both listed above.
+sequencer's ``previous_last`` reset, both listed above. The release 1.6
+run of commit 4320f16 gave the same figures and the same two survivors.

@@ -118,3 +118,6 @@ release_1.5,b05fa9d,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.5: make si
 release_1.5,b05fa9d,rpu_top,signoff,87.2,0.0,4.0,,0,6534.6,release 1.5: same run; SIGNOFF PASS with --release; spread 28.1 ps and skew 39.6 ps at SS; SRAMs -18.1 to +6.2 ps at SS; 1383 hold buffers; SLVT 8.6%; power 134.08 mW; strict flat -2.6 SS -4.1 FF
 mend_check,ba887bb,rpu_top,trim,,,,,,,the launch-register procedure and comment mend rerun on a copy of the release 1.5 build: lane ECO database and top cts.def and trim.def byte for byte those of the release
 context_flat,946af12,rpu_top,flat,13.9,0.0,1.1,,,,"flat on the context SPEFs of the f3ea8fa build (each lane under the top's M6 to M9 wires, the top over the lanes' M4 to M6): windowed setup SS 15.0 to 13.9, windowed hold FF 1.1 unchanged, top's own windowed hold FF 2.5 to 1.7; lanes +1.75 to +2.95% wire capacitance, top +0.47%; all 8 runs PASS"
+release_1.6,4320f16,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.6: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layout byte for byte that of release 1.4
+release_1.6,4320f16,rpu_top,signoff,88.2,0.0,4.5,,0,6539.4,"release 1.6: same run; SIGNOFF FAIL with --release on the design check's bench/runs (14 runs, at most 12), SIGNOFF OPEN without; spread 31.8 ps and skew 43.8 ps at SS; SRAMs -16.5 to +5.7 ps at SS; 1593 hold buffers (cap 1485); SLVT 6.9%; power 134.18 mW; strict flat -1.5 SS -7.2 FF; mutants 29/30 and 19/20"
+rebuild_1.5,f3ea8fa,rpu_top,final,,,,,,,"release 1.5 layout built again (make lane-route top-route) for the hold buffer comparison: top GDS 9db74e55 again; 1383 hold buffers in 894 chains by the mended count"
