@@ -637,8 +637,7 @@ def judge(runs, alone, context):
     for label, reading, run in flat + reported:
         if any(level != "top" for register, level in run["budgets"].values()):
             failed_runs = [item for item in failed_runs if item[0] != label] + [(label, "budgets")]
-    reported_failures = [run_name(corner, mode, reading) for reading in REPORTED for mode in MODES for corner in CORNERS
-                         if runs[(corner, mode, reading)]["verdict"] != "PASS"]
+    reported_failures = [label for label, reading, run in reported if run["verdict"] != "PASS"]
     return failed_runs, failures, reported_failures
 
 
@@ -651,6 +650,9 @@ def worst_into_lanes(run, check):
 def context_section(runs, context, extraction):
     """Timing on the wires of both levels, against each level's own wires."""
     top, lanes = extraction["top"], extraction["lanes"]
+    # Each judged flat run on each level's own wires and on both levels' wires
+    pairs = [((mode, corner, reading), runs[(corner, mode, reading)], context[(corner, mode, reading)])
+             for mode in MODES for corner in CORNERS for reading in JUDGED]
     out = heading("Both levels' wires together")
     out += paragraph(
         "The runs above read each level's own extraction. The top's wires stop at the lane "
@@ -713,43 +715,36 @@ def context_section(runs, context, extraction):
         "The whole design on each level's own wires and on the wires of both levels, with the "
         "change:")
     rows = []
-    for mode in MODES:
-        for corner in CORNERS:
-            for reading in JUDGED:
-                own, both = runs[(corner, mode, reading)], context[(corner, mode, reading)]
-                row = [mode, corner, reading]
-                for check in CHECKS:
-                    row += [shown(own["whole"][check]), shown(both["whole"][check]),
-                            change(own["whole"][check][0], both["whole"][check][0])]
-                rows.append(row + [both["verdict"]])
+    for key, own, both in pairs:
+        row = list(key)
+        for check in CHECKS:
+            row += [shown(own["whole"][check]), shown(both["whole"][check]),
+                    change(own["whole"][check][0], both["whole"][check][0])]
+        rows.append(row + [both["verdict"]])
     out += table(["mode", "corner", "reading"] + [f"{check}\n{wires}" for check in CHECKS for wires in ("own", "both", "change")]
                  + ["run"], rows)
     out += paragraph(
         "The worst slack at the endpoints of each level, flat, on each level's own wires and "
         "on the wires of both levels:")
     rows = []
-    for mode in MODES:
-        for corner in CORNERS:
-            for reading in JUDGED:
-                row = [mode, corner, reading]
-                for level in ("lanes", "top"):
-                    for check in CHECKS:
-                        row += [shown(run["levels"][(level, check)]) for run in (runs[(corner, mode, reading)], context[(corner, mode, reading)])]
-                rows.append(row)
+    for key, own, both in pairs:
+        row = list(key)
+        for level in ("lanes", "top"):
+            for check in CHECKS:
+                row += [shown(run["levels"][(level, check)]) for run in (own, both)]
+        rows.append(row)
     out += table(["mode", "corner", "reading"] + [f"{level}\n{check}\n{wires}" for level in ("lanes", "top") for check in CHECKS
                                                   for wires in ("own", "both")], rows)
     out += paragraph(
         "The worst stall or plane bus path into any lane, with the lane in parentheses:")
     rows = []
-    for mode in MODES:
-        for corner in CORNERS:
-            for reading in JUDGED:
-                row = [mode, corner, reading]
-                for check in CHECKS:
-                    for run in (runs[(corner, mode, reading)], context[(corner, mode, reading)]):
-                        value, lane = worst_into_lanes(run, check)
-                        row.append(f"{shown(value)} ({lane})")
-                rows.append(row)
+    for key, own, both in pairs:
+        row = list(key)
+        for check in CHECKS:
+            for run in (own, both):
+                value, lane = worst_into_lanes(run, check)
+                row.append(f"{shown(value)} ({lane})")
+        rows.append(row)
     out += table(["mode", "corner", "reading"] + [f"{check}\n{wires}" for check in CHECKS for wires in ("own", "both")], rows)
     return out
 

@@ -23,13 +23,8 @@ def read_netlist(path, top):
         ports.add(declaration.group(1))
     instances, connected = parse_netlist(body)
     cells = {name: (master, pins) for name, (master, pins, _) in instances.items()}
-    loads = {}
-    for net, pins in connected.items():
-        # A bus pin joined to a concatenation, such as an SRAM's address,
-        # loads each net inside the braces
-        members = [part.strip() for part in net.strip("{}").split(",")] if net.startswith("{") else [net]
-        for member in members:
-            loads.setdefault(member, []).extend((name, pin) for name, pin in pins if pin not in OUTPUTS)
+    loads = {net: [(name, pin) for name, pin in pins if pin not in OUTPUTS]
+             for net, pins in connected.items()}
     return cells, loads, ports
 
 
@@ -83,17 +78,16 @@ def main():
         return 1
     # A chain of hold buffers counts once, at its first buffer
     driven = {cells[name][1]["Y"] for name in holds}
+    starts = [name for name in holds if cells[name][1]["A"] not in driven]
     counts = Counter()
     unclassified = []
-    for name in holds:
-        if cells[name][1]["A"] in driven:
-            continue
+    for name in starts:
         found = classify(cells, loads, ports, name)
         if not found:
             unclassified.append(name)
         for each in found:
             counts[each] += 1
-    print(f"{args.top}: {len(holds)} hold buffers, {sum(1 for name in holds if cells[name][1]['A'] not in driven)} chains")
+    print(f"{args.top}: {len(holds)} hold buffers, {len(starts)} chains")
     for found, count in counts.most_common():
         print(f"  {found:<18} {count}")
     if unclassified:

@@ -76,7 +76,11 @@ def parse_netlist(text):
         pins = dict(PIN.findall(match[3]))
         instances[name] = (cell, pins, match)
         for pin, net in pins.items():
-            loads.setdefault(net, []).append((name, pin))
+            # A bus pin joined to a concatenation, such as an SRAM's
+            # address, connects each net inside the braces
+            members = [part.strip() for part in net.strip("{}").split(",")] if net.startswith("{") else [net]
+            for member in members:
+                loads.setdefault(member, []).append((name, pin))
     return instances, loads
 
 
