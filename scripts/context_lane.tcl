@@ -35,10 +35,7 @@ if {$step eq "shapes"} {
         fault "$design has no signal wires"
         finish $check $summary
     }
-    set highest 0
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} { set highest [$layer getRoutingLevel] }
-    }
+    set highest [highest_routing_level]
     set levels [levels_between [expr {$top_level - $context_depth + 1}] $highest]
 
     # The top's wires end on the signal pins, so lane metal over a pin would

@@ -85,10 +85,7 @@ if {[llength $faults]} { finish $check $summary }
 
 # The top's wires over the lanes: every layer above the lane's highest
 # signal layer, signal and supply
-set highest 0
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} { set highest [$layer getRoutingLevel] }
-}
+set highest [highest_routing_level]
 set above [levels_between [expr {[level_of_layer $lane_top] + 1}] $highest]
 file mkdir $::env(CONTEXT_DIR)
 set context_path [file join $::env(CONTEXT_DIR) ${master_name}_context.txt]

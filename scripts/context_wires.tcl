@@ -105,6 +105,15 @@ proc net_kind {net} {
     expr {$type in {POWER GROUND} ? $type : "signal"}
 }
 
+# Highest routing level of the technology
+proc highest_routing_level {} {
+    set highest 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $highest} { set highest [$layer getRoutingLevel] }
+    }
+    return $highest
+}
+
 # Routing levels from the first to the last given
 proc levels_between {first last} {
     set levels {}
