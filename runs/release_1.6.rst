@@ -8,8 +8,11 @@ beside them. ``make signoff`` exited 2 after 49 minutes, because the
 top's ``--release`` run failed on the design check's run count; every
 other part of it passed. ``make handoff`` exited 0 after 6 minutes. The
 clone stood beside the locked limits and testbench, so sign-off's
-``lock`` check compared them. Later commits change the hold buffer count's
-script and the records only.
+``lock`` check compared them. Later commits change no layout stage's input:
+only the hold buffer count, the netlist parser that it shares with the scan
+shift bench, the flat timing document's and the context extraction's
+scripts (each run again on this build with the same results, but for run
+times) and the records.
 
 An earlier build, laid out at commit 7b9ba81 and signed off at 65a9797
 (the layout stages have the same inputs at both and at 4320f16), gave the

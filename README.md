@@ -22,7 +22,7 @@ and no cycle is lost at tile and frame boundaries. Flat timing now also
 runs on both levels extracted with the other level's wires above or below
 them (`runs/context_extraction.rst`). The top's layout is new, and the
 lane's is that of release 1.4, byte for byte. The figures below are the
-release 1.6 run of commit 4320f16; the commits after it change the hold buffer count's script and the records only. Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9),
+release 1.6 run of commit 4320f16; the commits after it change no layout stage's input: only the hold buffer count, the shared netlist parser and the flat timing and context scripts (each shown to give the same results on the release build) and the records. Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9),
 1.2 (commit 589dea2), 1.3 (commit f70e799), 1.4 (commit 3d2641d) and 1.5
 (commit b05fa9d) stay buildable from their commits, but the locked design
 description of the top now names two more bench runs, so their sign-off
