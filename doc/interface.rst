@@ -114,10 +114,12 @@ bits       field
 =========  ============================================================
 
 Throughput is one pixel per cycle while both input streams keep up and the
-composer is ready. With the composer ready, a tile's first pixel leaves at most
-16 L + 100 cycles after its last depth beat and at most 16 cycles after the
-last quad of its window. Inside a frame, the last pixels of a tile can also
-wait for the depth beats of the tiles behind it (specification, Stall).
+composer is ready. With the composer ready, a tile's first pixel leaves by the
+later of two times: 16 L + 100 cycles after the latest of its last depth beat,
+the last pixel of the tile before it and, unless the tile ends its frame, the
+last depth beat of the next tile; and 16 cycles after the last quad of its
+window. Unless the next tile ends the frame, a tile's last 19 pixels also wait
+for the depth beats of the tile after it (specification, Stall).
 
 Configuration ring
 ------------------

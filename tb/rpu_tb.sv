@@ -35,10 +35,11 @@ module rpu_tb;
   localparam int TEXEL_DROP_REPORTS = 8;
   localparam int GAP_REPORTS     = 200;
 
-  // The documents give no latency from a tile's last depth beat to its first pixel. We allow
-  // one tile period for the raster (specification, Pipeline) and TAIL_FRONT_CYCLES for the
-  // grid store, vertex unit, setup, readout and blend, then 16 L pixels at one a cycle
-  // (interface, Pixel stream) and TAIL_SLACK_CYCLES.
+  // Frame A of the frame tail runs is one tile that ends its frame and reaches an idle block,
+  // so its first pixel is due 16 L + 100 cycles after its last depth beat (interface, Pixel
+  // stream): one tile period for the raster (specification, Pipeline) and TAIL_FRONT_CYCLES
+  // for the grid store, vertex unit, setup, readout and blend. Its 16 L pixels then leave at
+  // one a cycle, and TAIL_SLACK_CYCLES are allowed on top.
   localparam int TAIL_FRONT_CYCLES = 100;
   localparam int TAIL_SLACK_CYCLES = 32;
   localparam int TAIL_BOUND = 16 * LANES + TAIL_FRONT_CYCLES + TILE_PIXELS + TAIL_SLACK_CYCLES;
