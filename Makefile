@@ -624,7 +624,14 @@ bench-lanes:
 	@mkdir -p $(SIM)/lanes
 	@status=0; $(foreach lanes,$(BENCH_LANES),$(foreach test,$(BENCH_LANE_TESTS),$(call bench_lane_run,$(lanes),$(test)))) exit $$status
 
-.PHONY: bench-lanes
+# The top testbench runs the tests that +test names after commas in turn, and a name
+# that is not a test fails the run, here after the test named before it has passed
+BENCH_BAD_TESTS := window_reuse,no_such_test
+check-bench-names-bad:
+	@sh scripts/expect_failure.sh 'BENCH FAIL unknown test "no_such_test"' \
+	  "timeout $(BENCH_TIMEOUT) $(call sim_run,rpu_tb,$(BENCH_SOURCES),,+test=$(BENCH_BAD_TESTS))"
+
+.PHONY: bench-lanes check-bench-names-bad
 
 # SLVT share of each routed level
 slvt-share: rpu_lane-final rpu_top-final
@@ -926,7 +933,7 @@ signoff-function-top:
 # checks. Every part runs, and any failure fails the target.
 SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift scan-capture reset-x reset-x-rtl \
   check-make-calls check-route-bad check-flat-bad check-context-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad \
-  check-clock-report-bad
+  check-clock-report-bad check-bench-names-bad
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.
 CHECKS_MAKE := $(MAKE)
@@ -940,7 +947,7 @@ signoff: lane-route top-route
 # The test command of every landing
 ci: check-model bench-lanes
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
-	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci check-hold-bad
+	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci check-hold-bad check-bench-names-bad
 
 .PHONY: lane-count check-model signoff-function signoff-function-lane signoff-function-top signoff ci
 .PHONY: slvt-share hold-buffers check-hold-bad level-figures clock-report-lane clock-report-top check-route-bad

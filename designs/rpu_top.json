@@ -76,15 +76,13 @@
       "+test=ready_offsets",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring_hold",
+      "+test=ring_hold,ring_core_reset_hold",
       "+test=uncommitted_reset",
       "+test=edges",
       "+test=window_reuse",
-      "+test=frame_end",
+      "+test=frame_end,frame_tail_window_late",
       "+test=grid_burst",
-      "+test=backpressure +seed=2",
-      "+test=frame_tail_window_late",
-      "+test=ring_core_reset_hold"
+      "+test=backpressure +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and later read again against the requirements
 for a second set of cases. Each row gives the failing case, its severity,
 the fix that is now in the specification and the interface description,
-and the test or run that covers it. A test named here is a run of the
-top-level testbench (``tb/rpu_tb.sv``, selected by ``+test=``) unless it
-says otherwise.
+and the test or run that covers it. A test named here is a test of the
+top-level testbench (``tb/rpu_tb.sv``, whose ``+test=`` names one test or
+several after commas) unless it says otherwise.
 
 First review
 ------------

@@ -1491,11 +1491,24 @@ module rpu_tb;
     check_frames(frame_count);
   endtask
 
+  // +test names one test, or several after commas. They run in the order given in the one
+  // simulation, each from its own bring-up; the first that fails ends the run, and so does
+  // a name that is not a test.
   initial begin : main
+    string test_list;
+    string test_names [$];
     string test_name;
+    int name_start;
     int period_ps;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    name_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.909;
     period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
@@ -1505,10 +1518,7 @@ module rpu_tb;
     core_sample_ns = (period_ps / 4) / 1000.0;
     core_random = xorshift(32'h2545_F491 ^ (seed * 32'h9E37_79B9));
     ring_random = xorshift(32'h6A09_E667 ^ (seed * 32'h85EB_CA6B));
-    $display("test %s, seed %0d, core clock %0d ps, %0d lanes", test_name, seed, period_ps, LANES);
-    if (LANES != 16 && test_name != "v_clamp" && test_name != "throughput") begin
-      fail($sformatf("test %s has cases for 16 lanes only", test_name));
-    end
+    $display("test %s, seed %0d, core clock %0d ps, %0d lanes", test_list, seed, period_ps, LANES);
 
     fork
       forever begin
@@ -1526,24 +1536,31 @@ module rpu_tb;
       ring_loop();
     join_none
 
-    case (test_name)
-      "workload":          test_workload();
-      "backpressure":      test_backpressure();
-      "ready_offsets":     test_ready_offsets();
-      "core_reset":        test_core_reset();
-      "ring_reset":        test_ring_reset();
-      "ring_hold":         test_ring_hold();
-      "uncommitted_reset": test_uncommitted_reset();
-      "edges":             test_edges();
-      "window_reuse":      test_single_case("window_reuse");
-      "frame_end":         test_frame_end();
-      "grid_burst":        test_grid_burst();
-      "frame_tail_window_late": test_frame_tail_window_late();
-      "ring_core_reset_hold": test_ring_core_reset_hold();
-      "v_clamp":           test_single_case($sformatf("lanes%0d/v_clamp", LANES));
-      "throughput":        test_throughput();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[t]) begin
+      test_name = test_names[t];
+      $display("test %s, %0d of %0d", test_name, t + 1, test_names.size());
+      if (LANES != 16 && test_name != "v_clamp" && test_name != "throughput") begin
+        fail($sformatf("test %s has cases for 16 lanes only", test_name));
+      end
+      case (test_name)
+        "workload":          test_workload();
+        "backpressure":      test_backpressure();
+        "ready_offsets":     test_ready_offsets();
+        "core_reset":        test_core_reset();
+        "ring_reset":        test_ring_reset();
+        "ring_hold":         test_ring_hold();
+        "uncommitted_reset": test_uncommitted_reset();
+        "edges":             test_edges();
+        "window_reuse":      test_single_case("window_reuse");
+        "frame_end":         test_frame_end();
+        "grid_burst":        test_grid_burst();
+        "frame_tail_window_late": test_frame_tail_window_late();
+        "ring_core_reset_hold": test_ring_core_reset_hold();
+        "v_clamp":           test_single_case($sformatf("lanes%0d/v_clamp", LANES));
+        "throughput":        test_throughput();
+        default:             fail($sformatf("unknown test \"%s\"", test_name));
+      endcase
+    end
     $display("%0d core cycles, %0d ring cycles", core_cycle, ring_cycle);
     pass();
   end
