@@ -143,4 +143,5 @@ before any decision reads it, because every use of it also needs
 The design description names 14 bench runs, and the sign-off command takes
 twelve at most, so its design check stays open on that item
 (``tb/pending``). Its bench, gate-level, mutant and coverage checks run all
-14.
+14. At release 1.7 the locked description lists twelve runs that hold the
+same 14 tests, and the top is signed off (``runs/release_1.7.rst``).

@@ -49,4 +49,6 @@ After the repairs at the ports (``runs/port_repairs.rst``, commit
 7b9ba81) a new draw caught 29 of 30 over all modules and 19 of 20 in
 control logic. The survivors were lane 9's reset held inactive and the
 sequencer's ``previous_last`` reset, both listed above. The release 1.6
-run of commit 4320f16 gave the same figures and the same two survivors.
+run of commit 4320f16 gave the same figures and the same two survivors,
+and so did the release 1.7 run of commit ad9a515, whose twelve bench runs
+hold the same 14 tests.

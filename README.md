@@ -12,39 +12,40 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.6 is commit 4320f16 (`runs/release_1.6.rst`). It repairs five
-faults at the top's ports (`runs/port_repairs.rst`): a frame's last pixels
-no longer wait for the next frame's window or second tile, register writes
-on the ring never wait (a commit written while the core is in reset
-stopped the ring), the core takes the ring's request only once the ring's
-own reset has acted, and at 12 and 14 lanes v is clamped into the window
-and no cycle is lost at tile and frame boundaries. Flat timing now also
-runs on both levels extracted with the other level's wires above or below
-them (`runs/context_extraction.rst`). The top's layout is new, and the
-lane's is that of release 1.4, byte for byte. The figures below are the
-release 1.6 run of commit 4320f16; the commits after it change no layout stage's input: only the hold buffer count, the shared netlist parser and the flat timing and context scripts (each shown to give the same results on the release build) and the records. Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9),
-1.2 (commit 589dea2), 1.3 (commit f70e799), 1.4 (commit 3d2641d) and 1.5
-(commit b05fa9d) stay buildable from their commits, but the locked design
-description of the top now names two more bench runs, so their sign-off
-`lock` check no longer matches. The layout of release 1.5 was rebuilt here
-from commit f3ea8fa and gave its top GDS with the release record's
-SHA-256. Releases are named by their commits: the repository carries no
-tag.
+Release 1.7 is commit ad9a515 (`runs/release_1.7.rst`), and both levels
+are signed off. The top's bench runs each test that `+test` names, one or
+several after commas, so the locked design description's twelve runs hold
+its 14 tests. The layouts are those of release 1.6 (commit 4320f16,
+`runs/release_1.6.rst`), byte for byte, and the lane's those of release
+1.4. Release 1.6 repaired five faults at the top's ports
+(`runs/port_repairs.rst`): a frame's last pixels no longer wait for the
+next frame's window or second tile, register writes on the ring never wait
+(a commit written while the core is in reset stopped the ring), the core
+takes the ring's request only once the ring's own reset has acted, and at
+12 and 14 lanes v is clamped into the window and no cycle is lost at tile
+and frame boundaries. Flat timing also runs on both levels extracted with
+the other level's wires above or below them
+(`runs/context_extraction.rst`). The figures below are the release 1.7
+run of commit ad9a515; the commits after it hold its records and the two
+documents that it regenerated. Releases 1.0 (commit 20ae886), 1.1 (commit
+497a2b9), 1.2 (commit 589dea2), 1.3 (commit f70e799), 1.4 (commit
+3d2641d), 1.5 (commit b05fa9d) and 1.6 (commit 4320f16) stay buildable
+from their commits, but the locked design description of the top has
+changed since, so their sign-off `lock` check no longer matches. The
+layout of release 1.5 was rebuilt here from commit f3ea8fa and gave its
+top GDS with the release record's SHA-256. Releases are named by their
+commits: the repository carries no tag.
 
 ## Targets and results
 
-The lane is signed off at release 1.6 and the top is not. `make signoff`
-rebuilt both levels from a clean checkout of the release commit into an
-empty build folder. The lane gave SIGNOFF PASS with `--release`. The top
-failed `--release` on one item, which stands in `tb/pending`: the locked
-design description names 14 bench runs and the sign-off command takes
-twelve at most. Without `--release` the top gave SIGNOFF OPEN with every
-other check passed, its bench, gate-level, mutant and coverage checks
-among them, all on the 14 runs. Every own check passed, and `make handoff`
-passed its check (`runs/release_1.6.rst`). Of the aims that the project
-set itself at earlier releases, the top's hold buffer cap is missed.
+Both levels are signed off at release 1.7. `make signoff` rebuilt both
+levels from a clean checkout of the release commit into an empty build
+folder, and each gave SIGNOFF PASS with `--release`. Every own check
+passed, and `make handoff` passed its check (`runs/release_1.7.rst`). Of
+the aims that the project set itself at earlier releases, the top's hold
+buffer cap is missed.
 
-| target | specification or release aim | measured at release 1.6 | source |
+| target | specification or release aim | measured at release 1.7 | source |
 |---|---|---|---|
 | core clock, setup at SS | 909 ps | lane +51.3 ps, top +88.2 ps; flat +47.1 ps | sign-off `slack`; `make flat-timing` |
 | hold at FF | 8 ps uncertainty | lane +1.4 ps, top +4.5 ps; flat +2.5 ps | sign-off `slack`; `make flat-timing` |
@@ -56,10 +57,10 @@ set itself at earlier releases, the top's hold buffer cap is missed.
 | top registers' spread | at most 45 ps at SS (aim since release 1.5) | 31.8 ps at SS, 23.5 ps at FF | `doc/clock_report.rst` |
 | skew across both levels | at most 100 ps | 43.8 ps at SS, 27.8 ps at FF (39.6 and 25.0 at release 1.5) | `doc/clock_report.rst` |
 | insertion delay | at most 595 ps | 323.2 to 366.9 ps at SS, 193.4 to 221.2 ps at FF | `doc/clock_report.rst` |
-| hold buffers | at most 1,485 top, 44 lane (aim since release 1.3) | not met at the top: 1,593 (1,383 at release 1.5); lane 29 | `make hold-buffers`; `runs/release_1.6.rst` |
+| hold buffers | at most 1,485 top, 44 lane (aim since release 1.3) | not met at the top: 1,593 (1,383 at release 1.5); lane 29 | `make hold-buffers`; `runs/release_1.6.rst`, Hold buffers |
 | power at sign-off (TT, workload) | at most 1% over release 1.4 (134.10 mW top, 2.400 mW lane) | top 134.18 mW, lane 2.400 mW | sign-off `power` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles; 1000 at 12, 14 and 16 lanes on 83 tiles in 12 frames | bench `+test=workload`; `make bench-lanes` |
-| function | bit-exact to the model | every top and lane run passes, on RTL and netlists, the top's 14 runs among them | sign-off `bench`, `gatesim` |
+| function | bit-exact to the model | every top and lane run passes, on RTL and netlists, the top's 14 tests in twelve runs among them | sign-off `bench`, `gatesim` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 29/30 and 19/20 | sign-off `mutants`; `runs/rpu_top_mutants.rst` |
 | coverage | 90% lines and branches | lane 100% and 100%, top 99.5% and 98.6% | sign-off `coverage` |
 | lane outline | 1:2 at 58% | 37.584 x 75.060 um (2,821 um2) | `make level-figures` |
@@ -77,8 +78,8 @@ set itself at earlier releases, the top's hold buffer cap is missed.
 
 The figures come from the sign-off runs and the own checks of the release
 run; the cell counts from the layout reports of the same build
-(`build/*/reports/final_figures.txt`). The lane's layout is that of
-release 1.4, so its figures are unchanged.
+(`build/*/reports/final_figures.txt`). The layouts are those of release
+1.6, and the lane's those of release 1.4, so the figures are theirs.
 
 ## Status
 
@@ -89,7 +90,7 @@ top's ports; both testbenches, with mutants and coverage, and the top's
 bench at 12 and 14 lanes; the lane count; constraints by mode; synthesis,
 scan, floorplan, power grid, placement, clock trees, routing, the ECO
 after routing and threshold recovery of both levels, with GDS; sign-off of
-the lane; the top at 2:1; crosstalk analysed by timing windows and met at
+both levels; the top at 2:1; crosstalk analysed by timing windows and met at
 SS and FF in both modes, flat and at each level alone, with the timing
 views of both levels written under it; flat timing on an extraction of
 each level with the other level's wires as context; the bound reading of
@@ -106,21 +107,16 @@ timed in the shift mode at sign-off; a scan cell file of each level in
 the hand-off, which the capture check reads; the flat timing and per-lane
 clock reports and the hand-off manifest, naming the commit of the layouts
 they timed and any file that differed from it; `make signoff`; `make
-handoff` with its check; releases 1.0 to 1.6; a top clock tree whose
+handoff` with its check; releases 1.0 to 1.7; a top clock tree whose
 clock gates stand by their registers and whose branches to gate groups
 and SRAMs are bounded in what they push the tree's own sinks; a trim of
 the SRAM clocks on the routed wires; weighted scan capture patterns.
 
-Open: the top's sign-off at release. Its design check fails one item,
-listed in `tb/pending` with a reason that starts with `tool:`. The locked
-design description names 14 bench runs, and the sign-off command takes
-twelve at most. Every other check of the top passes without `--release`
-(SIGNOFF OPEN), and its bench, gate-level, mutant and coverage checks run
-and pass all 14. Two aims of earlier releases stay missed and stand in
-`tb/pending` under keys of the project's own, which sign-off does not
-judge: the strict reading of crosstalk as a whole (`strict_reading`), and
-three SRAM clocks outside 0 to 15 ps before their earliest launch register
-at SS (`sram_clock_window`). One aim of release 1.3 is missed at release
+Open: two aims of earlier releases stay missed and stand in `tb/pending`
+under keys of the project's own, which sign-off does not judge: the strict
+reading of crosstalk as a whole (`strict_reading`), and three SRAM clocks
+outside 0 to 15 ps before their earliest launch register at SS
+(`sram_clock_window`). One aim of release 1.3 is missed since release
 1.6 and stands there too: the top's 1,593 hold buffers against the cap of
 1,485 (`hold_buffers`). The top alone's windowed hold at FF, missed at
 release 1.5, is met again (+2.8 ps against release 1.4's +2.6 ps).
@@ -136,14 +132,11 @@ RTL: frozen at commit 00434ee, changed in commit 377089a to drop the
 unused bits of the plane bus (`runs/rtl_freeze.rst`), and changed at
 release 1.6 for the repairs at the top's ports, each with a failing bench
 run behind it (`runs/port_repairs.rst`). The lane's RTL is unchanged at
-release 1.6. Releases 1.1, 1.2, 1.3 and
-1.5 changed layouts only, and release 1.4 changed neither. A later RTL
+release 1.6. Releases 1.1, 1.2, 1.3 and 1.5 changed layouts only, and
+releases 1.4 and 1.7 changed neither. A later RTL
 change needs a reason from a report, a review or a failing test.
 
 Known weaknesses:
-- The top is not signed off at release 1.6, because the sign-off command
-  takes twelve bench runs at most and the locked design description names
-  14 (`tb/pending`). Its other checks pass.
 - The top has 1,593 hold buffers, over the cap of 1,485 kept since
   release 1.3 (1,383 at release 1.5). Most of the rise lies at registers
   that the repairs at the ports added or whose inputs they changed (the
@@ -246,7 +239,8 @@ netlist; the top through the scan swap (on the routed lane's views); the
 checks of the floorplan and of the flow on bad inputs; the lane-count
 script; the early sign-off of both levels; and the four-state reset check
 on the RTL, the lane's scan capture with 4 patterns on its final
-netlist, and the hold buffer count on its bad input.
+netlist, the hold buffer count on its bad input, and the top bench on an unknown
+test name.
 
 `make signoff` runs outside CI. It takes both levels to GDS from the
 sources (at the top with a stage between routing and the ECO that trims
@@ -257,12 +251,13 @@ outline and SLVT figures, flat timing and each level alone under four
 readings of crosstalk and flat timing on both levels extracted with each
 other's wires (which writes `doc/flat_timing.rst`), worst paths by
 class, the power split, scan shift, scan capture and four-state reset on
-the final netlists, the clock report's bad inputs, and a dry run of the checks for undefined make names. `make handoff` then writes the per-lane clock report
+the final netlists, the clock report's bad inputs, the top bench on an
+unknown test name, and a dry run of the checks for undefined make names. `make handoff` then writes the per-lane clock report
 (`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
 netlists, SPEF, SDC of each mode, the scan description, the scan cell
 files and both reports into `build/handoff/`, checks them in a fresh
 session, writes a manifest, and runs the check's bad inputs. Each release is the run of both from an empty build folder
-(`runs/release_1.0.rst` to `runs/release_1.6.rst`).
+(`runs/release_1.0.rst` to `runs/release_1.7.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images routed-images`
