@@ -631,7 +631,19 @@ check-bench-names-bad:
 	@sh scripts/expect_failure.sh 'BENCH FAIL unknown test "no_such_test"' \
 	  "timeout $(BENCH_TIMEOUT) $(call sim_run,rpu_tb,$(BENCH_SOURCES),,+test=$(BENCH_BAD_TESTS))"
 
-.PHONY: bench-lanes check-bench-names-bad
+# The top bench on a case that its sign-off runs do not name, in the simulator's four
+# states at 16 lanes: the turns case, whose triangles with vertices 0 and 1 below the
+# last pixel centre row and vertex 2 above it must be drawn. The run must exit 0 and
+# print BENCH PASS, with no BENCH FAIL.
+BENCH_CASE_RUN := +test=backpressure +case=turns +seed=1
+BENCH_CASE_LOG := $(SIM)/cases/rpu_tb_turns.log
+bench-cases:
+	@mkdir -p $(SIM)/cases
+	@timeout $(BENCH_TIMEOUT) $(call sim_run,rpu_tb,$(BENCH_SOURCES),,$(BENCH_CASE_RUN)) > $(BENCH_CASE_LOG) 2>&1 \
+	  && grep -q '^BENCH PASS' $(BENCH_CASE_LOG) && ! grep -q '^BENCH FAIL' $(BENCH_CASE_LOG); result=$$?; \
+	echo "$(BENCH_CASE_RUN): $$(grep -m1 '^BENCH' $(BENCH_CASE_LOG) || tail -1 $(BENCH_CASE_LOG))"; exit $$result
+
+.PHONY: bench-lanes check-bench-names-bad bench-cases
 
 # SLVT share of each routed level
 slvt-share: rpu_lane-final rpu_top-final
@@ -933,7 +945,7 @@ signoff-function-top:
 # checks. Every part runs, and any failure fails the target.
 SIGNOFF_CHECKS := clock-report-top level-figures flat-timing worst-paths power-split scan-shift scan-capture reset-x reset-x-rtl \
   check-make-calls check-route-bad check-flat-bad check-context-bad check-scan-bad check-capture-bad check-reset-x-bad check-guard-bad check-power-bad \
-  check-clock-report-bad check-bench-names-bad
+  check-clock-report-bad check-bench-names-bad bench-cases
 # The checks' make is named through CHECKS_MAKE, because make -n runs any
 # recipe line that names $(MAKE), and here that would start both sign-off runs.
 CHECKS_MAKE := $(MAKE)
@@ -945,7 +957,7 @@ signoff: lane-route top-route
 	exit $$status
 
 # The test command of every landing
-ci: check-model bench-lanes
+ci: check-model bench-lanes bench-cases
 	$(MAKE) -j 2 --no-print-directory signoff-function-lane signoff-function-top
 	$(MAKE) --no-print-directory ci-flow lane-count reset-x-rtl scan-capture-lane-ci check-hold-bad check-bench-names-bad
 

@@ -309,6 +309,38 @@ def overlap_case(root):
     return write_top_case(root, "overlap", frames, windows, 0x18, 0x100)
 
 
+TURN_DEPTH = 1024
+TURN_WINDOW = 104
+
+
+def turned_frame(angle, tile_x, tile_y):
+    """A frame of one tile turned by `angle` about the origin, at depth TURN_DEPTH.
+
+    The parallax (pixels at z = 1, so 64 times as many here) carries the source point
+    12 pixels into the window, at TURN_WINDOW, to 3.75 pixels below the tile's centre.
+    A row of turned grid vertices then lies a quarter pixel below the last pixel centre
+    row, and the next row 8 pixels above it.
+    """
+    cosine, sine = round(math.cos(angle)), round(math.sin(angle))
+    source = TURN_WINDOW + 12
+    shift_x = tile_x + 8 - (cosine * source - sine * source)
+    shift_y = tile_y + 11.75 - (sine * source + cosine * source)
+    scale = TURN_DEPTH / 65536
+    pose = pose_delta(angle=angle, centre=(0.0, 0.0), parallax=(shift_x * scale, shift_y * scale))
+    tile = make_tile(tile_x, tile_y, TURN_WINDOW, TURN_WINDOW, lambda sx, sy: TURN_DEPTH, last=True)
+    return pose, [tile]
+
+
+def turns_case(root):
+    # A quarter and a half turn, at one depth, where the parallax moves the turned window
+    # onto the tile. In triangles of half 1 under the quarter turn and of half 0 under the
+    # half turn, vertices 0 and 1 lie below the last pixel centre row and vertex 2 above
+    # it, so the bounding-box cull must read all three vertices for that row.
+    frames = [turned_frame(math.pi / 2, 128, 128), turned_frame(math.pi, 160, 128)]
+    windows = [source_window(tile, scene_texel) for _, tiles in frames for tile in tiles]
+    return write_top_case(root, "turns", frames, windows, 0x20, 0x100)
+
+
 # Lane cases
 
 FULL_TILE = ((-400, -400), (1200, -400), (-400, 1200))
@@ -581,6 +613,7 @@ CASES = {
     "window_reuse": window_reuse_case,
     "cfg": config_cases,
     "overlap": overlap_case,
+    "turns": turns_case,
     "lane_random": lane_random_case,
     "lane_edges": lane_edges_case,
 }

@@ -327,6 +327,33 @@ def test_overlap_case_uses_every_seed():
     assert area_entries == set(range(64)), sorted(set(range(64)) - area_entries)
 
 
+def test_turns_case_needs_every_vertex_in_last_row_cull():
+    # A triangle whose vertices 0 and 1 (in slot order) lie below the last pixel centre row
+    # and vertex 2 at or above it is drawn. Taking it for one below the row, as a cull that
+    # reads vertices 0 and 1 alone would, changes pixels, in a triangle of each half.
+    frames, ratio, near = read_top_case("turns")
+    last_centre = 16 * (rpu.LANES - 1) + 8
+    halves = set()
+    for frame in frames:
+        for tile in frame.tiles:
+            vertices = rpu.tile_vertices(frame.pose, tile.grid, tile.wx, tile.wy, near)
+            triangles = rpu.setup_tile(vertices, tile.tile_x, tile.tile_y, ratio)
+            pixels = rpu.raster_tile(triangles)
+            for slot, triangle in enumerate(triangles):
+                cell, half = divmod(slot, 2)
+                cj, ci = divmod(cell, rpu.CELL_COLUMNS)
+                if cj >= rpu.CELL_ROWS or not triangle.valid:
+                    continue
+                ys = [rpu.clamp(vertices[cj + dj][ci + di][0].y16 - 16 * tile.tile_y, -32768, 32767)
+                      for di, dj in rpu.CELL_HALVES[half]]
+                if min(ys[0], ys[1]) > last_centre >= ys[2]:
+                    culled = list(triangles)
+                    culled[slot] = rpu.Triangle(first=triangle.first)
+                    if rpu.raster_tile(culled) != pixels:
+                        halves.add(half)
+    assert halves == {0, 1}, sorted(halves)
+
+
 def test_uncommitted_ratio_shows_in_cfg_a():
     # The top bench writes RATIO 0x30 without a commit during a core reset, and tells the
     # committed set of cfg_a from it by the pixels

@@ -52,3 +52,23 @@ sequencer's ``previous_last`` reset, both listed above. The release 1.6
 run of commit 4320f16 gave the same figures and the same two survivors,
 and so did the release 1.7 run of commit ad9a515, whose twelve bench runs
 hold the same 14 tests.
+
+A fault outside the draw
+------------------------
+
+A one-line fault in setup's bounding-box cull makes the last clause, all
+three vertices below the last pixel centre row, read an element past the
+end of the three-vertex array in place of vertex 2. None of the twelve
+sign-off runs shows it: no case that they load holds a drawn triangle with
+vertices 0 and 1 below that row and vertex 2 at or above it. The ``turns``
+case holds such triangles in both halves (a quarter turn and a half turn),
+and ``make bench-cases`` runs the top bench on it (``+test=backpressure
++case=turns +seed=1``) in the simulator's four states, where the missing
+element is unknown and the triangles are dropped. With the fault applied
+to a copy of the sources that run failed at pixel 132 (tile 0, row 8,
+column 4: a hole, 80000000, where 1bb7e2d7 was expected); without it, it
+passes. The sign-off's two-state build of the bench draws unknown values at
+random from its seed: with the fault, the same run failed with seeds 1 and
+3 and passed with seed 2. The model's check that the case keeps, in each
+half, such a triangle whose cull changes its tile's pixels was seen to
+fail when pointed at the ``overlap`` case, which holds none.

@@ -232,8 +232,9 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's tests; the top's bench at 12, 14 and 16 lanes (`make
-bench-lanes`); `signoff run --only lock,design,bench,mutants,coverage` of
-both levels; the lane's layout
+bench-lanes`) and on the `turns` case, which no sign-off run names, in
+four states (`make bench-cases`); `signoff run --only
+lock,design,bench,mutants,coverage` of both levels; the lane's layout
 through global placement with its checks and the equivalence proof of its
 netlist; the top through the scan swap (on the routed lane's views); the
 checks of the floorplan and of the flow on bad inputs; the lane-count
@@ -252,8 +253,9 @@ readings of crosstalk and flat timing on both levels extracted with each
 other's wires (which writes `doc/flat_timing.rst`), worst paths by
 class, the power split, scan shift, scan capture and four-state reset on
 the final netlists, the clock report's bad inputs, the top bench on an
-unknown test name, and a dry run of the checks for undefined make names. `make handoff` then writes the per-lane clock report
-(`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
+unknown test name and on the `turns` case, and a dry run of the checks
+for undefined make names. `make handoff` then writes the per-lane clock
+report (`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
 netlists, SPEF, SDC of each mode, the scan description, the scan cell
 files and both reports into `build/handoff/`, checks them in a fresh
 session, writes a manifest, and runs the check's bad inputs. Each release is the run of both from an empty build folder
