@@ -314,7 +314,8 @@ TURN_WINDOW = 104
 
 
 def turned_frame(angle, tile_x, tile_y):
-    """A frame of one tile turned by `angle` about the origin, at depth TURN_DEPTH.
+    """A frame of one tile turned by `angle`, a whole number of quarter turns, about the
+    origin, at depth TURN_DEPTH.
 
     The parallax (pixels at z = 1, so 64 times as many here) carries the source point
     12 pixels into the window, at TURN_WINDOW, to 3.75 pixels below the tile's centre.

@@ -51,7 +51,7 @@ control logic. The survivors were lane 9's reset held inactive and the
 sequencer's ``previous_last`` reset, both listed above. The release 1.6
 run of commit 4320f16 gave the same figures and the same two survivors,
 and so did the release 1.7 run of commit ad9a515, whose twelve bench runs
-hold the same 14 tests.
+hold the same 14 tests, and the release 1.8 run of commit 66bc30f.
 
 A fault outside the draw
 ------------------------

@@ -123,3 +123,5 @@ release_1.6,4320f16,rpu_top,signoff,88.2,0.0,4.5,,0,6539.4,"release 1.6: same ru
 rebuild_1.5,f3ea8fa,rpu_top,final,,,,,,,"release 1.5 layout built again (make lane-route top-route) for the hold buffer comparison: top GDS 9db74e55 again; 1383 hold buffers in 894 chains by the mended count"
 release_1.7,ad9a515,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.7: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layout byte for byte that of release 1.4
 release_1.7,ad9a515,rpu_top,signoff,88.2,0.0,4.5,,0,6539.4,"release 1.7: same run; SIGNOFF PASS with --release, the design check at 12 runs holding the 14 tests; layout byte for byte that of release 1.6; 1593 hold buffers (cap 1485); strict flat -1.5 SS -7.2 FF; mutants 29/30 and 19/20"
+release_1.8,66bc30f,rpu_lane,signoff,51.3,0.0,1.4,,0,1642.4,release 1.8: make signoff then make handoff from a clean clone into an empty build folder; SIGNOFF PASS with --release; layout byte for byte that of release 1.4
+release_1.8,66bc30f,rpu_top,signoff,88.2,0.0,4.5,,0,6539.4,"release 1.8: same run; SIGNOFF PASS with --release; layout byte for byte that of release 1.6; make bench-cases passed on the turns case; 1593 hold buffers (cap 1485); strict flat -1.5 SS -7.2 FF; mutants 29/30 and 19/20"

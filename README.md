@@ -12,10 +12,14 @@ configuration ring).
 
 ![rpu_top after routing](doc/images/rpu_top_routed.png)
 
-Release 1.7 is commit ad9a515 (`runs/release_1.7.rst`), and both levels
-are signed off. The top's bench runs each test that `+test` names, one or
-several after commas, so the locked design description's twelve runs hold
-its 14 tests. The layouts are those of release 1.6 (commit 4320f16,
+Release 1.8 is commit 66bc30f (`runs/release_1.8.rst`), and both levels
+are signed off. Against release 1.7 (commit ad9a515) it adds a top case,
+`turns`, with triangles whose vertices 0 and 1 lie below the last pixel
+centre row and vertex 2 above it, which the top bench runs in four states
+in CI and in `make signoff` (`make bench-cases`); no sign-off run names
+it. The top's bench runs each test that `+test` names, one or several
+after commas, so the locked design description's twelve runs hold its 14
+tests. The layouts are those of release 1.6 (commit 4320f16,
 `runs/release_1.6.rst`), byte for byte, and the lane's those of release
 1.4. Release 1.6 repaired five faults at the top's ports
 (`runs/port_repairs.rst`): a frame's last pixels no longer wait for the
@@ -25,27 +29,29 @@ takes the ring's request only once the ring's own reset has acted, and at
 12 and 14 lanes v is clamped into the window and no cycle is lost at tile
 and frame boundaries. Flat timing also runs on both levels extracted with
 the other level's wires above or below them
-(`runs/context_extraction.rst`). The figures below are the release 1.7
-run of commit ad9a515; the commits after it hold its records and the two
-documents that it regenerated. Releases 1.0 (commit 20ae886), 1.1 (commit
-497a2b9), 1.2 (commit 589dea2), 1.3 (commit f70e799), 1.4 (commit
-3d2641d), 1.5 (commit b05fa9d) and 1.6 (commit 4320f16) stay buildable
-from their commits, but the locked design description of the top has
-changed since, so their sign-off `lock` check no longer matches. The
+(`runs/context_extraction.rst`). The figures below are the release 1.8
+run of commit 66bc30f; the commits after it hold its records, the two
+documents that it regenerated and a docstring of the case generator.
+Releases 1.0 (commit 20ae886), 1.1 (commit 497a2b9), 1.2 (commit
+589dea2), 1.3 (commit f70e799), 1.4 (commit 3d2641d), 1.5 (commit
+b05fa9d) and 1.6 (commit 4320f16) stay buildable from their commits,
+but the locked design description of the top has changed since, so their
+sign-off `lock` check no longer matches; release 1.7 (commit ad9a515)
+has the locked files of this release. The
 layout of release 1.5 was rebuilt here from commit f3ea8fa and gave its
 top GDS with the release record's SHA-256. Releases are named by their
 commits: the repository carries no tag.
 
 ## Targets and results
 
-Both levels are signed off at release 1.7. `make signoff` rebuilt both
+Both levels are signed off at release 1.8. `make signoff` rebuilt both
 levels from a clean checkout of the release commit into an empty build
 folder, and each gave SIGNOFF PASS with `--release`. Every own check
-passed, and `make handoff` passed its check (`runs/release_1.7.rst`). Of
+passed, and `make handoff` passed its check (`runs/release_1.8.rst`). Of
 the aims that the project set itself at earlier releases, the top's hold
 buffer cap is missed.
 
-| target | specification or release aim | measured at release 1.7 | source |
+| target | specification or release aim | measured at release 1.8 | source |
 |---|---|---|---|
 | core clock, setup at SS | 909 ps | lane +51.3 ps, top +88.2 ps; flat +47.1 ps | sign-off `slack`; `make flat-timing` |
 | hold at FF | 8 ps uncertainty | lane +1.4 ps, top +4.5 ps; flat +2.5 ps | sign-off `slack`; `make flat-timing` |
@@ -60,7 +66,7 @@ buffer cap is missed.
 | hold buffers | at most 1,485 top, 44 lane (aim since release 1.3) | not met at the top: 1,593 (1,383 at release 1.5); lane 29 | `make hold-buffers`; `runs/release_1.6.rst`, Hold buffers |
 | power at sign-off (TT, workload) | at most 1% over release 1.4 (134.10 mW top, 2.400 mW lane) | top 134.18 mW, lane 2.400 mW | sign-off `power` |
 | throughput | 1000 pixels per kilocycle | 1000 on 36 tiles; 1000 at 12, 14 and 16 lanes on 83 tiles in 12 frames | bench `+test=workload`; `make bench-lanes` |
-| function | bit-exact to the model | every top and lane run passes, on RTL and netlists, the top's 14 tests in twelve runs among them | sign-off `bench`, `gatesim` |
+| function | bit-exact to the model | every top and lane run passes, on RTL and netlists, the top's 14 tests in twelve runs among them; the top bench on the `turns` case passes in four states on the RTL | sign-off `bench`, `gatesim`; `make bench-cases` |
 | mutants | 85% all, 70% control | lane 30/30 and 20/20, top 29/30 and 19/20 | sign-off `mutants`; `runs/rpu_top_mutants.rst` |
 | coverage | 90% lines and branches | lane 100% and 100%, top 99.5% and 98.6% | sign-off `coverage` |
 | lane outline | 1:2 at 58% | 37.584 x 75.060 um (2,821 um2) | `make level-figures` |
@@ -107,7 +113,7 @@ timed in the shift mode at sign-off; a scan cell file of each level in
 the hand-off, which the capture check reads; the flat timing and per-lane
 clock reports and the hand-off manifest, naming the commit of the layouts
 they timed and any file that differed from it; `make signoff`; `make
-handoff` with its check; releases 1.0 to 1.7; a top clock tree whose
+handoff` with its check; releases 1.0 to 1.8; a top clock tree whose
 clock gates stand by their registers and whose branches to gate groups
 and SRAMs are bounded in what they push the tree's own sinks; a trim of
 the SRAM clocks on the routed wires; weighted scan capture patterns.
@@ -133,7 +139,7 @@ unused bits of the plane bus (`runs/rtl_freeze.rst`), and changed at
 release 1.6 for the repairs at the top's ports, each with a failing bench
 run behind it (`runs/port_repairs.rst`). The lane's RTL is unchanged at
 release 1.6. Releases 1.1, 1.2, 1.3 and 1.5 changed layouts only, and
-releases 1.4 and 1.7 changed neither. A later RTL
+releases 1.4, 1.7 and 1.8 changed neither. A later RTL
 change needs a reason from a report, a review or a failing test.
 
 Known weaknesses:
@@ -211,6 +217,11 @@ Known weaknesses:
   uses one cycle after that use, with no cycle to spare. Assertions in the
   unit guard the order, and a bench run fails on an assertion error, but a
   broken order leaves the pixels right in the runs that exist.
+- The `turns` case lies outside the locked sign-off runs, so sign-off's
+  bench, gate-level, mutant and coverage checks do not run it; `make
+  bench-cases` runs it on the RTL in four states only. A two-state run of
+  it with the fault in setup's last-row cull failed or passed by the seed
+  that drew the unknown value (`runs/rpu_top_mutants.rst`).
 - Mutants of the top that cannot be shown at its ports are listed in
   `runs/rpu_top_mutants.rst`; the reset synchronizers act on the pin
   only at the fourth clock edge, so outputs are undefined for those cycles;
@@ -259,7 +270,7 @@ report (`doc/clock_report.rst`) and collects GDS, LEF, Liberty at SS and FF,
 netlists, SPEF, SDC of each mode, the scan description, the scan cell
 files and both reports into `build/handoff/`, checks them in a fresh
 session, writes a manifest, and runs the check's bad inputs. Each release is the run of both from an empty build folder
-(`runs/release_1.0.rst` to `runs/release_1.7.rst`).
+(`runs/release_1.0.rst` to `runs/release_1.8.rst`).
 
 Other targets: `make lane` and `make top` build each level, `make
 lane-route top-route` take them to GDS, `make images routed-images`
