@@ -60,7 +60,11 @@ A one-line fault in setup's bounding-box cull makes the last clause, all
 three vertices below the last pixel centre row, read an element past the
 end of the three-vertex array in place of vertex 2. None of the twelve
 sign-off runs shows it: no case that they load holds a drawn triangle with
-vertices 0 and 1 below that row and vertex 2 at or above it. The ``turns``
+vertices 0 and 1 below that row and vertex 2 at or above it. Those cases
+are locked with the bench: with two such frames added to ``overlap``,
+``signoff run signoff/rpu_top.toml --only lock,design,bench,mutants,coverage``
+failed its ``lock`` check on the four changed files of that case, so the
+frames went into a case of their own. The ``turns``
 case holds such triangles in both halves (a quarter turn and a half turn),
 and ``make bench-cases`` runs the top bench on it (``+test=backpressure
 +case=turns +seed=1``) in the simulator's four states, where the missing
